@@ -1,0 +1,322 @@
+Multicast arbiter interface
+===========================
+
+The multicast arbiter (``mca_top``) takes descriptors from the buffer manager, keeps one protected copy of each record in every slice that owes a copy, and issues one copy to each destination port as that port's class credit allows. This page gives what you see at the ports and in the registers, in enough detail to verify the block from. The internal pipeline is described in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Meaning
+   * - ``clk``
+     - Core clock, 800 MHz. Every interface except credit return is on ``clk``.
+   * - ``mac_clk``
+     - Egress MAC clock, 625 MHz, asynchronous to ``clk``. Only credit return is on ``mac_clk``.
+   * - ``rst_n``
+     - Core reset, active low, asynchronous at the pin. It is synchronized inside the block, so ``clk`` must run while it is low, for at least 4 cycles.
+   * - ``mac_rst_n``
+     - MAC reset, active low, asynchronous at the pin. ``mac_clk`` and ``clk`` must both run while it is low, for at least 4 cycles of the slower clock.
+   * - ``scan_en``, ``scan_in[41:0]``, ``scan_out[41:0]``
+     - Scan shift. ``scan_en`` must be 0 in functional operation. Chains ``5k`` to ``5k+3`` run through slice ``k`` on ``clk`` and chain ``5k+4`` on ``mac_clk``; chains 40 and 41 run through the top on ``clk``.
+
+Ports
+-----
+
+Every transfer on a valid/ready interface completes at a rising edge of ``clk`` at which both valid and ready are high. A sender must hold valid and data until the transfer completes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Direction
+     - Edge
+   * - Descriptor ingress
+     - ``desc_valid``, ``desc_ready``, ``desc_data[159:0]``
+     - in, out, in
+     - west
+   * - Free-slot return
+     - ``free_valid``, ``free_ready``, ``free_data[47:0]``
+     - out, in, out
+     - west
+   * - Egress copy
+     - ``egr_valid[31:0]``, ``egr_ready[31:0]``, ``egr_data[3839:0]``
+     - out, in, out
+     - ports 0 to 15 north, 16 to 31 south
+   * - Credit return
+     - ``crd_valid[31:0]``, ``crd_data[223:0]``
+     - in
+     - with its port
+
+Port ``p`` uses ``egr_valid[p]``, ``egr_ready[p]``, ``egr_data[120p+119:120p]``, ``crd_valid[p]`` and ``crd_data[7p+6:7p]``.
+
+Descriptor fields
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``desc_data``
+     - Field
+   * - 159:152
+     - Slot index
+   * - 151:32
+     - Record, 120 bits
+   * - 31:0
+     - Destination bitmap, bit ``p`` for port ``p``
+
+A descriptor with a non-zero bitmap is a data descriptor. A descriptor with an all-zero bitmap is a configuration packet. The arbiter interprets one field of the record, the traffic class, and passes the rest through unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the record
+     - Field
+   * - 119:117
+     - Traffic class, 0 to 7
+   * - 116:104
+     - Length
+   * - 103:72
+     - Buffer pointer
+   * - 71:0
+     - Egress header fields
+
+Configuration packets use the record as follows. Their slot index is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the record
+     - Field
+   * - 119:118
+     - Operation: 01 write, 10 read, 00 and 11 reserved
+   * - 111:104
+     - Register address
+   * - 31:0
+     - Write data
+
+Free-slot fields
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``free_data``
+     - Slot release (kind 01)
+     - Read response (kind 10)
+   * - 47:46
+     - 01
+     - 10
+   * - 45:40
+     - 0
+     - 0
+   * - 39:32
+     - 0
+     - Register address
+   * - 31:8
+     - 0
+     - Read data, bits 31 to 8
+   * - 7:0
+     - Slot index
+     - Read data, bits 7 to 0
+
+Credit return fields
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``crd_data[7p+6:7p]``
+     - Field
+   * - 6:4
+     - Traffic class
+   * - 3:0
+     - Credit count, 0 to 15
+
+A credit return is taken at every rising edge of ``mac_clk`` at which ``crd_valid[p]`` is high, outside the reset window below. The MAC must send at most one return for a port in any two consecutive ``mac_clk`` cycles, and must never hold more than 63 unreturned credits of one class for one port (each class counter is 6 bits). A count of 0 is allowed and has no effect.
+
+Normal operation
+----------------
+
+Ring of slots
+~~~~~~~~~~~~~
+
+The block has ``SLOTS`` slots (256 in this build), numbered 0 to ``SLOTS-1``. The buffer manager allocates them strictly in ring order. After a core reset every slot is free and the next slot in ring order is 0. A slot is live from the acceptance of its descriptor until the block returns it on the free-slot interface.
+
+The buffer manager must offer a data descriptor only for the slot that ring order expects next, and only once that slot has been returned. The block checks both rules at acceptance. A data descriptor whose slot index is not the expected one, or names a live slot, is accepted and dropped, and counts as a protocol error. It neither uses nor advances the ring.
+
+``desc_ready`` does not depend on slot state. It is high in every cycle except these:
+
+- while the core reset is asserted inside the block,
+- in the cycle after a descriptor was accepted (the block accepts at most one descriptor in two cycles),
+- while a read response waits on the free-slot interface.
+
+Data descriptors
+~~~~~~~~~~~~~~~~
+
+A data descriptor accepted for the expected slot makes the slot live and advances the ring. Its bitmap is masked by ``PORT_ENABLE`` at acceptance. Each enabled destination port then owes exactly one copy of the record. A port receives it on ``egr_data`` as the same 120 bits that arrived in ``desc_data[151:32]``, corrected if a single bit of the stored codeword is wrong. A descriptor whose masked bitmap is zero still makes its slot live and advances the ring. It sends no copy, and its slot is returned as soon as the release logic sees it done.
+
+A port sends a copy only while it has credit for the copy's class. Each copy uses one credit of its class at that port. Copies of one class leave a port in the order in which their descriptors were accepted. Copies of different classes at one port may leave in any order, and a class without credit never holds up another class. Ports are independent of each other.
+
+When every port that owed a copy of a slot has taken it from the store, or has been disabled, the slot is returned on the free-slot interface, one slot a transfer. Slots may be returned in any order. The buffer manager may reuse a slot once it has seen it returned.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A port is idle for a descriptor when, at the descriptor's acceptance:
+
+- every copy that the port owed for earlier descriptors has left on ``egr_data``, except copies of classes for which the port has no credit,
+- the port has credit for the descriptor's class,
+- and no credit return for the port was taken in the 16 core cycles before acceptance or the 4 after it.
+
+The credit of a class is the sum of the counts returned since the last reset, less the copies of that class that the port has sent or still owes from a grant. On an idle port ``egr_valid`` rises carrying the copy exactly 7 core cycles after the acceptance edge, and in at most 12 in any case. The bound holds whatever the other ports of the slice are doing.
+
+With every descriptor sent to all 32 ports and credit always available, each slice issues four copies in every five core cycles (800 copies in 1000 cycles), limited by its record store, which does one write or one read a cycle.
+
+Configuration
+~~~~~~~~~~~~~
+
+A configuration packet is accepted like a data descriptor, in its place among them. It neither uses nor advances the ring, and its slot index is ignored. A write takes effect for every descriptor accepted after the packet. A read returns its response on the free-slot interface, after which ``desc_ready`` rises again. An operation of 00 or 11 is ignored and counts as a protocol error. A read of an unused address returns 0, and a write to an unused address or to a read-only register is ignored.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4D43_4101
+     - Block identifier and version
+   * - 0x04
+     - ``PORT_ENABLE``
+     - read, write
+     - 0xFFFF_FFFF
+     - Bit ``p`` enables port ``p``
+   * - 0x08
+     - ``ECC_INJECT``
+     - read, write
+     - 0
+     - Codeword bits to flip in the next accepted data descriptor
+   * - 0x0C
+     - ``ECC_CORRECTED``
+     - read, write clears
+     - 0
+     - Copies sent with a corrected single-bit error, bits 15:0, saturating
+   * - 0x10
+     - ``ECC_UNCORRECTABLE``
+     - read, write clears
+     - 0
+     - Copies sent with an uncorrectable error, bits 15:0, saturating
+   * - 0x14
+     - ``PROTOCOL_ERRORS``
+     - read, write clears
+     - 0
+     - Dropped descriptors and reserved operations, bits 15:0, saturating
+   * - 0x18
+     - ``LIVE_SLOTS``
+     - read
+     - 0
+     - Number of live slots, bits 8:0
+   * - 0x1C
+     - ``NEXT_SLOT``
+     - read
+     - 0
+     - Slot index that ring order expects next, bits 7:0
+
+``ECC_INJECT`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - First codeword bit to flip
+   * - 14:8
+     - Second codeword bit to flip
+   * - 16
+     - Flip the first bit
+   * - 17
+     - Flip the second bit
+
+The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot, in every slice, and ``ECC_INJECT`` then returns to 0. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, each copy counts once in ``ECC_UNCORRECTABLE``, and the copies are still sent, with a record that is undefined. A write to a counter clears it whatever the data.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A slot write and the clears of four ports in one cycle, in one slice
+     - All take effect. The written slot is free, so no port holds a pending bit for it and a clear never names it.
+   * - A grant and a slot write on one slice's store
+     - The write takes the store. The grant waits at least one cycle.
+   * - Grants of several ports of one slice
+     - One a cycle, in round-robin order among the ports that can be granted.
+   * - A grant and a credit return on one class counter
+     - Both take effect in the same cycle: the counter gains the count and loses one.
+   * - A slot release and a read response on the free-slot interface
+     - The read response goes first. Releases wait.
+   * - Several slots ready for release
+     - One a transfer, in an order that is not specified.
+   * - A configuration packet among descriptors
+     - Handled in acceptance order. A write takes effect for every later descriptor and for none earlier.
+   * - A ``PORT_ENABLE`` write that disables a port that owes copies
+     - Each copy that the port owed when the write took effect is sent at most once. Copies already granted are sent, the rest are dropped, and which of the two a copy gets is not specified.
+   * - A credit return for a port during a core or MAC reset or its window
+     - Ignored.
+   * - A descriptor for a live slot, or out of ring order
+     - Accepted, dropped, counted in ``PROTOCOL_ERRORS``.
+
+Reset
+-----
+
+Each reset acts on its own domain. The registers and counters below take the values shown while their reset is asserted inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Core reset (``rst_n``) alone
+     - MAC reset (``mac_rst_n``) alone
+   * - Live slots, ring position, pending copies
+     - Cleared, ring at slot 0
+     - Unchanged
+   * - Copies granted or waiting in output queues
+     - Lost
+     - Unchanged, and sent
+   * - Credit counters of every port and class
+     - 0
+     - 0
+   * - Credit returns in flight between the clocks
+     - Dropped
+     - Dropped
+   * - Registers
+     - Reset values
+     - Unchanged
+   * - Store contents
+     - Undefined, never read before written
+     - Unchanged
+   * - ``desc_ready``, ``free_valid``, ``egr_valid``
+     - Low
+     - Unchanged
+
+No port accepts a transfer while the logic behind it is in reset. ``desc_ready``, ``free_valid`` and ``egr_valid`` are low in every cycle in which the core reset is asserted inside the block, which starts at most 3 ``clk`` edges after ``rst_n`` falls and ends at most 3 edges after it rises.
+
+Credit returns are ignored while either reset is asserted, and in a window after the later of the two rises. Returns sampled at the first 10 rising edges of ``mac_clk`` after that rise are always ignored, and returns sampled at the 12th edge or later are always taken. The MAC must send none before the 12th edge. Once that edge has passed, the MAC must return its whole free space for every class, keeping room only for copies that it has already received. A counter value fixed by reset cannot be right for every MAC state, so both resets clear the counters and the MAC states its space again.
+
+After a core reset the buffer manager must treat every slot as free and start the ring at slot 0.

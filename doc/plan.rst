@@ -1,0 +1,194 @@
+Multicast arbiter plan
+======================
+
+The multicast arbiter is the only multicast replication arbiter of a 32-port storage fabric switch. It takes each multicast descriptor from the buffer manager, keeps one SEC-DED protected copy of its 120-bit record in every slice that owes a copy, and issues one copy to each destination port as that port's class credit allows. Eight identical slices (``mca_slice``) serve four egress ports each. The top (``mca_top``) holds the ingress, the encoder, the configuration registers, the slot release logic and the spine that joins the slices. The design is built in ASAP7 and closed at 800 MHz at the slow corner.
+
+What the ports and registers do is specified in the interface page. This page gives the structure that implements it, with its pipeline, floorplan, clocking and margins.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``mca_top``
+     - one instance of each slice, ``u_slice_0`` to ``u_slice_7``
+   * - Hardened partition
+     - ``mca_slice``
+     - built once, placed eight times
+   * - Core clock
+     - ``clk``
+     - 1.25 ns in mode ``func``, 10 ns in mode ``shift``
+   * - Egress MAC clock
+     - ``mac_clk``
+     - 1.6 ns in ``func``, 10 ns in ``shift``, asynchronous to ``clk``
+   * - Core reset
+     - ``rst_n``
+     - active low, asynchronous at the pin
+   * - MAC reset
+     - ``mac_rst_n``
+     - active low, asynchronous at the pin
+   * - Scan
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - ``scan_en`` is 0 in ``func`` and 1 in ``shift``
+
+Slice ``k`` serves ports ``4k`` to ``4k+3``. Slices 0 to 3 form the north row and slices 4 to 7 the south row. Column ``c`` (0 at the west end) holds north slice ``c`` and south slice ``c+4``.
+
+Resets
+~~~~~~
+
+Every flop is reset synchronously, because the ASAP7 scan flops have no asynchronous reset. Each domain that uses a reset takes it through its own two-stage synchronizer (``mca_reset_sync``). The top synchronizes ``rst_n`` into ``clk``. Each slice synchronizes ``rst_n`` into ``clk`` and into ``mac_clk``, and ``mac_rst_n`` into ``mac_clk`` and into ``clk``, because a reset of either domain clears the slice's credit state on both sides of the credit-return crossing.
+
+The synchronized core reset also gates ``desc_ready``, ``free_valid`` and ``egr_valid`` directly, after their registers. A registered ready would stay high for one cycle after the reset took effect, and the buffer manager would then see a transfer that the reset discards.
+
+Every clock gate is an ``ICGx1`` behind the wrapper ``mca_clock_gate``. Its test enable is ``scan_en``, and it also opens while its domain's synchronized reset is asserted, so that gated flops take their reset values.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``SLOTS`` in ``mca_pkg`` is the ring size, a multiple of 64 between 192 and 256. It sets the live-slot arrays of the top and the pending and class arrays of every slice. The store keeps 256 entries whatever ``SLOTS`` is. It was set after the first synthesis to come nearest to 24,000 cells a slice, as recorded in the README.
+
+Data flow
+---------
+
+Top
+~~~
+
+The top registers each accepted descriptor at the west edge (ingress register). In the next cycle it checks ring order, masks the bitmap with ``PORT_ENABLE``, encodes the record into a systematic (128,120) SEC-DED codeword, applies any ``ECC_INJECT`` flips, and loads the west broadcast register with the valid bit, slot index, codeword and 32 pending bits. Each of the four spine columns has its own register, loaded from the west broadcast register, and each slice registers every input at its boundary.
+
+A configuration packet is decoded from the ingress register. A write updates its register at the next edge. A read loads the read-response register at the next edge, which then waits on the free-slot interface. ``desc_ready`` is low in the cycle after an acceptance and while the read-response register is full.
+
+The port enables travel with the broadcast, through the west broadcast register, the column register and the slice's input register, so that a change reaches each slice in the same order as the descriptors around it.
+
+Slice
+~~~~~
+
+Each slice holds in flops a pending bit for each of its four ports and a 3-bit class for every slot. A broadcast with any pending bit set writes the codeword into the store at the slot's address, sets the pending bits of the ports that do not take the write bypass, and writes the class. A broadcast with all four bits clear leaves the store free for a read.
+
+Each port has eight 6-bit class credit counters and eight owed counters, which count the slots of each class for which the port's pending bit is set.
+
+A port's search runs in two stages.
+
+#. Stage 1 forms the eligible vector. A slot is eligible when its pending bit is set, it is not the port's held pick, and its class has credit net of the held pick (the counter exceeds 1 if the held pick has that class, else 0). It summarizes the vector in 17 parts: the 16 groups of 16 slots, with the group that holds the oldest slot split at that slot. For each part it registers a valid bit and the index of the first eligible slot in age order.
+#. Stage 2 takes the first valid part in age order: the upper part of the oldest slot's group, the following groups in ring order, and last the lower part of the oldest slot's group. The result is loaded into the port's pick register when the port holds no pick after this edge, and unless it names the slot that is held or granted at this edge.
+
+The oldest slot is the one after the most recently broadcast slot, because the buffer manager allocates strictly in ring order. With ``SLOTS`` of 192 there are 12 groups and 13 parts.
+
+A held pick is dropped, with its pending bit still set, in any cycle in which its class counter is zero, so that one class never holds up another. A grant needs a held pick whose pending bit is still set, a class counter above zero, a free entry in the port's output queue, an enabled port and a cycle without a store write. The store takes one access a cycle, so a write always wins and the grant waits. Among the ports that can be granted, one is chosen round robin. A grant clears the pending bit, decrements the class and owed counters, reserves an output queue entry and launches the store read, all at one edge.
+
+A port is idle for a broadcast when it holds no pick, owes no slot of a class whose counter is above zero, has a non-zero counter for the new record's class, and has a free output queue entry. An idle port takes its copy from the write itself (write bypass). Its pending bit stays clear, its credit is decremented at the write, and the codeword is loaded into the read data register at the next edge. That register is always free then, because the write took the store and no read was launched.
+
+The read data register is followed by the SEC-DED corrector register and the output queues. Each carries a mask of the ports that take the copy, so that a bypassed write serves every idle port of the slice at once. The output queue holds two entries a port, reserved at the grant or the bypass, and its head drives ``egr_valid`` and ``egr_data`` directly from flops.
+
+Credit returns cross from ``mac_clk`` to ``clk`` through a four-entry asynchronous FIFO a port, with Gray-coded write pointer through ``mca_sync``. The MAC sends at most one return a port in two ``mac_clk`` cycles, and a return leaves the FIFO within about 5 ns, so at most three entries are ever in use and the write side needs no full flag. The read side loads one return a cycle into a register, which adds its count to the class counter.
+
+A port disable, seen in the slice's input register, clears all the port's pending bits and owed counters, drops its held pick and blocks its grants and bypasses. Copies already granted are delivered.
+
+Pipeline
+~~~~~~~~
+
+Edges count from the acceptance edge of the descriptor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Idle port (write bypass)
+     - Busy port
+   * - 0
+     - ingress register
+     - ingress register
+   * - 1
+     - ring check, SEC-DED encode, west broadcast register
+     - same
+   * - 2
+     - spine column register
+     - same
+   * - 3
+     - slice input register
+     - same
+   * - 4
+     - store write, pending and class set, bypass decided
+     - same
+   * - 5
+     - read data register loaded from the write
+     - search stage 1
+   * - 6
+     - SEC-DED check and correction
+     - search stage 2, pick held
+   * - 7
+     - output queue, ``egr_valid`` asserted
+     - earliest grant, store read launched
+   * - 8
+     -
+     - read data register
+   * - 9
+     -
+     - SEC-DED check and correction
+   * - 10
+     -
+     - output queue, ``egr_valid`` asserted
+
+An idle port gets its copy at edge 7, which leaves 5 cycles of margin to the 12-cycle bound. A busy port's copy waits for the round robin and for writes and has no bound of its own.
+
+Throughput
+~~~~~~~~~~
+
+With every descriptor sent to all 32 ports, every slice owes four copies of every record. In steady state no port is idle, so each record costs its slice one write and four reads, and the store is busy in every cycle: four copies in five cycles. This equals the requirement exactly, so the slice must leave the store idle in no cycle while a grant is possible. After a grant at edge ``G`` the port's next pick is loaded at ``G+1`` at the earliest and granted at ``G+2``, since stage 1 already excludes the held pick. Each port needs one grant in five cycles, so with four ports the round robin always has a candidate. The top accepts at most one descriptor in two cycles, so a waiting read loses at most one cycle to a write.
+
+Release of slots
+----------------
+
+Each slice marks a slot done when none of its four pending bits is set. A grant clears the pending bit at the edge that launches the store read, so a done slot has no read outstanding.
+
+A free-running 2-bit segment counter in the top selects one of four 64-slot segments each cycle. The select goes from the west region to the east column register in one hop, like the broadcast, and then westward one column register a cycle. Each slice registers the select at its boundary and answers one cycle later with the 64 done bits of that segment. The report register of each column ANDs its two slices' answers with the report register of the column to its east, one cycle after that register was loaded, so the report that reaches the west region holds the AND over all eight slices. Only 64 report wires run along the spine.
+
+A report can be older than the slot's latest write. With the edges above, a report that reaches the west region's report register at edge ``r`` sampled the pending bits of column ``c`` as they stood after edge ``r - 3 - c``, so column 3 is sampled earliest, after ``r - 6``. A slot broadcast from the west register at edge ``w`` has its pending bits set at ``w + 3``. A report therefore shows the write in every column once ``r - 6 >= w + 3``, which gives ``Y = 9`` cycles from the west broadcast register to the report register.
+
+The top keeps for each slot a live bit, an armed bit and a done bit. A broadcast sets live and clears armed and done. A nine-stage delay line of slot indices, fed from the west broadcast register, sets the armed bit ``Y`` edges later. A report sets the done bit of an armed, live slot whose segment bit is 1. A slot that is live, armed and done is released: it is moved to the free-slot output register, which clears its live bit, one slot a cycle. A read response takes the output register first.
+
+Memory rebanking
+----------------
+
+The plan assumed one ``fakeram_256x128`` a slice. That shape is withdrawn, so each slice's store uses two ``fakeram_256x64`` macros that share the address. One holds codeword bits 63 to 0, the other bits 127 to 64, and both are enabled on every access. Depth and latency are those of the withdrawn shape, and there is no bank select, so the read stage keeps its single cycle. Sixteen macros are placed in all.
+
+The build makes a run-time copy of the kit's ASAP7 platform without the withdrawn shape's views and runs every flow step on that copy. ``fakeram_256x64`` has only a typical timing view, so it is timed with a 10% derate at every corner.
+
+Floorplan
+---------
+
+The slice is a landscape rectangle of aspect about 2:1 at 50% starting utilization (standard cells and macros over the core). Its outer edge carries the four egress ports in port order, with their credit and scan pins. Its inner edge carries the broadcast inputs, the report outputs, and the clock and reset pins at its middle. The two macros stand at the east and west ends with their pin edges facing the middle. The slot arrays and searches fill the middle, the read register and corrector sit between the macros near the outer band, and the output queues and credit logic form the outer band.
+
+The top places the north row in orientation R0 and the south row mirrored (MX), so that every inner edge faces the spine. The spine is the 10 um channel between the rows, and the channels between columns are at most 10 um wide. The ingress, encoder, release, configuration and free-slot logic stand in a region west of the rows. Port buffers stand in a strip of a few microns between each row and the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer use
+     - Slice
+     - Top
+   * - Signal routing
+     - M1 to M6
+     - M1 to M7
+   * - Supply
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+     - M8 and M9 mesh, vias to the slices' M6, M5 and M6 straps in the top's own rows
+
+Clocking
+--------
+
+The clock pins enter over the channel between slices 1 and 2. The top's tree runs down that channel to the middle of the spine and branches east and west, feeding each slice's clock pin and the top's own registers. Insertion delay is at most 600 ps and skew at most 100 ps at every flop and macro, counted flat. A slice's own tree gets at most 250 ps, so that the top's tree can balance its registers against the slices' flops. The macros' clock pins are connected to the register tree after the tree is built.
+
+Power
+-----
+
+Static IR drop is at most 2.5% a rail, shared as 1.0% inside a slice and 1.5% in the top, with 5 mW assumed for each SRAM macro. The top is fed at the chip's bump sites, modeled as sources on the M9 straps under 16 um pads at a 50 um pitch for each rail.
+
+Test
+----
+
+Full scan uses the ASAP7 scan flops, swapped in after synthesis. A slice has four chains on ``clk`` and one on ``mac_clk``, each reaching its own top ports, and the top has two chains of its own on ``clk``. The shift mode runs both clocks at 10 ns. The flow's constraints leave ``scan_en`` free so that repair sees functional and shift paths together, and only the sign-off mode constraints hold it at 0 or 1.
