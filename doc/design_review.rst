@@ -65,5 +65,5 @@ The plan was reviewed twice against the requirements before design work, by read
    * - S3
      - Port 0 owes only a class-A slot, and class A has no credit. A class-B descriptor for port 0 is refused the bypass because the port owes a slot, and with the other three ports backlogged its copy leaves at edge 13 to 16.
      - serious
-     - A port counts its owed slots per class. It takes the bypass when every class it owes has no credit, it holds no pick, and the new class has credit.
+     - A port takes the bypass when it holds no pick, stage 1 finds no eligible slot (so every class it owes has no credit), and the new class has credit. The review suggested per-class owed counters, which give the same decisions for about 1,900 more cells a slice.
      - ``latency`` (class-A-starved case), pick model bypass rule

@@ -69,24 +69,24 @@ Slice
 
 Each slice holds in flops a pending bit for each of its four ports and a 3-bit class for every slot. A broadcast with any pending bit set writes the codeword into the store at the slot's address, sets the pending bits of the ports that do not take the write bypass, and writes the class. A broadcast with all four bits clear leaves the store free for a read.
 
-Each port has eight 6-bit class credit counters and eight owed counters, which count the slots of each class for which the port's pending bit is set.
+Each port has eight 6-bit class credit counters.
 
 A port's search runs in two stages.
 
-#. Stage 1 forms the eligible vector. A slot is eligible when its pending bit is set, it is not the port's held pick, and its class has credit net of the held pick (the counter exceeds 1 if the held pick has that class, else 0). It summarizes the vector in 17 parts: the 16 groups of 16 slots, with the group that holds the oldest slot split at that slot. For each part it registers a valid bit and the index of the first eligible slot in age order.
-#. Stage 2 takes the first valid part in age order: the upper part of the oldest slot's group, the following groups in ring order, and last the lower part of the oldest slot's group. The result is loaded into the port's pick register when the port holds no pick after this edge, and unless it names the slot that is held or granted at this edge.
+#. Stage 1 forms the eligible vector. A slot is eligible when its pending bit is set, it is not the port's held pick, and its class has credit net of the held pick (the counter exceeds 1 if the held pick has that class, else 0). It summarizes the vector in 17 parts: the 16 groups of 16 slots, each whole, and the part of the oldest slot's group from the oldest slot upward. For each part it registers a valid bit and the index of the first eligible slot.
+#. Stage 2 takes the first valid part in age order: the upper part of the oldest slot's group, the following groups in ring order, and last the oldest slot's whole group. That group can win only when its upper part is empty, so it then holds only slots below the oldest, and the order is the same as with a lower part of its own. This form saves about 1,000 cells a slice against a separate lower part. The result is loaded into the port's pick register when the port holds no pick after this edge, and unless it names the slot that is held or granted at this edge.
 
 The oldest slot is the one after the most recently broadcast slot, because the buffer manager allocates strictly in ring order. With ``SLOTS`` of 192 there are 12 groups and 13 parts.
 
-A held pick is dropped, with its pending bit still set, in any cycle in which its class counter is zero, so that one class never holds up another. A grant needs a held pick whose pending bit is still set, a class counter above zero, a free entry in the port's output queue, an enabled port and a cycle without a store write. The store takes one access a cycle, so a write always wins and the grant waits. Among the ports that can be granted, one is chosen round robin. A grant clears the pending bit, decrements the class and owed counters, reserves an output queue entry and launches the store read, all at one edge.
+A held pick is dropped, with its pending bit still set, in any cycle in which its class counter is zero, so that one class never holds up another. A grant needs a held pick whose pending bit is still set, a class counter above zero, a free entry in the port's output queue, an enabled port and a cycle without a store write. The store takes one access a cycle, so a write always wins and the grant waits. Among the ports that can be granted, one is chosen round robin. A grant clears the pending bit, decrements the class counter, reserves an output queue entry and launches the store read, all at one edge.
 
-A port is idle for a broadcast when it holds no pick, owes no slot of a class whose counter is above zero, has a non-zero counter for the new record's class, and has a free output queue entry. An idle port takes its copy from the write itself (write bypass). Its pending bit stays clear, its credit is decremented at the write, and the codeword is loaded into the read data register at the next edge. That register is always free then, because the write took the store and no read was launched.
+A port is idle for a broadcast when it holds no pick, owes no slot of a class whose counter is above zero, has a non-zero counter for the new record's class, and has a free output queue entry. For a port that holds no pick, owing a slot of a class with credit is exactly what stage 1 reports, since stage 1 then applies no held-pick exclusion. Broadcasts are at least two cycles apart, so the stage 1 register at the write already includes the previous write. The one case that it misses is a credit return added at the previous edge, which could make an owed class eligible, and the bypass is refused for that port in that cycle. Counting owed slots per class would give the same decisions for about 1,900 more cells a slice. An idle port takes its copy from the write itself (write bypass). Its pending bit stays clear, its credit is decremented at the write, and the codeword is loaded into the read data register at the next edge. That register is always free then, because the write took the store and no read was launched.
 
 The read data register is followed by the SEC-DED corrector register and the output queues. Each carries a mask of the ports that take the copy, so that a bypassed write serves every idle port of the slice at once. The output queue holds two entries a port, reserved at the grant or the bypass, and its head drives ``egr_valid`` and ``egr_data`` directly from flops.
 
 Credit returns cross from ``mac_clk`` to ``clk`` through a four-entry asynchronous FIFO a port, with Gray-coded write pointer through ``mca_sync``. The MAC sends at most one return a port in two ``mac_clk`` cycles, and a return leaves the FIFO within about 5 ns, so at most three entries are ever in use and the write side needs no full flag. The read side loads one return a cycle into a register, which adds its count to the class counter.
 
-A port disable, seen in the slice's input register, clears all the port's pending bits and owed counters, drops its held pick and blocks its grants and bypasses. Copies already granted are delivered.
+A port disable, seen in the slice's input register, clears all the port's pending bits, drops its held pick and blocks its grants and bypasses. Copies already granted are delivered.
 
 Pipeline
 ~~~~~~~~
