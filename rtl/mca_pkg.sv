@@ -3,7 +3,7 @@
 package mca_pkg;
 
   // Ring and store sizes
-  localparam int SLOTS = 256;
+  localparam int SLOTS = 192;
   localparam int SLOT_BITS = 8;
   localparam int STORE_DEPTH = 256;
   localparam int GROUPS = SLOTS / 16;
