@@ -149,7 +149,7 @@ A free-running 2-bit segment counter in the top selects one of four 64-slot segm
 
 A report can be older than the slot's latest write. With the edges above, a report that reaches the west region's report register at edge ``r`` sampled the pending bits of column ``c`` as they stood after edge ``r - 3 - c``, so column 3 is sampled earliest, after ``r - 6``. A slot broadcast from the west register at edge ``w`` has its pending bits set at ``w + 3``. A report therefore shows the write in every column once ``r - 6 >= w + 3``, which gives ``Y = 9`` cycles from the west broadcast register to the report register.
 
-The top keeps for each slot a live bit, an armed bit and a done bit. A broadcast sets live and clears armed and done. A nine-stage delay line of slot indices, fed from the west broadcast register, sets the armed bit ``Y`` edges later. A report sets the done bit of an armed, live slot whose segment bit is 1. A slot that is live, armed and done is released: it is moved to the free-slot output register, which clears its live bit, one slot a cycle. A read response takes the output register first.
+The top keeps for each slot a live bit, an armed bit and a done bit. A broadcast sets live and clears armed and done. An eight-stage delay line of slot indices, fed from the west broadcast register, sets the armed bit at edge ``w + 9``. A report sets the done bit of an armed slot whose segment bit is 1, and armed implies live. A find-first over the slots that are armed and done loads a pick register, which clears the slot's armed bit, so a slot is picked once. The pick then moves to the free-slot output register, and the live bit clears one edge after the free-slot transfer completes, so ``LIVE_SLOTS`` and the ring check count a slot as live until it has been returned. A read response takes the output register first. Releases run at up to two in three cycles, above the one descriptor in two cycles that the top accepts.
 
 Memory rebanking
 ----------------

@@ -44,33 +44,32 @@ package mca_pkg;
     end
   endfunction
 
-  // Encode a record into a (128,120) SEC-DED codeword
-  function automatic logic [CODE_BITS-1:0] secded_encode(input logic [RECORD_BITS-1:0] record);
-    logic [6:0] check;
+  // Hamming check masks, one row of record bits for each check bit
+  function automatic logic [7*RECORD_BITS-1:0] check_masks();
     logic [6:0] column;
-    check = '0;
+    check_masks = '0;
     for (int i = 0; i < RECORD_BITS; i++) begin
       column = data_column(i);
       for (int j = 0; j < 7; j++)
-        if (column[j])
-          check[j] = check[j] ^ record[i];
+        check_masks[j * RECORD_BITS + i] = column[j];
     end
-    secded_encode = {1'b0, check, record};
-    secded_encode[127] = ^secded_encode[126:0];
+  endfunction
+
+  // Evaluate the masks once, so that encoding a signal unrolls only seven parity trees
+  localparam logic [7*RECORD_BITS-1:0] CHECK_MASKS = check_masks();
+
+  // Encode a record into a (128,120) SEC-DED codeword
+  function automatic logic [CODE_BITS-1:0] secded_encode(input logic [RECORD_BITS-1:0] record);
+    logic [6:0] check;
+    for (int j = 0; j < 7; j++)
+      check[j] = ^(record & CHECK_MASKS[j * RECORD_BITS +: RECORD_BITS]);
+    secded_encode = {^{check, record}, check, record};
   endfunction
 
   // Syndrome of a received codeword
   function automatic logic [6:0] secded_syndrome(input logic [CODE_BITS-1:0] code);
-    logic [6:0] check;
-    logic [6:0] column;
-    check = code[126:120];
-    for (int i = 0; i < RECORD_BITS; i++) begin
-      column = data_column(i);
-      for (int j = 0; j < 7; j++)
-        if (column[j])
-          check[j] = check[j] ^ code[i];
-    end
-    secded_syndrome = check;
+    for (int j = 0; j < 7; j++)
+      secded_syndrome[j] = code[RECORD_BITS + j] ^ (^(code[RECORD_BITS-1:0] & CHECK_MASKS[j * RECORD_BITS +: RECORD_BITS]));
   endfunction
 
 endpackage
