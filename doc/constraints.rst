@@ -1,0 +1,215 @@
+Timing constraints
+==================
+
+The arbiter has two clocks, the core clock ``clk`` and the egress MAC clock ``mac_clk``, which are asynchronous to each other. Both levels, the top ``mca_top`` and the hardened slice ``mca_slice``, are constrained in ps and fF, the units of the ASAP7 Liberty files. Every SDC sources its parts by paths from the root of the repository, so you must start the tools there.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``clk``
+     - ``clk``
+     - 1250 ps
+     - 10000 ps
+   * - ``mac_clk``
+     - ``mac_clk``
+     - 1600 ps
+     - 10000 ps
+
+Each level has three SDC files (``LEVEL`` is ``mca_top`` or ``mca_slice``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Read by
+     - ``scan_en``
+     - Periods
+   * - ``sdc/LEVEL.sdc``
+     - synthesis and the OpenROAD stages
+     - free
+     - ``func``
+   * - ``sdc/LEVEL_func.sdc``
+     - sign-off mode ``func``
+     - held at 0
+     - ``func``
+   * - ``sdc/LEVEL_shift.sdc``
+     - sign-off mode ``shift``
+     - held at 1
+     - ``shift``
+
+``LEVEL_func.sdc`` is the flow file with ``scan_en`` held at 0. ``LEVEL_shift.sdc`` has its own clocks and port budgets. All of them source ``LEVEL_common.sdc``, which holds what is the same in every mode: the uncertainty, the outside drivers and loads, the derates, the resets and the clock-domain crossings.
+
+The flow leaves ``scan_en`` free, so that repair sees the functional paths and the shift paths in one pass. OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so a flow that held ``scan_en`` at 1 would leave the shift paths into gated registers without hold repair. Only the sign-off modes hold ``scan_en``, by case analysis. In the flow, ``scan_en`` takes the scan budget as a target for repair, since neither sign-off mode times a path from it.
+
+Every mode uses the same margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clock uncertainty
+     - 40 ps setup, 10 ps hold
+   * - Derate on cells and nets
+     - 0.95 early, 1.05 late
+   * - Derate on ``fakeram_256x64``
+     - 0.90 early, 1.10 late, because its Liberty is a typical view only
+   * - Driver of every input, clocks included
+     - ``BUFx2_ASAP7_75t_L``
+   * - Load of every output
+     - 10 fF
+
+The timing views of the slice must be written without the driver on the clock ports, because ``write_timing_model`` adds that driver to every arc of the view. Set ``::writing_views`` to 1 before you read ``sdc/mca_slice.sdc`` for that step.
+
+Port budgets
+------------
+
+A budget is the delay outside the block, counted from the mean arrival of the clock at the registers of the block. Each SDC gets that reference from ``at_mean_arrival``, which gives the clock alone before the tree is built and the register nearest the mean arrival after it. After clock tree synthesis, the flow must set ``::clock_tree_built`` to 1 and read the SDC again. Every budget has a minimum of 0.
+
+Top
+~~~
+
+The budgets of the top are those of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input, ``func``
+     - Output, ``func``
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - ``clk``
+     - 680 ps
+     - 680 ps
+   * - ``free_ready``, ``free_valid``, ``free_data``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - ``egr_ready``, ``egr_valid``, ``egr_data``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``crd_valid``, ``crd_data``
+     - ``mac_clk``
+     - 640 ps
+     -
+   * - ``scan_in[c]``, ``scan_out[c]`` for ``c`` = 4, 9, 14 ... 39
+     - ``mac_clk``
+     - 625 ps
+     - 625 ps
+   * - ``scan_in``, ``scan_out`` of the other chains
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - ``scan_en``
+     - ``clk``
+     - 625 ps
+     -
+
+In ``shift`` every port takes 5000 ps, half the period.
+
+Slice
+~~~~~
+
+The ports of the slice fall into two groups. The broadcast inputs, the segment select and the report outputs join the slice to the column registers of the top across the spine. The egress, credit and scan ports reach the die edge through the port strip, which is a buffer and a few microns of wire.
+
+A spine path runs from a register of the top to a boundary register of the slice, or back, in one cycle. The cycle, less the uncertainty, is split at the slice pin, so that each side gets about half of it. The figures below are estimates for LVT cells at the slow corner, from the Liberty of the kit with the wire loads of the floorplan (80 um of spine and slice edge is about 14 fF). They are not results of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine path, part outside the slice
+     - Broadcast in
+     - Report out
+   * - Column register, clock to output
+     - 63 ps
+     -
+   * - Two buffered stages over at most 80 um
+     - 110 ps
+     - 110 ps
+   * - AND with the other slice and the east report
+     -
+     - 29 ps
+   * - Setup of the column register
+     -
+     - 16 ps
+   * - Skew between the registers of the top and of the slice
+     - 100 ps
+     - 100 ps
+   * - Sum
+     - 273 ps
+     - 255 ps
+   * - Budget at the slice pin
+     - 600 ps
+     - 600 ps
+
+The skew term is the flat skew limit of 100 ps, because the top and the slice each count from the mean arrival at their own registers. Inside the slice, 610 ps remain for a boundary register and the wire to it, which need about 130 ps.
+
+A port that reaches the die edge keeps the budget of the top, and adds the port strip and the same skew term:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Top
+     - Port strip
+     - Skew
+     - Slice
+   * - ``egr_ready``, ``egr_valid``, ``egr_data``
+     - 500 ps
+     - 50 ps
+     - 100 ps
+     - 650 ps
+   * - ``crd_valid``, ``crd_data`` (``mac_clk``)
+     - 640 ps
+     - 50 ps
+     - 100 ps
+     - 790 ps
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - 625 ps
+     - 50 ps
+     - 100 ps
+     - 775 ps
+
+The port strip allows for a ``BUFx4`` into 10 fF and a few microns of wire. ``egr_ready`` is the only slice input that is not registered at the boundary, and its 560 ps inside the slice cover the pop logic of the output queues. Chains 0 to 3 of the slice shift on ``clk`` and chain 4 on ``mac_clk``. ``scan_en`` is counted from ``mac_clk`` in the slice, so that its paths into the ``clk`` registers fall under the bound on crossings from ``mac_clk`` to ``clk`` below, and not under a check between the closest edges of the two clocks (100 ps apart at most).
+
+In ``shift`` the spine ports take 5000 ps and the ports through the strip 5150 ps. The budgets of the slice are not locked, and they stand in ``signoff/mca_slice.toml``.
+
+Resets and exceptions
+---------------------
+
+``rst_n`` and ``mac_rst_n`` are asynchronous at the pins. Each has an input delay of 0 on its own clock, so that the timer starts paths at the pin, and a maximum delay replaces the check against that clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - both, sign-off modes
+     - Each mode times its own paths, with 0 in ``func`` and 1 in ``shift``.
+   * - ``set_max_delay 400 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``mac_rst_n``
+     - slice
+     - The raw resets enter only two-stage reset synchronizers, one for each reset in each clock, which stand beside the reset pins at the middle of the inner edge.
+   * - ``set_max_delay 1250 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``mac_rst_n``
+     - top
+     - The same resets run from the north edge to the synchronizer of the top and to the reset pins of every slice.
+   * - ``set_max_delay 1250 -ignore_clock_latency`` and ``set_false_path -hold`` from ``mac_clk`` to ``clk``
+     - slice
+     - Every such path ends in the synchronizer of a Gray write pointer or is a credit FIFO word, which is read only after its pointer has passed the synchronizer. The bound is the shorter period, so the bits of a pointer cannot skew by a whole write cycle.
+
+No path runs from ``clk`` to ``mac_clk`` in the slice, and the top has no ``mac_clk`` register, so neither direction has another bound. A new crossing would be timed between the closest edges of the two clocks and fail, which shows it.
+
+Status
+------
+
+The sign-off configurations read these files in ``signoff run --early``. On a synthesized netlist of each level and on the placed slice with its scan chains, the checks ``sdc``, ``constrained`` and ``exceptions`` passed in both modes. The crossings check passed on the placed slice with its scan chains. Slack, clock latencies and the reference pins of the budgets are judged only by a whole run, which has not been made yet.

@@ -1,0 +1,48 @@
+# Multicast arbiter top constraints
+
+# Clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name mac_clk -period 1600 [get_ports mac_clk]
+
+source sdc/mca_top_common.sdc
+
+# Count the port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set mac [at_mean_arrival mac_clk]
+
+# Descriptor ingress
+set_input_delay {*}$core -max 680 [get_ports {desc_valid desc_data*}]
+set_input_delay {*}$core -min 0 [get_ports {desc_valid desc_data*}]
+set_output_delay {*}$core -max 680 [get_ports desc_ready]
+set_output_delay {*}$core -min 0 [get_ports desc_ready]
+
+# Free-slot return
+set_input_delay {*}$core -max 625 [get_ports free_ready]
+set_input_delay {*}$core -min 0 [get_ports free_ready]
+set_output_delay {*}$core -max 625 [get_ports {free_valid free_data*}]
+set_output_delay {*}$core -min 0 [get_ports {free_valid free_data*}]
+
+# Egress copy
+set_input_delay {*}$core -max 500 [get_ports egr_ready*]
+set_input_delay {*}$core -min 0 [get_ports egr_ready*]
+set_output_delay {*}$core -max 500 [get_ports {egr_valid* egr_data*}]
+set_output_delay {*}$core -min 0 [get_ports {egr_valid* egr_data*}]
+
+# Credit return
+set_input_delay {*}$mac -max 640 [get_ports crd_*]
+set_input_delay {*}$mac -min 0 [get_ports crd_*]
+
+# Scan chains
+set_input_delay {*}$core -max 625 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$mac -max 625 [get_ports $mac_scan_in]
+set_input_delay {*}$mac -min 0 [get_ports $mac_scan_in]
+set_output_delay {*}$mac -max 625 [get_ports $mac_scan_out]
+set_output_delay {*}$mac -min 0 [get_ports $mac_scan_out]
+
+# Scan enable
+set_input_delay {*}$core -max 625 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
