@@ -121,3 +121,8 @@ check-cases: $(SLICE)/detail_place.odb
 	  tests/cases/check_floorplan/wrong_side_pin.tcl
 	@$(call expect_failure,STAGE_DIR=$(SLICE) CHECK_DB=$(BUILD)/cases/wrong_side_pin.odb \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl,check_floorplan.tcl)
+
+# Murphi models of the slot protocol and the pick pipeline, outside CI
+.PHONY: model
+model:
+	model/run.sh
