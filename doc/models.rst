@@ -86,7 +86,7 @@ The slot model leaves out configuration packets and read responses, port disable
 Pick model
 ----------
 
-``model/mca_pick.m`` contains, for port 0 of a slice, the pending and class arrays, the oldest pointer, the class credit and owed counters, the held pick, the registered stage 1 parts, the round-robin pointer, the store access, read data and corrector stages, and the output queue. Stage 1, stage 2, the held pick, the drop without credit, the grant, the write bypass and the credit returns follow the plan. The model adds no stall or bypass that the plan does not state.
+``model/mca_pick.m`` contains, for port 0 of a slice, the pending and class arrays, the oldest pointer, the class credit and owed counters, the held pick, the registered stage 1 parts, the round-robin pointer, the store access, read data and corrector stages, and the output queue. Stage 1, stage 2, the held pick, the drop without credit, the grant, the write bypass and the credit returns follow the plan. The model adds no stall or bypass that the plan does not state. Its idle rule for the write bypass counts owed slots per class, the form that the second review suggested. The RTL reads the same rule from the stage 1 register and refuses the bypass after a credit return at the previous edge (plan, Slice). The model does not check that the two forms agree, and the testbench's latency and order runs are what compare them.
 
 Port 1 is reduced to a request for the store that it may raise in any cycle, so it competes with port 0 in the round robin. Its own tables are left out, because its pending bits only delay slot reuse, which the model leaves free. The environment sends at most one broadcast in two cycles, always for the slot at the oldest pointer and only when port 0 owes no copy of it. A broadcast may carry no bit for the slice, a bit for port 1 only, or a bit for port 0 with either class. A credit return of one credit may arrive at any edge, up to a counter value of 2. A MAC reset clears both counters, and the next two edges take no credit return.
 
