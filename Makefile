@@ -126,3 +126,31 @@ check-cases: $(SLICE)/detail_place.odb
 .PHONY: model
 model:
 	model/run.sh
+
+# CI takes the slice through global placement and scan stitching
+.PHONY: ci-place-slice
+ci-place-slice: floorplan-slice $(SLICE)/scan.odb
+
+# Slice abstract and one timing view a corner for the top. Each view is
+# written in a session of its own, since with several corners loaded every
+# view gets the slow clock-to-output. CI takes them from the stitched slice.
+ABSTRACT_SOURCE ?= detail_place
+SLICE_ABSTRACT := $(SLICE)/abstract
+
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_ABSTRACT)/mca_slice.lef
+
+$(STAMPS)/mca_slice.abstract.hash: $(SLICE)/$(ABSTRACT_SOURCE).odb FORCE
+	@STAMP_TEXT='$(ABSTRACT_SOURCE)' $(STAMP) $@ $(SLICE)/$(ABSTRACT_SOURCE).odb flow/mca_slice/abstract.tcl $(SLICE_COMMON)
+
+$(SLICE_ABSTRACT)/mca_slice.lef: $(STAMPS)/mca_slice.abstract.hash
+	@mkdir -p $(SLICE)/logs
+	for corner in slow typical fast; do \
+	  VIEW_SOURCE=$(ABSTRACT_SOURCE) VIEW_CORNER=$$corner $(SLICE_OPENROAD) flow/mca_slice/abstract.tcl \
+	    2>&1 | tee $(SLICE)/logs/abstract_$$corner.log; \
+	done
+
+$(SLICE_ABSTRACT)/mca_slice_slow.lib $(SLICE_ABSTRACT)/mca_slice_typical.lib $(SLICE_ABSTRACT)/mca_slice_fast.lib: $(SLICE_ABSTRACT)/mca_slice.lef
+
+# Top level
+include flow/mca_top/top.mk

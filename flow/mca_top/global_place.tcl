@@ -1,0 +1,100 @@
+# Top global placement
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+load_top_stage pdn
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set slices [find_slices]
+
+# Read the outline back from the floorplan
+set core [$block getCoreArea]
+set north_box [[lindex $slices 0] getBBox]
+set south_box [[lindex $slices 4] getBBox]
+set west_end [expr {[$north_box xMin] - [ord::microns_to_dbu $slice_halo_x]}]
+set spine_bottom [expr {[$south_box yMax] + [ord::microns_to_dbu $slice_halo_y]}]
+set spine_top [expr {[$north_box yMin] - [ord::microns_to_dbu $slice_halo_y]}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+# Split the cells before port buffers and repair add their own
+set groups [placement_groups $slices]
+
+# Buffer every port except the clocks, so that no pin drives or loads the
+# logic or a slice directly. The buffers of the egress and credit ports
+# settle in the strips between their pins.
+buffer_ports
+
+proc make_fence {name boxes members} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "global_place: fence $name holds [llength $members] cells"
+}
+
+# Fence each spine column to the spine between its two slices. The legalizer
+# keeps every other cell out of a fence, so the rows next to the slices stay
+# open for the repeaters of the long spine wires.
+set open_rows [expr {round($spine_rows_open * $row_height * [ord::microns_to_dbu 1])}]
+for {set column 0} {$column < 4} {incr column} {
+  set slice_box [[lindex $slices $column] getBBox]
+  make_fence spine_$column \
+    [list [list [$slice_box xMin] [expr {$spine_bottom + $open_rows}] [$slice_box xMax] [expr {$spine_top - $open_rows}]]] \
+    [dict get $groups $column]
+}
+
+# Fence the west broadcast stage, the encoder and its register, to the mouth
+# of the spine, sized for its cells at the west region's utilization
+set broadcast [dict get $groups broadcast]
+set broadcast_height [ord::microns_to_dbu [expr {[cell_area $broadcast] / $west_utilization \
+  / [ord::dbu_to_microns [expr {$west_end - [$core xMin]}]]}]]
+set broadcast_height [expr {max($broadcast_height, $spine_top - $spine_bottom)}]
+set broadcast_bottom [expr {$spine_middle - $broadcast_height / 2}]
+set broadcast_top [expr {$spine_middle + $broadcast_height / 2}]
+make_fence broadcast [list [list [$core xMin] $broadcast_bottom $west_end $broadcast_top]] $broadcast
+
+# Fence the rest of the top's logic, with the buffers of the descriptor and
+# free-slot ports, to the west region above and below the broadcast stage
+set grouped [dict create]
+dict for {owner cells} $groups {
+  foreach inst $cells {
+    dict set grouped $inst 1
+  }
+}
+set west_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $grouped $inst]} {
+    continue
+  }
+  if {[is_repeater $inst]} {
+    set ports {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        lappend ports {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+      }
+    }
+    if {[llength $ports] && ![regexp {^(desc|free)_} [lindex $ports 0]]} {
+      continue
+    }
+  }
+  lappend west_cells $inst
+}
+make_fence west [list \
+  [list [$core xMin] [$core yMin] $west_end $broadcast_bottom] \
+  [list [$core xMin] $broadcast_top $west_end [$core yMax]]] $west_cells
+
+# Place for wire length and timing
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+save_stage global_place

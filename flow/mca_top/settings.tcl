@@ -1,0 +1,220 @@
+# Top floorplan, grid and placement settings
+
+# Slice abstract, one Liberty view a corner. The kit has no macro at this level.
+set slice_master mca_slice
+set slice_lef [file normalize $::env(SLICE_LEF)]
+set slice_libs [dict create slow [file normalize $::env(SLICE_LIB_SLOW)] \
+  fast [file normalize $::env(SLICE_LIB_FAST)]]
+set macro_masters {}
+
+# Outline
+set site_name asap7sc7p5t
+set row_height 0.27
+set core_margin 0.54
+set spine_height 10.0
+set channel_width 5.0
+set west_utilization 0.25
+
+# Each strip holds the buffers of one slice edge's ports, about 530 of them,
+# at a low density, so that every port route keeps its straight track
+set strip_rows 16
+
+# Slice origins on a multiple of the site, M3 and M5 pitches, so that the
+# slice pins stay on the top's tracks in both orientations
+set slice_grid 0.432
+set slice_halo_x 1.08
+set slice_halo_y 0.54
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Placement: rows of the spine left outside the column fences next to each
+# slice row
+set place_density 0.55
+set spine_rows_open 3
+
+# Read the slice views and stages
+proc read_slice_views {} {
+  global slice_lef
+  read_lef $slice_lef
+}
+
+proc read_slice_liberty {} {
+  global slice_libs
+  dict for {corner lib} $slice_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc load_top_stage {name} {
+  global stage_dir
+  puts "stage: load $name.odb"
+  read_db $stage_dir/$name.odb
+  read_kit_liberty
+  read_slice_liberty
+  read_timing_setup
+}
+
+# Find the eight slices in slice order
+proc find_slices {} {
+  global slice_master
+  set block [ord::get_db_block]
+  set slices {}
+  for {set k 0} {$k < 8} {incr k} {
+    set inst [$block findInst u_slice_$k]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $slice_master} {
+      error "no slice u_slice_$k of $slice_master"
+    }
+    lappend slices $inst
+  }
+  return $slices
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Gates in the fan-in of a set of registers, back to registers, slices and ports
+proc fan_in_gates {registers} {
+  set gates [dict create]
+  set nets {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set driver [net_driver [lindex $nets $index]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [dict exists $gates $inst]} {
+      continue
+    }
+    dict set gates $inst 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $gates]
+}
+
+# Placement groups of the top's own cells: the four spine columns and the west
+# broadcast stage, with the rest of the west logic left over. Registers and
+# clock gates go by instance name, gates by the registers that they feed,
+# and a gate that feeds more than one group stays with the rest. Each column
+# also takes the repeaters from its registers to the slice pins.
+proc placement_groups {slices} {
+  set block [ord::get_db_block]
+  set registers [dict create west {} broadcast {} 0 {} 1 {} 2 {} 3 {}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set owner west
+    if {[string match {u_broadcast.*} [$inst getName]]} {
+      set owner broadcast
+    }
+    regexp {^u_column_([0-3])\.} [$inst getName] -> owner
+    dict lappend registers $owner $inst
+  }
+  set claims [dict create]
+  dict for {owner group} $registers {
+    foreach gate [fan_in_gates $group] {
+      dict lappend claims $gate $owner
+    }
+  }
+  set groups [dict create]
+  foreach owner {broadcast 0 1 2 3} {
+    set cells [dict get $registers $owner]
+    if {![llength $cells]} {
+      error "no registers in placement group $owner"
+    }
+    dict for {gate owners} $claims {
+      if {$owners eq [list $owner]} {
+        lappend cells $gate
+      }
+    }
+    dict set groups $owner $cells
+  }
+
+  # Check that each slice takes its broadcast from its own column, through
+  # repeaters at most. Merged column registers fail here.
+  for {set index 0} {$index < 8} {incr index} {
+    set column [expr {$index % 4}]
+    foreach iterm [[lindex $slices $index] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {![regexp {^(bc_|seg_sel)} [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      set path {}
+      while {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+        lappend path [$driver getInst]
+        set input [lindex [lmap it [[$driver getInst] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
+        set driver [net_driver [$input getNet]]
+      }
+      if {$driver eq "NULL" || ![regexp "^u_column_$column\\." [[$driver getInst] getName]]} {
+        error "[[lindex $slices $index] getName]/[[$iterm getMTerm] getName] is not driven by spine column $column"
+      }
+      dict set groups $column [concat [dict get $groups $column] $path]
+    }
+  }
+  dict for {owner cells} $groups {
+    dict set groups $owner [lsort -unique $cells]
+  }
+  return $groups
+}
+
+# Add the cells that repair left inside a fence to its group, since the
+# legalizer keeps every cell outside a group out of its region
+proc adopt_into_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    set count 0
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE"} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr count
+        }
+      }
+    }
+    puts "fence: [$region getName] takes $count more cells"
+  }
+}

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of a level's flow, with its last stage. Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks before the clock tree. Area is the standard-cell area without the banks or the slices. A run that decided something has a record, linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - :doc:`slice-place-1 <slice_place_1>`
+     - ``mca_slice``
+     - 256 slots
+     - detailed placement
+     - -2.3
+     - -23.5
+     - -10.3
+     - not routed
+     - not routed
+     - 5,840.8
+   * - :doc:`slice-place-2 <slice_place_2>`
+     - ``mca_slice``
+     - 192 slots
+     - detailed placement
+     - +25.5
+     - 0
+     - -11.7
+     - not routed
+     - not routed
+     - 4,702.2
+   * - :doc:`top-place-1 <top_place_1>`
+     - ``mca_top``
+     - 192 slots
+     - detailed placement
+     - +25.9
+     - 0
+     - -133.8
+     - 0 (trial global route)
+     - not routed
+     - 1,770.5
+
+The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. The views of the placed 192-slot slice (``make abstract-slice``) replace it in the next top run.
