@@ -1,0 +1,151 @@
+Testbench
+=========
+
+The top-level testbench ``mca_tb`` drives one instance of ``mca_top`` (``dut``) from a buffer manager, 32 egress sinks and a MAC model, and compares every transfer that leaves the block with a reference model. Both were written from the interface page alone, so the bench judges the design only by what that page states. The bench takes the ring size from ``mca_pkg::SLOTS`` and runs unchanged at 192 and at 256 slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/mca_ref_pkg.sv``
+     - Reference model and scoreboard (``mca_model``)
+   * - ``tb/mca_tb.sv``
+     - Clocks, resets, drivers, MAC model, port assertions and the runs
+
+Running the bench
+-----------------
+
+Build it with Verilator from the project root, with the RTL files in the order of ``design.json``, the cell and SRAM models in ``tb/models`` and the two bench files. The build takes about six minutes on two threads.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 -Wno-fatal --top-module mca_tb -Mdir build/tb/obj \
+     $(RTL_FILES) tb/models/*.sv tb/mca_ref_pkg.sv tb/mca_tb.sv
+   build/tb/obj/Vmca_tb +test=latency +period_ns=1.25
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - Run to execute (see below), ``workload`` by default
+   * - ``+seed=N``
+     - Seed of the bench's own random source, 1 by default
+   * - ``+period_ns=P``
+     - Period of ``clk`` in ns. ``mac_clk`` always runs at 1.6 ns.
+   * - ``+verbose``
+     - Prints every accepted descriptor and packet and every copy, for debugging a failure
+
+A run prints its steps as it goes and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. Every error line starts with ``ERROR`` and the simulation time. A run stops after five errors, and a watchdog stops it after 40,000 core cycles (60,000 for ``workload``). Each run also prints ``FIGURE cycles``, its length in core cycles.
+
+Both resets are held low from time 0 for eight ``mac_clk`` cycles. ``mac_rst_n`` rises first and ``rst_n`` shortly after, so every run starts with the credit window of the interface.
+
+Drivers
+-------
+
+The buffer manager offers descriptors from a queue in order. A data descriptor takes the slot that ring order expects and is offered only once that slot has been returned. Configuration packets carry a random slot index and random bits in every record field that the interface does not use. Once offered, a descriptor is held until it is accepted. Directed runs can also offer raw descriptors with any slot index, which is how the protocol errors are made.
+
+Each egress sink drives ``egr_ready`` high, low or at random with a set probability. ``free_ready`` is driven the same way.
+
+The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 12th ``mac_clk`` edge after the later reset rises. At that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random.
+
+Reference model and checks
+--------------------------
+
+The model keeps the ring position, the live slots, the registers, one queue of owed copies for every port and class, and a credit count for every port and class (credit taken at ``mac_clk`` edges, less copies sent). It is updated at every transfer and checks the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer or state
+     - Check
+   * - Copy on ``egr_data``
+     - The port owes the record, bit for bit. It is the oldest owed copy of its class at that port, it is sent once, and the class had credit. A copy marked uncorrectable may carry any record.
+   * - ``egr_valid`` and ``egr_data``
+     - Held until the transfer. Never high while the port owes nothing.
+   * - Slot release
+     - The slot is live. Every port that still owes its copy has enough credit to have been granted it, counting the older copies of that class ahead of it, unless the port has been disabled since.
+   * - Read response
+     - A read is outstanding, and the address and data match. ``LIVE_SLOTS`` may take any value between its lowest and highest count from acceptance to response. An ECC counter lies between the copies that left at least 32 cycles before the read and the copies sent or still owed at the response, so it is exact once traffic has stopped.
+   * - ``desc_ready``
+     - Exactly as the interface gives it in every cycle: low in the cycle after an acceptance and from a read's acceptance until its response has been taken, high otherwise.
+   * - ``free_valid`` and ``free_data``
+     - Held until the transfer. Kind 01 or 10, reserved bits 0. Never high with nothing to return.
+   * - Core reset
+     - ``desc_ready``, ``free_valid`` and ``egr_valid`` are low from the 4th ``clk`` edge after ``rst_n`` falls to the 1st edge after it rises, and ``desc_ready`` is high again by the 4th edge after the rise.
+   * - Idle port
+     - ``egr_valid`` rises with the copy exactly 7 cycles after the acceptance edge.
+   * - End of run
+     - Every owed copy has been sent and every live slot returned. ``LIVE_SLOTS`` and ``NEXT_SLOT`` agree with the model.
+
+Assertions on the ports repeat the hold rules of ``egr_*`` and ``free_*``, the kind field, and the one-in-two acceptance.
+
+The model classifies a port as idle for a descriptor as the interface defines it, with three choices on the safe side. A port whose class has credit in the model but still owes a copy of that class is not idle, because the model cannot tell whether that copy was granted. A port that may still hold copies after a disable is not idle. No port is idle while ``mac_rst_n`` is low, because the counters clear at a time that the ports do not show.
+
+Where the interface leaves a choice, the bench reads it as follows:
+
+- A slot may be returned before its copy has left on ``egr_data``, since the interface releases a slot once every copy has been taken from the store. The release check therefore counts credit, and the copy must still arrive later.
+- ``desc_ready`` must be high again in the cycle after the read response has been taken.
+- A ``LIVE_SLOTS`` read may still count a slot whose release completes at the read's own acceptance edge.
+- The interface gives no delay from a copy leaving to its count in ``ECC_CORRECTED`` or ``ECC_UNCORRECTABLE``. A read in traffic may miss copies that left in the 32 cycles before it.
+- A MAC reset keeps, per port and class, at most as much credit as there are copies still owed, for copies that may already hold a grant. Every other copy needs credit returned after the window.
+- Bits of a configuration record outside the operation, address and data fields are ignored, so the bench fills them at random.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Every descriptor to all 32 ports, credit always available, no back-pressure. After the ring first fills, 20,000 cycles are counted.
+     - Lowest slice's copies per 1000 cycles (``FIGURE copies_per_kcycle``) at least 800. ``LIVE_SLOTS`` with a full ring.
+     - R4, throughput target
+   * - ``latency``
+     - One all-port descriptor into an idle block. The first port of each slice idle while the other three are saturated. Bursts of 2 to 256 back-to-back descriptors (at most ``SLOTS``), to all ports and to a rotating port of every slice. The first port of each slice owing only class-0 slots without credit while a class-1 descriptor arrives and the other three ports are backlogged.
+     - Every idle-port copy exactly 7 cycles, the longest (``FIGURE first_copy_cycles``) at most 12. Each case must give a minimum number of idle-port samples, so that a change in the classification cannot empty it.
+     - R4, S3
+   * - ``order``
+     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time.
+     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order.
+     - R1, R2, R3
+   * - ``release``
+     - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots.
+     - No release while the copy is owed, release after it.
+     - R5
+   * - ``reset_core``
+     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. Credit returns at the first four ``mac_clk`` edges after each rise and every other edge up to the 10th.
+     - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns.
+     - R6, S1
+   * - ``reset_mac``
+     - ``mac_rst_n`` low in all-port traffic with the same early returns, then the MAC states its space at the 12th edge. A MAC reset of an idle block that holds credit. A long MAC reset with descriptors flowing.
+     - Every owed copy sent once, a return taken at the 12th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit.
+     - R6, S1
+   * - ``ecc``
+     - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.
+     - Exact records after single flips, copies still sent after double flips, counts per copy, ``ECC_INJECT`` back to 0, write-clear.
+     - ECC
+   * - ``registers``
+     - Every register at reset, unused addresses, writes to read-only and unused addresses, reserved operations, slots held by a port without credit and then that port disabled, a port disabled and enabled in traffic, a descriptor whose enabled bitmap is zero, random packets among descriptors, and packets while the next ring slot is live.
+     - Read data, ``desc_ready`` independent of slot state, releases after a disable, each copy at most once.
+     - S2, registers
+   * - ``backpressure``
+     - Random traffic with random ``egr_ready`` per port, ``free_ready`` at 40%, random MAC capacities, drain delays, skipped and zero-count returns, and one port at a time stopped for 150 cycles.
+     - All checks above under back-pressure.
+     - Hold rules
+   * - ``protocol``
+     - Descriptors out of ring order, beyond ``SLOTS``, and for a live slot (before and at its turn in ring order), then 500 random items mixing data, raw descriptors, reserved operations, reads, port disables and injections (``+seed``).
+     - Drops counted, ring not advanced, state after random traffic.
+     - S2, protocol errors
+
+Not checked
+-----------
+
+Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are allowed either outcome.

@@ -1,0 +1,1549 @@
+// Multicast arbiter testbench
+
+`timescale 1ns/1ps
+
+module mca_tb;
+
+  import mca_ref_pkg::*;
+
+  localparam real MAC_PERIOD_NS = 1.6;
+
+  // A return at the 11th mac_clk edge after a reset may be taken or not
+  localparam int MAC_UNSURE_EDGE = 11;
+  localparam int MAC_FIRST_TAKEN = 12;
+
+  // Egress ready modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_NEVER = 1;
+  localparam int READY_RANDOM = 2;
+
+  // MAC return modes
+  localparam int MAC_EAGER = 0;
+  localparam int MAC_HOLD = 1;
+
+  // Buffer manager item kinds
+  localparam int ITEM_DATA = 0;
+  localparam int ITEM_CONFIG = 1;
+  localparam int ITEM_RAW = 2;
+
+  typedef struct {
+    int kind;
+    logic [119:0] record;
+    logic [31:0] bitmap;
+    logic [159:0] raw;
+    int gap;
+    int phase;
+  } bm_item_t;
+
+  typedef struct {
+    realtime due;
+    int traffic_class;
+  } drain_t;
+
+  // Clocks and resets
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+  logic mac_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic mac_rst_n = 1'b0;
+
+  // Design ports
+  logic desc_valid = 1'b0;
+  logic desc_ready;
+  logic [159:0] desc_data = '0;
+  logic free_valid;
+  logic free_ready = 1'b0;
+  logic [47:0] free_data;
+  logic [31:0] egr_valid;
+  logic [31:0] egr_ready = '0;
+  logic [3839:0] egr_data;
+  logic [31:0] crd_valid;
+  logic [223:0] crd_data;
+  logic [41:0] scan_out;
+
+  // Credit sources
+  logic [31:0] mac_valid = '0;
+  logic [223:0] mac_data = '0;
+  logic [31:0] early_valid = '0;
+  logic [223:0] early_data = '0;
+
+  assign crd_valid = mac_valid | early_valid;
+  assign crd_data = mac_data | early_data;
+
+  mca_top dut (
+    .clk        (clk),
+    .mac_clk    (mac_clk),
+    .rst_n      (rst_n),
+    .mac_rst_n  (mac_rst_n),
+    .scan_en    (1'b0),
+    .scan_in    (42'h0),
+    .scan_out   (scan_out),
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .free_valid (free_valid),
+    .free_ready (free_ready),
+    .free_data  (free_data),
+    .egr_valid  (egr_valid),
+    .egr_ready  (egr_ready),
+    .egr_data   (egr_data),
+    .crd_valid  (crd_valid),
+    .crd_data   (crd_data)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  mca_model model;
+  longint cycle = 0;
+  int max_errors = 5;
+  bit finished = 1'b0;
+
+  // Random source
+  int unsigned rng_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Offset mac_clk so that its edges never meet those of clk
+  initial begin
+    #0.37;
+    forever #(MAC_PERIOD_NS / 2.0) mac_clk = ~mac_clk;
+  end
+
+  // Buffer manager
+
+  bm_item_t items [$];
+  bit bm_offering = 1'b0;
+  bm_item_t bm_current;
+  logic [159:0] bm_current_data = '0;
+  int bm_gap = 0;
+  bit stream_active = 1'b0;
+  logic [31:0] stream_bitmap = '1;
+  int stream_class = -1;
+  longint record_serial = 0;
+  int free_ready_percent = 100;
+
+  function automatic logic [119:0] make_record(int traffic_class);
+    logic [119:0] record;
+    record_serial++;
+    record[31:0] = record_serial[31:0];
+    for (int i = 32; i < 117; i += 32)
+      record[i +: 32] = next_random();
+    record[119:117] = traffic_class[2:0];
+    return record;
+  endfunction
+
+  function automatic void push_data(logic [31:0] bitmap, int traffic_class, int gap, int phase);
+    bm_item_t item;
+    item.kind = ITEM_DATA;
+    item.record = make_record(traffic_class < 0 ? random_below(CLASS_COUNT) : traffic_class);
+    item.bitmap = bitmap;
+    item.raw = '0;
+    item.gap = gap;
+    item.phase = phase;
+    items.push_back(item);
+  endfunction
+
+  function automatic void push_config(logic [1:0] operation, logic [7:0] address, logic [31:0] data);
+    bm_item_t item;
+    logic [119:0] filler;
+    for (int i = 0; i < 120; i += 32)
+      filler[i +: 32] = next_random();
+    item.kind = ITEM_CONFIG;
+    item.record = config_record(operation, address, data, filler);
+    item.bitmap = '0;
+    item.raw = make_descriptor(random_below(256), item.record, 32'h0);
+    item.gap = 0;
+    item.phase = -1;
+    items.push_back(item);
+  endfunction
+
+  function automatic void push_raw(int slot, logic [31:0] bitmap, int traffic_class);
+    bm_item_t item;
+    item.kind = ITEM_RAW;
+    item.record = make_record(traffic_class);
+    item.bitmap = bitmap;
+    item.raw = make_descriptor(slot, item.record, bitmap);
+    item.gap = 0;
+    item.phase = -1;
+    items.push_back(item);
+  endfunction
+
+  function automatic bit bm_can_offer(bm_item_t item);
+    if (item.phase >= 0 && (cycle % 8) != longint'(item.phase))
+      return 1'b0;
+    if (item.kind == ITEM_DATA)
+      return !model.live[model.next_slot];
+    return 1'b1;
+  endfunction
+
+  function automatic logic [159:0] bm_descriptor(bm_item_t item);
+    if (item.kind == ITEM_DATA)
+      return make_descriptor(model.next_slot, item.record, item.bitmap);
+    return item.raw;
+  endfunction
+
+  // Egress sinks and MAC state
+
+  int ready_mode [PORT_COUNT];
+  int ready_percent [PORT_COUNT];
+  int mac_mode [PORT_COUNT];
+  int mac_capacity [PORT_COUNT][CLASS_COUNT];
+  int mac_occupancy [PORT_COUNT][CLASS_COUNT];
+  int mac_unadvertised [PORT_COUNT][CLASS_COUNT];
+  int mac_outstanding [PORT_COUNT][CLASS_COUNT];
+  real mac_drain_ns [PORT_COUNT];
+  int mac_skip_percent = 0;
+  int mac_zero_percent = 0;
+  int mac_next_class [PORT_COUNT];
+  drain_t mac_drains [PORT_COUNT][$];
+  bit mac_restate = 1'b1;
+  int window_edges = 0;
+  longint returns_taken = 0;
+  longint returns_ignored = 0;
+  int taken_at_first_edge = 0;
+  longint copies_mark = 0;
+
+  initial begin
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      ready_mode[p] = READY_ALWAYS;
+      ready_percent[p] = 100;
+      mac_mode[p] = MAC_EAGER;
+      mac_drain_ns[p] = 10.0;
+      mac_next_class[p] = 0;
+      for (int c = 0; c < CLASS_COUNT; c++) begin
+        mac_capacity[p][c] = 16;
+        mac_occupancy[p][c] = 0;
+        mac_unadvertised[p][c] = 0;
+        mac_outstanding[p][c] = 0;
+      end
+    end
+  end
+
+  function automatic void mac_receive(int p, int c);
+    mac_occupancy[p][c]++;
+    if (mac_outstanding[p][c] > 0)
+      mac_outstanding[p][c]--;
+    else
+      mac_unadvertised[p][c]--;
+    mac_drains[p].push_back('{due: $realtime + mac_drain_ns[p], traffic_class: c});
+  endfunction
+
+  function automatic void set_capacity(int p, int c, int capacity);
+    mac_unadvertised[p][c] += capacity - mac_capacity[p][c];
+    mac_capacity[p][c] = capacity;
+  endfunction
+
+  function automatic void set_capacity_all(int capacity);
+    for (int p = 0; p < PORT_COUNT; p++)
+      for (int c = 0; c < CLASS_COUNT; c++)
+        set_capacity(p, c, capacity);
+  endfunction
+
+  // Core-side monitor and drivers
+
+  int reset_low_edges = 0;
+  int reset_high_edges = 0;
+  bit powered = 1'b0;
+  bit accepted_last = 1'b0;
+  longint shown_since [PORT_COUNT];
+  bit egress_waiting [PORT_COUNT];
+  logic [119:0] egress_held [PORT_COUNT];
+  bit free_waiting = 1'b0;
+  logic [47:0] free_held = '0;
+  longint copies_in_window [PORT_COUNT];
+  bit window_open = 1'b0;
+  longint first_accept_after_reset = -1;
+  longint response_count = 0;
+
+  always @(posedge clk) begin : core_side
+    bit quiet_zone;
+    bit settle_zone;
+    bit expect_ready;
+    bit handshake;
+    int traffic_class;
+    logic [119:0] word;
+
+    cycle++;
+
+    // Track the core reset at the pin
+    if (!rst_n) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end
+    else begin
+      reset_low_edges = 0;
+      if (reset_high_edges < 1000000)
+        reset_high_edges++;
+    end
+    quiet_zone = (!rst_n && reset_low_edges >= 4) || (rst_n && reset_high_edges == 1);
+    settle_zone = rst_n && (reset_high_edges == 2 || reset_high_edges == 3);
+    expect_ready = !accepted_last && !model.read_pending();
+    handshake = desc_valid && desc_ready;
+
+    if (powered) begin
+
+      // Outputs while the block is in reset
+      if (quiet_zone && (desc_ready || free_valid || egr_valid != '0))
+        model.error($sformatf("core reset asserted: desc_ready=%b free_valid=%b egr_valid=%h",
+                              desc_ready, free_valid, egr_valid));
+
+      // Egress copies
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        word = egr_data[120 * p +: 120];
+        if (!quiet_zone && rst_n && egress_waiting[p] && (!egr_valid[p] || word != egress_held[p]))
+          model.error($sformatf("port %0d changed egr_valid or egr_data before its transfer", p));
+        if (egr_valid[p] && !quiet_zone) begin
+          if (!(egress_waiting[p]))
+            shown_since[p] = cycle;
+          if (model.port_owed(p) == 0)
+            model.error($sformatf("port %0d raised egr_valid while it owes no copy", p));
+          else if (egr_ready[p]) begin
+            traffic_class = model.copy(p, word, shown_since[p], cycle);
+            if (traffic_class >= 0)
+              mac_receive(p, traffic_class);
+            if (window_open)
+              copies_in_window[p]++;
+          end
+        end
+        egress_waiting[p] = egr_valid[p] && !egr_ready[p] && !quiet_zone;
+        egress_held[p] = word;
+      end
+
+      // Free-slot interface
+      if (!quiet_zone && rst_n && free_waiting && (!free_valid || free_data != free_held))
+        model.error("free_valid or free_data changed before its transfer");
+      if (free_valid && !quiet_zone) begin
+        if (free_data[45:40] != 6'h0 || (free_data[47:46] == KIND_RELEASE && free_data[39:8] != '0))
+          model.error($sformatf("free_data %h has a non-zero reserved field", free_data));
+        if (free_data[47:46] != KIND_RELEASE && free_data[47:46] != KIND_RESPONSE)
+          model.error($sformatf("free_data %h has kind %b", free_data, free_data[47:46]));
+        if (free_data[47:46] == KIND_RELEASE && model.live_count == 0)
+          model.error($sformatf("free_valid with release of slot %0d while no slot is live", free_data[7:0]));
+        if (free_data[47:46] == KIND_RESPONSE && !model.read_pending())
+          model.error("free_valid with a read response while no read is outstanding");
+        if (free_ready) begin
+          if (free_data[47:46] == KIND_RELEASE)
+            model.release_slot(int'(free_data[7:0]), cycle);
+          else if (free_data[47:46] == KIND_RESPONSE) begin
+            model.response(free_data[39:32], free_data[31:0]);
+            response_count++;
+          end
+        end
+      end
+      free_waiting = free_valid && !free_ready && !quiet_zone;
+      free_held = free_data;
+
+      // Descriptor ingress
+      if (!quiet_zone && !(rst_n == 1'b0 && reset_low_edges >= 1)) begin
+        if (desc_ready != expect_ready && !(settle_zone && !desc_ready))
+          model.error($sformatf("desc_ready is %b in a cycle where the interface gives %b", desc_ready, expect_ready));
+      end
+      if (handshake && !quiet_zone) begin
+        if (rst_n && first_accept_after_reset < 0)
+          first_accept_after_reset = reset_high_edges;
+        model.accept(desc_data, cycle, $realtime);
+      end
+      accepted_last = handshake && !quiet_zone;
+    end
+
+    // Reset the model once the block is surely in reset
+    if (!rst_n && reset_low_edges == 3) begin
+      model.reset();
+      powered = 1'b1;
+      accepted_last = 1'b0;
+      first_accept_after_reset = -1;
+      free_waiting = 1'b0;
+      for (int p = 0; p < PORT_COUNT; p++)
+        egress_waiting[p] = 1'b0;
+      handshake = 1'b0;
+    end
+
+    // Drive the buffer manager
+    if (handshake) begin
+      bm_offering = 1'b0;
+      if (items.size() != 0)
+        void'(items.pop_front());
+      bm_gap = 0;
+    end
+    if (!bm_offering && items.size() == 0 && stream_active)
+      push_data(stream_bitmap, stream_class, 0, -1);
+    if (!bm_offering && items.size() != 0 && powered) begin
+      if (bm_gap < items[0].gap)
+        bm_gap++;
+      else if (bm_can_offer(items[0])) begin
+        bm_offering = 1'b1;
+        bm_current = items[0];
+        bm_current_data = bm_descriptor(items[0]);
+      end
+    end
+
+    // Restart the held descriptor at slot 0 after a core reset
+    if (!rst_n && reset_low_edges == 3 && bm_offering)
+      bm_current_data = bm_descriptor(bm_current);
+    desc_valid <= bm_offering;
+    desc_data <= bm_current_data;
+
+    // Drive the sinks
+    for (int p = 0; p < PORT_COUNT; p++)
+      case (ready_mode[p])
+        READY_ALWAYS: egr_ready[p] <= 1'b1;
+        READY_NEVER: egr_ready[p] <= 1'b0;
+        default: egr_ready[p] <= random_below(100) < ready_percent[p];
+      endcase
+    free_ready <= random_below(100) < free_ready_percent;
+
+    if (model.errors >= max_errors && !finished)
+      finish_fail("too many errors");
+  end
+
+  // MAC side: credit returns on mac_clk
+
+  always @(posedge mac_clk) begin : mac_side
+    int traffic_class;
+    int count;
+    int chosen;
+    logic [31:0] next_valid;
+    logic [223:0] next_data;
+
+    if (!rst_n || !mac_rst_n) begin
+      window_edges = 0;
+      mac_restate = 1'b1;
+    end
+    else if (window_edges < 1000000)
+      window_edges++;
+
+    // Take or ignore the returns sampled at this edge
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (crd_valid[p]) begin
+        traffic_class = int'(crd_data[7 * p + 4 +: 3]);
+        count = int'(crd_data[7 * p +: 4]);
+        if (window_edges >= MAC_FIRST_TAKEN && powered) begin
+          model.take_credit(p, traffic_class, count, $realtime);
+          returns_taken++;
+          if (window_edges == MAC_FIRST_TAKEN)
+            taken_at_first_edge++;
+        end
+        else begin
+          returns_ignored++;
+          if (window_edges == MAC_UNSURE_EDGE)
+            model.error("testbench sent a credit return at the 11th mac_clk edge after a reset");
+        end
+      end
+
+    // Drain copies held in the MAC
+    for (int p = 0; p < PORT_COUNT; p++)
+      while (mac_drains[p].size() != 0 && mac_drains[p][0].due <= $realtime) begin
+        traffic_class = mac_drains[p][0].traffic_class;
+        void'(mac_drains[p].pop_front());
+        mac_occupancy[p][traffic_class]--;
+        mac_unadvertised[p][traffic_class]++;
+      end
+
+    // Restate the whole free space once the window has passed
+    if (mac_restate && window_edges == MAC_UNSURE_EDGE) begin
+      mac_restate = 1'b0;
+      for (int p = 0; p < PORT_COUNT; p++)
+        for (int c = 0; c < CLASS_COUNT; c++) begin
+          mac_outstanding[p][c] = 0;
+          mac_unadvertised[p][c] = mac_capacity[p][c] - mac_occupancy[p][c];
+        end
+    end
+
+    // Choose the returns for the next edge
+    next_valid = '0;
+    next_data = '0;
+    if (window_edges >= MAC_UNSURE_EDGE && !mac_restate && powered)
+      for (int p = 0; p < PORT_COUNT; p++) begin
+        if (mac_valid[p] || mac_mode[p] != MAC_EAGER)
+          continue;
+        if (mac_skip_percent > 0 && random_below(100) < mac_skip_percent)
+          continue;
+        chosen = -1;
+        for (int k = 0; k < CLASS_COUNT && chosen < 0; k++)
+          if (mac_unadvertised[p][(mac_next_class[p] + k) % CLASS_COUNT] > 0)
+            chosen = (mac_next_class[p] + k) % CLASS_COUNT;
+        if (chosen < 0) begin
+          if (mac_zero_percent > 0 && random_below(100) < mac_zero_percent) begin
+            chosen = random_below(CLASS_COUNT);
+            next_valid[p] = 1'b1;
+            next_data[7 * p +: 7] = {chosen[2:0], 4'd0};
+          end
+          continue;
+        end
+        count = mac_unadvertised[p][chosen] > 15 ? 15 : mac_unadvertised[p][chosen];
+        mac_unadvertised[p][chosen] -= count;
+        mac_outstanding[p][chosen] += count;
+        mac_next_class[p] = (chosen + 1) % CLASS_COUNT;
+        next_valid[p] = 1'b1;
+        next_data[7 * p +: 7] = {chosen[2:0], count[3:0]};
+      end
+    mac_valid <= next_valid;
+    mac_data <= next_data;
+  end
+
+  // Port assertions
+
+  logic core_reset_zone;
+  assign core_reset_zone = !rst_n || reset_high_edges < 4 || !powered;
+
+  a_one_in_two: assert property (@(posedge clk) disable iff (core_reset_zone)
+    desc_valid && desc_ready |=> !desc_ready);
+
+  a_free_hold: assert property (@(posedge clk) disable iff (core_reset_zone)
+    free_valid && !free_ready |=> free_valid && $stable(free_data));
+
+  a_free_kind: assert property (@(posedge clk) disable iff (core_reset_zone)
+    free_valid |-> free_data[47:46] == KIND_RELEASE || free_data[47:46] == KIND_RESPONSE);
+
+  for (genvar p = 0; p < PORT_COUNT; p++) begin : g_port
+    a_egress_hold: assert property (@(posedge clk) disable iff (core_reset_zone)
+      egr_valid[p] && !egr_ready[p] |=> egr_valid[p] && $stable(egr_data[120 * p +: 120]));
+  end
+
+  // Test helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_items(int limit);
+    int waited;
+    waited = 0;
+    while ((items.size() != 0 || bm_offering) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      model.error($sformatf("buffer manager still holds %0d descriptors after %0d cycles", items.size(), limit));
+  endtask
+
+  task automatic wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while ((items.size() != 0 || bm_offering || !model.quiet()) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      model.error($sformatf("not quiet after %0d cycles: %0d copies owed, %0d slots live, %0d reads outstanding",
+                            limit, model.owed_count(), model.live_count, model.reads.size()));
+  endtask
+
+  task automatic wait_until_live(int count, int limit);
+    int waited;
+    waited = 0;
+    while (model.live_count != count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      model.error($sformatf("%0d slots live after %0d cycles, expected %0d", model.live_count, limit, count));
+  endtask
+
+  task automatic send_data(logic [31:0] bitmap, int traffic_class = -1, int gap = 0, int phase = -1);
+    push_data(bitmap, traffic_class, gap, phase);
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] data);
+    push_config(OP_WRITE, address, data);
+  endtask
+
+  task automatic read_register(logic [7:0] address);
+    push_config(OP_READ, address, 32'h0);
+  endtask
+
+  // Read and wait for the response, which the model checks
+  task automatic check_register(logic [7:0] address);
+    longint responses_before;
+    int waited;
+    responses_before = response_count;
+    read_register(address);
+    waited = 0;
+    while (response_count == responses_before && waited < 6000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 6000)
+      model.error($sformatf("no read response for address 0x%02h after %0d cycles", address, waited));
+  endtask
+
+  task automatic check_all_registers();
+    check_register(ADDR_ID);
+    check_register(ADDR_PORT_ENABLE);
+    check_register(ADDR_ECC_INJECT);
+    check_register(ADDR_ECC_CORRECTED);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    check_register(ADDR_PROTOCOL_ERRORS);
+    check_register(ADDR_LIVE_SLOTS);
+    check_register(ADDR_NEXT_SLOT);
+  endtask
+
+  task automatic expect_value(string what, int value, int expected);
+    if (value != expected)
+      model.error($sformatf("%s is %0d, expected %0d", what, value, expected));
+  endtask
+
+  task automatic all_ready();
+    for (int p = 0; p < PORT_COUNT; p++)
+      ready_mode[p] = READY_ALWAYS;
+    free_ready_percent = 100;
+  endtask
+
+  task automatic all_eager();
+    for (int p = 0; p < PORT_COUNT; p++)
+      mac_mode[p] = MAC_EAGER;
+    mac_skip_percent = 0;
+    mac_zero_percent = 0;
+  endtask
+
+  task automatic all_hold();
+    for (int p = 0; p < PORT_COUNT; p++)
+      mac_mode[p] = MAC_HOLD;
+  endtask
+
+  task automatic set_drain(real drain_ns);
+    for (int p = 0; p < PORT_COUNT; p++)
+      mac_drain_ns[p] = drain_ns;
+  endtask
+
+  // Returns in the first four mac_clk cycles after a reset ends
+  task automatic early_returns();
+    for (int p = 0; p < PORT_COUNT; p++)
+      early_data[7 * p +: 7] = {p[2:0], 4'd15};
+    early_valid = '1;
+    repeat (4) @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+
+    // Continue at every other edge up to the 10th, which is still ignored
+    for (int edge_index = 5; edge_index <= 10; edge_index++) begin
+      early_valid = edge_index % 2 == 0 ? '1 : '0;
+      @(posedge mac_clk);
+      #(MAC_PERIOD_NS / 4.0);
+    end
+    early_valid = '0;
+    early_data = '0;
+  endtask
+
+  // Core reset pulse, started between clock edges
+  task automatic core_reset(int low_cycles, bit early);
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    $display("[%t] %s: rst_n low for %0d cycles", $realtime, test_name, low_cycles);
+    repeat (low_cycles) @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    if (early)
+      early_returns();
+  endtask
+
+  // MAC reset pulse
+  task automatic mac_reset(int low_cycles, bit early);
+    @(negedge mac_clk);
+    model.mac_reset_start();
+    mac_rst_n = 1'b0;
+    $display("[%t] %s: mac_rst_n low for %0d mac_clk cycles", $realtime, test_name, low_cycles);
+    repeat (low_cycles) @(negedge mac_clk);
+    model.mac_reset();
+    mac_rst_n = 1'b1;
+    if (early)
+      early_returns();
+  endtask
+
+  // End of run
+
+  task automatic finish_fail(string reason);
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("%s: %0d errors, first: %s", test_name, model.errors, model.first_error);
+    $display("BENCH FAIL %s: %s", test_name, model.errors != 0 ? model.first_error : reason);
+    $finish;
+  endtask
+
+  task automatic finish_run();
+    $display("[%t] %s: draining", $realtime, test_name);
+    stream_active = 1'b0;
+    all_ready();
+    all_eager();
+    for (int p = 0; p < PORT_COUNT; p++)
+      for (int c = 0; c < CLASS_COUNT; c++)
+        if (mac_capacity[p][c] < 4)
+          set_capacity(p, c, 4);
+    wait_quiet(20000);
+    wait_cycles(50);
+    model.forget_droppable();
+    check_register(ADDR_LIVE_SLOTS);
+    check_register(ADDR_NEXT_SLOT);
+    wait_quiet(2000);
+    wait_cycles(40);
+    $display("%s: %0d data descriptors, %0d configuration packets, %0d dropped, %0d releases, %0d responses",
+             test_name, model.accepted_data, model.accepted_config, model.dropped, model.releases, model.responses);
+    $display("%s: %0d copies, %0d idle-port samples (longest %0d cycles), %0d credit returns taken, %0d ignored",
+             test_name, total_copies(), model.idle_samples, model.idle_latency_max, returns_taken, returns_ignored);
+    if (model.errors != 0) begin
+      finish_fail("");
+      return;
+    end
+    $display("FIGURE cycles %0d", cycle);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic longint total_copies();
+    longint total;
+    total = 0;
+    for (int p = 0; p < PORT_COUNT; p++)
+      total += model.copies[p];
+    return total;
+  endfunction
+
+  // Runs
+
+  // Spend a port's credit of one class and stop its returns
+  task automatic starve(int p, int c);
+    int rounds;
+    set_capacity(p, c, 0);
+    rounds = 0;
+    while (model.credit[p][c] > 0 && rounds < 8) begin
+      for (int i = model.credit[p][c]; i > 0; i--)
+        send_data(32'h1 << p, c);
+      wait_quiet(4000);
+      wait_cycles(30);
+      rounds++;
+    end
+    expect_value($sformatf("credit of port %0d class %0d after starving it", p, c), model.credit[p][c], 0);
+  endtask
+
+  // Fill the ring with copies to other ports until ring order reaches a slot
+  task automatic advance_ring_to(int slot, logic [31:0] bitmap);
+    wait_items(4000);
+    while (model.next_slot != slot) begin
+      send_data(bitmap);
+      wait_items(4000);
+    end
+  endtask
+
+  function automatic logic [31:0] rotating_bitmap(int i);
+    return 32'h1111_1111 << (i % 4);
+  endfunction
+
+  function automatic logic [31:0] random_bitmap();
+    logic [31:0] bitmap;
+    case (random_below(4))
+      0: bitmap = 32'h1 << random_below(32);
+      1: bitmap = next_random() & next_random();
+      2: bitmap = next_random();
+      default: bitmap = '1;
+    endcase
+    return bitmap == 0 ? 32'h1 : bitmap;
+  endfunction
+
+  // Sustained all-port multicast
+  task automatic run_workload();
+    longint start_cycle;
+    longint cycles;
+    longint slice_copies [8];
+    longint lowest;
+    int figure;
+
+    set_capacity_all(63);
+    set_drain(8.0);
+    all_ready();
+    all_eager();
+    wait_cycles(60);
+
+    $display("[%t] workload: every descriptor to all 32 ports", $realtime);
+    stream_bitmap = '1;
+    stream_class = -1;
+    stream_active = 1'b1;
+    wait_until_live(RING_SLOTS, 6000);
+    $display("[%t] workload: ring full at cycle %0d", $realtime, cycle);
+    check_register(ADDR_LIVE_SLOTS);
+
+    for (int p = 0; p < PORT_COUNT; p++)
+      copies_in_window[p] = 0;
+    start_cycle = cycle;
+    window_open = 1'b1;
+    for (int step = 1; step <= 4; step++) begin
+      wait_cycles(5000);
+      $display("[%t] workload: %0d cycles counted, %0d copies", $realtime, cycle - start_cycle, total_copies());
+    end
+    window_open = 1'b0;
+    cycles = cycle - start_cycle;
+    stream_active = 1'b0;
+
+    // Count copies per slice
+    lowest = -1;
+    for (int k = 0; k < 8; k++) begin
+      slice_copies[k] = 0;
+      for (int j = 0; j < 4; j++)
+        slice_copies[k] += copies_in_window[4 * k + j];
+      $display("workload: slice %0d sent %0d copies in %0d cycles", k, slice_copies[k], cycles);
+      if (lowest < 0 || slice_copies[k] < lowest)
+        lowest = slice_copies[k];
+    end
+    figure = int'((lowest * 1000 + cycles / 2) / cycles);
+    $display("FIGURE copies_per_kcycle %0d", figure);
+    if (figure < 800)
+      model.error($sformatf("lowest slice gave %0d copies per 1000 cycles, the interface gives 800", figure));
+  endtask
+
+  // Idle-port samples of one phase
+  task automatic count_samples(string phase, int first, int minimum);
+    $display("[%t] latency: %0d idle-port samples %s, longest so far %0d cycles", $realtime,
+             model.idle_samples - first, phase, model.idle_latency_max);
+    if (model.idle_samples - first < minimum)
+      model.error($sformatf("%0d idle-port samples %s, expected at least %0d", model.idle_samples - first, phase,
+                            minimum));
+  endtask
+
+  // Acceptance to first copy on idle ports
+  task automatic run_latency();
+    int sizes [6];
+    int samples_before;
+
+    set_capacity_all(40);
+    set_drain(10.0);
+    wait_cycles(100);
+
+    // Class 0 starved on the first port of every slice
+    $display("[%t] latency: class 0 starved on ports 4k, class 1 arrives while ports 4k+1 to 4k+3 are backlogged",
+             $realtime);
+    for (int k = 0; k < 8; k++)
+      set_capacity(4 * k, 0, 0);
+    for (int i = 0; i < 40; i++)
+      send_data(32'h1111_1111, 0);
+    wait_quiet(3000);
+    wait_cycles(40);
+    for (int k = 0; k < 8; k++)
+      expect_value($sformatf("class 0 credit of port %0d", 4 * k), model.credit[4 * k][0], 0);
+    for (int i = 0; i < 3; i++)
+      send_data('1, 0);
+    for (int k = 0; k < 8; k++)
+      mac_mode[4 * k] = MAC_HOLD;
+    wait_items(200);
+    wait_cycles(40);
+    samples_before = model.idle_samples;
+    for (int i = 0; i < 60; i++) begin
+      send_data(32'hEEEE_EEEE, 2 + random_below(6));
+      if (i == 20 || i == 40)
+        send_data('1, 1);
+    end
+    wait_items(3000);
+    wait_cycles(100);
+    count_samples("with class 0 starved", samples_before, 16);
+    for (int k = 0; k < 8; k++) begin
+      set_capacity(4 * k, 0, 40);
+      mac_mode[4 * k] = MAC_EAGER;
+    end
+    wait_quiet(4000);
+    wait_cycles(60);
+
+    // One all-port descriptor into an idle block
+    $display("[%t] latency: one all-port descriptor into an idle block", $realtime);
+    samples_before = model.idle_samples;
+    for (int i = 0; i < 4; i++) begin
+      send_data('1, 2 * i + 1);
+      wait_quiet(500);
+      wait_cycles(40);
+    end
+    count_samples("from an idle block", samples_before, 4 * PORT_COUNT);
+
+    // First port of each slice idle, the other three saturated
+    $display("[%t] latency: ports 4k idle while ports 4k+1 to 4k+3 are saturated", $realtime);
+    for (int k = 0; k < 8; k++)
+      mac_mode[4 * k] = MAC_HOLD;
+    samples_before = model.idle_samples;
+    for (int i = 0; i < 100; i++) begin
+      send_data(32'hEEEE_EEEE);
+      if (i % 10 == 5)
+        send_data(32'h1111_1111);
+    end
+    wait_items(4000);
+    wait_cycles(20);
+    count_samples("beside saturated ports", samples_before, 80);
+    all_eager();
+    wait_quiet(4000);
+    wait_cycles(60);
+
+    // Back-to-back bursts, with returns held until each burst has drained
+    sizes = '{2, 3, 8, 32, 128, 256};
+    foreach (sizes[n]) begin
+      if (sizes[n] > RING_SLOTS)
+        sizes[n] = RING_SLOTS;
+      $display("[%t] latency: burst of %0d all-port descriptors, then %0d rotating ones", $realtime, sizes[n],
+               sizes[n]);
+      all_hold();
+      samples_before = model.idle_samples;
+      for (int i = 0; i < sizes[n]; i++)
+        send_data('1, i % CLASS_COUNT);
+      wait_quiet(6000);
+      count_samples("in the all-port burst", samples_before, PORT_COUNT);
+      all_eager();
+      wait_cycles(90);
+      all_hold();
+      samples_before = model.idle_samples;
+      for (int i = 0; i < sizes[n]; i++)
+        send_data(rotating_bitmap(i), (i / 4) % CLASS_COUNT);
+      wait_quiet(6000);
+      count_samples("in the rotating burst", samples_before, 8 * sizes[n]);
+      all_eager();
+      wait_cycles(90);
+    end
+
+    $display("FIGURE first_copy_cycles %0d", model.idle_latency_max);
+    if (model.idle_samples < 500)
+      model.error($sformatf("only %0d idle-port samples", model.idle_samples));
+    if (model.idle_latency_max > LATENCY_BOUND)
+      model.error($sformatf("first copy on an idle port after %0d cycles, bound is %0d", model.idle_latency_max,
+                            LATENCY_BOUND));
+  endtask
+
+  // Wrapped ring with the oldest slot in the middle of its group
+  task automatic wrapped_ring(int oldest, int p, int c);
+    int offsets [8];
+    int slot;
+    int owed_slots;
+    bit owes;
+
+    offsets = '{1, 5, 60, RING_SLOTS / 2, RING_SLOTS - 100, RING_SLOTS - 7, RING_SLOTS - 5, RING_SLOTS - 1};
+    $display("[%t] order: ring wrapped with slot %0d oldest, port %0d owes class %0d on both sides of it",
+             $realtime, oldest, p, c);
+    advance_ring_to((oldest + 1) % RING_SLOTS, 32'h1 << (p + 1));
+    wait_quiet(4000);
+    owed_slots = 0;
+    for (int i = 1; i < RING_SLOTS; i++) begin
+      slot = (oldest + i) % RING_SLOTS;
+      owes = 1'b0;
+      foreach (offsets[k])
+        if (offsets[k] == i)
+          owes = 1'b1;
+      if (owes) begin
+        send_data(32'h1 << p, c);
+        owed_slots++;
+      end
+      else if (i % 9 == 0)
+        send_data(32'h3 << p, (c + 1) % CLASS_COUNT);
+      else
+        send_data(32'h1 << (p + 1));
+    end
+    wait_items(6000);
+    expect_value("next slot after the wrapped lap", model.next_slot, oldest);
+    wait_cycles(200);
+    expect_value($sformatf("copies port %0d owes in class %0d", p, c), model.owed[p][c].size(), owed_slots);
+    set_capacity(p, c, 1);
+    wait_quiet(6000);
+    starve(p, c);
+  endtask
+
+  // Copy order, single credits and blocked classes
+  task automatic run_order();
+    set_capacity_all(16);
+    set_drain(5.0);
+    wait_cycles(100);
+
+    // One credit and one copy for slot 9
+    $display("[%t] order: port 0 with one class-3 credit owes slot 9", $realtime);
+    starve(0, 3);
+    advance_ring_to(9, 32'h10);
+    set_capacity(0, 3, 1);
+    wait_cycles(60);
+    send_data(32'h1, 3);
+    wait_cycles(120);
+    expect_value("copies owed by port 0 after one credit", model.port_owed(0), 0);
+    send_data(32'h1, 3);
+    send_data(32'h1, 3);
+    wait_quiet(2000);
+
+    // Single credits per class on a busy slice
+    $display("[%t] order: ports 0 to 3 with one credit per class, ring wraps", $realtime);
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < CLASS_COUNT; c++)
+        set_capacity(p, c, 1);
+    for (int i = 0; i < RING_SLOTS + 60; i++)
+      send_data(32'h1 << random_below(4) | (random_below(2) ? 32'hF : 32'h0));
+    wait_quiet(20000);
+    for (int p = 0; p < 4; p++)
+      for (int c = 0; c < CLASS_COUNT; c++)
+        set_capacity(p, c, 16);
+
+    // Class 0 out of credit while class 1 flows
+    $display("[%t] order: port 8 owes A and B in class 0 with one credit, then C in class 1", $realtime);
+    starve(8, 0);
+    set_capacity(8, 0, 1);
+    wait_cycles(60);
+    mac_mode[8] = MAC_HOLD;
+    send_data(32'h100, 0);
+    send_data(32'h100, 0);
+    send_data(32'h100, 1);
+    wait_items(200);
+    wait_cycles(100);
+    expect_value("class 1 copies still owed by port 8", model.owed[8][1].size(), 0);
+    expect_value("class 0 copies still owed by port 8", model.owed[8][0].size(), 1);
+    send_data(32'h100, 1);
+    wait_items(200);
+    wait_cycles(60);
+    expect_value("class 1 copies still owed by port 8", model.owed[8][1].size(), 0);
+    mac_mode[8] = MAC_EAGER;
+    wait_quiet(2000);
+    set_capacity(8, 0, 16);
+
+    // Wrapped ring
+    starve(20, 4);
+    wrapped_ring(40, 20, 4);
+    wrapped_ring(RING_SLOTS / 2 + 8, 20, 4);
+    set_capacity(20, 4, 16);
+  endtask
+
+  // East-column slot held by a copy without credit
+  task automatic run_release();
+    set_capacity_all(16);
+    set_drain(5.0);
+    wait_cycles(100);
+    starve(12, 5);
+    starve(28, 5);
+
+    $display("[%t] release: ring lap to reuse every slot", $realtime);
+    for (int i = 0; i < RING_SLOTS; i++)
+      send_data(32'h1 << random_below(12));
+    wait_quiet(6000);
+
+    $display("[%t] release: port 12 and 28 copies without credit at eight acceptance phases", $realtime);
+    for (int r = 0; r < 8; r++) begin
+      send_data(32'h1 << 12, 5, 0, r);
+      for (int i = 0; i < 3; i++)
+        send_data(32'h1 << random_below(4));
+    end
+    for (int r = 0; r < 4; r++) begin
+      send_data(32'h1 << 28, 5, 0, r);
+      send_data(32'h1 << (16 + random_below(4)));
+    end
+    wait_items(2000);
+    wait_cycles(300);
+    expect_value("live slots held by ports 12 and 28", model.live_count, 12);
+    check_register(ADDR_LIVE_SLOTS);
+
+    $display("[%t] release: one credit at a time", $realtime);
+    set_capacity(12, 5, 1);
+    set_capacity(28, 5, 1);
+    wait_quiet(4000);
+
+    // Second lap over slots that held east-column copies
+    $display("[%t] release: east-column copies without credit on reused slots", $realtime);
+    starve(12, 5);
+    for (int r = 0; r < 8; r++) begin
+      send_data(32'h1 << 12, 5, r, r);
+      send_data(32'h1 << random_below(8));
+    end
+    wait_items(2000);
+    wait_cycles(200);
+    set_capacity(12, 5, 2);
+    wait_quiet(4000);
+    set_capacity(12, 5, 16);
+    set_capacity(28, 5, 16);
+  endtask
+
+  // Descriptor held through reset is taken by the 4th edge after rst_n rises
+  task automatic check_first_access();
+    if (first_accept_after_reset < 2 || first_accept_after_reset > 4)
+      model.error($sformatf("first descriptor after reset accepted at edge %0d after rst_n rose",
+                            first_accept_after_reset));
+    else
+      $display("[%t] %s: first descriptor accepted at edge %0d after rst_n rose", $realtime, test_name,
+               first_accept_after_reset);
+  endtask
+
+  // Core reset alone
+  task automatic run_reset_core();
+    set_capacity_all(16);
+    set_drain(10.0);
+    wait_cycles(100);
+
+    // Registers away from their reset values
+    write_register(ADDR_PORT_ENABLE, 32'h7FFF_FFFE);
+    push_raw(200, '1, 0);
+    push_config(2'b11, ADDR_ID, 32'h0);
+    write_register(ADDR_ECC_INJECT, 32'h0001_0005);
+    check_register(ADDR_PROTOCOL_ERRORS);
+
+    // Burst with desc_valid held high through the reset
+    $display("[%t] reset_core: rst_n falls in a burst of all-port descriptors", $realtime);
+    stream_bitmap = '1;
+    stream_class = -1;
+    stream_active = 1'b1;
+    wait_cycles(150);
+    write_register(ADDR_ECC_INJECT, 32'h0001_0007);
+    wait_cycles(7);
+    taken_at_first_edge = 0;
+    core_reset(8, 1'b1);
+    wait_cycles(8);
+    check_first_access();
+    wait_cycles(400);
+    stream_active = 1'b0;
+    wait_quiet(6000);
+    if (taken_at_first_edge == 0)
+      model.error("no credit return was taken at the 12th mac_clk edge after the core reset");
+    check_all_registers();
+
+    // Read response and copies waiting at reset
+    $display("[%t] reset_core: reset with a read response and copies waiting", $realtime);
+    free_ready_percent = 0;
+    for (int p = 0; p < 8; p++)
+      ready_mode[p] = READY_NEVER;
+    for (int i = 0; i < 4; i++)
+      send_data('1);
+    read_register(ADDR_NEXT_SLOT);
+    wait_items(200);
+    wait_cycles(60);
+    fork
+      core_reset(6, 1'b0);
+      begin
+        wait_cycles(2);
+        send_data(32'h0000_0F0F);
+        send_data(32'h0000_0F0F);
+        all_ready();
+      end
+    join
+    wait_cycles(8);
+    check_first_access();
+    wait_quiet(4000);
+    check_all_registers();
+
+    // Credit held before the reset is gone after it
+    $display("[%t] reset_core: idle block holding credit, MAC restates late", $realtime);
+    wait_cycles(100);
+    all_hold();
+    core_reset(5, 1'b1);
+    wait_cycles(100);
+    copies_mark = total_copies();
+    for (int i = 0; i < 3; i++)
+      send_data('1);
+    wait_items(200);
+    wait_cycles(150);
+    expect_value("copies sent before any credit after reset", int'(total_copies() - copies_mark), 0);
+    all_eager();
+    wait_quiet(4000);
+  endtask
+
+  // MAC reset alone
+  task automatic run_reset_mac();
+    set_capacity_all(8);
+    set_drain(20.0);
+    wait_cycles(100);
+
+    write_register(ADDR_PORT_ENABLE, 32'h7FFF_FFFF);
+    push_raw(201, '1, 0);
+    check_register(ADDR_PROTOCOL_ERRORS);
+
+    $display("[%t] reset_mac: mac_rst_n falls in all-port traffic", $realtime);
+    stream_bitmap = '1;
+    stream_class = -1;
+    stream_active = 1'b1;
+    wait_cycles(200);
+    taken_at_first_edge = 0;
+    mac_reset(6, 1'b1);
+    wait_cycles(500);
+    stream_active = 1'b0;
+    wait_quiet(8000);
+    if (taken_at_first_edge == 0)
+      model.error("no credit return was taken at the 12th mac_clk edge after the MAC reset");
+    check_all_registers();
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+
+    $display("[%t] reset_mac: idle block holding credit, MAC restates late", $realtime);
+    wait_cycles(100);
+    all_hold();
+    mac_reset(5, 1'b0);
+    wait_cycles(100);
+    copies_mark = total_copies();
+    for (int i = 0; i < 3; i++)
+      send_data('1);
+    wait_items(200);
+    wait_cycles(150);
+    expect_value("copies sent before any credit after the MAC reset", int'(total_copies() - copies_mark), 0);
+    all_eager();
+    wait_quiet(4000);
+
+    $display("[%t] reset_mac: descriptors while mac_rst_n is low", $realtime);
+    stream_active = 1'b1;
+    mac_reset(20, 1'b1);
+    stream_active = 1'b0;
+    wait_quiet(8000);
+  endtask
+
+  // Wait until the ECC counters must hold every copy sent
+  task automatic settle_counters();
+    wait_quiet(3000);
+    wait_cycles(ECC_COUNT_LAG + 8);
+  endtask
+
+  // One ECC injection and its counts
+  task automatic ecc_case(string name, logic [31:0] inject, logic [31:0] bitmap, int corrected, int uncorrectable);
+    $display("[%t] ecc: %s", $realtime, name);
+    write_register(ADDR_ECC_INJECT, inject);
+    check_register(ADDR_ECC_INJECT);
+    send_data(bitmap);
+    settle_counters();
+    check_register(ADDR_ECC_INJECT);
+    check_register(ADDR_ECC_CORRECTED);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value({name, ": corrected copies"}, model.ecc_corrected, corrected);
+    expect_value({name, ": uncorrectable copies"}, model.ecc_uncorrectable, uncorrectable);
+    write_register(ADDR_ECC_CORRECTED, next_random());
+    write_register(ADDR_ECC_UNCORRECTABLE, next_random());
+    check_register(ADDR_ECC_CORRECTED);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+  endtask
+
+  function automatic logic [31:0] flip_first(int bit_index);
+    return 32'h0001_0000 | bit_index;
+  endfunction
+
+  function automatic logic [31:0] flip_second(int bit_index);
+    return 32'h0002_0000 | (bit_index << 8);
+  endfunction
+
+  task automatic run_ecc();
+    set_capacity_all(16);
+    set_drain(10.0);
+    wait_cycles(100);
+
+    ecc_case("data bit 50", flip_first(50), '1, 32, 0);
+    ecc_case("check bit 123 by the second field", flip_second(123), 32'h0F0F_0001, 9, 0);
+    ecc_case("parity bit 127", flip_first(127), '1, 32, 0);
+    ecc_case("data bit 0", flip_second(0), 32'h8000_0001, 2, 0);
+    ecc_case("data bits 10 and 90", flip_first(10) | flip_second(90), '1, 0, 32);
+    ecc_case("check bit 121 and parity bit 127", flip_first(121) | flip_second(127), 32'hFFFF_0000, 0, 16);
+    ecc_case("data bit 3 and check bit 125", flip_first(3) | flip_second(125), 32'h0000_0101, 0, 2);
+
+    // Injection written just before and just after data descriptors
+    $display("[%t] ecc: injection between back-to-back data descriptors", $realtime);
+    send_data(32'h0000_000F);
+    write_register(ADDR_ECC_INJECT, flip_first(60));
+    send_data(32'h0000_0F00);
+    send_data(32'h00F0_0000);
+    settle_counters();
+    check_register(ADDR_ECC_CORRECTED);
+    expect_value("corrected copies of the descriptor after the write", model.ecc_corrected, 4);
+    write_register(ADDR_ECC_CORRECTED, 32'h0);
+    write_register(ADDR_ECC_INJECT, flip_first(61) | flip_second(62));
+    send_data(32'h1111_1111);
+    send_data(32'h2222_2222);
+    settle_counters();
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value("uncorrectable copies of the descriptor after the write", model.ecc_uncorrectable, 8);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+
+    // Dropped descriptors and packets leave the injection pending
+    $display("[%t] ecc: injection survives a dropped descriptor and a read", $realtime);
+    write_register(ADDR_ECC_INJECT, flip_first(77));
+    push_raw((model.next_slot + 3) % RING_SLOTS, '1, 0);
+    check_register(ADDR_ECC_INJECT);
+    send_data(32'h0000_FFFF);
+    settle_counters();
+    check_register(ADDR_ECC_INJECT);
+    check_register(ADDR_ECC_CORRECTED);
+    expect_value("corrected copies after a dropped descriptor", model.ecc_corrected, 16);
+
+    // Disabled ports send no copy and count nothing
+    $display("[%t] ecc: injection with ports disabled", $realtime);
+    write_register(ADDR_PORT_ENABLE, 32'h0000_00FF);
+    ecc_case("data bit 99 with 8 ports enabled", flip_first(99), '1, 24, 0);
+    write_register(ADDR_PORT_ENABLE, 32'h0000_0000);
+    write_register(ADDR_ECC_INJECT, flip_first(20) | flip_second(30));
+    send_data('1);
+    settle_counters();
+    write_register(ADDR_PORT_ENABLE, '1);
+    check_register(ADDR_ECC_INJECT);
+    send_data('1);
+    settle_counters();
+    check_register(ADDR_ECC_CORRECTED);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value("uncorrectable copies after a masked descriptor", model.ecc_uncorrectable, 0);
+  endtask
+
+  // Registers and configuration packets
+  task automatic run_registers();
+    int held;
+    set_capacity_all(16);
+    set_drain(10.0);
+    wait_cycles(100);
+
+    $display("[%t] registers: reset values and unused addresses", $realtime);
+    check_all_registers();
+    check_register(8'h20);
+    check_register(8'h05);
+    check_register(8'hFC);
+
+    $display("[%t] registers: writes, read-only registers and reserved operations", $realtime);
+    write_register(ADDR_PORT_ENABLE, 32'hA5A5_5A5A);
+    check_register(ADDR_PORT_ENABLE);
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    write_register(ADDR_ECC_INJECT, 32'hFFFF_FFFF);
+    check_register(ADDR_ECC_INJECT);
+    write_register(ADDR_ECC_INJECT, 32'h0000_0000);
+    check_register(ADDR_ECC_INJECT);
+    write_register(ADDR_ID, 32'h1234_5678);
+    write_register(ADDR_LIVE_SLOTS, 32'h0000_0055);
+    write_register(ADDR_NEXT_SLOT, 32'h0000_0033);
+    write_register(8'h24, 32'hFFFF_FFFF);
+    check_all_registers();
+    push_config(2'b00, ADDR_PORT_ENABLE, 32'h0);
+    push_config(2'b11, ADDR_PORT_ENABLE, 32'h0);
+    check_register(ADDR_PORT_ENABLE);
+    check_register(ADDR_PROTOCOL_ERRORS);
+    expect_value("protocol errors after two reserved operations", model.protocol_errors, 2);
+    write_register(ADDR_PROTOCOL_ERRORS, 32'h0);
+    check_register(ADDR_PROTOCOL_ERRORS);
+
+    // Slots held by a port without credit
+    $display("[%t] registers: live slots held by port 3, then port 3 disabled", $realtime);
+    starve(3, 6);
+    for (int i = 0; i < 5; i++)
+      send_data(32'h0000_0018, 6);
+    wait_items(200);
+    wait_cycles(60);
+    check_register(ADDR_LIVE_SLOTS);
+    check_register(ADDR_NEXT_SLOT);
+    expect_value("live slots held by port 3", model.live_count, 5);
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFF7);
+    wait_until_live(0, 400);
+    check_register(ADDR_LIVE_SLOTS);
+    set_capacity(3, 6, 16);
+    wait_cycles(100);
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    for (int i = 0; i < 3; i++)
+      send_data(32'h0000_0008, 6);
+    wait_quiet(2000);
+
+    // Disable a port that has copies in flight
+    $display("[%t] registers: port 5 disabled and enabled again in traffic", $realtime);
+    ready_mode[5] = READY_RANDOM;
+    ready_percent[5] = 30;
+    for (int i = 0; i < 30; i++) begin
+      send_data(32'h0000_00F0);
+      if (i == 10)
+        write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFDF);
+      if (i == 20)
+        write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    end
+    ready_mode[5] = READY_ALWAYS;
+    wait_quiet(3000);
+    wait_cycles(50);
+    model.forget_droppable();
+
+    // Masked bitmap of zero
+    $display("[%t] registers: data descriptor with every destination disabled", $realtime);
+    write_register(ADDR_PORT_ENABLE, 32'h0000_FFFF);
+    send_data(32'hFFFF_0000);
+    send_data(32'h0001_0001);
+    wait_quiet(1000);
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    check_register(ADDR_NEXT_SLOT);
+
+    // Configuration packets among data descriptors
+    $display("[%t] registers: configuration packets among data descriptors", $realtime);
+    for (int i = 0; i < 150; i++)
+      case (random_below(8))
+        0: write_register(ADDR_PORT_ENABLE, random_below(3) == 0 ? next_random() : 32'hFFFF_FFFF);
+        1: read_register(random_below(2) ? ADDR_PORT_ENABLE : ADDR_NEXT_SLOT);
+        2: read_register(ADDR_LIVE_SLOTS);
+        default: send_data(random_bitmap());
+      endcase
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    wait_quiet(6000);
+    wait_cycles(50);
+    model.forget_droppable();
+
+    // Packets while the next slot in ring order is still live
+    $display("[%t] registers: packets while the next slot in ring order is live", $realtime);
+    starve(3, 6);
+    held = model.next_slot;
+    send_data(32'h0000_0008, 6);
+    for (int i = 1; i < RING_SLOTS; i++)
+      send_data(32'h1 << random_below(3));
+    wait_items(6000);
+    wait_cycles(100);
+    expect_value("next slot", model.next_slot, held);
+    expect_value("live slots", model.live_count, 1);
+    check_register(ADDR_NEXT_SLOT);
+    check_register(ADDR_LIVE_SLOTS);
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    check_register(ADDR_ID);
+    send_data(32'h0000_0001);
+    wait_cycles(50);
+    expect_value("descriptors waiting for the held slot", items.size() + bm_offering, 1);
+    set_capacity(3, 6, 16);
+    wait_quiet(2000);
+  endtask
+
+  // Random back-pressure on both outputs
+  task automatic run_backpressure();
+    int stopped;
+    set_capacity_all(16);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      ready_mode[p] = READY_RANDOM;
+      ready_percent[p] = 20 + random_below(81);
+      mac_drain_ns[p] = 5.0 + random_below(75);
+      for (int c = 0; c < CLASS_COUNT; c++)
+        set_capacity(p, c, 2 + random_below(19));
+    end
+    free_ready_percent = 40;
+    mac_skip_percent = 30;
+    mac_zero_percent = 5;
+    wait_cycles(100);
+
+    $display("[%t] backpressure: random traffic with random egr_ready and free_ready", $realtime);
+    for (int block = 0; block < 6; block++) begin
+      for (int i = 0; i < 100; i++) begin
+        if (random_below(20) == 0)
+          read_register(random_below(2) ? ADDR_LIVE_SLOTS : ADDR_NEXT_SLOT);
+        send_data(random_bitmap());
+      end
+
+      // Stop one port for a while
+      stopped = random_below(32);
+      ready_mode[stopped] = READY_NEVER;
+      wait_cycles(150);
+      ready_mode[stopped] = READY_RANDOM;
+      wait_items(8000);
+      $display("[%t] backpressure: %0d descriptors, %0d copies", $realtime, model.accepted_data, total_copies());
+    end
+    wait_quiet(10000);
+  endtask
+
+  // Protocol errors and random mixed traffic
+  task automatic run_protocol();
+    int held;
+    int errors;
+    set_capacity_all(16);
+    set_drain(10.0);
+    wait_cycles(100);
+
+    $display("[%t] protocol: descriptors out of ring order", $realtime);
+    send_data('1);
+    wait_items(100);
+    push_raw((model.next_slot + 1) % RING_SLOTS, '1, 0);
+    push_raw((model.next_slot + 7) % RING_SLOTS, 32'h0000_0001, 1);
+    push_raw(RING_SLOTS < 256 ? 255 : (model.next_slot + 200) % RING_SLOTS, 32'h8000_0000, 2);
+    check_register(ADDR_PROTOCOL_ERRORS);
+    check_register(ADDR_NEXT_SLOT);
+    wait_quiet(1000);
+    expect_value("protocol errors", model.protocol_errors, 3);
+
+    $display("[%t] protocol: descriptors for a live slot", $realtime);
+    starve(9, 2);
+    held = model.next_slot;
+    send_data(32'h0000_0200, 2);
+    wait_items(100);
+    push_raw(held, '1, 3);
+    for (int i = 1; i < RING_SLOTS; i++)
+      send_data(32'h1 << random_below(8));
+    wait_items(6000);
+    expect_value("next slot", model.next_slot, held);
+    push_raw(held, 32'h0000_0001, 3);
+    push_config(2'b11, ADDR_ID, 32'h0);
+    check_register(ADDR_PROTOCOL_ERRORS);
+    check_register(ADDR_NEXT_SLOT);
+    expect_value("protocol errors", model.protocol_errors, 6);
+    set_capacity(9, 2, 16);
+    wait_quiet(2000);
+    send_data('1);
+    wait_quiet(1000);
+
+    $display("[%t] protocol: random mixed traffic, seed %0d", $realtime, seed);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      ready_mode[p] = READY_RANDOM;
+      ready_percent[p] = 50 + random_below(51);
+    end
+    free_ready_percent = 70;
+    mac_skip_percent = 20;
+    for (int i = 0; i < 500; i++)
+      case (random_below(40))
+        0, 1, 2: push_raw(random_below(256), random_bitmap(), random_below(8));
+        3, 4: push_config(random_below(2) ? 2'b00 : 2'b11, random_below(256), next_random());
+        5, 6: read_register(random_below(9) * 4);
+        7: write_register(ADDR_PORT_ENABLE, random_below(2) ? ~(32'h1 << random_below(32)) : 32'hFFFF_FFFF);
+        8: write_register(ADDR_ECC_INJECT, flip_first(random_below(117)));
+        default: send_data(random_bitmap());
+      endcase
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    all_ready();
+    wait_quiet(10000);
+    wait_cycles(50);
+    model.forget_droppable();
+    check_register(ADDR_PROTOCOL_ERRORS);
+    check_register(ADDR_ECC_CORRECTED);
+  endtask
+
+  initial begin
+    int watchdog_cycles;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    rng_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (rng_state == 0)
+      rng_state = 1;
+    $timeformat(-9, 1, " ns", 0);
+    model = new(period_ns);
+    model.verbose = $test$plusargs("verbose");
+    $display("%s: seed %0d, clk %0.3f ns, mac_clk %0.3f ns, %0d slots", test_name, seed, period_ns, MAC_PERIOD_NS,
+             RING_SLOTS);
+
+    watchdog_cycles = test_name == "workload" ? 60000 : 40000;
+    fork
+      begin
+        repeat (watchdog_cycles) @(posedge clk);
+        if (!finished) begin
+          $display("%s: watchdog after %0d cycles", test_name, watchdog_cycles);
+          finish_fail("watchdog expired");
+        end
+      end
+    join_none
+
+    // Reset both domains from power-up
+    rst_n = 1'b0;
+    mac_rst_n = 1'b0;
+    repeat (8) @(negedge mac_clk);
+    mac_rst_n = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "order": run_order();
+      "release": run_release();
+      "reset_core": run_reset_core();
+      "reset_mac": run_reset_mac();
+      "ecc": run_ecc();
+      "registers": run_registers();
+      "backpressure": run_backpressure();
+      "protocol": run_protocol();
+      default: finish_fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
