@@ -251,7 +251,7 @@ Registers are 32 bits wide. Unused bits read 0.
    * - 17
      - Flip the second bit
 
-The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, each copy counts once in ``ECC_UNCORRECTABLE``, and the copies are still sent, with a record that is undefined. A write to a counter clears it whatever the data.
+The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, each copy counts once in ``ECC_UNCORRECTABLE``, and the copies are still sent, with a record that is undefined. A write to a counter clears it whatever the data. The counters are summed along the spine, so a read counts every copy that left ``egr_data`` at least 16 cycles before the read's acceptance, and may or may not count later ones. ``LIVE_SLOTS`` counts a slot until the edge after its release transfer completes on the free-slot interface.
 
 Where requests meet
 -------------------

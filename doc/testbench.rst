@@ -121,7 +121,7 @@ Runs
      - No release while the copy is owed, release after it.
      - R5
    * - ``reset_core``
-     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. Credit returns at the first four ``mac_clk`` edges after each rise and every other edge up to the 10th.
+     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns at the first four ``mac_clk`` edges after the rise and at every other edge up to the 10th.
      - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns.
      - R6, S1
    * - ``reset_mac``
