@@ -127,13 +127,10 @@ check-cases: $(SLICE)/detail_place.odb
 model:
 	model/run.sh
 
-# CI takes the slice through global placement and scan stitching
-.PHONY: ci-place-slice
-ci-place-slice: floorplan-slice $(SLICE)/scan.odb
-
 # Slice abstract and one timing view a corner for the top. Each view is
 # written in a session of its own, since with several corners loaded every
-# view gets the slow clock-to-output. CI takes them from the stitched slice.
+# view gets the slow clock-to-output. CI takes them from the slice's floorplan,
+# which is enough for the top's synthesis.
 ABSTRACT_SOURCE ?= detail_place
 SLICE_ABSTRACT := $(SLICE)/abstract
 
