@@ -103,6 +103,81 @@ $(STAMPS)/mca_slice.picture.hash: $(SLICE)/detail_place.odb FORCE
 $(SLICE)/placed.png: $(STAMPS)/mca_slice.picture.hash
 	KIT_DIR=$(KIT) STAGE_DIR=$(SLICE) klayout -zz -r flow/mca_slice/picture.py
 
+# Slice clock tree, routing and finish. These steps also read the procedures
+# that they share in stages.tcl.
+SLICE_LATE_COMMON := $(SLICE_COMMON) flow/mca_slice/stages.tcl
+
+define slice_late_step
+$(STAMPS)/mca_slice.$(1).hash: $(2) FORCE
+	@$(STAMP) $$@ $(2) flow/mca_slice/$(3).tcl $(SLICE_LATE_COMMON)
+
+$(SLICE)/$(1).odb: $(STAMPS)/mca_slice.$(1).hash
+	@mkdir -p $(SLICE)/logs
+	$(SLICE_OPENROAD) flow/mca_slice/$(3).tcl 2>&1 | tee $(SLICE)/logs/$(1).log
+endef
+
+$(eval $(call slice_late_step,cts,$(SLICE)/detail_place.odb,cts))
+$(eval $(call slice_late_step,post_cts,$(SLICE)/cts.odb,post_cts))
+$(eval $(call slice_late_step,global_route,$(SLICE)/post_cts.odb,global_route))
+$(eval $(call slice_late_step,detail_route,$(SLICE)/global_route.odb,detail_route))
+$(eval $(call slice_late_step,final,$(SLICE)/detail_route.odb,finish))
+
+# Stream the slice with the platform's layer map, keeping the cells as
+# instances. The technology file names its LEFs from the DEF's folder, since
+# a GDS streamed with other paths loses its vias with only a warning.
+SLICE_FLAVOURS := L R SL
+PYTHON_EXE ?= python3
+SLICE_LYT := $(SLICE)/klayout.lyt
+
+$(STAMPS)/mca_slice.gds.hash: $(SLICE)/final.odb FORCE
+	@$(STAMP) $@ $(SLICE)/final.def $(STAMPS)/kit.hash
+
+$(SLICE_LYT): $(STAMPS)/mca_slice.gds.hash
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(SLICE) \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(SLICE_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(KIT)/lef/fakeram_256x64.lef
+
+# The store banks have no layout in the kit and stay empty cells
+$(SLICE)/final.gds: $(STAMPS)/mca_slice.gds.hash $(SLICE_LYT)
+	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=mca_slice \
+	  -rd in_def=$(SLICE)/final.def -rd tech_file=$(SLICE_LYT) -rd layer_map= -rd seal_file= \
+	  -rd in_files="$(foreach flavour,$(SLICE_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	  -rd out_file=$@.partial -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/gds.log
+	mv $@.partial $@
+
+# Layout picture of the routed slice
+$(STAMPS)/mca_slice.routed_picture.hash: $(SLICE)/final.odb FORCE
+	@$(STAMP) $@ $(SLICE)/final.def flow/mca_slice/picture.py
+
+$(SLICE)/routed.png: $(STAMPS)/mca_slice.routed_picture.hash
+	KIT_DIR=$(KIT) STAGE_DIR=$(SLICE) PICTURE_DEF=final.def PICTURE=routed.png \
+	  klayout -zz -r flow/mca_slice/picture.py
+
+# Hand-off views: the abstract, the netlist and the parasitics, then one
+# timing view a corner, each in a session with that corner alone
+SLICE_VIEWS := $(SLICE)/views
+
+$(STAMPS)/mca_slice.views.hash: $(SLICE)/final.odb FORCE
+	@$(STAMP) $@ $(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.spef flow/mca_slice/views.tcl \
+	  $(SLICE_LATE_COMMON)
+
+$(SLICE_VIEWS)/mca_slice.lef: $(STAMPS)/mca_slice.views.hash
+	@mkdir -p $(SLICE)/logs
+	for view in abstract slow typical fast; do \
+	  VIEW=$$view $(SLICE_OPENROAD) flow/mca_slice/views.tcl 2>&1 | tee $(SLICE)/logs/views_$$view.log; \
+	done
+
+$(SLICE_VIEWS)/mca_slice_slow.lib $(SLICE_VIEWS)/mca_slice_typical.lib $(SLICE_VIEWS)/mca_slice_fast.lib: \
+  $(SLICE_VIEWS)/mca_slice.lef
+
+.PHONY: cts-slice route-slice gds-slice views-slice
+cts-slice: place-slice $(SLICE)/post_cts.odb
+route-slice: cts-slice $(SLICE)/detail_route.odb
+gds-slice: route-slice $(SLICE)/final.gds $(SLICE)/routed.png
+views-slice: gds-slice $(SLICE_VIEWS)/mca_slice.lef
+
 # Own checks of the placed slice
 .PHONY: check-slice
 check-slice: place-slice
@@ -151,3 +226,26 @@ $(SLICE_ABSTRACT)/mca_slice_slow.lib $(SLICE_ABSTRACT)/mca_slice_typical.lib $(S
 
 # Top level
 include flow/mca_top/top.mk
+
+# The testbench at the other end of the accepted ring sizes. The design is
+# built at 192 slots, so this copies the RTL with SLOTS at 256 and runs every
+# run of the bench on it.
+BENCH_256 := $(BUILD)/bench_256
+BENCH_RUNS := workload latency order release reset_core reset_mac ecc registers backpressure protocol
+
+.PHONY: bench-256
+bench-256:
+	rm -rf $(BENCH_256)
+	mkdir -p $(BENCH_256)/rtl
+	cp rtl/*.sv $(BENCH_256)/rtl/
+	sed -i 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = 256;/' $(BENCH_256)/rtl/mca_pkg.sv
+	grep -q 'localparam int SLOTS = 256;' $(BENCH_256)/rtl/mca_pkg.sv
+	verilator --binary --timing -j $(THREADS) --top-module mca_tb -Mdir $(BENCH_256)/obj -Wno-fatal \
+	  $(BENCH_256)/rtl/mca_pkg.sv $$(ls $(BENCH_256)/rtl/*.sv | grep -v mca_pkg.sv) \
+	  tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/mca_ref_pkg.sv tb/mca_tb.sv > $(BENCH_256)/build.log 2>&1
+	for test in $(BENCH_RUNS); do \
+	  echo "bench-256: run $$test"; \
+	  $(BENCH_256)/obj/Vmca_tb +test=$$test +period_ns=1.25 > $(BENCH_256)/$$test.log 2>&1 || true; \
+	  tail -n 1 $(BENCH_256)/$$test.log | grep -qx 'BENCH PASS' || { echo "bench-256: $$test failed"; tail -n 3 $(BENCH_256)/$$test.log; exit 1; }; \
+	done
+	echo "bench-256: every run passed at 256 slots"

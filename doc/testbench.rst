@@ -49,7 +49,7 @@ The buffer manager offers descriptors from a queue in order. A data descriptor t
 
 Each egress sink drives ``egr_ready`` high, low or at random with a set probability. ``free_ready`` is driven the same way.
 
-The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 12th ``mac_clk`` edge after the later reset rises. At that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random.
+The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 12th ``mac_clk`` edge after the later reset rises. At that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random. Directed cases can also send a single return at a chosen ``mac_clk`` edge outside the MAC model.
 
 Reference model and checks
 --------------------------
@@ -113,8 +113,8 @@ Runs
      - Every idle-port copy exactly 7 cycles, the longest (``FIGURE first_copy_cycles``) at most 12. Each case must give a minimum number of idle-port samples, so that a change in the classification cannot empty it.
      - R4, S3
    * - ``order``
-     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time.
-     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order.
+     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Port 5 owing class-2 slot X without credit while Y arrives, with one credit taken from 12 ``mac_clk`` cycles before Y's acceptance to 8 after, one trial per offset. Port 0 without class-0 credit receiving one descriptor and two credits, taken from 3 cycles before to 5 after the acceptance. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 12th ``mac_clk`` edge after it.
+     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken within one ``mac_clk`` cycle of its intended offset, X before Y, exactly one copy with two credits. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
      - R1, R2, R3
    * - ``release``
      - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots.
@@ -129,7 +129,7 @@ Runs
      - Every owed copy sent once, a return taken at the 12th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit.
      - R6, S1
    * - ``ecc``
-     - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.
+     - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, single flips of data bits 57, 63, 100 and 119 (Hamming columns with bit 6 set) and of every check bit and the parity bit (120 to 127), each on its own descriptor, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.
      - Exact records after single flips, copies still sent after double flips, counts per copy, ``ECC_INJECT`` back to 0, write-clear.
      - ECC
    * - ``registers``

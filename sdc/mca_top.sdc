@@ -46,3 +46,11 @@ set_output_delay {*}$mac -min 0 [get_ports $mac_scan_out]
 # Scan enable
 set_input_delay {*}$core -max 625 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
+
+# Bound scan enable into the slices' mac_clk scan flops like the other crossings
+# and leave out hold. It changes only between shift and capture, and every
+# sign-off mode holds it by case analysis, so this applies in the flow alone.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mac_clk]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks mac_clk]
+}

@@ -271,6 +271,7 @@ module mca_tb;
   bit window_open = 1'b0;
   longint first_accept_after_reset = -1;
   longint response_count = 0;
+  realtime last_accept_time = 0.0;
 
   always @(posedge clk) begin : core_side
     bit quiet_zone;
@@ -359,6 +360,7 @@ module mca_tb;
         if (rst_n && first_accept_after_reset < 0)
           first_accept_after_reset = reset_high_edges;
         model.accept(desc_data, cycle, $realtime);
+        last_accept_time = $realtime;
       end
       accepted_last = handshake && !quiet_zone;
     end
@@ -955,6 +957,84 @@ module mca_tb;
     starve(p, c);
   endtask
 
+  // Send one return at the next mac_clk edge, bypassing the MAC model
+  task automatic pulse_credit(int p, int c, int count);
+    @(negedge mac_clk);
+    early_data[7 * p +: 7] = {c[2:0], count[3:0]};
+    early_valid[p] = 1'b1;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid[p] = 1'b0;
+    early_data[7 * p +: 7] = 7'h0;
+  endtask
+
+  // One credit return placed a number of mac_clk cycles from a descriptor's acceptance
+  task automatic credit_at_write(int p, int c, bit owe_older, int count, int offset);
+    realtime delay;
+    real distance;
+    wait_items(1000);
+    if (owe_older) begin
+      send_data(32'h1 << p, c);
+      wait_items(400);
+    end
+    wait_cycles(40);
+    while (model.live[model.next_slot])
+      wait_cycles(1);
+    expect_value($sformatf("credit of port %0d class %0d before the write", p, c), model.credit[p][c], 0);
+
+    // The descriptor is offered after 16 negedges and accepted 1.5 cycles later
+    @(negedge clk);
+    delay = 17.5 * period_ns + offset * MAC_PERIOD_NS - MAC_PERIOD_NS;
+    if (delay < 0.0)
+      delay = 0.0;
+    fork
+      begin
+        wait_cycles(16);
+        send_data(32'h1 << p, c);
+      end
+      begin
+        #(delay);
+        pulse_credit(p, c, count);
+      end
+    join
+    wait_items(400);
+
+    // Check that the return was taken where the sweep intends
+    distance = (model.last_return[p] - last_accept_time) / MAC_PERIOD_NS;
+    if (distance < offset - 1.0 || distance > offset + 1.0)
+      model.error($sformatf("credit return taken %0.2f mac_clk cycles from the acceptance, intended %0d",
+                            distance, offset));
+    wait_cycles(60);
+    expect_value($sformatf("copies owed by port %0d at offset %0d", p, offset), model.owed[p][c].size(),
+                 owe_older ? 1 : 0);
+
+    // Drain what is left with exact credit
+    if (owe_older)
+      pulse_credit(p, c, 1);
+    else
+      send_data(32'h1 << p, c);
+    wait_quiet(2000);
+    expect_value($sformatf("credit of port %0d class %0d after offset %0d", p, c, offset), model.credit[p][c], 0);
+  endtask
+
+  // Fill port 0's output queue with two class-2 copies while egr_ready[0] is low
+  task automatic fill_queue();
+    ready_mode[0] = READY_NEVER;
+    send_data(32'h1, 2);
+    send_data(32'h1, 2);
+    wait_items(400);
+    wait_cycles(40);
+    expect_value("class-2 copies waiting at port 0", model.owed[0][2].size(), 2);
+  endtask
+
+  // Give port 0 class-2 credit again after a MAC reset
+  task automatic restore_queue_credit();
+    mac_mode[0] = MAC_EAGER;
+    wait_cycles(100);
+    mac_mode[0] = MAC_HOLD;
+    wait_cycles(10);
+  endtask
+
   // Copy order, single credits and blocked classes
   task automatic run_order();
     set_capacity_all(16);
@@ -1012,6 +1092,94 @@ module mca_tb;
     wrapped_ring(40, 20, 4);
     wrapped_ring(RING_SLOTS / 2 + 8, 20, 4);
     set_capacity(20, 4, 16);
+
+    // Credit return swept around a write behind an owed slot
+    $display("[%t] order: port 5 owes class-2 slot X, one credit from 12 mac_clk cycles before Y to 8 after", $realtime);
+    starve(5, 2);
+    mac_mode[5] = MAC_HOLD;
+    for (int offset = -12; offset <= 8; offset++)
+      credit_at_write(5, 2, 1'b1, 1, offset);
+
+    // Two credits around the write of a single slot
+    $display("[%t] order: port 0 class 0, two credits from 3 mac_clk cycles before the write to 5 after", $realtime);
+    starve(0, 0);
+    mac_mode[0] = MAC_HOLD;
+    for (int offset = -3; offset <= 5; offset++)
+      credit_at_write(0, 0, 1'b0, 2, offset);
+
+    // Owed slots on both sides of a group boundary
+    $display("[%t] order: port 0 owes class-1 slots 15 and 16 with slot 17 oldest", $realtime);
+    mac_mode[0] = MAC_EAGER;
+    starve(0, 1);
+    mac_mode[0] = MAC_HOLD;
+    advance_ring_to(15, 32'h2);
+    wait_quiet(4000);
+    send_data(32'h1, 1);
+    send_data(32'h1, 1);
+    wait_items(400);
+    wait_cycles(100);
+    expect_value("next slot with slots 15 and 16 owed", model.next_slot, 17);
+    expect_value("class-1 copies owed by port 0", model.owed[0][1].size(), 2);
+    pulse_credit(0, 1, 2);
+    wait_quiet(2000);
+
+    // Held pick dropped at a MAC reset
+    $display("[%t] order: port 0 holds a class-0 pick across a MAC reset, then class-1 credit only", $realtime);
+    restore_queue_credit();
+    fill_queue();
+    send_data(32'h1, 0);
+    send_data(32'h1, 1);
+    wait_items(400);
+    wait_cycles(40);
+    pulse_credit(0, 0, 1);
+    wait_cycles(40);
+    mac_reset(6, 1'b0);
+
+    // The full output queue kept the pick from a grant, so its class has no credit
+    model.credit[0][0] = 0;
+    wait_cycles(40);
+    ready_mode[0] = READY_ALWAYS;
+    pulse_credit(0, 1, 1);
+    wait_cycles(150);
+    expect_value("class-1 copies owed by port 0 after the reset", model.owed[0][1].size(), 0);
+    expect_value("class-0 copies owed by port 0 without credit", model.owed[0][0].size(), 1);
+    pulse_credit(0, 0, 1);
+    wait_quiet(2000);
+
+    // First credit after a MAC reset
+    $display("[%t] order: port 0 holds pick A ahead of B in class 0, credit at the 1st and 12th edge after a MAC reset",
+             $realtime);
+    restore_queue_credit();
+    fill_queue();
+    send_data(32'h1, 0);
+    send_data(32'h1, 0);
+    wait_items(400);
+    wait_cycles(40);
+    pulse_credit(0, 0, 2);
+    wait_cycles(40);
+    mac_reset(6, 1'b0);
+    model.credit[0][0] = 0;
+    ready_mode[0] = READY_ALWAYS;
+    early_data[6:0] = {3'd0, 4'd2};
+    early_valid[0] = 1'b1;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid[0] = 1'b0;
+    repeat (MAC_FIRST_TAKEN - 2) @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid[0] = 1'b1;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid[0] = 1'b0;
+    early_data[6:0] = 7'h0;
+    wait_quiet(2000);
+    expect_value("class-0 credit of port 0 after A and B", model.credit[0][0], 0);
+
+    mac_mode[0] = MAC_EAGER;
+    mac_mode[5] = MAC_EAGER;
+    set_capacity(0, 0, 16);
+    set_capacity(0, 1, 16);
+    set_capacity(5, 2, 16);
   endtask
 
   // East-column slot held by a copy without credit
@@ -1234,6 +1402,16 @@ module mca_tb;
     ecc_case("data bits 10 and 90", flip_first(10) | flip_second(90), '1, 0, 32);
     ecc_case("check bit 121 and parity bit 127", flip_first(121) | flip_second(127), 32'hFFFF_0000, 0, 16);
     ecc_case("data bit 3 and check bit 125", flip_first(3) | flip_second(125), 32'h0000_0101, 0, 2);
+
+    // Single flips where the Hamming column has bit 6 set, and every check and parity bit
+    $display("[%t] ecc: single flips of data bits 57 to 119 and of bits 120 to 127", $realtime);
+    ecc_case("data bit 57", flip_first(57), 32'h0000_00FF, 8, 0);
+    ecc_case("data bit 63", flip_second(63), 32'h8421_8421, 8, 0);
+    ecc_case("data bit 100", flip_first(100), 32'hF000_000F, 8, 0);
+    ecc_case("data bit 119", flip_second(119), '1, 32, 0);
+    for (int bit_index = 120; bit_index < 128; bit_index++)
+      ecc_case($sformatf("check or parity bit %0d", bit_index),
+               bit_index % 2 == 0 ? flip_first(bit_index) : flip_second(bit_index), 32'h1111_1111 << (bit_index % 4), 8, 0);
 
     // Injection written just before and just after data descriptors
     $display("[%t] ecc: injection between back-to-back data descriptors", $realtime);
