@@ -36,7 +36,7 @@ The plan was reviewed twice against the requirements before design work, by read
      - A slot written for port 12 only, with its class paused, is released by a segment report that sampled the east column before the write landed.
      - serious
      - The done bit is cleared at the write and set only from a report that arrives at least ``Y`` = 9 cycles after the slot's broadcast left the top.
-     - ``release`` (east-column-only descriptor in all four segment phases), slot model ownership property and its ``Y-1`` counterexample run
+     - ``release`` (east-column-only descriptor in all four segment phases), slot model ownership property and its ``Y = 8`` run, which must fail
    * - R6
      - ``rst_n`` falls in a descriptor burst and a transfer completes at the edge that the reset clears. Credit returns in the first cycles after ``mac_rst_n`` rises are lost.
      - serious
@@ -46,12 +46,12 @@ The plan was reviewed twice against the requirements before design work, by read
      - Pending flops behind a clock gate enabled only by a write or grant never see the synchronous reset, and a pending bit that powers up at 1 sends a copy of an unwritten entry.
      - serious
      - The clock gate wrapper opens while its domain's synchronized reset is asserted.
-     - Icarus four-state run from all-X (``make xcheck``), gate-level runs from random starts
+     - Not yet covered in the repository: the Icarus four-state run from all-X and the gate-level runs from random starts belong to the first full pass
    * - R8
      - With ``scan_en`` held at 1 in the flow, an ICG passes no edge in the timer, so shift paths into gated registers get no hold repair.
      - serious
      - The flow's constraints leave ``scan_en`` free. Only the sign-off mode files hold it.
-     - ``signoff run --only timing`` on the slice, hold in mode ``shift`` at the fast corner
+     - ``signoff run --only timing`` on the routed slice, hold in mode ``shift`` at the fast corner (not yet run, since the slice is not yet routed)
    * - S1
      - Only the core is reset while all eight class-0 credits of port 0 are held in the slice and the MAC is empty. A counter reset to 0 never recovers, and one reset to 8 overflows a MAC that still holds copies. A MAC reset alone has the same fault.
      - serious
