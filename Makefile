@@ -246,6 +246,10 @@ bench-256:
 	for test in $(BENCH_RUNS); do \
 	  echo "bench-256: run $$test"; \
 	  $(BENCH_256)/obj/Vmca_tb +test=$$test +period_ns=1.25 > $(BENCH_256)/$$test.log 2>&1 || true; \
-	  tail -n 1 $(BENCH_256)/$$test.log | grep -qx 'BENCH PASS' || { echo "bench-256: $$test failed"; tail -n 3 $(BENCH_256)/$$test.log; exit 1; }; \
+	  if grep -qx 'BENCH PASS' $(BENCH_256)/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_256)/$$test.log; then \
+	    echo "bench-256: $$test passed"; \
+	  else \
+	    echo "bench-256: $$test failed"; tail -n 5 $(BENCH_256)/$$test.log; exit 1; \
+	  fi; \
 	done
 	echo "bench-256: every run passed at 256 slots"

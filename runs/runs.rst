@@ -46,5 +46,15 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0 (trial global route)
      - not routed
      - 1,770.5
+   * - :doc:`top-place-2 <top_place_2>`
+     - ``mca_top``
+     - 192 slots
+     - detailed placement
+     - -1,293.4 (-43.5 functional)
+     - -10,252.2
+     - -7.4
+     - not routed
+     - not routed
+     - 1,722.7
 
-The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. The views of the placed 192-slot slice (``make abstract-slice``) replace it in the next top run.
+The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

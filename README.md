@@ -8,28 +8,30 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete: both levels are placed at full size from the first synthesis, with `SLOTS` = 192. Clock trees, routing and the whole sign-off run are open. Figures come from commit `FIGURES_COMMIT` and the runs recorded in [runs/runs.rst](runs/runs.rst).
+The design is **not signed off**. The trial netlist is complete: both levels are synthesized and placed at full size, with `SLOTS` set to 192 after the first synthesis. Clock trees, routing, GDS and the whole sign-off run are open, and so are the items in [signoff/pending](signoff/pending). The figures below come from commit `695ce56` and later, in the runs recorded in [runs/runs.rst](runs/runs.rst), and the bench figures from `signoff run --only bench` on the last commit.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +25.5 ps, top +14.0 ps after placement, ideal clocks | runs `slice-place-2`, `top-place-1` |
-| Hold at FF | 0 ps | open: slice -11.7 ps, top -133.8 ps before the clock tree | same runs |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +25.5 ps after placement with ideal clocks; top -43.5 ps on its worst functional path against the placed slice's views | runs `slice-place-2`, `top-place-2` |
+| Hold at FF | 0 ps | open: slice -11.7 ps, top -7.4 ps, both before the clock tree | same runs |
 | Egress MAC clock | 1.6 ns | constrained, not yet timed with a tree | `sdc/` |
 | Scan shift | 10 ns | constrained, not yet timed | `sdc/` |
-| Insertion delay at every flop and macro | at most 600 ps | open | |
-| Clock skew | at most 100 ps | open | |
-| SLVT share of cells | at most 35% | slice 18.3% placed, top 16.2% at synthesis | runs `slice-place-2`, `top-place-1` |
-| Slice outline | aspect 1.5 to 2.5, 50% start | 154.0 x 78.6 um die, 1.96:1, 50.0% at the floorplan | run `slice-place-2` |
-| Channels between slices | at most 10 um | 10 um spine and column channels | run `top-place-1` |
+| Insertion delay at every flop and macro | at most 600 ps | open, no tree yet | |
+| Clock skew | at most 100 ps | open, no tree yet | |
+| SLVT share of cells | at most 35% | slice 18.3% placed, top 7.0% placed | runs `slice-place-2`, `top-place-2` |
+| Slice outline | aspect 1.5 to 2.5, 50% start | die 154.0 x 78.6 um, 1.96:1, 50.0% at the floorplan | run `slice-place-2` |
+| Channels between slices | at most 10 um | 10 um spine, 5 um between columns | run `top-place-2` |
 | Static IR drop per rail | at most 2.5% (1.0% slice, 1.5% top) | open | |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
-| Withdrawn shape in netlists and DEF | none | none | `make check-slice` |
+| Withdrawn shape in netlists and DEF | none | none in the slice's netlists and DEF | `make check-slice` |
 | Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 | first synthesis |
 | Top cells (estimate) | about 10,000 | 8,955 | first synthesis at 192 slots |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
-Open items are listed with their figures in [signoff/pending](signoff/pending).
+The top's placed setup figure rests on timing views of the placed slice without its clock tree, so it is an estimate. In that run the top's flow constraints still timed `scan_en` into the slices' `mac_clk` scan flops as a same-period path (-1,293 ps). The constraints now bound it like the other crossings, and the top has not been placed again since.
+
+Mutants: with the bench as of commit `d43bead`, 26 of 30 and 14 of 20 were caught (the bars), and four survived. Two of them (a credit return at the edge before a write, and bit 6 of the corrector's syndrome compare) now have directed cases. The other two, a clock gate of one credit FIFO entry clocked on the falling edge and the held-slot term of the stage 2 discard, change only when an entry or a pick is loaded, not what leaves the ports, as far as has been worked out by reading the RTL. No test separates them yet.
 
 ## Tools
 
@@ -44,6 +46,7 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
 | `make place-top` | top synthesis and placement against the slice abstract |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
+| `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench and mutants, the slice flow, early sign-off of both levels |
 
 The test command is `.ci/run`.
