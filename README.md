@@ -31,7 +31,7 @@ The design is **not signed off**. The trial netlist is complete: both levels are
 
 The top's placed setup figure rests on timing views of the placed slice without its clock tree, so it is an estimate. In that run the top's flow constraints still timed `scan_en` into the slices' `mac_clk` scan flops as a same-period path (-1,293 ps). The constraints now bound it like the other crossings, and the top has not been placed again since.
 
-Mutants: with the bench as of commit `d43bead`, 26 of 30 and 14 of 20 were caught (the bars), and four survived. Two of them (a credit return at the edge before a write, and bit 6 of the corrector's syndrome compare) now have directed cases. The other two, a clock gate of one credit FIFO entry clocked on the falling edge and the held-slot term of the stage 2 discard, change only when an entry or a pick is loaded, not what leaves the ports, as far as has been worked out by reading the RTL. No test separates them yet.
+Mutants: the check passes its bars (26 of 30 and 14 of 20 caught) on the last commit, and four mutants survive. Directed cases were added for two of them, and a second mutant run on the last commit shows that neither case reaches the mutated instance yet. The credit-return sweep runs on port 5, and the mutant sits in port 6's refusal of the bypass after a credit return, so the sweep must run on every port. The ECC case flips data bits 57, 63, 100 and 119, while the mutant breaks the syndrome compare of one data bit, which only a single error at the bit whose column is that compare's column plus 64 shows, so every data bit from 57 to 119 must be flipped. The other two survivors, a clock gate of one credit FIFO entry clocked on the falling edge and the held-slot term of the stage 2 discard, change only when an entry or a pick is loaded, not what leaves the ports, as far as reading the RTL shows. No test separates them yet.
 
 ## Tools
 
