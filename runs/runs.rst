@@ -56,5 +56,15 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - not routed
      - not routed
      - 1,722.7
+   * - :doc:`top-place-3 <top_place_3>`
+     - ``mca_top``
+     - 192 slots
+     - detailed placement
+     - -89.3
+     - -486.6
+     - -7.5
+     - not routed
+     - not routed
+     - 1,730.7
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

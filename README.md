@@ -12,8 +12,8 @@ The design is **not signed off**. The trial netlist is complete: both levels are
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +25.5 ps after placement with ideal clocks; top -43.5 ps on its worst functional path against the placed slice's views | runs `slice-place-2`, `top-place-2` |
-| Hold at FF | 0 ps | open: slice -11.7 ps, top -7.4 ps, both before the clock tree | same runs |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +25.5 ps after placement with ideal clocks; top -89.3 ps, every worst path on `scan_en` reaching the slices | runs `slice-place-2`, `top-place-3` |
+| Hold at FF | 0 ps | open: slice -11.7 ps, top -7.5 ps, both before the clock tree | same runs |
 | Egress MAC clock | 1.6 ns | constrained, not yet timed with a tree | `sdc/` |
 | Scan shift | 10 ns | constrained, not yet timed | `sdc/` |
 | Insertion delay at every flop and macro | at most 600 ps | open, no tree yet | |
@@ -29,7 +29,7 @@ The design is **not signed off**. The trial netlist is complete: both levels are
 | Top cells (estimate) | about 10,000 | 8,955 | first synthesis at 192 slots |
 | Sign-off | SIGNOFF PASS at both levels | not run whole | |
 
-The top's placed setup figure rests on timing views of the placed slice without its clock tree, so it is an estimate. In that run the top's flow constraints still timed `scan_en` into the slices' `mac_clk` scan flops as a same-period path (-1,293 ps). The constraints now bound it like the other crossings, and the top has not been placed again since.
+The top's placed setup figure rests on timing views of the placed slice without its clock tree, so it is an estimate. Its worst paths all carry `scan_en` from the west edge to the eight slices, whose budgets between the levels do not yet add up (run `top-place-3`), and the worst functional path was not read.
 
 Mutants: the check passes its bars (26 of 30 and 14 of 20 caught) on the last commit, and four mutants survive. Directed cases were added for two of them, and a second mutant run on the last commit shows that neither case reaches the mutated instance yet. The credit-return sweep runs on port 5, and the mutant sits in port 6's refusal of the bypass after a credit return, so the sweep must run on every port. The ECC case flips data bits 57, 63, 100 and 119, while the mutant breaks the syndrome compare of one data bit, which only a single error at the bit whose column is that compare's column plus 64 shows, so every data bit from 57 to 119 must be flipped. The other two survivors, a clock gate of one credit FIFO entry clocked on the falling edge and the held-slot term of the stage 2 discard, change only when an entry or a pick is loaded, not what leaves the ports, as far as reading the RTL shows. No test separates them yet.
 
