@@ -21,4 +21,4 @@ The die is 703.3 by 189.0 um, set by the placed slice outline of ``slice-place-1
 
 The slice view of this run is an estimate: its LEF came from the placed 256-slot slice and its timing from a scalar model with 250 ps of slice clock latency, so the figures will move with the real views.
 
-.. image:: pictures/mca_top_placed.png
+

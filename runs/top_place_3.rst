@@ -14,3 +14,5 @@ The worst paths are still ``scan_en``, now into both clocks' scan flops of the s
            -83.2   slack (VIOLATED)
 
 The top gives ``scan_en`` the 625 ps budget of the scan pins and then takes about 244 ps to spread it over the 656 um die, while the slice's constraints expect it at 775 ps. The two budgets do not add up for a pin that reaches eight slices across the die. The next run needs a split that leaves the top its distribution, for example a later slice budget for ``scan_en`` with the slice's internal tree held to what remains. The worst functional path was not read in this run, because every reported path ends on ``scan_en``.
+
+.. image:: pictures/mca_top_placed.png
