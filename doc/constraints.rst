@@ -111,7 +111,7 @@ The budgets of the top are those of the specification.
      - 625 ps
    * - ``scan_en``
      - ``clk``
-     - 625 ps
+     - 375 ps
      -
 
 In ``shift`` every port takes 5000 ps, half the period.
@@ -173,13 +173,18 @@ A port that reaches the die edge keeps the budget of the top, and adds the port 
      - 50 ps
      - 100 ps
      - 790 ps
-   * - ``scan_in``, ``scan_out``, ``scan_en``
+   * - ``scan_in``, ``scan_out``
      - 625 ps
      - 50 ps
      - 100 ps
      - 775 ps
+   * - ``scan_en``
+     - 375 ps
+     - 300 ps
+     - 100 ps
+     - 775 ps
 
-The port strip allows for a ``BUFx4`` into 10 fF and a few microns of wire. ``egr_ready`` is the only slice input that is not registered at the boundary, and its 560 ps inside the slice cover the pop logic of the output queues. Chains 0 to 3 of the slice shift on ``clk`` and chain 4 on ``mac_clk``. ``scan_en`` is counted from ``mac_clk`` in the slice, so that its paths into the ``clk`` registers fall under the bound on crossings from ``mac_clk`` to ``clk`` below, and not under a check between the closest edges of the two clocks (100 ps apart at most).
+The port strip allows for a ``BUFx4`` into 10 fF and a few microns of wire. ``scan_en`` is the exception, because it enters with the clocks at the middle of the north edge and fans out over the whole die to the eight slices. Its tree took about 244 ps on the placed top (run top-place-3), so it is given 300 ps in place of the strip, and the top's budget at its pin is 375 ps. ``egr_ready`` is the only slice input that is not registered at the boundary, and its 560 ps inside the slice cover the pop logic of the output queues. Chains 0 to 3 of the slice shift on ``clk`` and chain 4 on ``mac_clk``. ``scan_en`` is counted from ``mac_clk`` in the slice, so that its paths into the ``clk`` registers fall under the bound on crossings from ``mac_clk`` to ``clk`` below, and not under a check between the closest edges of the two clocks (100 ps apart at most).
 
 In ``shift`` the spine ports take 5000 ps and the ports through the strip 5150 ps. The budgets of the slice are not locked, and they stand in ``signoff/mca_slice.toml``.
 

@@ -44,7 +44,9 @@ set_output_delay {*}$mac -max 625 [get_ports $mac_scan_out]
 set_output_delay {*}$mac -min 0 [get_ports $mac_scan_out]
 
 # Scan enable
-set_input_delay {*}$core -max 625 [get_ports scan_en]
+# The enable fans out from the north edge to all eight slices, so it takes a
+# smaller budget at the pin than the scan data
+set_input_delay {*}$core -max 375 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Bound scan enable into the slices' mac_clk scan flops like the other crossings

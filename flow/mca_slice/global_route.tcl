@@ -1,0 +1,47 @@
+# Slice global route
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+set ::clock_tree_built 1
+load_stage post_cts
+correlate_wire_rc
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+
+# Reserve part of each layer's tracks
+dict for {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and report congestion by layer. The router fails on any overflow
+# that its extra iterations leave.
+pin_access
+global_route -congestion_report_file $stage_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+budget_scan_enable
+free_hold_buffers
+report_slack "global route"
+
+# Repair on the routed parasitics, then legalize and route what moved. A
+# second round takes back what legalization and rerouting cost.
+set_max_fanout $repair_max_fanout [current_design]
+repair_design
+for {set round 1} {$round <= 2} {incr round} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  report_slack "global route repair $round"
+}
+check_placement -verbose
+
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_stage global_route [list "overflow 0"]
+save_stage global_route
