@@ -43,14 +43,15 @@ SLICE_SDC ?= sdc/mca_slice.sdc
 # DFFHQx4 is barred because it has no scan twin.
 SLICE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/mca_slice/config.mk \
+# The thread count stays out of the stamp, since synthesis gives the same
+# netlist at any count
+SLICE_ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/mca_slice/config.mk \
   WORK_HOME=$(CURDIR)/$(SLICE)/orfs \
   PLATFORM_DIR=$(CURDIR)/$(KIT) \
-  NUM_CORES=$(THREADS) \
   VERILOG_FILES="$(abspath $(SLICE_VERILOG))" \
   SDC_FILE=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
+SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) $(SLICE_ORFS_SETTINGS)
 SLICE_RESULTS := $(SLICE)/orfs/results/asap7/mca_slice/base
 
 # Own OpenROAD steps run from the project root, where the SDC finds its parts
@@ -61,7 +62,7 @@ SLICE_OPENROAD := KIT_DIR=$(KIT) STAGE_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREAD
 synth-slice: $(SLICE)/synth.v
 
 $(STAMPS)/mca_slice.synth.hash: $(KIT).removed FORCE
-	@STAMP_TEXT='$(SLICE_ORFS)' $(STAMP) $@ $(STAMPS)/kit.hash flow/mca_slice/config.mk \
+	@STAMP_TEXT='$(SLICE_ORFS_SETTINGS)' $(STAMP) $@ $(STAMPS)/kit.hash flow/mca_slice/config.mk \
 	  flow/common/rtl_files.sh $(SLICE_VERILOG) $(SLICE_SDC)
 
 $(SLICE)/synth.v: $(STAMPS)/mca_slice.synth.hash
@@ -226,6 +227,9 @@ $(SLICE_ABSTRACT)/mca_slice_slow.lib $(SLICE_ABSTRACT)/mca_slice_typical.lib $(S
 
 # Top level
 include flow/mca_top/top.mk
+
+# Four-state reset check and scan shift simulation
+include tb/checks.mk
 
 # The testbench at the other end of the accepted ring sizes. The design is
 # built at 192 slots, so this copies the RTL with SLOTS at 256 and runs every

@@ -46,7 +46,7 @@ The plan was reviewed twice against the requirements before design work, by read
      - Pending flops behind a clock gate enabled only by a write or grant never see the synchronous reset, and a pending bit that powers up at 1 sends a copy of an unwritten entry.
      - serious
      - The clock gate wrapper opens while its domain's synchronized reset is asserted.
-     - Not yet covered in the repository: the Icarus four-state run from all-X and the gate-level runs from random starts belong to the first full pass
+     - ``make xcheck`` (Icarus from all-X, with a gate model that stays shut while its enable is unknown), seen to fail on the ``clock_gate_without_reset`` case of ``make xcheck-cases``
    * - R8
      - With ``scan_en`` held at 1 in the flow, an ICG passes no edge in the timer, so shift paths into gated registers get no hold repair.
      - serious

@@ -37,8 +37,10 @@ Build it with Verilator from the project root, with the RTL files in the order o
      - Period of ``clk`` in ns. ``mac_clk`` always runs at 1.6 ns.
    * - ``+verbose``
      - Prints every accepted descriptor and packet and every copy, for debugging a failure
+   * - ``+max_errors=N``
+     - Errors after which a run stops, 5 by default
 
-A run prints its steps as it goes and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. Every error line starts with ``ERROR`` and the simulation time. A run stops after five errors, and a watchdog stops it after 40,000 core cycles (60,000 for ``workload``). Each run also prints ``FIGURE cycles``, its length in core cycles.
+A run prints its steps as it goes and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. Every error line starts with ``ERROR`` and the simulation time. A run stops after five errors (``+max_errors``), and a watchdog stops it after 40,000 core cycles (60,000 for ``workload``). Each run also prints ``FIGURE cycles``, its length in core cycles.
 
 Both resets are held low from time 0 for eight ``mac_clk`` cycles. ``mac_rst_n`` rises first and ``rst_n`` shortly after, so every run starts with the credit window of the interface.
 
@@ -49,7 +51,7 @@ The buffer manager offers descriptors from a queue in order. A data descriptor t
 
 Each egress sink drives ``egr_ready`` high, low or at random with a set probability. ``free_ready`` is driven the same way.
 
-The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 12th ``mac_clk`` edge after the later reset rises. At that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random. Directed cases can also send a single return at a chosen ``mac_clk`` edge outside the MAC model.
+The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 12th ``mac_clk`` edge after the later reset rises. At that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random. Directed cases can also send a single return at a chosen ``mac_clk`` edge outside the MAC model. The two clocks repeat their phase every 40 ns, so a sweep that places a return against an acceptance first waits for one fixed phase of ``mac_clk`` to ``clk``. Each step of the sweep then moves the acceptance by exactly one ``clk`` cycle against the return, and no cycle is skipped.
 
 Reference model and checks
 --------------------------
@@ -113,8 +115,8 @@ Runs
      - Every idle-port copy exactly 7 cycles, the longest (``FIGURE first_copy_cycles``) at most 12. Each case must give a minimum number of idle-port samples, so that a change in the classification cannot empty it.
      - R4, S3
    * - ``order``
-     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Port 5 owing class-2 slot X without credit while Y arrives, with one credit taken from 12 ``mac_clk`` cycles before Y's acceptance to 8 after, one trial per offset. Port 0 without class-0 credit receiving one descriptor and two credits, taken from 3 cycles before to 5 after the acceptance. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 12th ``mac_clk`` edge after it.
-     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken within one ``mac_clk`` cycle of its intended offset, X before Y, exactly one copy with two credits. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
+     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 11 after, one trial per ``clk`` cycle. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 7 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 12th ``mac_clk`` edge after it.
+     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken at its intended edge and each descriptor accepted as offered, X before Y, exactly one copy with two credits. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
      - R1, R2, R3
    * - ``release``
      - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots.
@@ -129,7 +131,7 @@ Runs
      - Every owed copy sent once, a return taken at the 12th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit.
      - R6, S1
    * - ``ecc``
-     - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, single flips of data bits 57, 63, 100 and 119 (Hamming columns with bit 6 set) and of every check bit and the parity bit (120 to 127), each on its own descriptor, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.
+     - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, a single flip of each of the 128 codeword bits, each on its own descriptor to all 32 ports, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.
      - Exact records after single flips, copies still sent after double flips, counts per copy, ``ECC_INJECT`` back to 0, write-clear.
      - ECC
    * - ``registers``
@@ -144,6 +146,68 @@ Runs
      - Descriptors out of ring order, beyond ``SLOTS``, and for a live slot (before and at its turn in ring order), then 500 random items mixing data, raw descriptors, reserved operations, reads, port disables and injections (``+seed``).
      - Drops counted, ring not advanced, state after random traffic.
      - S2, protocol errors
+
+Bench cases
+-----------
+
+Each check of the bench has been seen to fail on a copy of the RTL that breaks one rule. The cases are patches in ``tests/cases/bench``, and ``make bench-cases`` (in ``tb/bench.mk``) applies each one to a copy under ``build/bench_cases``, builds it with Verilator as the sign-off builds the bench, runs the named run and fails unless that run fails with the expected error. Each case takes a few minutes to build. ``BENCH_THREADS`` sets the build threads (2 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Case
+     - Broken rule
+     - Caught by
+   * - ``lost_copy``
+     - Port 31 never owes slot 5
+     - Class order of the scoreboard
+   * - ``duplicate_copy``
+     - A copy is sent again after its transfer
+     - Second copy of a record
+   * - ``class_order``
+     - Stage 2 ignores the ring position after a wrap
+     - Class order of the scoreboard
+   * - ``wrong_slot``
+     - A read of slot 7 addresses slot 6
+     - Record not owed, or sent twice
+   * - ``credit_negative``
+     - Class 5 is granted without credit (the RTL's counter assertion is removed)
+     - Copy without credit
+   * - ``slow_first_copy``
+     - Every copy waits six cycles in the output queue
+     - Bound of ``FIGURE first_copy_cycles``
+   * - ``slow_store``
+     - No read in the cycle after a write
+     - Bound of ``FIGURE copies_per_kcycle``
+   * - ``egress_hold``
+     - The head of an output queue is reloaded while it waits
+     - Assertion ``a_egress_hold``
+   * - ``free_hold``
+     - ``free_valid`` of a release drops while it waits
+     - Assertion ``a_free_hold``
+   * - ``free_kind``
+     - The release of slot 3 carries kind 11
+     - Assertion ``a_free_kind``
+   * - ``one_in_two``
+     - The ingress takes descriptors in back-to-back cycles
+     - Assertion ``a_one_in_two``
+
+Mutant survivors
+----------------
+
+Two mutants of the sign-off's draw survive every run. Both change only when state inside the block is loaded, and no sequence at the ports that keeps the interface's rules tells them apart from the design.
+
+The first inverts the clock of the clock gate of one credit FIFO entry (entry 3 of ``mca_credit_fifo``). The gate then latches its enable while ``mac_clk`` is high and opens on the falling edge. Its enable and the write data come from registers on the rising edge of ``mac_clk``, so the entry takes the same word half a ``mac_clk`` cycle earlier than it would at the next rising edge. The read side reads an entry only after the synchronized write pointer has passed it, which is later than that rising edge. The old word of the entry would be read in the half cycle between only with all four entries full, which the rule of at most one return in two ``mac_clk`` cycles excludes and an assertion in the FIFO checks.
+
+The second removes ``pick_valid`` from the stage 2 discard of ``mca_search`` (``pick_valid && result_slot == pick_slot``). Stage 2 names the pick held in its own cycle only in the first cycle of that pick, because the held pick is masked from stage 1. Without the term, a pick that is granted in its first cycle is loaded once more. Its pending bit is already clear, so it is not ready, gets no grant and is dropped in the next cycle. For that one cycle ``pick_valid`` stays high, which blocks the write bypass of the port and makes stage 1 ask for two credits in the pick's class. A descriptor that meets that cycle then takes the search instead of the bypass and leaves a few cycles later. The port was granted a copy two cycles after the acceptance of that descriptor, so it still owed a copy of a class with credit and was not idle, and the interface gives no latency for such a port. Copies, credit and the order within each class are the same, and the sustained workload still gives 800 copies in 1000 cycles because no port is idle in it. A test that caught this mutant would have to fix a latency that the interface leaves free.
+
+Four-state and scan shift runs
+------------------------------
+
+``make xcheck`` runs the whole top in Icarus from an all-unknown state. Both resets are held for at least eight cycles of their clocks and then released, and after eight idle cycles and again after one descriptor to all 32 ports no control output of the top (``desc_ready``, ``free_valid``, ``egr_valid``, ``scan_out``), no valid register, no pending bit and no credit counter of any slice may be unknown (7,884 bits at each check). The run is made twice, once with the clock gate model of the other benches and once with a model that stays shut while its enable is unknown, because an unknown pulse from the first model acts as a clock edge and would load the reset into a gated register whose gate never opened. ``make xcheck-cases`` applies each patch of ``tests/cases/xcheck`` to a copy of the RTL and must see the check fail: a credit counter without its reset, and a clock gate that stays shut in reset (review finding R7), which only the second model shows.
+
+``make scan-shift`` traces every chain of the gate-level netlist from its ``scan_in`` to its ``scan_out`` port through the scan flops, and then shifts a pattern through every chain in Icarus with ``scan_en`` high and both resets inactive. The output must stay unknown until one edge before the traced length and then carry the pattern, with the chain's polarity (the scan flops have only an inverting output). The slice is read from its routed netlist, and the top with the slice's netlist below it. ``make scan-shift-cases`` cuts a chain, swaps two scan inputs, and holds the enable low in copies of the slice netlist, and must see each one fail.
 
 Not checked
 -----------
