@@ -121,7 +121,8 @@ $(eval $(call slice_late_step,cts,$(SLICE)/detail_place.odb,cts))
 $(eval $(call slice_late_step,post_cts,$(SLICE)/cts.odb,post_cts))
 $(eval $(call slice_late_step,global_route,$(SLICE)/post_cts.odb,global_route))
 $(eval $(call slice_late_step,detail_route,$(SLICE)/global_route.odb,detail_route))
-$(eval $(call slice_late_step,final,$(SLICE)/detail_route.odb,finish))
+$(eval $(call slice_late_step,eco,$(SLICE)/detail_route.odb,eco))
+$(eval $(call slice_late_step,final,$(SLICE)/eco.odb,finish))
 
 # Stream the slice with the platform's layer map, keeping the cells as
 # instances. The technology file names its LEFs from the DEF's folder, since
@@ -145,8 +146,8 @@ $(SLICE)/final.gds: $(STAMPS)/mca_slice.gds.hash $(SLICE_LYT)
 	GDS_ALLOW_EMPTY='fakeram_256x64' klayout -zz -rd design_name=mca_slice \
 	  -rd in_def=$(SLICE)/final.def -rd tech_file=$(SLICE_LYT) -rd layer_map= -rd seal_file= \
 	  -rd in_files="$(foreach flavour,$(SLICE_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	  -rd out_file=$@.partial -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/gds.log
-	mv $@.partial $@
+	  -rd out_file=$(SLICE)/final.partial.gds -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/gds.log
+	mv $(SLICE)/final.partial.gds $@
 
 # Layout picture of the routed slice
 $(STAMPS)/mca_slice.routed_picture.hash: $(SLICE)/final.odb FORCE
@@ -175,7 +176,7 @@ $(SLICE_VIEWS)/mca_slice_slow.lib $(SLICE_VIEWS)/mca_slice_typical.lib $(SLICE_V
 
 .PHONY: cts-slice route-slice gds-slice views-slice
 cts-slice: place-slice $(SLICE)/post_cts.odb
-route-slice: cts-slice $(SLICE)/detail_route.odb
+route-slice: cts-slice $(SLICE)/eco.odb
 gds-slice: route-slice $(SLICE)/final.gds $(SLICE)/routed.png
 views-slice: gds-slice $(SLICE_VIEWS)/mca_slice.lef
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of a level's flow, with its last stage. Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks before the clock tree. Area is the standard-cell area without the banks or the slices. A run that decided something has a record, linked in the first column.
+Each row is one run of a level's flow, with its last stage. Slack is at the slow corner (setup) and the fast corner (hold), with ideal clocks before the clock tree and the flow's own extraction after routing. Area is the standard-cell area without the banks or the slices. A run that decided something has a record, linked in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +36,26 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - not routed
      - not routed
      - 4,702.2
+   * - :doc:`slice-route-1 <slice_route_1>`
+     - ``mca_slice``
+     - 192 slots
+     - detailed route (fill failed)
+     - -91.9
+     - -14,923.9
+     - +0.9
+     - 0
+     - 0 (router)
+     - 5,046.9
+   * - :doc:`slice-route-2 <slice_route_2>`
+     - ``mca_slice``
+     - 192 slots
+     - GDS and views, after the ECO stage
+     - +8.0
+     - 0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 5,081.6
    * - :doc:`top-place-1 <top_place_1>`
      - ``mca_top``
      - 192 slots
