@@ -232,6 +232,9 @@ include flow/mca_top/top.mk
 # Four-state reset check and scan shift simulation
 include tb/checks.mk
 
+# The testbench on its bad inputs
+include tb/bench.mk
+
 # The testbench at the other end of the accepted ring sizes. The design is
 # built at 192 slots, so this copies the RTL with SLOTS at 256 and runs every
 # run of the bench on it.

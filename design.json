@@ -39,7 +39,7 @@
     "files": ["tb/mca_ref_pkg.sv", "tb/mca_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 41,
+    "seconds": 30,
     "plusargs": ["+test=workload", "+test=latency", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol"]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

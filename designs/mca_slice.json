@@ -29,7 +29,7 @@
     "files": ["rtl/mca_broadcast.sv", "rtl/mca_config.sv", "rtl/mca_find_first.sv", "rtl/mca_free_return.sv", "rtl/mca_ingress.sv", "rtl/mca_release.sv", "rtl/mca_secded_enc.sv", "rtl/mca_slot_decode.sv", "rtl/mca_spine_column.sv", "rtl/mca_top.sv", "tb/mca_ref_pkg.sv", "tb/mca_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 41,
+    "seconds": 30,
     "plusargs": ["+test=workload", "+test=latency", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol"],
     "instance": "dut.u_slice_0"
   },

@@ -150,7 +150,7 @@ Runs
 Bench cases
 -----------
 
-Each check of the bench has been seen to fail on a copy of the RTL that breaks one rule. The cases are patches in ``tests/cases/bench``, and ``make bench-cases`` (in ``tb/bench.mk``) applies each one to a copy under ``build/bench_cases``, builds it with Verilator as the sign-off builds the bench, runs the named run and fails unless that run fails with the expected error. Each case takes a few minutes to build. ``BENCH_THREADS`` sets the build threads (2 by default).
+Each check of the bench has been seen to fail on a copy of the RTL that breaks one rule. The cases are patches in ``tests/cases/bench``, and ``make bench-cases`` (in ``tb/bench.mk``) applies each one to a copy under ``build/bench_cases``, builds it with Verilator as the sign-off builds the bench, runs the named run and fails unless that run fails with the expected error. The copies are compiled without C++ optimization, so that each case builds in about a minute, and the runs are slower than usual. ``BENCH_THREADS`` sets the build threads (2 by default).
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ Each check of the bench has been seen to fail on a copy of the RTL that breaks o
      - Caught by
    * - ``lost_copy``
      - Port 31 never owes slot 5
-     - Class order of the scoreboard
+     - Copy still owed once traffic has stopped
    * - ``duplicate_copy``
      - A copy is sent again after its transfer
      - Second copy of a record

@@ -12,6 +12,9 @@ module mca_tb;
   localparam int MAC_UNSURE_EDGE = 11;
   localparam int MAC_FIRST_TAKEN = 12;
 
+  // Clk cycles from a sweep's mac_clk anchor to its return, which comes 20 mac_clk cycles later
+  localparam int RETURN_CYCLES = 25;
+
   // Egress ready modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
@@ -957,64 +960,126 @@ module mca_tb;
     starve(p, c);
   endtask
 
-  // Send one return at the next mac_clk edge, bypassing the MAC model
-  task automatic pulse_credit(int p, int c, int count);
+  // Send one return to each port of a bitmap at the next mac_clk edge, bypassing the MAC model
+  task automatic pulse_credits(logic [31:0] ports, int c, int count);
     @(negedge mac_clk);
-    early_data[7 * p +: 7] = {c[2:0], count[3:0]};
-    early_valid[p] = 1'b1;
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        early_data[7 * p +: 7] = {c[2:0], count[3:0]};
+    early_valid = early_valid | ports;
     @(posedge mac_clk);
     #(MAC_PERIOD_NS / 4.0);
-    early_valid[p] = 1'b0;
-    early_data[7 * p +: 7] = 7'h0;
+    early_valid = early_valid & ~ports;
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        early_data[7 * p +: 7] = 7'h0;
   endtask
 
-  // One credit return placed a number of mac_clk cycles from a descriptor's acceptance
-  task automatic credit_at_write(int p, int c, bit owe_older, int count, int offset);
-    realtime delay;
-    real distance;
+  task automatic pulse_credit(int p, int c, int count);
+    pulse_credits(32'h1 << p, c, count);
+  endtask
+
+  // Spend the credit of one class on every port and stop its returns
+  task automatic starve_all(int c);
+    int rounds;
+    int most;
+    logic [31:0] bitmap;
+    for (int p = 0; p < PORT_COUNT; p++)
+      set_capacity(p, c, 0);
+    rounds = 0;
+    do begin
+      most = 0;
+      for (int p = 0; p < PORT_COUNT; p++)
+        if (model.credit[p][c] > most)
+          most = model.credit[p][c];
+      for (int i = 0; i < most; i++) begin
+        bitmap = '0;
+        for (int p = 0; p < PORT_COUNT; p++)
+          bitmap[p] = model.credit[p][c] > i;
+        send_data(bitmap, c);
+      end
+      wait_quiet(4000);
+      wait_cycles(30);
+      rounds++;
+    end while (most > 0 && rounds < 8);
+    for (int p = 0; p < PORT_COUNT; p++)
+      expect_value($sformatf("credit of port %0d class %0d after starving it", p, c), model.credit[p][c], 0);
+  endtask
+
+  // Time of the last clk edge, to find a fixed phase of mac_clk
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  // Wait for a mac_clk edge at one fixed phase to clk. At 1.25 and 1.6 ns the clocks repeat their
+  // phases every 40 ns, so a sweep that starts here steps the acceptance exactly one clk cycle a trial.
+  task automatic align_mac_phase();
+    real phase;
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge mac_clk);
+      edges++;
+      phase = $realtime - clk_rise_time - 0.3 * period_ns;
+    end while ((phase < 0.0 || phase >= 0.05) && edges < 200);
+  endtask
+
+  // One return to every port of a bitmap at one mac_clk edge, one clk cycle step of the acceptance
+  task automatic credit_at_write(logic [31:0] ports, int c, bit owe_older, int count, int delta);
+    realtime return_time;
+    realtime push_time;
     wait_items(1000);
     if (owe_older) begin
-      send_data(32'h1 << p, c);
+      send_data(ports, c);
       wait_items(400);
     end
     wait_cycles(40);
     while (model.live[model.next_slot])
       wait_cycles(1);
-    expect_value($sformatf("credit of port %0d class %0d before the write", p, c), model.credit[p][c], 0);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        expect_value($sformatf("credit of port %0d class %0d before the write", p, c), model.credit[p][c], 0);
 
-    // The descriptor is offered after 16 negedges and accepted 1.5 cycles later
-    @(negedge clk);
-    delay = 17.5 * period_ns + offset * MAC_PERIOD_NS - MAC_PERIOD_NS;
-    if (delay < 0.0)
-      delay = 0.0;
+    // Return at the 20th mac_clk edge after the anchor, acceptance about delta cycles after it
+    align_mac_phase();
+    return_time = $realtime + 20 * MAC_PERIOD_NS;
     fork
       begin
-        wait_cycles(16);
-        send_data(32'h1 << p, c);
+        wait_cycles(RETURN_CYCLES + delta);
+        push_time = $realtime;
+        send_data(ports, c);
       end
       begin
-        #(delay);
-        pulse_credit(p, c, count);
+        repeat (19) @(posedge mac_clk);
+        pulse_credits(ports, c, count);
       end
     join
     wait_items(400);
 
-    // Check that the return was taken where the sweep intends
-    distance = (model.last_return[p] - last_accept_time) / MAC_PERIOD_NS;
-    if (distance < offset - 1.0 || distance > offset + 1.0)
-      model.error($sformatf("credit return taken %0.2f mac_clk cycles from the acceptance, intended %0d",
-                            distance, offset));
+    // Check that the return and the acceptance came where the sweep intends
+    if (last_accept_time - push_time > 1.6 * period_ns)
+      model.error($sformatf("descriptor at step %0d accepted %0.2f ns after its offer", delta,
+                            last_accept_time - push_time));
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p] && (model.last_return[p] < return_time - 0.1 || model.last_return[p] > return_time + 0.1))
+        model.error($sformatf("port %0d took the return of step %0d at %t, intended %t", p, delta, model.last_return[p],
+                              return_time));
     wait_cycles(60);
-    expect_value($sformatf("copies owed by port %0d at offset %0d", p, offset), model.owed[p][c].size(),
-                 owe_older ? 1 : 0);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        expect_value($sformatf("copies owed by port %0d at step %0d", p, delta), model.owed[p][c].size(),
+                     owe_older ? 1 : 0);
 
     // Drain what is left with exact credit
     if (owe_older)
-      pulse_credit(p, c, 1);
+      pulse_credits(ports, c, 1);
     else
-      send_data(32'h1 << p, c);
+      send_data(ports, c);
     wait_quiet(2000);
-    expect_value($sformatf("credit of port %0d class %0d after offset %0d", p, c, offset), model.credit[p][c], 0);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        expect_value($sformatf("credit of port %0d class %0d after step %0d", p, c, delta), model.credit[p][c], 0);
   endtask
 
   // Fill port 0's output queue with two class-2 copies while egr_ready[0] is low
@@ -1093,19 +1158,27 @@ module mca_tb;
     wrapped_ring(RING_SLOTS / 2 + 8, 20, 4);
     set_capacity(20, 4, 16);
 
-    // Credit return swept around a write behind an owed slot
-    $display("[%t] order: port 5 owes class-2 slot X, one credit from 12 mac_clk cycles before Y to 8 after", $realtime);
-    starve(5, 2);
-    mac_mode[5] = MAC_HOLD;
-    for (int offset = -12; offset <= 8; offset++)
-      credit_at_write(5, 2, 1'b1, 1, offset);
+    // Credit return swept around a write behind an owed slot, on every port at once
+    $display("[%t] order: every port owes class-2 slot X, one credit from 16 cycles before Y's acceptance to 11 after",
+             $realtime);
+    starve_all(2);
+    all_hold();
+    for (int delta = -16; delta <= 11; delta++)
+      credit_at_write('1, 2, 1'b1, 1, delta);
 
     // Two credits around the write of a single slot
-    $display("[%t] order: port 0 class 0, two credits from 3 mac_clk cycles before the write to 5 after", $realtime);
-    starve(0, 0);
-    mac_mode[0] = MAC_HOLD;
-    for (int offset = -3; offset <= 5; offset++)
-      credit_at_write(0, 0, 1'b0, 2, offset);
+    $display("[%t] order: every port without class-0 credit, two credits from 4 cycles before the write to 7 after",
+             $realtime);
+    all_eager();
+    starve_all(0);
+    all_hold();
+    for (int delta = -4; delta <= 7; delta++)
+      credit_at_write('1, 0, 1'b0, 2, delta);
+    all_eager();
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      set_capacity(p, 0, 16);
+      set_capacity(p, 2, 16);
+    end
 
     // Owed slots on both sides of a group boundary
     $display("[%t] order: port 0 owes class-1 slots 15 and 16 with slot 17 oldest", $realtime);
@@ -1403,15 +1476,17 @@ module mca_tb;
     ecc_case("check bit 121 and parity bit 127", flip_first(121) | flip_second(127), 32'hFFFF_0000, 0, 16);
     ecc_case("data bit 3 and check bit 125", flip_first(3) | flip_second(125), 32'h0000_0101, 0, 2);
 
-    // Single flips where the Hamming column has bit 6 set, and every check and parity bit
-    $display("[%t] ecc: single flips of data bits 57 to 119 and of bits 120 to 127", $realtime);
-    ecc_case("data bit 57", flip_first(57), 32'h0000_00FF, 8, 0);
-    ecc_case("data bit 63", flip_second(63), 32'h8421_8421, 8, 0);
-    ecc_case("data bit 100", flip_first(100), 32'hF000_000F, 8, 0);
-    ecc_case("data bit 119", flip_second(119), '1, 32, 0);
-    for (int bit_index = 120; bit_index < 128; bit_index++)
-      ecc_case($sformatf("check or parity bit %0d", bit_index),
-               bit_index % 2 == 0 ? flip_first(bit_index) : flip_second(bit_index), 32'h1111_1111 << (bit_index % 4), 8, 0);
+    // Single flips of every codeword bit, each on its own descriptor to every port
+    $display("[%t] ecc: single flips of each of the 128 codeword bits", $realtime);
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      write_register(ADDR_ECC_INJECT, bit_index % 2 == 0 ? flip_first(bit_index) : flip_second(bit_index));
+      send_data('1);
+    end
+    settle_counters();
+    check_register(ADDR_ECC_CORRECTED);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value("corrected copies of the single flips", model.ecc_corrected, 128 * PORT_COUNT);
+    write_register(ADDR_ECC_CORRECTED, 32'h0);
 
     // Injection written just before and just after data descriptors
     $display("[%t] ecc: injection between back-to-back data descriptors", $realtime);
@@ -1677,6 +1752,7 @@ module mca_tb;
     int watchdog_cycles;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     rng_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);

@@ -1,0 +1,48 @@
+# Testbench cases
+
+BUILD ?= build
+BENCH_CASE_DIR := $(BUILD)/bench_cases
+BENCH_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/bench/*.patch))))
+BENCH_CASE_TARGETS := $(addprefix bench-case-,$(BENCH_CASES))
+BENCH_THREADS ?= 2
+
+# Build as the sign-off builds the bench
+BENCH_VERILATOR := verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique -DFUNCTIONAL --top-module mca_tb --output-groups $(BENCH_THREADS) \
+  --output-split-cfuncs 1000
+BENCH_FILES := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/mca_ref_pkg.sv tb/mca_tb.sv
+
+.PHONY: bench-cases $(BENCH_CASE_TARGETS)
+bench-cases: $(BENCH_CASE_TARGETS)
+	@echo "bench-cases: all $(words $(BENCH_CASES)) cases caught"
+
+# The patch header names the run that must fail (Run:) and a pattern of its error (Expect:)
+$(BENCH_CASE_TARGETS): bench-case-%:
+	@case_dir=$(BENCH_CASE_DIR)/$*; \
+	patch_file=tests/cases/bench/$*.patch; \
+	run=$$(sed -n 's/^Run: //p' $$patch_file); \
+	expect=$$(sed -n 's/^Expect: //p' $$patch_file); \
+	echo "bench-cases: $*: $$(head -n 1 $$patch_file)"; \
+	rm -rf $$case_dir; \
+	mkdir -p $$case_dir; \
+	cp -r rtl $$case_dir/; \
+	patch -s --batch -p1 -d $$case_dir < $$patch_file; \
+	echo "bench-cases: $*: building the patched copy"; \
+	if ! { $(BENCH_VERILATOR) -Mdir $$case_dir/obj $$(flow/common/rtl_files.sh mca_top $$case_dir/rtl) $(BENCH_FILES) && \
+	    $(MAKE) -s -C $$case_dir/obj -f Vmca_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O1; } \
+	    > $$case_dir/build.log 2>&1; then \
+	  echo "bench-cases: $*: build failed, see $$case_dir/build.log"; \
+	  exit 1; \
+	fi; \
+	echo "bench-cases: $*: running $$run"; \
+	$$case_dir/obj/Vmca_tb +verilator+seed+1 $$run +period_ns=1.25 > $$case_dir/run.log 2>&1 || true; \
+	if grep -qx 'BENCH PASS' $$case_dir/run.log; then \
+	  echo "bench-cases: $*: MISSED, the run passed"; \
+	  exit 1; \
+	fi; \
+	if ! grep -qE -- "$$expect" $$case_dir/run.log; then \
+	  echo "bench-cases: $*: MISSED, the run failed without '$$expect'"; \
+	  tail -n 5 $$case_dir/run.log; \
+	  exit 1; \
+	fi; \
+	echo "bench-cases: $*: caught: $$(grep -m 1 -E -- "$$expect" $$case_dir/run.log)"
