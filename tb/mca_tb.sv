@@ -1775,10 +1775,14 @@ module mca_tb;
       end
     join_none
 
-    // Reset both domains from power-up
+    // Reset both domains from power-up. The design's own assertions stay off
+    // until the reset synchronizers have passed the reset on, because every
+    // register starts at an arbitrary value in a gate-level run.
+    $assertoff;
     rst_n = 1'b0;
     mac_rst_n = 1'b0;
     repeat (8) @(negedge mac_clk);
+    $asserton;
     mac_rst_n = 1'b1;
     #(period_ns * 0.3);
     rst_n = 1'b1;
