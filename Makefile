@@ -235,6 +235,24 @@ include tb/checks.mk
 # The testbench on its bad inputs
 include tb/bench.mk
 
+# Own checks of the built layouts: flat timing, targets, IR drop, withdrawn shape
+include flow/common/checks.mk
+
+# Whole build and sign-off: both levels to GDS, the sign-off of each level,
+# then the own checks. Every step runs, and the target fails at the end if
+# any of them failed.
+.PHONY: signoff
+signoff:
+	$(MAKE) views-slice gds-top
+	@status=0; \
+	for level in mca_slice mca_top; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_$$level.log || status=1; \
+	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$$level.log || status=1; \
+	done; \
+	$(MAKE) -k xcheck scan-shift checks || status=1; \
+	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status
+
 # The testbench at the other end of the accepted ring sizes. The design is
 # built at 192 slots, so this copies the RTL with SLOTS at 256 and runs every
 # run of the bench on it.

@@ -6,11 +6,11 @@ if {[info exists ::env(WITHDRAWN_SHAPE)]} {
   set shape $::env(WITHDRAWN_SHAPE)
 }
 if {[llength $argv] == 0} {
-  puts stderr "usage: check_withdrawn.tcl NETLIST_OR_DEF_OR_FOLDER..."
+  puts stderr "usage: check_withdrawn.tcl FILE_OR_FOLDER..."
   exit 2
 }
 
-# Collect the netlists and DEF files, searching folders
+# Collect the netlists, DEF files and views, searching folders
 proc design_files {path} {
   if {[file isfile $path]} {
     return [list $path]
@@ -23,7 +23,7 @@ proc design_files {path} {
   foreach entry [lsort [glob -nocomplain -directory $path *]] {
     if {[file isdirectory $entry]} {
       lappend files {*}[design_files $entry]
-    } elseif {[regexp {\.(v|sv|def)(\.gz)?$} $entry]} {
+    } elseif {[regexp {\.(v|sv|def|lef|lib|spef)(\.gz)?$} $entry]} {
       lappend files $entry
     }
   }
@@ -32,7 +32,12 @@ proc design_files {path} {
 
 set files {}
 foreach path $argv {
-  lappend files {*}[design_files $path]
+  set found [design_files $path]
+  if {[llength $found] == 0} {
+    puts stderr "withdrawn: FAIL: $path holds no netlist, DEF or view"
+    exit 1
+  }
+  lappend files {*}$found
 }
 if {[llength $files] == 0} {
   puts stderr "withdrawn: FAIL: no netlist or DEF found in $argv"

@@ -1,0 +1,160 @@
+# Own checks of the targets
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 2
+STA ?= sta
+CHECK_OPENROAD := $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
+
+# Inputs. CHECK_STAGE=interim runs the checks on what exists before the top
+# is routed: the placed top, and the placed slice or its earlier routed run.
+CHECK_STAGE ?= final
+
+ifeq ($(CHECK_STAGE),final)
+FLAT_TOP_VERILOG ?= $(TOP)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_TOP_PARASITICS ?= extracted
+FLAT_SLICE_VERILOG ?= $(SLICE)/final.v
+FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
+TARGETS_SLICE_DB ?= $(SLICE)/final.odb
+TARGETS_TOP_DB ?= $(TOP)/final.odb
+IR_SLICE_DB ?= $(SLICE)/final.odb
+IR_SLICE_SPEF ?= $(SLICE)/final.spef
+IR_SLICE_LIB ?= $(SLICE)/views/mca_slice_typical.lib
+IR_TOP_DB ?= $(TOP)/final.odb
+IR_TOP_SPEF ?= $(TOP)/final.spef
+WITHDRAWN_FILES ?= $(SLICE)/synth.v $(SLICE)/detail_place.v $(SLICE)/detail_place.def \
+  $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/views $(SLICE)/abstract \
+  $(TOP)/synth.v $(TOP)/final.v $(TOP)/final.def
+else ifeq ($(CHECK_STAGE),interim)
+FLAT_TOP_DB ?= $(TOP)/detail_place.odb
+FLAT_TOP_VERILOG ?= $(CHECKS)/mca_top_detail_place.v
+FLAT_TOP_SPEF ?= $(CHECKS)/mca_top_detail_place.spef
+FLAT_TOP_PARASITICS ?= estimated from placement without a clock tree in the top
+FLAT_SLICE_VERILOG ?= $(CHECKS)/mca_slice_detail_route.v
+FLAT_SLICE_SPEF ?= $(SLICE)/extracted.spef
+TARGETS_SLICE_DB ?= $(SLICE)/detail_place.odb
+TARGETS_TOP_DB ?= $(TOP)/detail_place.odb
+IR_SLICE_DB ?= $(SLICE)/detail_route.odb
+IR_SLICE_SPEF ?= $(SLICE)/extracted.spef
+IR_SLICE_LIB ?= $(SLICE)/abstract/mca_slice_typical.lib
+IR_TOP_DB ?= $(TOP)/detail_place.odb
+IR_TOP_SPEF ?=
+WITHDRAWN_FILES ?= $(SLICE)/synth.v $(SLICE)/detail_place.v $(SLICE)/detail_place.def \
+  $(SLICE)/abstract $(TOP)/synth.v
+else
+$(error CHECK_STAGE must be final or interim)
+endif
+
+# Write the inputs that the flow does not: for the interim run the netlists of
+# the databases and the top's parasitics estimated from placement, and for the
+# IR drop the bump sites of the top under analysis. The flow's databases are
+# read here, never rebuilt.
+.PHONY: flat-timing-inputs ir-drop-bumps
+flat-timing-inputs:
+ifeq ($(CHECK_STAGE),interim)
+	@mkdir -p $(CHECKS)/logs
+	KIT_DIR=$(KIT) FLAT_DATABASE=$(SLICE)/detail_route.odb FLAT_WRITE_NETLIST=$(CHECKS)/mca_slice_detail_route.v \
+	  $(CHECK_OPENROAD) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_slice_netlist.log 2>&1
+	KIT_DIR=$(KIT) FLAT_DATABASE=$(FLAT_TOP_DB) FLAT_WRITE_NETLIST=$(FLAT_TOP_VERILOG) \
+	  FLAT_WRITE_SPEF=$(FLAT_TOP_SPEF) FLAT_EXTRA_LIBERTY=$(TOP_SLICE_LIB_SLOW) \
+	  $(CHECK_OPENROAD) scripts/flat_timing.tcl > $(CHECKS)/logs/flat_timing_top_netlist.log 2>&1
+endif
+
+ir-drop-bumps:
+	@mkdir -p $(CHECKS)/bumps $(CHECKS)/logs
+	@test -f $(IR_TOP_DB) || { echo "ir-drop: FAIL: $(IR_TOP_DB) does not exist"; exit 1; }
+	ln -sf $(abspath $(IR_TOP_DB)) $(CHECKS)/bumps/pdn.odb
+	KIT_DIR=$(KIT) STAGE_DIR=$(CHECKS)/bumps SDC_FILE=$(TOP_SDC) THREADS=$(CHECK_THREADS) \
+	  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB_SLOW=$(TOP_SLICE_LIB_SLOW) SLICE_LIB_FAST=$(TOP_SLICE_LIB_FAST) \
+	  $(CHECK_OPENROAD) flow/mca_top/bumps.tcl > $(CHECKS)/logs/bumps.log 2>&1
+	@grep '^bumps:' $(CHECKS)/logs/bumps.log
+
+# Flat timing of the top with its eight slices, one session a mode and corner,
+# CHECK_THREADS sessions at a time
+FLAT_RUNS ?= func_slow func_typical func_fast shift_slow shift_fast
+
+flat_session = KIT_DIR=$(KIT) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) \
+  FLAT_TOP_VERILOG=$(4) FLAT_TOP_SPEF=$(5) FLAT_TOP_PARASITICS="$(6)" \
+  FLAT_SLICE_VERILOG=$(7) FLAT_SLICE_SPEF=$(8) FLAT_REPORT=$(9) SIGNOFF_MODE=$(1) \
+  $(STA) -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing
+flat-timing: flat-timing-inputs
+	@mkdir -p $(CHECKS)/flat_timing $(CHECKS)/logs
+	@rm -f $(CHECKS)/flat_timing/*.txt
+	@echo "flat-timing: sessions $(FLAT_RUNS), $(CHECK_THREADS) at a time"
+	@printf '%s\n' $(FLAT_RUNS) | xargs -P $(CHECK_THREADS) -I RUN bash -c 'run=RUN; \
+	  echo "flat-timing: start $$run"; \
+	  if $(call flat_session,$${run%_*},$${run#*_},sdc/mca_top_$${run%_*}.sdc,$(FLAT_TOP_VERILOG),$(FLAT_TOP_SPEF),$(FLAT_TOP_PARASITICS),$(FLAT_SLICE_VERILOG),$(FLAT_SLICE_SPEF),$(CHECKS)/flat_timing/$$run.txt) \
+	    > $(CHECKS)/logs/flat_timing_$$run.log 2>&1; then status=passed; else status=failed; fi; \
+	  grep "^flat_timing: \(func\|shift\|FAIL\|PASS\)" $(CHECKS)/logs/flat_timing_$$run.log; \
+	  if grep -q "^Warning 16[0-9][0-9]: .*spef.* not found" $(CHECKS)/logs/flat_timing_$$run.log; then \
+	    echo "flat-timing: $$run FAIL: the parasitics name nets or pins that the netlist lacks"; \
+	    echo "verdict FAIL parasitics do not match the netlist" >> $(CHECKS)/flat_timing/$$run.txt; status=failed; fi; \
+	  echo "flat-timing: $$run $$status"; test $$status = passed' || true
+	@for run in $(FLAT_RUNS); do \
+	  test -f $(CHECKS)/flat_timing/$$run.txt && echo "$$run $$(grep '^verdict' $(CHECKS)/flat_timing/$$run.txt | tail -n 1)" \
+	    || echo "$$run verdict FAIL no report, see $(CHECKS)/logs/flat_timing_$$run.log"; \
+	done | tee $(CHECKS)/flat_timing.txt
+	@if grep -qv 'verdict PASS$$' $(CHECKS)/flat_timing.txt; then \
+	  echo "flat-timing: FAIL"; exit 1; else echo "flat-timing: PASS"; fi
+
+# Floorplan and threshold-voltage targets
+.PHONY: check-targets
+check-targets:
+	@mkdir -p $(CHECKS)
+	CHECK_SLICE_START_DB=$(SLICE)/floorplan.odb CHECK_SLICE_DB=$(TARGETS_SLICE_DB) CHECK_TOP_DB=$(TARGETS_TOP_DB) \
+	  CHECK_REPORT=$(CHECKS)/targets.txt $(CHECK_OPENROAD) scripts/check_targets.tcl
+
+# Static IR drop: the slice fed at its own pins, then the top fed at its
+# bumps with each slice drawing the slice's power
+.PHONY: ir-drop
+ir-drop: ir-drop-bumps
+	@mkdir -p $(CHECKS)/logs
+	@status=0; \
+	KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=slice IR_DATABASE=$(IR_SLICE_DB) IR_SPEF=$(IR_SLICE_SPEF) \
+	  IR_SDC=sdc/mca_slice_func.sdc IR_REPORT=$(CHECKS)/ir_drop_slice.txt \
+	  $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/logs/ir_drop_slice.log 2>&1 || status=1; \
+	grep '^ir_drop:' $(CHECKS)/logs/ir_drop_slice.log; \
+	KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=top IR_DATABASE=$(IR_TOP_DB) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=sdc/mca_top_func.sdc \
+	  IR_SLICE_LIB=$(IR_SLICE_LIB) IR_SLICE_REPORT=$(CHECKS)/ir_drop_slice.txt IR_BUMPS=$(CHECKS)/bumps/bumps.toml \
+	  IR_REPORT=$(CHECKS)/ir_drop_top.txt \
+	  $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/logs/ir_drop_top.log 2>&1 || status=1; \
+	grep '^ir_drop:\|ERROR' $(CHECKS)/logs/ir_drop_top.log; \
+	if [ $$status -ne 0 ]; then echo "ir-drop: FAIL"; exit 1; fi; echo "ir-drop: PASS"
+
+# The withdrawn SRAM shape in every netlist, DEF and view that the flow writes
+.PHONY: check-withdrawn
+check-withdrawn:
+	scripts/check_withdrawn.tcl $(WITHDRAWN_FILES)
+
+.PHONY: checks
+checks: check-withdrawn check-targets flat-timing ir-drop
+
+# Each check must fail on its bad input in tests/cases
+.PHONY: flat-timing-cases check-targets-cases ir-drop-cases withdrawn-cases checks-cases
+checks-cases: flat-timing-cases check-targets-cases ir-drop-cases withdrawn-cases
+
+FLAT_CASE := tests/cases/flat_timing/late_slice_clock
+
+flat-timing-cases:
+	@mkdir -p $(BUILD)/cases
+	@$(call expect_failure,$(call flat_session,func,slow,$(FLAT_CASE)/mca_top.sdc,$(FLAT_CASE)/mca_top.v,,none,$(FLAT_CASE)/mca_slice.v,$(FLAT_CASE)/mca_slice.spef,$(BUILD)/cases/flat_timing/late_slice_clock.txt),flat_timing.tcl)
+
+check-targets-cases:
+	@mkdir -p $(BUILD)/cases
+	STAGE_DIR=$(TOP) CASE_DB=$(BUILD)/cases/wide_channel.odb $(CHECK_OPENROAD) tests/cases/check_targets/wide_channel.tcl
+	@$(call expect_failure,CHECK_SLICE_START_DB=$(SLICE)/floorplan.odb CHECK_SLICE_DB=$(SLICE)/detail_place.odb \
+	  CHECK_TOP_DB=$(BUILD)/cases/wide_channel.odb CHECK_REPORT=$(BUILD)/cases/wide_channel.txt \
+	  $(CHECK_OPENROAD) scripts/check_targets.tcl,check_targets.tcl)
+
+ir-drop-cases:
+	@mkdir -p $(BUILD)/cases
+	@$(call expect_failure,KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=top IR_DATABASE=$(TOP)/detail_place.odb \
+	  IR_SDC=sdc/mca_top_func.sdc IR_SLICE_LIB=$(SLICE)/abstract/mca_slice_typical.lib \
+	  IR_SLICE_REPORT=tests/cases/ir_drop/one_bump/slice.txt IR_BUMPS=tests/cases/ir_drop/one_bump/bumps.toml \
+	  IR_REPORT=$(BUILD)/cases/ir_drop_one_bump.txt $(CHECK_OPENROAD) scripts/ir_drop.tcl,ir_drop.tcl)
+
+withdrawn-cases:
+	@$(call expect_failure,scripts/check_withdrawn.tcl tests/cases/check_withdrawn,check_withdrawn.tcl)
+	@$(call expect_failure,scripts/check_withdrawn.tcl $(SLICE)/synth.v tests/cases/check_withdrawn/missing.v,check_withdrawn.tcl)
