@@ -56,6 +56,16 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (router)
      - 5,081.6
+   * - :doc:`slice-signoff-1 <slice_signoff_1>`
+     - ``mca_slice``
+     - 192 slots
+     - sign-off of ``slice-route-2``: gatesim, electrical, slack (hold) and record failed
+     - +8.0
+     - 0
+     - -7.7 (sign-off, input port)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,081.4
    * - :doc:`top-place-1 <top_place_1>`
      - ``mca_top``
      - 192 slots
