@@ -66,6 +66,16 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (sign-off DRC passed)
      - 5,081.4
+   * - :doc:`slice-route-3 <slice_route_3>`
+     - ``mca_slice``
+     - 192 slots
+     - GDS, after two ECO rounds
+     - +7.7
+     - 0
+     - +15.0
+     - 0
+     - 0 (router)
+     - 5,141.3
    * - :doc:`top-place-1 <top_place_1>`
      - ``mca_top``
      - 192 slots
