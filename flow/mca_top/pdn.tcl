@@ -62,6 +62,16 @@ foreach band_bottom [list $south_bottom $north_bottom] {
     -offset [expr {$band_bottom + 1.2 - $core_bottom}] -number_of_straps $band_pairs
 }
 
+# Put M3 straps in the spine and the strips of each column, outside the
+# channels, so that the rails there reach the M6 pairs within a few um. Fed
+# only from the channels along the rails, the spine rows dropped over 20% in
+# the middle of each column.
+for {set column 0} {$column < 4} {incr column} {
+  set column_left [ord::dbu_to_microns [[[lindex $slices $column] getBBox] xMin]]
+  add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 5.310 -pitch 10.8 \
+    -offset [expr {$column_left + 2.7 - $core_left}] -number_of_straps 14
+}
+
 # Run M7 straps over the whole die, across the slices' M6 supply pins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
@@ -73,6 +83,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offse
 # deck wants 45 nm, so the V6 and V7 arrays get a 78 nm cut pitch. V8 takes
 # 114 nm, above its 97 nm minimum.
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

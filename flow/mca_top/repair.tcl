@@ -2,9 +2,13 @@
 
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-load_top_stage global_place
+load_top_stage scan
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
+
+# Bound the fanout in the flow alone, so that repair_design builds a tree for
+# scan enable, which now reaches every scan flop
+set_max_fanout $repair_max_fanout [current_design]
 
 # Repair slew, capacitance and fanout, then setup at the slow corner with a
 # margin for legalization

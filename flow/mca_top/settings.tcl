@@ -1,4 +1,4 @@
-# Top floorplan, grid and placement settings
+# Top flow settings
 
 # Slice abstract, one Liberty view a corner. The kit has no macro at this level.
 set slice_master mca_slice
@@ -13,7 +13,11 @@ set row_height 0.27
 set core_margin 0.54
 set spine_height 10.0
 set channel_width 5.0
-set west_utilization 0.25
+
+# The west region is sized for its cells at 18%. At 25% it was 21 um wide,
+# and its vertical tracks overflowed in global route, since the release
+# logic and the ingress hold buffers stand there.
+set west_utilization 0.18
 
 # Each strip holds the buffers of one slice edge's ports, about 530 of them,
 # at a low density, so that every port route keeps its straight track
@@ -35,6 +39,69 @@ set pin_layer_horizontal M4
 # slice row
 set place_density 0.55
 set spine_rows_open 3
+
+# Scan: the top's own chains 40 and 41 on clk, with a buffer under each
+# chain input that the RTL leaves without a load, and one that feeds the
+# scan flops' enables
+set scan_chains {40 clk 41 clk}
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree: SLVT buffers, wires estimated on M5. The trunk is made of
+# BUFx16f stages. The taps take BUFx12f, which the builder does not count as
+# its own buffer, so that it grows a tree below them. A slice pin or a tap
+# that is early against the flat target gets BUFx4 delay stages.
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_step 20.0
+set view_derate {0.95 1.05}
+set clock_balance_tolerance 15.0
+set clock_balance_rounds 8
+
+# Wire estimate against extraction, from the routed slice until the top has
+# its own figures
+set wire_capacitance_scale 1.15
+set wire_resistance_scale 1.3
+
+# Repair in ps. The setup margin is kept for routing. The hold margin covers
+# the difference between the slice's timing view and flat timing.
+set repair_max_fanout 32
+set setup_margin 30
+set hold_margin 20
+set hold_buffer_percent 20
+set hold_buffers {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
+
+# Global route: the share of each layer's tracks kept back. At 0.25 on every
+# layer the router needed over 30 extra passes for the vertical overflow in
+# the narrow west region, where the release logic and the ingress hold
+# buffers stand. M2 keeps its reserve for pin access.
+set route_layer_adjustment {M2 0.25 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# Detailed route and extraction. The cut resistances in ohms are those of the
+# kit's wire estimate, since the technology LEF gives none.
+set route_end_iteration 64
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+# Resistance of the M8 and M9 straps in kohm a um, from the extraction rules.
+# The platform gives them none, which stops the power grid analysis.
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps of each rail for the flow's own drop estimate, in um, and the slow
+# corner's supply in volts
+set bump_pitch 50
+set bump_size 16
+set supply_voltage 0.63
+
+# Fill, in every flavour
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Read the slice views and stages
 proc read_slice_views {} {

@@ -6,8 +6,10 @@ TOP_VERILOG ?= $(shell flow/mca_top/rtl_files.sh rtl)
 TOP_SDC ?= sdc/mca_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard sdc/mca_top_common.sdc)
 
-# Abstract of the hardened slice, one Liberty view a corner
-TOP_SLICE_VIEWS ?= $(SLICE)/abstract
+# Hand-off views of the routed slice, one Liberty view a corner. The top's
+# tree is balanced against the insertion that these views give, so the top
+# must be built on the routed views and not on an early abstract.
+TOP_SLICE_VIEWS ?= $(SLICE)/views
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/mca_slice.lef
 TOP_SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS)/mca_slice_slow.lib
 TOP_SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS)/mca_slice_fast.lib
@@ -66,7 +68,8 @@ $(eval $(call top_step,pins,$(TOP)/floorplan.odb))
 $(eval $(call top_step,tapcell,$(TOP)/pins.odb))
 $(eval $(call top_step,pdn,$(TOP)/tapcell.odb))
 $(eval $(call top_step,global_place,$(TOP)/pdn.odb))
-$(eval $(call top_step,repair,$(TOP)/global_place.odb))
+$(eval $(call top_step,scan,$(TOP)/global_place.odb))
+$(eval $(call top_step,repair,$(TOP)/scan.odb))
 $(eval $(call top_step,detail_place,$(TOP)/repair.odb))
 
 floorplan-top: synth-top $(TOP)/pdn.odb
@@ -85,3 +88,52 @@ $(TOP)/placed.png: $(TOP)/detail_place.odb flow/mca_top/picture.tcl
 bumps-top: $(TOP)/bumps.toml
 $(TOP)/bumps.toml: $(TOP)/pdn.odb flow/mca_top/bumps.tcl
 	$(TOP_OPENROAD) flow/mca_top/bumps.tcl 2>&1 | tee $(TOP)/logs/bumps.log
+
+# Clock tree, routing and finish. These steps also read the procedures that
+# they share in stages.tcl.
+TOP_LATE_COMMON := $(TOP_COMMON) flow/mca_top/stages.tcl
+
+define top_late_step
+$(STAMPS)/mca_top.$(1).hash: $(2) FORCE
+	@$(STAMP) $$@ $(2) flow/mca_top/$(3).tcl $(TOP_LATE_COMMON)
+
+$(TOP)/$(1).odb: $(STAMPS)/mca_top.$(1).hash
+	@mkdir -p $(TOP)/logs
+	$(TOP_OPENROAD) flow/mca_top/$(3).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+endef
+
+$(eval $(call top_late_step,cts,$(TOP)/detail_place.odb,cts))
+$(eval $(call top_late_step,post_cts,$(TOP)/cts.odb,post_cts))
+$(eval $(call top_late_step,global_route,$(TOP)/post_cts.odb,global_route))
+$(eval $(call top_late_step,detail_route,$(TOP)/global_route.odb,detail_route))
+$(eval $(call top_late_step,final,$(TOP)/detail_route.odb,finish))
+
+# Stream the top with the platform's layer map and merge the slice layout
+# into its eight instances. The slice layout joins once it exists, and until
+# then the slices stay empty cells, as the store banks inside them always do.
+TOP_SLICE_GDS := $(wildcard $(SLICE)/final.gds)
+TOP_LYT := $(TOP)/klayout.lyt
+TOP_EMPTY := fakeram_256x64$(if $(TOP_SLICE_GDS),,|mca_slice)
+
+$(STAMPS)/mca_top.gds.hash: $(TOP)/final.odb FORCE
+	@STAMP_TEXT='$(TOP_SLICE_GDS)' $(STAMP) $@ $(TOP)/final.def $(STAMPS)/kit.hash $(TOP_SLICE_LEF) \
+	  flow/mca_top/stream.py $(TOP_SLICE_GDS)
+
+$(TOP_LYT): $(STAMPS)/mca_top.gds.hash
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(TOP) \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,$(SLICE_FLAVOURS),$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(TOP_SLICE_LEF)
+
+$(TOP)/final.gds: $(STAMPS)/mca_top.gds.hash $(TOP_LYT)
+	GDS_ALLOW_EMPTY='^($(TOP_EMPTY))$$' klayout -zz -rd design_name=mca_top \
+	  -rd in_def=$(TOP)/final.def -rd tech_file=$(TOP_LYT) \
+	  -rd in_files="$(TOP_SLICE_GDS) $(foreach flavour,$(SLICE_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	  -rd out_file=$@.partial -r flow/mca_top/stream.py 2>&1 | tee $(TOP)/logs/gds.log
+	mv $@.partial $@
+
+.PHONY: cts-top route-top gds-top
+cts-top: place-top $(TOP)/post_cts.odb
+route-top: cts-top $(TOP)/detail_route.odb
+gds-top: route-top $(TOP)/final.gds
