@@ -123,7 +123,8 @@ $(eval $(call slice_late_step,global_route,$(SLICE)/post_cts.odb,global_route))
 $(eval $(call slice_late_step,detail_route,$(SLICE)/global_route.odb,detail_route))
 $(eval $(call slice_late_step,eco,$(SLICE)/detail_route.odb,eco))
 $(eval $(call slice_late_step,eco_2,$(SLICE)/eco.odb,eco_2))
-$(eval $(call slice_late_step,final,$(SLICE)/eco_2.odb,finish))
+$(eval $(call slice_late_step,eco_slew,$(SLICE)/eco_2.odb,eco_slew))
+$(eval $(call slice_late_step,final,$(SLICE)/eco_slew.odb,finish))
 
 # Stream the slice with the platform's layer map, keeping the cells as
 # instances. The technology file names its LEFs from the DEF's folder, since
@@ -177,7 +178,7 @@ $(SLICE_VIEWS)/mca_slice_slow.lib $(SLICE_VIEWS)/mca_slice_typical.lib $(SLICE_V
 
 .PHONY: cts-slice route-slice gds-slice views-slice
 cts-slice: place-slice $(SLICE)/post_cts.odb
-route-slice: cts-slice $(SLICE)/eco_2.odb
+route-slice: cts-slice $(SLICE)/eco_slew.odb
 gds-slice: route-slice $(SLICE)/final.gds $(SLICE)/routed.png
 views-slice: gds-slice $(SLICE_VIEWS)/mca_slice.lef
 

@@ -76,6 +76,16 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (router)
      - 5,141.3
+   * - :doc:`slice-signoff-2 <slice_signoff_2>`
+     - ``mca_slice``
+     - 192 slots
+     - sign-off of ``slice-route-3``: only electrical (15 slew misses on one net) failed
+     - +7.7
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,141.3
    * - :doc:`top-place-1 <top_place_1>`
      - ``mca_top``
      - 192 slots
@@ -106,5 +116,45 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - not routed
      - not routed
      - 1,730.7
+   * - :doc:`top-place-5 <top_back_end_1>`
+     - ``mca_top``
+     - 192 slots
+     - detailed placement on the routed slice's views
+     - +4.4
+     - 0
+     - -2.2
+     - not routed
+     - not routed
+     - 1,898.9
+   * - :doc:`top-post-cts-2 <top_back_end_1>`
+     - ``mca_top``
+     - 192 slots
+     - repair after the clock tree
+     - -202.9
+     - -193,699
+     - +17.7
+     - not routed
+     - not routed
+     - 2,402.3
+   * - :doc:`top-groute-3 <top_back_end_1>`
+     - ``mca_top``
+     - 192 slots
+     - global route and one repair round
+     - -122.5 (-43.8 functional)
+     - -44,100.6
+     - +19.1
+     - 0
+     - not routed
+     - 2,446.2
+   * - :doc:`top-droute-1 <top_back_end_1>`
+     - ``mca_top``
+     - 192 slots
+     - detailed route, running at the last commit
+     -
+     -
+     -
+     - 0
+     - 10,503 after the second pass
+     - 2,446.2
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

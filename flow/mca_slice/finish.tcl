@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 set corner_suffix {slow SS typical TT fast FF}
 set ::clock_tree_built 1
-load_stage eco_2
+load_stage eco_slew
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

@@ -2,40 +2,45 @@
 
 The block is the multicast replication arbiter of a 32-port storage fabric switch (64GFC or 100GbE egress ports). It takes multicast descriptors from the buffer manager, stores one SEC-DED protected copy of each 120-bit record in every slice that owes copies, and issues one copy to each destination port as that port's class credit allows. Eight identical hardened slices (`mca_slice`, four ports each) sit under a top (`mca_top`) that holds the ingress, the encoder, the registers, the slot release logic and the spine. Each slice keeps its 256 x 128 record store on two `fakeram_256x64` macros, because the 256 x 128 shape has been withdrawn from the kit. The design is built in ASAP7 for 800 MHz at the slow corner.
 
-![Placed top: west region, eight slices, spine registers](runs/pictures/mca_top_placed.png)
+![Routed slice: banks at both ends, egress queues along the north edge](runs/pictures/mca_slice_routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floorplan, clocking) and [doc/interface.rst](doc/interface.rst) (ports, registers, reset behaviour). [doc/design_review.rst](doc/design_review.rst) holds the review findings and the tests that cover them.
 
 ## Status
 
-The design is **not signed off**. The trial netlist is complete: both levels are synthesized and placed at full size, with `SLOTS` set to 192 after the first synthesis. Clock trees, routing, GDS and the whole sign-off run are open, and so are the items in [signoff/pending](signoff/pending). The figures below come from commit `695ce56` and later, in the runs recorded in [runs/runs.rst](runs/runs.rst), and the bench figures from `signoff run --only bench` on the last commit.
+The design is **not signed off**. The slice is routed, streamed to GDS and has its hand-off views. The top is placed, scanned, clocked and globally routed against the routed slice's views, and its detailed route was running at the last commit. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+
+RTL freeze: the RTL is frozen at commit `df115ed`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+
+The figures below come from the runs in [runs/runs.rst](runs/runs.rst), on the flow scripts of commit `b626a90` and later, and the bench figures from `signoff run` on the same commits.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +25.5 ps after placement with ideal clocks; top -89.3 ps, every worst path on `scan_en` reaching the slices | runs `slice-place-2`, `top-place-3` |
-| Hold at FF | 0 ps | open: slice -11.7 ps, top -7.5 ps, both before the clock tree | same runs |
-| Egress MAC clock | 1.6 ns | constrained, not yet timed with a tree | `sdc/` |
-| Scan shift | 10 ns | constrained, not yet timed | `sdc/` |
-| Insertion delay at every flop and macro | at most 600 ps | open, no tree yet | |
-| Clock skew | at most 100 ps | open, no tree yet | |
-| SLVT share of cells | at most 35% | slice 18.3% placed, top 7.0% placed | runs `slice-place-2`, `top-place-2` |
-| Slice outline | aspect 1.5 to 2.5, 50% start | die 154.0 x 78.6 um, 1.96:1, 50.0% at the floorplan | run `slice-place-2` |
-| Channels between slices | at most 10 um | 10 um spine, 5 um between columns | run `top-place-2` |
-| Static IR drop per rail | at most 2.5% (1.0% slice, 1.5% top) | open | |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +8.0 ps in sign-off, every mode and corner passing; top -43.8 ps at global route on functional paths | `slice-signoff-2`, `top-groute-3` |
+| Hold | 0 ps | slice passes at every corner in sign-off; top +19.1 ps at FF at global route | same runs |
+| Egress MAC clock | 1.6 ns | slice passes in sign-off | `slice-signoff-2` |
+| Scan shift | 10 ns | slice passes in sign-off (mode `shift`) | `slice-signoff-2` |
+| Insertion delay at every flop and macro, flat | at most 600 ps | 453.8 to 550.3 ps at SS, on the top's tree before repair with the routed slice | `make flat-timing`, interim inputs |
+| Clock skew, flat | at most 100 ps | 96.6 ps at SS, 85.2 ps at FF, same inputs; slice alone 77.5 ps | same |
+| SLVT share of cells | at most 35% | slice 18.6%, top 7.0% (placed), whole block 18.3% | `make check-targets` |
+| Slice outline | aspect 1.5 to 2.5, 50% start | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan | `make check-targets` |
+| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
+| Static IR drop per rail | at most 2.5% (1.0% slice, 1.5% top) | slice 0.43% in sign-off on the workload; slice plus top 8.2% (VDD) in the own check at default activity | `slice-signoff-1`, `make ir-drop` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
-| Withdrawn shape in netlists and DEF | none | none in the slice's netlists and DEF | `make check-slice` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 | first synthesis |
-| Top cells (estimate) | about 10,000 | 8,955 | first synthesis at 192 slots |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+| Withdrawn shape in netlists and DEF | none | none in 18 files of both levels | `make check-withdrawn` |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,498 placed and routed | first synthesis, `slice-route-3` |
+| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis; 18,984 after the tree and hold repair | `top-groute-3` |
+| Coverage | 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | `signoff run --only coverage` |
+| Sign-off | SIGNOFF PASS at both levels | slice: every check but `electrical` (15 slew misses) passes; top not yet run | `slice-signoff-2` |
 
-The top's placed setup figure rests on timing views of the placed slice without its clock tree, so it is an estimate. Its worst paths all carry `scan_en` from the west edge to the eight slices, whose budgets between the levels do not yet add up (run `top-place-3`), and the worst functional path was not read.
+The flat figures come from `make flat-timing CHECK_STAGE=interim`, which times the routed slice's netlist and parasitics under the top's netlist after its clock tree, with the top's wires estimated from placement. They are estimates until the routed top exists. The IR-drop check takes every cell at the timer's default switching activity (the slice draws 60.9 mW there, against 20.4 mW on the workload in sign-off), so it is pessimistic, but the top's grid alone drops 33.9 mV at the worst slice, which misses the top's share whatever the activity.
 
-Mutants: the check passes its bars (26 of 30 and 14 of 20 caught) on the last commit, and four mutants survive. Directed cases were added for two of them, and a second mutant run on the last commit shows that neither case reaches the mutated instance yet. The credit-return sweep runs on port 5, and the mutant sits in port 6's refusal of the bypass after a credit return, so the sweep must run on every port. The ECC case flips data bits 57, 63, 100 and 119, while the mutant breaks the syndrome compare of one data bit, which only a single error at the bit whose column is that compare's column plus 64 shows, so every data bit from 57 to 119 must be flipped. The other two survivors, a clock gate of one credit FIFO entry clocked on the falling edge and the held-slot term of the stage 2 discard, change only when an entry or a pick is loaded, not what leaves the ports, as far as reading the RTL shows. No test separates them yet.
+Mutants: the check catches 29 of 30 and 19 of 20. The credit sweeps now run on every port and the ECC run flips every codeword bit, which catches the two survivors of the first pass. The two that remain (a credit FIFO entry's clock gate on the falling edge, and the held-pick term of the stage 2 discard) are argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports. That argument rests on reading the RTL, with no run that compares the two designs.
 
 ## Tools
 
-The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. `make model` also needs the Debian package `rumur`.
+The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. `make model` also needs the Debian package `rumur`, and the bench cases need `patch`.
 
 ## Running
 
@@ -43,10 +48,19 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 |---|---|
 | `make kit` | run-time copy of the ASAP7 platform without the withdrawn shape |
 | `make place-slice` | slice synthesis, floorplan, grid, placement, scan and repair |
+| `make gds-slice` | slice clock tree, repair, routing, ECO rounds, fill and GDS |
+| `make views-slice` | slice hand-off views: LEF abstract, Liberty a corner, netlist, parasitics |
+| `make gds-top` | top synthesis through GDS on the slice's views, slices merged in |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
-| `make place-top` | top synthesis and placement against the slice abstract |
+| `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
+| `make xcheck` | Icarus four-state run of the whole RTL after reset |
+| `make scan-shift` | scan shift simulation through every chain of both levels |
+| `make bench-cases` | the testbench on eleven broken copies of the RTL, each of which must fail |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
-| `.ci/run` | the CI run: lock, design, bench and mutants, the slice flow, early sign-off of both levels |
+| `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the slice flow, early sign-off of both levels, the four-state and scan shift checks with their bad inputs |
+
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. `make signoff` has not yet been run from a clean checkout; its steps were run one by one, as the runs records say.
 
 The test command is `.ci/run`.
