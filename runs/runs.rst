@@ -149,12 +149,12 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
    * - :doc:`top-droute-1 <top_back_end_1>`
      - ``mca_top``
      - 192 slots
-     - detailed route, running at the last commit
+     - detailed route, ended in the third pass
      -
      -
      -
      - 0
-     - 10,503 after the second pass
+     - 9,766 (router, halfway through the third pass)
      - 2,446.2
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

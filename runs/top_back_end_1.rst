@@ -50,4 +50,15 @@ After the tree, 2,706 hold buffers were placed, about 2,000 of them on the credi
 
 Global route with 25% of M2 and 15% of M3 to M7 held back ended with no overflow after four extra passes (M2 21.4%, M4 23.3%, M7 4.3% used). The worst functional path runs from ``desc_data`` into ``u_ingress.data_q`` behind hold buffers (-43.8 ps). Flat ``clk`` skew on global-route parasitics was 76.0 ps at SS, with insertion up to 539.9 ps, and the worst clock-pin slew 62.0 ps at SS on a slice's ``mac_clk`` pin.
 
-Detailed route (``top-droute-1``) left 14,597 violations after the first pass and 10,503 after the second, and was still running at the last commit. Its routed timing, fill, GDS and drop estimate are not yet seen, and the top has not been through sign-off.
+Detailed route (``top-droute-1``) left 14,597 violations after the first pass (14 minutes at four threads) and 10,503 after the second, and the process ended in the third pass, at 9,766 violations halfway, when the session that had started it stopped. The first pass's violations lie on M2 to M4, mostly end-of-line keep-outs and shorts, with cut spacing on V3 and V4:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    472      0    321      0     19      0
+   EOL                  0    502      0    458      0    299      0     82      0     12
+   Metal Spacing       57    407      0    656      0    201      0     64      0     12
+   Short                0   1553    129   1185     33    543     20    151      3     34
+   eolKeepOut           0   2310      0   1405      0   1713      0    414      0     63
+
+The slice, at twice the cell count, started from 28,190 and reached none in twelve passes, so the top's count is high for its size. Two causes are suspected and neither has been checked: the M3 straps that ``top-place-5`` added over the spine, which take M3 tracks and put V2 and V3 cuts among the spine registers, and the clusters of hold buffers at the credit inputs. The routed timing, fill, GDS and drop estimate of the top are not yet seen, and the top has not been through sign-off.

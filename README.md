@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. The slice is routed, streamed to GDS and has its hand-off views. The top is placed, scanned, clocked and globally routed against the routed slice's views, and its detailed route was running at the last commit. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The slice is routed, streamed to GDS and has its hand-off views. The top is placed, scanned, clocked and globally routed against the routed slice's views. Its first detailed route ended in its third pass with 9,766 router violations, so the top has no GDS yet. Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 RTL freeze: the RTL is frozen at commit `df115ed`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
