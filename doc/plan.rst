@@ -183,6 +183,10 @@ Clocking
 
 The clock pins enter over the channel between slices 1 and 2. The top's tree runs down that channel to the middle of the spine and branches east and west, feeding each slice's clock pin and the top's own registers. Insertion delay is at most 600 ps and skew at most 100 ps at every flop and macro, counted flat. A slice's own tree gets at most 250 ps, so that the top's tree can balance its registers against the slices' flops. The macros' clock pins are connected to the register tree after the tree is built.
 
+The top's tree is built by its own script rather than by the tree builder alone, because the builder put the slices' clock pins and the clock gates on one macro tree over the whole die and balanced it with over a nanosecond of delay buffers (run ``top-cts-1``). Each clock runs as a trunk from its pin to a tap for each region, the west region and the four spine columns, and to a branch for the slices' clock pins. The builder grows only the trees below the taps and the clock gates, and delay stages then bring every group to the latest one, counting the slices' own insertion from their timing views.
+
+The slice's tree came out above its share: its registers see the clock at 232 to 310 ps at SS (260 ps on average, with the ``BUFx2`` on the clock pin) and its own skew is 77.5 ps (run ``slice-route-3``). Flat insertion still stays within 600 ps, at 454 to 550 ps at SS, but flat skew read 96.6 ps on interim inputs, so the slice's skew leaves the top only about 20 ps.
+
 Power
 -----
 
