@@ -86,6 +86,16 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (sign-off DRC passed)
      - 5,141.3
+   * - :doc:`slice-signoff-3 <slice_signoff_3>`
+     - ``mca_slice``
+     - 192 slots
+     - sign-off after the slew ECO: SIGNOFF PASS
+     - +7.7
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,141.4
    * - :doc:`top-place-1 <top_place_1>`
      - ``mca_top``
      - 192 slots

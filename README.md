@@ -8,31 +8,31 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. The slice is routed, streamed to GDS and has its hand-off views. The top is placed, scanned, clocked and globally routed against the routed slice's views. Its first detailed route ended in its third pass with 9,766 router violations, so the top has no GDS yet. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The slice is signed off: `signoff run signoff/mca_slice.toml` gives SIGNOFF PASS on its routed database (run `slice-signoff-3`), and its GDS and hand-off views are built. The top is placed, scanned, clocked and globally routed against the routed slice's views. Its first detailed route ended in its third pass with 9,766 router violations, so the top has no GDS yet. Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 RTL freeze: the RTL is frozen at commit `df115ed`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
 
-The figures below come from the runs in [runs/runs.rst](runs/runs.rst), on the flow scripts of commit `b626a90` and later, and the bench figures from `signoff run` on the same commits.
+The figures below come from the runs in [runs/runs.rst](runs/runs.rst). The slice's sign-off figures come from commit `325ad3e`, whose flow built the signed-off database, and are recorded in [runs/signoff.csv](runs/signoff.csv). The top's figures come from the flow of commit `0e3ae2b`.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +8.0 ps in sign-off, every mode and corner passing; top -43.8 ps at global route on functional paths | `slice-signoff-2`, `top-groute-3` |
-| Hold | 0 ps | slice passes at every corner in sign-off; top +19.1 ps at FF at global route | same runs |
-| Egress MAC clock | 1.6 ns | slice passes in sign-off | `slice-signoff-2` |
-| Scan shift | 10 ns | slice passes in sign-off (mode `shift`) | `slice-signoff-2` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +7.7 ps in sign-off, every mode and corner passing; top -43.8 ps at global route on functional paths | `slice-signoff-3`, `top-groute-3` |
+| Hold | 0 ps | slice +3.8 ps in sign-off, worst over both modes and all corners; top +19.1 ps at FF at global route | same runs |
+| Egress MAC clock | 1.6 ns | slice passes in sign-off | `slice-signoff-3` |
+| Scan shift | 10 ns | slice passes in sign-off (mode `shift`); slice chains flushed by `make scan-shift` | `slice-signoff-3` |
 | Insertion delay at every flop and macro, flat | at most 600 ps | 453.8 to 550.3 ps at SS, on the top's tree before repair with the routed slice | `make flat-timing`, interim inputs |
 | Clock skew, flat | at most 100 ps | 96.6 ps at SS, 85.2 ps at FF, same inputs; slice alone 77.5 ps | same |
 | SLVT share of cells | at most 35% | slice 18.6%, top 7.0% (placed), whole block 18.3% | `make check-targets` |
 | Slice outline | aspect 1.5 to 2.5, 50% start | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan | `make check-targets` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
-| Static IR drop per rail | at most 2.5% (1.0% slice, 1.5% top) | slice 0.43% in sign-off on the workload; slice plus top 8.2% (VDD) in the own check at default activity | `slice-signoff-1`, `make ir-drop` |
+| Static IR drop per rail | at most 2.5% (1.0% slice, 1.5% top) | slice 0.43% in sign-off on the workload; slice plus top 8.2% (VDD) in the own check at default activity | `slice-signoff-3`, `make ir-drop` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
 | Withdrawn shape in netlists and DEF | none | none in 18 files of both levels | `make check-withdrawn` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,498 placed and routed | first synthesis, `slice-route-3` |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,499 placed and routed | first synthesis, `slice-signoff-3` |
 | Top cells (estimate) | about 10,000 | 8,955 at the first synthesis; 18,984 after the tree and hold repair | `top-groute-3` |
 | Coverage | 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at both levels | slice: every check but `electrical` (15 slew misses) passes; top not yet run | `slice-signoff-2` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks; top not yet run | `slice-signoff-3` |
 
 The flat figures come from `make flat-timing CHECK_STAGE=interim`, which times the routed slice's netlist and parasitics under the top's netlist after its clock tree, with the top's wires estimated from placement. They are estimates until the routed top exists. The IR-drop check takes every cell at the timer's default switching activity (the slice draws 60.9 mW there, against 20.4 mW on the workload in sign-off), so it is pessimistic, but the top's grid alone drops 33.9 mV at the worst slice, which misses the top's share whatever the activity.
 
