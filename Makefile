@@ -65,9 +65,12 @@ $(STAMPS)/mca_slice.synth.hash: $(KIT).removed FORCE
 	@STAMP_TEXT='$(SLICE_ORFS_SETTINGS)' $(STAMP) $@ $(STAMPS)/kit.hash flow/mca_slice/config.mk \
 	  flow/common/rtl_files.sh $(SLICE_VERILOG) $(SLICE_SDC)
 
+# The flow's synthesis rule names 1_2_yosys.v and 1_2_yosys.sdc as two targets
+# of one recipe, so a parallel make runs that recipe twice over the same files
+# (CI saw mem.json read while the other run rewrote it); -j1 runs it once.
 $(SLICE)/synth.v: $(STAMPS)/mca_slice.synth.hash
 	$(SLICE_ORFS) clean_synth
-	$(SLICE_ORFS) synth
+	$(SLICE_ORFS) -j1 synth
 	cp $(SLICE_RESULTS)/1_2_yosys.v $@
 	$(SLICE_OPENROAD) flow/mca_slice/synth_report.tcl
 

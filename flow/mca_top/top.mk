@@ -46,7 +46,7 @@ $(STAMPS)/mca_top.synth.hash: $(KIT).removed $(TOP_SLICE_VIEW_FILES) FORCE
 
 $(TOP)/synth.v: $(STAMPS)/mca_top.synth.hash
 	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
+	$(TOP_ORFS) -j1 synth  # one run of the flow's two-target synthesis rule, as for the slice
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 	@mkdir -p $(TOP)/logs
 	$(TOP_OPENROAD) flow/mca_top/synth_report.tcl 2>&1 | tee $(TOP)/logs/synth_report.log
