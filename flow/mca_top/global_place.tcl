@@ -14,7 +14,6 @@ set south_box [[lindex $slices 4] getBBox]
 set west_end [expr {[$north_box xMin] - [ord::microns_to_dbu $slice_halo_x]}]
 set spine_bottom [expr {[$south_box yMax] + [ord::microns_to_dbu $slice_halo_y]}]
 set spine_top [expr {[$north_box yMin] - [ord::microns_to_dbu $slice_halo_y]}]
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 # Split the cells before port buffers and repair add their own
 set groups [placement_groups $slices]
@@ -49,20 +48,20 @@ for {set column 0} {$column < 4} {incr column} {
     [dict get $groups $column]
 }
 
-# Fence the west broadcast stage, the encoder and its register, to the mouth
-# of the spine, sized for its cells at the west region's utilization
-set broadcast [dict get $groups broadcast]
-set broadcast_height [ord::microns_to_dbu [expr {[cell_area $broadcast] / $west_utilization \
-  / [ord::dbu_to_microns [expr {$west_end - [$core xMin]}]]}]]
-set broadcast_height [expr {max($broadcast_height, $spine_top - $spine_bottom)}]
-set broadcast_bottom [expr {$spine_middle - $broadcast_height / 2}]
-set broadcast_top [expr {$spine_middle + $broadcast_height / 2}]
-make_fence broadcast [list [list [$core xMin] $broadcast_bottom $west_end $broadcast_top]] $broadcast
-
-# Fence the rest of the top's logic, with the buffers of the descriptor and
-# free-slot ports, to the west region above and below the broadcast stage
+# Fence the rest of the top's logic, the broadcast stage with the buffers
+# of the descriptor and free-slot ports among it, to the whole west region.
+# The broadcast stage had a fence of its own at the mouth of the spine, with
+# the rest above and below it. The global placer does not see fences, and it
+# put 2,635 of the other 5,147 west cells inside that one; the legalizer then
+# packed them into the rows just above and below it, at 80 to 100% of the
+# row area, and 98% of the violations of the first detailed route stood there
+# (run top-droute-2). Timing-driven placement keeps the broadcast stage near
+# the spine without a fence.
 set grouped [dict create]
 dict for {owner cells} $groups {
+  if {$owner eq "broadcast"} {
+    continue
+  }
   foreach inst $cells {
     dict set grouped $inst 1
   }
@@ -87,12 +86,35 @@ foreach inst [$block getInsts] {
   }
   lappend west_cells $inst
 }
-make_fence west [list \
-  [list [$core xMin] [$core yMin] $west_end $broadcast_bottom] \
-  [list [$core xMin] $broadcast_top $west_end [$core yMax]]] $west_cells
+make_fence west [list [list [$core xMin] [$core yMin] $west_end [$core yMax]]] $west_cells
 
 # Place for wire length and timing
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+
+# Count the fenced cells that the placer left outside their fence, which the
+# legalizer moves to the fence's nearest rows
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  set outside 0
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inside 0
+    foreach fence [$region getBoundaries] {
+      if {$x >= [$fence xMin] && $x <= [$fence xMax] && $y >= [$fence yMin] && $y <= [$fence yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      incr outside
+    }
+  }
+  puts "global_place: fence [$group getName]: [llength [$group getInsts]] cells, $outside placed outside it"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -10,18 +10,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
-
-# Move the buffer of the scan flops' enables beside the buffer of the
-# scan_en pin. Scan insertion put it in the west region, so the enable ran
-# from the north edge to the west end and back east to the last column, and
-# missed its bound by 211 ps after the tree.
 set slice_height [ord::dbu_to_microns [[[lindex [find_slices] 0] getMaster] getHeight]]
 set displacement [list 30 [expr {int(ceil($slice_height / 2 + 3))}]]
-set enable_branch [$block findInst scan_en_flops_buffer]
-set enable_input [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
-$enable_branch setLocation {*}[$enable_input getLocation]
-adopt_into_fences
-detailed_placement -max_displacement $displacement
 
 # Reserve part of each layer's tracks
 dict for {layer adjustment} $route_layer_adjustment {

@@ -72,8 +72,12 @@ for {set column 0} {$column < 4} {incr column} {
     -offset [expr {$column_left + 2.7 - $core_left}] -number_of_straps 14
 }
 
-# Run M7 straps over the whole die, across the slices' M6 supply pins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# Run M7 straps over the whole die, across the slices' M6 supply pins. At a
+# 10.8 um pitch, the own drop check read 33.9 mV from the bumps to the worst
+# slice at the timer's default activity; at 5.4 um, 23.8 mV. Straps twice
+# as wide at 10.8 um read 31.2 mV, so the cuts into the slices' pins bind,
+# not the straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
 # Lay the M8 and M9 mesh, which the bumps feed
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 1.0
@@ -91,9 +95,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join each slice's M6 supply pins to the M7 straps that cross it
+# Join each slice's M6 supply pins to the M7 straps that cross it. The
+# macro grid's halo keeps the core grid's straps off the slice. At the
+# slices' own halo of 0.54 um, the M3 straps stopped short of the rail of
+# the row next to each slice, which then drew its current along the rail
+# from the channels, and the own drop check read 63 mV on that row (the
+# timer's default activity); at 0.36 um the straps reach that rail.
+set grid_halo_y 0.36
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master \
-  -halo [list $slice_halo_x $slice_halo_y $slice_halo_x $slice_halo_y]
+  -halo [list $slice_halo_x $grid_halo_y $slice_halo_x $grid_halo_y]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

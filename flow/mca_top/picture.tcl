@@ -10,12 +10,14 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Color the fenced groups (west logic, broadcast stage, spine columns) and
-# the port buffers
-set colors {west 0 broadcast 1 spine_0 2 spine_1 3 spine_2 2 spine_3 3}
+# Color the broadcast stage, the fenced groups (west logic, spine columns)
+# and the port buffers
+set colors {west 0 spine_0 2 spine_1 3 spine_2 2 spine_3 3}
 foreach inst [$block getInsts] {
   set group [$inst getGroup]
-  if {$group ne "NULL" && [dict exists $colors [$group getName]]} {
+  if {[string match u_broadcast.* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 1
+  } elseif {$group ne "NULL" && [dict exists $colors [$group getName]]} {
     gui::highlight_inst [$inst getName] [dict get $colors [$group getName]]
   } elseif {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
     gui::highlight_inst [$inst getName] 4

@@ -61,12 +61,14 @@ proc remove_idle_tie {net} {
 # Feed the scan flops' enables from a branch of their own. Repair then
 # builds the tree of the 2,224 enables apart from the net that reaches the
 # eight slices and the clock gates across the die, which keeps the slices'
-# short budget for the enable.
+# short budget for the enable. The branch stands beside the buffer of the
+# scan_en pin, so that repair grows its tree from there. Placed in the west
+# region, it made the enable run from the north edge to the west end and
+# back east to the last column (run top-post-cts-2).
 set scan_en_net [buffered_input scan_en]
-set core [$block getCoreArea]
-set west_end [expr {[[[lindex $slices 0] getBBox] xMin] - [ord::microns_to_dbu $slice_halo_x]}]
+set enable_input [[lindex [[[$block findBTerm scan_en] getNet] getITerms] 0] getInst]
 set branch [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] scan_en_flops_buffer]
-$branch setLocation [expr {([$core xMin] + $west_end) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$branch setLocation {*}[$enable_input getLocation]
 $branch setPlacementStatus PLACED
 [$branch findITerm A] connect $scan_en_net
 set flops_enable [odb::dbNet_create $block scan_en_flops]
@@ -200,6 +202,8 @@ puts "scan: [dict size $second_stage] synchronizer stages paired"
 # half, so that both ends of every chain lie near the west end of the north
 # edge, where the top's own scan ports are.
 set column_width [ord::microns_to_dbu 5.0]
+set core [$block getCoreArea]
+set west_end [expr {[[[lindex $slices 0] getBBox] xMin] - [ord::microns_to_dbu $slice_halo_x]}]
 set spine_middle [expr {([[[lindex $slices 4] getBBox] yMax] + [[[lindex $slices 0] getBBox] yMin]) / 2}]
 set die_width [[$block getDieArea] xMax]
 proc path_position {x y} {

@@ -1,7 +1,7 @@
 # Top-level flow of mca_top
 
 TOP := $(BUILD)/mca_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_VERILOG ?= $(shell flow/mca_top/rtl_files.sh rtl)
 TOP_SDC ?= sdc/mca_top.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(wildcard sdc/mca_top_common.sdc)
