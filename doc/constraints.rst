@@ -116,6 +116,8 @@ The budgets of the top are those of the specification.
 
 In ``shift`` every port takes 5000 ps, half the period.
 
+The top has no ``mac_clk`` register of its own, so ``at_mean_arrival mac_clk`` finds no register at the top and the credit budget counts from the bare clock at its pin. The registers that take ``crd_valid`` and ``crd_data`` sit inside the slices, behind the top's trunk and the slice's own tree, and the hold check of every credit input must cover that whole insertion (260 ps at the fast corner on the top of run top-post-cts-2, before repair). The flow meets it with hold buffers on the 256 credit inputs, about 2,000 cells that stand in the port strips. Setup keeps its margin, because the same insertion delays the capture edge. A ``mac_clk`` register stage at the top would remove those buffers and add a ``mac_clk`` cycle to the credit return, which would change the interface, so the buffers stay.
+
 Slice
 ~~~~~
 

@@ -115,8 +115,8 @@ Runs
      - Every idle-port copy exactly 7 cycles, the longest (``FIGURE first_copy_cycles``) at most 12. Each case must give a minimum number of idle-port samples, so that a change in the classification cannot empty it.
      - R4, S3
    * - ``order``
-     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 11 after, one trial per ``clk`` cycle. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 7 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 12th ``mac_clk`` edge after it.
-     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken at its intended edge and each descriptor accepted as offered, X before Y, exactly one copy with two credits. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
+     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 11 after, one trial per ``clk`` cycle. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 7 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 12th ``mac_clk`` edge after it. Every port owing class-0 slots A and B without credit, then class-1 slot C without credit and one class-1 credit, then class-1 slot D with credit. Every port owing class 1 on every slot (one and a half ring laps, so that every slot is owed behind older ones), drained by single credits 12 to 17 cycles apart.
+     - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken at its intended edge and each descriptor accepted as offered, X before Y, exactly one copy with two credits. C sent within 150 cycles of its credit and D as an idle-port copy, while A and B still wait. No class-1 copy ahead of an older one in the ring drain, and no credit left over. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
      - R1, R2, R3
    * - ``release``
      - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots.
@@ -192,15 +192,30 @@ Each check of the bench has been seen to fail on a copy of the RTL that breaks o
    * - ``one_in_two``
      - The ingress takes descriptors in back-to-back cycles
      - Assertion ``a_one_in_two``
+   * - ``search_ignores_credit``
+     - Stage 1 of port 2 takes slot 100 as eligible without class credit
+     - Class order of the scoreboard in the class-1 ring drain
 
 Mutant survivors
 ----------------
 
-Two mutants of the sign-off's draw survive every run. Both change only when state inside the block is loaded, and no sequence at the ports that keeps the interface's rules tells them apart from the design.
+The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the slice (``signoff/mca_slice.toml``). The slice's draw runs the same bench with its mutants placed in ``dut.u_slice_0``, so only ports 0 to 3 can show them. No sequence at the ports that keeps the interface's rules tells a survivor below apart from the design. Each argument rests on reading the RTL only.
+
+Survivors of the top's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first inverts the clock of the clock gate of one credit FIFO entry (entry 3 of ``mca_credit_fifo``). The gate then latches its enable while ``mac_clk`` is high and opens on the falling edge. Its enable and the write data come from registers on the rising edge of ``mac_clk``, so the entry takes the same word half a ``mac_clk`` cycle earlier than it would at the next rising edge. The read side reads an entry only after the synchronized write pointer has passed it, which is later than that rising edge. The old word of the entry would be read in the half cycle between only with all four entries full, which the rule of at most one return in two ``mac_clk`` cycles excludes and an assertion in the FIFO checks.
 
 The second removes ``pick_valid`` from the stage 2 discard of ``mca_search`` (``pick_valid && result_slot == pick_slot``). Stage 2 names the pick held in its own cycle only in the first cycle of that pick, because the held pick is masked from stage 1. Without the term, a pick that is granted in its first cycle is loaded once more. Its pending bit is already clear, so it is not ready, gets no grant and is dropped in the next cycle. For that one cycle ``pick_valid`` stays high, which blocks the write bypass of the port and makes stage 1 ask for two credits in the pick's class. A descriptor that meets that cycle then takes the search instead of the bypass and leaves a few cycles later. The port was granted a copy two cycles after the acceptance of that descriptor, so it still owed a copy of a class with credit and was not idle, and the interface gives no latency for such a port. Copies, credit and the order within each class are the same, and the sustained workload still gives 800 copies in 1000 cycles because no port is idle in it. A test that caught this mutant would have to fix a latency that the interface leaves free.
+
+Survivors of the slice's draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first keeps the clock gate of one credit FIFO entry (entry 2 of port 3) shut during reset, with ``reset`` stuck at 0 in ``enable | reset`` of ``mca_clock_gate``. The gate opens in reset so that gated registers can load their reset values, but the entry registers have no reset. A word that the original gate loads in reset is never read. The read side of the FIFO is reset from ``clk``, the faster clock, so it is in reset before the third ``mac_clk`` edge after the reset pin falls, which is the first at which the gate can load an entry in reset. It leaves reset with its read pointer and the synchronized write pointer at 0. The write pointer is held at 0 through the reset and through the return window after it, which takes no write. From then on the read side reads an entry only after the synchronized write pointer has passed it, and the write that moved the pointer past the entry loaded it at the same ``mac_clk`` edge. Every word read is therefore a word written after the reset, the same in both designs.
+
+The second holds the pick of port 0 ready when its pending bit is clear, with ``pick_pending`` stuck at 1 in ``pick_valid & pick_pending`` of ``mca_search``. In the design a held pick always has its pending bit set, so the term never decides a grant. A pick is loaded from a stage 2 result whose slot was pending and eligible in stage 1 one cycle earlier. A pending bit is cleared only by the port's grant of that slot, by a port disable and by a write of the slot, and none of them can come in between. A grant of the slot in the cycle of stage 1 is excluded because stage 1 masks the held pick, and one in the cycle of stage 2 because the stage 2 discard drops a result that names the held pick. A disable in either cycle leaves nothing to load, because stage 1 and the load both need the port enabled. A write names only a slot that is not live, and the top returns a slot only once every slice reports that no port owes it. Once loaded, a pick is kept only while it is ready and not granted. A disable drops it at the same edge at which the port's pending bits clear, because readiness also needs the port enabled, so a port that is disabled while it holds a pick that waits for the store, a full output queue or another port's grant holds no pick when it is enabled again. At the slice's own ports the term can matter, because a broadcast there may name a slot that a port holds as its pick. The top never sends such a broadcast.
+
+The slice's draw also changed the class-credit term of one slot's stage 1 eligibility (slot 100 of port 2, ``|(class_select[s] & class_open)`` stuck at 1). That slot is then picked while its class has no credit, and a credit that arrives while it is held sends it ahead of older slots of its class. The class-1 ring drain of the ``order`` run catches it, and the bench case ``search_ignores_credit`` keeps it caught.
 
 Four-state and scan shift runs
 ------------------------------

@@ -3,6 +3,10 @@
 include = "signoff/mca_top.limits.toml"
 design = "design.json"
 
+# The top holds eight slices of 41,500 cells each, and its layout checks take
+# several times longer than a block's
+patience = 3
+
 # Views of the hardened slice; an early run can name others with -D slice_views=FOLDER
 [vars]
 slice_views = "build/mca_slice/views"

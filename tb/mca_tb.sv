@@ -1082,6 +1082,12 @@ module mca_tb;
         expect_value($sformatf("credit of port %0d class %0d after step %0d", p, c, delta), model.credit[p][c], 0);
   endtask
 
+  // Check the copies of one class that every port still owes
+  task automatic expect_owed_all(int c, int count, string step);
+    for (int p = 0; p < PORT_COUNT; p++)
+      expect_value($sformatf("class-%0d copies owed by port %0d %s", c, p, step), model.owed[p][c].size(), count);
+  endtask
+
   // Fill port 0's output queue with two class-2 copies while egr_ready[0] is low
   task automatic fill_queue();
     ready_mode[0] = READY_NEVER;
@@ -1174,9 +1180,48 @@ module mca_tb;
     all_hold();
     for (int delta = -4; delta <= 7; delta++)
       credit_at_write('1, 0, 1'b0, 2, delta);
+
+    // Class 1 behind two class-0 slots without credit, searched and then bypassed
+    $display("[%t] order: every port owes class-0 slots A and B without credit, class-1 slot C gets one credit",
+             $realtime);
+    starve_all(1);
+    send_data('1, 0);
+    send_data('1, 0);
+    send_data('1, 1);
+    wait_items(200);
+    wait_cycles(60);
+    pulse_credits('1, 1, 1);
+    wait_cycles(150);
+    expect_owed_all(1, 0, "after one class-1 credit");
+    expect_owed_all(0, 2, "after one class-1 credit");
+    $display("[%t] order: every port still owes A and B, class-1 slot D arrives with credit", $realtime);
+    pulse_credits('1, 1, 1);
+    wait_cycles(30);
+    send_data('1, 1);
+    wait_items(200);
+    wait_cycles(100);
+    expect_owed_all(1, 0, "after slot D");
+    expect_owed_all(0, 2, "after slot D");
+    pulse_credits('1, 0, 2);
+    wait_quiet(2000);
+
+    // Every slot owed in class 1 behind older ones, drained one credit at a time
+    $display("[%t] order: every port owes class 1 on every slot, single credits at varied phases", $realtime);
+    for (int i = 0; i < RING_SLOTS * 3 / 2; i++)
+      send_data('1, 1);
+    wait_until_live(RING_SLOTS, 2000);
+    for (int i = 0; i < RING_SLOTS * 3 / 2; i++) begin
+      pulse_credits('1, 1, 1);
+      wait_cycles(12 + random_below(6));
+    end
+    wait_quiet(2000);
+    for (int p = 0; p < PORT_COUNT; p++)
+      expect_value($sformatf("class-1 credit of port %0d after the drain", p), model.credit[p][1], 0);
+
     all_eager();
     for (int p = 0; p < PORT_COUNT; p++) begin
       set_capacity(p, 0, 16);
+      set_capacity(p, 1, 16);
       set_capacity(p, 2, 16);
     end
 

@@ -130,8 +130,8 @@ $(TOP)/final.gds: $(STAMPS)/mca_top.gds.hash $(TOP_LYT)
 	GDS_ALLOW_EMPTY='^($(TOP_EMPTY))$$' klayout -zz -rd design_name=mca_top \
 	  -rd in_def=$(TOP)/final.def -rd tech_file=$(TOP_LYT) \
 	  -rd in_files="$(TOP_SLICE_GDS) $(foreach flavour,$(SLICE_FLAVOURS),$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	  -rd out_file=$@.partial -r flow/mca_top/stream.py 2>&1 | tee $(TOP)/logs/gds.log
-	mv $@.partial $@
+	  -rd out_file=$(TOP)/final.partial.gds -r flow/mca_top/stream.py 2>&1 | tee $(TOP)/logs/gds.log
+	mv $(TOP)/final.partial.gds $@
 
 .PHONY: cts-top route-top gds-top
 cts-top: place-top $(TOP)/post_cts.odb

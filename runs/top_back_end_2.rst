@@ -1,0 +1,44 @@
+top-droute-2 to top-route-6: where the top's violations stood
+============================================================
+
+Cause
+-----
+
+``top-droute-2`` repeated the first two passes of the detailed route on the ``top-groute-3`` database at ten threads, only to write the router's markers (10,503 after the second pass, as in ``top-droute-1``). Sorting the markers by place ruled out both suspects of ``top-droute-1``:
+
+.. code-block:: text
+
+   region          markers
+   west region      10,303   (x 0 to 30 um, y 55 to 70 and 105 to 120 um)
+   spine               198
+   port strips           2
+
+Those two bands held 2,750 and 2,295 cells at 82% and 66% of their area, against 18% for the west region as a whole. The broadcast stage had a fence of its own at the mouth of the spine (y 70.4 to 106.4 um), and the rest of the west logic a fence of two boxes above and below it. The global placer took the second fence as one box over the whole west region and put 2,635 of its 5,147 cells inside the broadcast fence. The legalizer then moved them to the nearest free rows, just above and below the broadcast fence. The release logic, the ingress and about 600 of the hold buffers stand there.
+
+Fixes
+-----
+
+- One fence holds the whole west region, with the broadcast stage in it. The placer's own report after this change: no fenced cell outside its fence, and the densest 10 x 2.16 um bin of the west region at 56% after detailed placement, against 100% before.
+- The branch buffer of the scan flops' enables stands beside the ``scan_en`` input buffer from scan insertion on, so that repair grows the enable tree from the north edge. Until now it moved there only at global route, after the tree below it had been built from the west region.
+- M7 straps at a 5.4 um pitch, and a halo of 0.36 um in place of 0.54 um around the slices for the core grid's straps. These come from the own drop check on the placed top of this run with the timer's default activity (498 mW in all), which is harsher than sign-off's workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop at a slice (VDD / VSS)
+     - Worst drop anywhere (VDD / VSS)
+   * - M7 0.544 um at 10.8 um (as in ``top-place-5``)
+     - 33.9 / 32.7 mV
+     - 63.5 / 54.2 mV
+   * - M7 1.088 um at 10.8 um
+     - 31.2 / 30.1 mV
+     - 63.3 / 53.9 mV
+   * - M7 0.544 um at 5.4 um
+     - 23.8 / 24.8 mV
+     - 63.1 / 53.8 mV
+   * - M7 0.544 um at 5.4 um, grid halo 0.36 um
+     - 23.8 / 24.8 mV
+     - 23.8 / 24.8 mV
+
+Wider straps changed little, so the cuts from M7 into the slices' M6 pins bind, and twice as many straps give twice as many cuts. The worst drop elsewhere sat on the row next to each slice. With the slices' own halo of 0.54 um the M3 straps ended above that row's rail, which then drew its current along the rail from the channels.

@@ -36,7 +36,7 @@ The figures below come from the runs in [runs/runs.rst](runs/runs.rst). The slic
 
 The flat figures come from `make flat-timing CHECK_STAGE=interim`, which times the routed slice's netlist and parasitics under the top's netlist after its clock tree, with the top's wires estimated from placement. They are estimates until the routed top exists. The IR-drop check takes every cell at the timer's default switching activity (the slice draws 60.9 mW there, against 20.4 mW on the workload in sign-off), so it is pessimistic, but the top's grid alone drops 33.9 mV at the worst slice, which misses the top's share whatever the activity.
 
-Mutants: the check catches 29 of 30 and 19 of 20. The credit sweeps now run on every port and the ECC run flips every codeword bit, which catches the two survivors of the first pass. The two that remain (a credit FIFO entry's clock gate on the falling edge, and the held-pick term of the stage 2 discard) are argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports. That argument rests on reading the RTL, with no run that compares the two designs. The slice's own sign-off draws other mutants (28 of 30 and 19 of 20 caught in `slice-signoff-3`), and three of them survive without a better test yet: a credit FIFO entry's clock gate that no longer opens in reset (`mca_clock_gate.sv` line 14), the class-credit term of one port's stage 1 eligibility stuck at 1 (`mca_search.sv` line 68), which a long credit stall of one class beside traffic of another should show, and the pending term of the held pick's readiness stuck at 1 (`mca_search.sv` line 168), which a port disabled while it holds a pick should show.
+Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit COMMIT). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). Those arguments rest on reading the RTL, with no run that compares the two designs.
 
 ## Tools
 
