@@ -36,7 +36,7 @@ The figures below come from the runs in [runs/runs.rst](runs/runs.rst). The slic
 
 The flat figures come from `make flat-timing CHECK_STAGE=interim`, which times the routed slice's netlist and parasitics under the top's netlist after its clock tree, with the top's wires estimated from placement. They are estimates until the routed top exists. The IR-drop check takes every cell at the timer's default switching activity (the slice draws 60.9 mW there, against 20.4 mW on the workload in sign-off), so it is pessimistic, but the top's grid alone drops 33.9 mV at the worst slice, which misses the top's share whatever the activity.
 
-Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit COMMIT). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). Those arguments rest on reading the RTL, with no run that compares the two designs.
+Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). Those arguments rest on reading the RTL, with no run that compares the two designs.
 
 ## Tools
 
