@@ -50,6 +50,12 @@ from = ["rst_n", "mac_rst_n"]
 to = ["u_slice_*.rst_n", "u_slice_*.mac_rst_n"]
 reason = "each slice synchronizes both raw resets in both of its clocks, which the slice's own crossings check verifies"
 
+# Reserved field of the free-slot return
+[[allow]]
+what = "constant_output"
+names = ["free_data[40]", "free_data[41]", "free_data[42]", "free_data[43]", "free_data[44]", "free_data[45]"]
+reason = "bits 45 to 40 of free_data are a reserved field that the interface drives with 0 for both kinds"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 set ::clock_tree_built 1
-load_top_stage detail_route
+load_top_stage eco_slew
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 

@@ -1,0 +1,170 @@
+# Top slew ECO on the routed database
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+set ::clock_tree_built 1
+load_top_stage detail_route
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+read_spef $stage_dir/extracted.spef
+budget_scan_enable
+report_slack "before"
+
+# Collect the nets whose loads see too slow an edge on the extracted wires.
+# repair_design sees no wire on a routed net in this session (EST-0027), so
+# it passed these long nets, whose slew is mostly that of the wire itself.
+proc slow_nets {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      if {$pin ne "NULL" && [$pin net] ne "NULL"} {
+        dict set nets [get_full_name [$pin net]] 1
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+set nets [slow_nets]
+puts "eco_slew: [llength $nets] nets with slew misses: $nets"
+if {[llength $nets] == 0} {
+  report_stage eco_slew [list "eco_cells 0"]
+  save_stage eco_slew
+  file copy -force $stage_dir/extracted.spef $stage_dir/eco_slew.spef
+  exit
+}
+
+# Center of an instance in um
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Record the edits for the incremental global route
+dict for {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Split each slow net. The half of its loads farthest from the driver moves
+# to a new buffer placed at their center and fed from the same net. A net
+# with one load gets the buffer halfway along, so that each wire is half as
+# long.
+set buffer_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set changed {}
+set touched {}
+foreach name $nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    # Bus bits keep their escaped brackets in the database
+    set net [$block findNet [string map {\[ \\[ \] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    error "eco_slew: no net $name in the database"
+  }
+  set driver ""
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    } else {
+      lappend loads $pin
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    puts "eco_slew: $name has no cell driver or no load, left as it is"
+    continue
+  }
+  lassign [center_of $driver] driver_x driver_y
+  set ranked {}
+  foreach pin $loads {
+    lassign [center_of [$pin getInst]] x y
+    lappend ranked [list $pin [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+  }
+  set ranked [lsort -real -index 1 $ranked]
+  set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+  set half [odb::dbNet_create $block ${name}_far]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $far {
+    lassign $entry pin distance x y
+    $pin disconnect
+    $pin connect $half
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer_x [expr {$sum_x / [llength $far]}]
+  set buffer_y [expr {$sum_y / [llength $far]}]
+  if {[llength $loads] == 1} {
+    set buffer_x [expr {($buffer_x + $driver_x) / 2}]
+    set buffer_y [expr {($buffer_y + $driver_y) / 2}]
+  }
+  regsub -all {[\\\[\]]} $name _ buffer_name
+  set buffer [odb::dbInst_create $block $buffer_master ${buffer_name}_slew]
+  $buffer setLocation [ord::microns_to_dbu $buffer_x] [ord::microns_to_dbu $buffer_y]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  if {[$driver getGroup] ne "NULL"} {
+    [$driver getGroup] addInst $buffer
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $half
+  lappend changed $buffer
+  dict set touched $name $net
+  dict set touched [$half getName] $half
+  puts [format "eco_slew: %s split, %d of %d loads behind %s at (%.1f %.1f)" $name [llength $far] \
+    [llength $loads] [$buffer getName] $buffer_x $buffer_y]
+}
+
+global_connect
+
+# Legalize the new buffers around the other cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+adopt_into_fences
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Reroute the split nets
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_slew.rpt
+detailed_route \
+  -output_drc $stage_dir/reports/route_drc_eco_slew.rpt \
+  -droute_end_iter $route_end_iteration \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco_slew: $violations violations remain"
+}
+if {![design_is_routed]} {
+  error "eco_slew: unrouted nets remain"
+}
+save_stage eco_slew
+
+# Time the patched top on fresh parasitics
+extract_routed_parasitics $stage_dir/eco_slew.spef
+budget_scan_enable
+set left [slow_nets]
+puts "eco_slew: [llength $left] nets with slew misses after the split"
+report_stage eco_slew [list "eco_cells [llength $changed]" "slew_nets_left [llength $left]" \
+  "router_violations $violations"]
