@@ -166,5 +166,45 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 9,766 (router, halfway through the third pass)
      - 2,446.2
+   * - :doc:`top-droute-2 <top_back_end_2>`
+     - ``mca_top``
+     - 192 slots
+     - first two detailed-route passes on the top-groute-3 database, for the markers
+     -
+     -
+     -
+     - 0
+     - 10,503 (router, after the second pass), 10,303 of them in the west region
+     - 2,446.2
+   * - :doc:`top-route-6 <top_back_end_2>`
+     - ``mca_top``
+     - 192 slots
+     - GDS, after the slew ECO (one west fence, new grid)
+     - +22.5
+     - 0
+     - +0.9
+     - 0
+     - 0 (router)
+     - 2,479.9
+   * - :doc:`top-signoff-1 <top_back_end_2>`
+     - ``mca_top``
+     - 192 slots
+     - sign-off of top-route-6 before the slew ECO: 27 passed, structure, electrical and record failed
+     - +74.6
+     - 0
+     - +5.7
+     - 0
+     - 0 (drc)
+     - 2,479.0
+   * - :doc:`top-signoff-2 <top_back_end_2>`
+     - ``mca_top``
+     - 192 slots
+     - sign-off of top-route-6: RESULT2
+     - SETUP2
+     - 0
+     - HOLD2
+     - 0
+     - DRC2
+     - 2,479.9
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

@@ -42,3 +42,56 @@ Fixes
      - 23.8 / 24.8 mV
 
 Wider straps changed little, so the cuts from M7 into the slices' M6 pins bind, and twice as many straps give twice as many cuts. The worst drop elsewhere sat on the row next to each slice. With the slices' own halo of 0.54 um the M3 straps ended above that row's rail, which then drew its current along the rail from the channels.
+
+Result
+------
+
+The top was rebuilt from synthesis with these changes (``top-place-6`` to ``top-route-6``, flow of commit ``ccdd8ec``, eight threads). Figures are the flow's own, at SS for setup and FF for hold. The setup figure includes the flow's own bound on ``scan_en``, which sign-off does not time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Clock skew at SS, flat (ps)
+     - Cells
+   * - detailed placement, ideal clocks
+     - +19.8 / 0
+     - not repaired
+     - 
+     - 14,667
+   * - after the tree and repair
+     - -33.7 / -101.1
+     - +18.8
+     - 81.0
+     - 18,968
+   * - global route, after repair
+     - -119.2 / -8,665.1
+     - +3.2
+     - 123.4
+     - 19,174
+   * - detailed route, extracted
+     - +22.5 / 0
+     - +0.9
+     - 81.2
+     - 19,174
+   * - slew ECO, extracted
+     - +22.5 / 0
+     - +0.9
+     - 81.2
+     - 19,180
+
+Repair after the tree took 13 minutes (39 before) and placed the hold buffers without a failed legalization. The global route ended with no overflow. Its worst paths were ``scan_en`` into the slices on clock trunks whose estimate was pessimistic: the trunk nets from the channel between slices 1 and 2 to the west region were routed on M2 and M4, and the extracted route later gave the tree of the placement estimate back. Detailed routing ended with no violation after four passes in 15 minutes:
+
+.. code-block:: text
+
+   pass        0      1      2      3
+   markers  3,599    404    266      0
+
+The first sign-off run (``top-signoff-1``, on this database before the slew ECO) passed 27 checks and failed three: ``structure`` (the six reserved bits of ``free_data`` are constant outputs, now listed under ``[[allow]]`` with that reason), ``electrical`` (six pins over the 320 ps slew limit at SS, on long nets from the north port strip to spine column 0) and ``record`` (no row yet). The slew ECO split those six nets. Five pass, and one pin is left at 335.8 ps at SS (``place7512/A``): its net runs from a buffer in the north strip above slice 0 to a buffer in the spine, about 240 um round the slice through the channel, with 5.9 kohm and 32 fF. A buffer halfway along would stand over the slice, where the top has no rows, and the legalizer moved it back to the strip. The top's signal wires use almost no M7 (215 um in all), though M7 is the one layer that crosses a slice, and why the router does not take it there has not been looked into.
+
+.. code-block:: text
+
+   top-signoff-1  setup +74.6 ps, hold +5.7 ps (func, FF), drc 0, ir 1.19% (8.3 mV) at 169.9 mW,
+                  clock latency 476.8 ps, skew 53.4 ps, port skew 18.1 ps, clock slew 49.1 ps

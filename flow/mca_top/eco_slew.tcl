@@ -47,6 +47,33 @@ proc center_of {inst} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# The slice under a point, or none
+proc over_slice {x y} {
+  foreach inst [find_slices] {
+    set box [$inst getBBox]
+    if {$x > [ord::dbu_to_microns [$box xMin]] && $x < [ord::dbu_to_microns [$box xMax]]
+        && $y > [ord::dbu_to_microns [$box yMin]] && $y < [ord::dbu_to_microns [$box yMax]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# The x of the channel or west region beside a slice that makes the
+# shortest detour between two points. The top's wires cross a slice row
+# only there: the router leaves M7 over the slices almost unused.
+proc nearest_passage {slice from_x to_x} {
+  set box [$slice getBBox]
+  set best ""
+  foreach x [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}]] {
+    set detour [expr {abs($from_x - $x) + abs($x - $to_x)}]
+    if {$best eq "" || $detour < [lindex $best 1]} {
+      set best [list $x $detour]
+    }
+  }
+  return [lindex $best 0]
+}
+
 # Record the edits for the incremental global route
 dict for {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -103,8 +130,16 @@ foreach name $nets {
   set buffer_x [expr {$sum_x / [llength $far]}]
   set buffer_y [expr {$sum_y / [llength $far]}]
   if {[llength $loads] == 1} {
-    set buffer_x [expr {($buffer_x + $driver_x) / 2}]
-    set buffer_y [expr {($buffer_y + $driver_y) / 2}]
+    set load_x $buffer_x
+    set load_y $buffer_y
+    set buffer_x [expr {($load_x + $driver_x) / 2}]
+    set buffer_y [expr {($load_y + $driver_y) / 2}]
+    set slice [over_slice $buffer_x $buffer_y]
+    if {$slice ne ""} {
+      # Take the passage round the slice, on the driver's side of it
+      set buffer_x [nearest_passage $slice $driver_x $load_x]
+      set buffer_y $driver_y
+    }
   }
   regsub -all {[\\\[\]]} $name _ buffer_name
   set buffer [odb::dbInst_create $block $buffer_master ${buffer_name}_slew]

@@ -134,7 +134,11 @@ $(TOP)/final.gds: $(STAMPS)/mca_top.gds.hash $(TOP_LYT)
 	  -rd out_file=$(TOP)/final.partial.gds -r flow/mca_top/stream.py 2>&1 | tee $(TOP)/logs/gds.log
 	mv $(TOP)/final.partial.gds $@
 
+# Layout picture of the routed top
+$(TOP)/routed.png: $(TOP)/final.gds flow/mca_top/routed_picture.py
+	STAGE_DIR=$(TOP) klayout -zz -r flow/mca_top/routed_picture.py 2>&1 | tee $(TOP)/logs/routed_picture.log
+
 .PHONY: cts-top route-top gds-top
 cts-top: place-top $(TOP)/post_cts.odb
 route-top: cts-top $(TOP)/detail_route.odb
-gds-top: route-top $(TOP)/final.gds
+gds-top: route-top $(TOP)/final.gds $(TOP)/routed.png
