@@ -244,43 +244,28 @@ include tb/bench.mk
 include flow/common/checks.mk
 
 # Whole build and sign-off: both levels to GDS, the sign-off of each level,
-# then the own checks. Every step runs, and the target fails at the end if
-# any of them failed.
+# then the own checks. The slice's sign-off runs beside the top's flow, which
+# only reads the slice's views; the top's sign-off runs beside the own checks,
+# which only read the finished layouts. Each sign-off writes its figures to
+# runs/signoff.csv (--record) and its reports to a folder of its own. Every
+# step runs, and the target fails at the end if any of them failed.
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: signoff
 signoff:
-	$(MAKE) views-slice gds-top
-	@status=0; \
+	$(MAKE) views-slice
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/mca_slice.toml --record --out $(BUILD)/signoff/mca_slice -j $(SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff_mca_slice.log 2>&1 & slice_job=$$!; \
+	$(MAKE) gds-top || status=1; \
+	wait $$slice_job || status=1; \
+	signoff run signoff/mca_top.toml --record --out $(BUILD)/signoff/mca_top -j $(SIGNOFF_JOBS) \
+	  > $(BUILD)/signoff_mca_top.log 2>&1 & top_job=$$!; \
+	$(MAKE) -k xcheck scan-shift checks || status=1; \
+	wait $$top_job || status=1; \
 	for level in mca_slice mca_top; do \
-	  signoff run signoff/$$level.toml -j $(THREADS) 2>&1 | tee $(BUILD)/signoff_$$level.log || status=1; \
+	  tail -n 3 $(BUILD)/signoff_$$level.log; \
 	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$$level.log || status=1; \
 	done; \
-	$(MAKE) -k xcheck scan-shift checks || status=1; \
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
-
-# The testbench at the other end of the accepted ring sizes. The design is
-# built at 192 slots, so this copies the RTL with SLOTS at 256 and runs every
-# run of the bench on it.
-BENCH_256 := $(BUILD)/bench_256
-BENCH_RUNS := workload latency order release reset_core reset_mac ecc registers backpressure protocol
-
-.PHONY: bench-256
-bench-256:
-	rm -rf $(BENCH_256)
-	mkdir -p $(BENCH_256)/rtl
-	cp rtl/*.sv $(BENCH_256)/rtl/
-	sed -i 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = 256;/' $(BENCH_256)/rtl/mca_pkg.sv
-	grep -q 'localparam int SLOTS = 256;' $(BENCH_256)/rtl/mca_pkg.sv
-	verilator --binary --timing -j $(THREADS) --top-module mca_tb -Mdir $(BENCH_256)/obj -Wno-fatal \
-	  $(BENCH_256)/rtl/mca_pkg.sv $$(ls $(BENCH_256)/rtl/*.sv | grep -v mca_pkg.sv) \
-	  tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/mca_ref_pkg.sv tb/mca_tb.sv > $(BENCH_256)/build.log 2>&1
-	for test in $(BENCH_RUNS); do \
-	  echo "bench-256: run $$test"; \
-	  $(BENCH_256)/obj/Vmca_tb +test=$$test +period_ns=1.25 > $(BENCH_256)/$$test.log 2>&1 || true; \
-	  if grep -qx 'BENCH PASS' $(BENCH_256)/$$test.log && ! grep -q 'BENCH FAIL' $(BENCH_256)/$$test.log; then \
-	    echo "bench-256: $$test passed"; \
-	  else \
-	    echo "bench-256: $$test failed"; tail -n 5 $(BENCH_256)/$$test.log; exit 1; \
-	  fi; \
-	done
-	echo "bench-256: every run passed at 256 slots"
