@@ -199,12 +199,12 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
    * - :doc:`top-signoff-2 <top_back_end_2>`
      - ``mca_top``
      - 192 slots
-     - sign-off of top-route-6: RESULT2
-     - SETUP2
+     - sign-off after the first slew ECO, stopped during drc: 25 passed, electrical failed on one pin
+     - not read
+     - not read
+     - not read
      - 0
-     - HOLD2
-     - 0
-     - DRC2
+     - not finished
      - 2,479.9
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

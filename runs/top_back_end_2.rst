@@ -1,5 +1,5 @@
-top-droute-2 to top-route-6: where the top's violations stood
-============================================================
+top-droute-2 to top-signoff-2: where the top's violations stood, and the first sign-off of the top
+==================================================================================================
 
 Cause
 -----
@@ -89,9 +89,26 @@ Repair after the tree took 13 minutes (39 before) and placed the hold buffers wi
    pass        0      1      2      3
    markers  3,599    404    266      0
 
-The first sign-off run (``top-signoff-1``, on this database before the slew ECO) passed 27 checks and failed three: ``structure`` (the six reserved bits of ``free_data`` are constant outputs, now listed under ``[[allow]]`` with that reason), ``electrical`` (six pins over the 320 ps slew limit at SS, on long nets from the north port strip to spine column 0) and ``record`` (no row yet). The slew ECO split those six nets. Five pass, and one pin is left at 335.8 ps at SS (``place7512/A``): its net runs from a buffer in the north strip above slice 0 to a buffer in the spine, about 240 um round the slice through the channel, with 5.9 kohm and 32 fF. A buffer halfway along would stand over the slice, where the top has no rows, and the legalizer moved it back to the strip. The top's signal wires use almost no M7 (215 um in all), though M7 is the one layer that crosses a slice, and why the router does not take it there has not been looked into.
+The first sign-off run (``top-signoff-1``, on this database before the slew ECO) passed 27 checks and failed three: ``structure`` (the six reserved bits of ``free_data`` are constant outputs, now listed under ``[[allow]]`` with that reason), ``electrical`` (six pins over the 320 ps slew limit at SS, on long nets from the north port strip to spine column 0) and ``record`` (no row yet). The slew ECO split those six nets. Five pass, and one pin is left at 335.8 ps at SS (``place7512/A``): its net runs from a buffer in the north strip above slice 0 to a buffer in the spine, about 240 um round the slice through the channel, with 5.9 kohm and 32 fF. A buffer halfway along would stand over the slice, where the top has no rows, and the legalizer moved it back to the strip. The top's signal wires use almost no M7 (215 um in all), though M7 is the one layer that crosses a slice, and why the router does not take it there has not been looked into. The ECO's second version puts the buffer of such a net at the passage round the slice (the channel or the west region) on the driver's side, which is where the route turns, and no slew miss is left on its extracted parasitics. ``top-signoff-2`` ran on the first version and was stopped during ``drc`` once the database had changed; up to then it had passed 25 checks and failed only ``electrical`` on that one pin (335.8 ps at SS).
 
 .. code-block:: text
 
    top-signoff-1  setup +74.6 ps, hold +5.7 ps (func, FF), drc 0, ir 1.19% (8.3 mV) at 169.9 mW,
                   clock latency 476.8 ps, skew 53.4 ps, port skew 18.1 ps, clock slew 49.1 ps
+
+Flat timing
+-----------
+
+``make flat-timing`` times both netlists with every copy's parasitics in one timer, with the port budgets counted from the mean clock arrival at all the registers of the block, the slices' included. It fails where the top's sign-off passes:
+
+.. code-block:: text
+
+   func_slow   setup -325.2 ps  crd_data[32] -> u_slice_1/return_input_data[4]   (11 HB4 hold buffers, 1,180 ps at SS)
+   func_fast   hold   -22.4 ps  egr_ready[17] -> u_slice_4/port[1].u_out_queue.head_valid
+   func_typ    hold   -13.8 ps  same kind of path
+   shift_fast  hold    -1.7 ps
+   clk insertion 431.1 to 515.0 ps, skew 83.9 ps (SS); 300.4 to 375.8 ps, skew 75.4 ps (FF)
+
+The top has no ``mac_clk`` register, so its sign-off counts the credit budget from the bare clock, and the flow adds hold buffers to make up the slices' insertion (260 ps at FF before repair). The hold buffers are about 2.7 times slower at SS than at FF, so the same chain costs about 1,000 ps at SS, while flat timing counts the budget from the slices' ``mac_clk`` registers at about 440 ps and leaves the chain no room. Both analyses can only agree with a ``mac_clk`` register stage at the top, which then sets the reference for both and needs no hold buffers. That is an RTL change and a change of the credit return's latency, left for the next pass. The ``egr_ready`` misses come from the same difference in reference: the flat mean includes the slices' registers and lies 22 ps earlier at FF than the top's own.
+
+Not checked in these runs: the top's flow was run from a clean checkout only in parts, and ``make signoff`` has not been run as one command.
