@@ -7,6 +7,7 @@
     "rtl/mca_config.sv",
     "rtl/mca_credit.sv",
     "rtl/mca_credit_fifo.sv",
+    "rtl/mca_credit_input.sv",
     "rtl/mca_find_first.sv",
     "rtl/mca_free_return.sv",
     "rtl/mca_grant.sv",

@@ -8,11 +8,11 @@ module mca_top
   input  logic          rst_n,
   input  logic          mac_rst_n,
   input  logic          scan_en,
-  // Chains 40 and 41 run through the top's own flops, which are stitched after synthesis
+  // Chains 40 to 42 run through the top's own flops, which are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [41:0]   scan_in,
+  input  logic [42:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [41:0]   scan_out,
+  output logic [42:0]   scan_out,
   input  logic          desc_valid,
   output logic          desc_ready,
   input  logic [159:0]  desc_data,
@@ -75,6 +75,9 @@ module mca_top
   logic                         returned_valid;
   logic [SLOT_BITS-1:0]         returned_slot;
   logic [SLOT_BITS:0]           live_count;
+
+  logic [PORTS-1:0]             credit_valid;
+  logic [PORTS*7-1:0]           credit_data;
 
   // Synchronize the core reset
   mca_reset_sync u_reset_sync (
@@ -325,6 +328,71 @@ module mca_top
     .returned_slot         (returned_slot)
   );
 
+  // Register the credit returns at the port strips
+  mca_credit_input u_credit_input_0 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[3:0]),
+    .crd_data     (crd_data[27:0]),
+    .return_valid (credit_valid[3:0]),
+    .return_data  (credit_data[27:0])
+  );
+
+  mca_credit_input u_credit_input_1 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[7:4]),
+    .crd_data     (crd_data[55:28]),
+    .return_valid (credit_valid[7:4]),
+    .return_data  (credit_data[55:28])
+  );
+
+  mca_credit_input u_credit_input_2 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[11:8]),
+    .crd_data     (crd_data[83:56]),
+    .return_valid (credit_valid[11:8]),
+    .return_data  (credit_data[83:56])
+  );
+
+  mca_credit_input u_credit_input_3 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[15:12]),
+    .crd_data     (crd_data[111:84]),
+    .return_valid (credit_valid[15:12]),
+    .return_data  (credit_data[111:84])
+  );
+
+  mca_credit_input u_credit_input_4 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[19:16]),
+    .crd_data     (crd_data[139:112]),
+    .return_valid (credit_valid[19:16]),
+    .return_data  (credit_data[139:112])
+  );
+
+  mca_credit_input u_credit_input_5 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[23:20]),
+    .crd_data     (crd_data[167:140]),
+    .return_valid (credit_valid[23:20]),
+    .return_data  (credit_data[167:140])
+  );
+
+  mca_credit_input u_credit_input_6 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[27:24]),
+    .crd_data     (crd_data[195:168]),
+    .return_valid (credit_valid[27:24]),
+    .return_data  (credit_data[195:168])
+  );
+
+  mca_credit_input u_credit_input_7 (
+    .mac_clk      (mac_clk),
+    .crd_valid    (crd_valid[31:28]),
+    .crd_data     (crd_data[223:196]),
+    .return_valid (credit_valid[31:28]),
+    .return_data  (credit_data[223:196])
+  );
+
   // Place the slices, north row 0 to 3 and south row 4 to 7
   mca_slice u_slice_0 (
     .clk               (clk),
@@ -346,8 +414,8 @@ module mca_top
     .egr_valid         (egr_valid[3:0]),
     .egr_ready         (egr_ready[3:0]),
     .egr_data          (egr_data[479:0]),
-    .crd_valid         (crd_valid[3:0]),
-    .crd_data          (crd_data[27:0])
+    .crd_valid         (credit_valid[3:0]),
+    .crd_data          (credit_data[27:0])
   );
 
   mca_slice u_slice_1 (
@@ -370,8 +438,8 @@ module mca_top
     .egr_valid         (egr_valid[7:4]),
     .egr_ready         (egr_ready[7:4]),
     .egr_data          (egr_data[959:480]),
-    .crd_valid         (crd_valid[7:4]),
-    .crd_data          (crd_data[55:28])
+    .crd_valid         (credit_valid[7:4]),
+    .crd_data          (credit_data[55:28])
   );
 
   mca_slice u_slice_2 (
@@ -394,8 +462,8 @@ module mca_top
     .egr_valid         (egr_valid[11:8]),
     .egr_ready         (egr_ready[11:8]),
     .egr_data          (egr_data[1439:960]),
-    .crd_valid         (crd_valid[11:8]),
-    .crd_data          (crd_data[83:56])
+    .crd_valid         (credit_valid[11:8]),
+    .crd_data          (credit_data[83:56])
   );
 
   mca_slice u_slice_3 (
@@ -418,8 +486,8 @@ module mca_top
     .egr_valid         (egr_valid[15:12]),
     .egr_ready         (egr_ready[15:12]),
     .egr_data          (egr_data[1919:1440]),
-    .crd_valid         (crd_valid[15:12]),
-    .crd_data          (crd_data[111:84])
+    .crd_valid         (credit_valid[15:12]),
+    .crd_data          (credit_data[111:84])
   );
 
   mca_slice u_slice_4 (
@@ -442,8 +510,8 @@ module mca_top
     .egr_valid         (egr_valid[19:16]),
     .egr_ready         (egr_ready[19:16]),
     .egr_data          (egr_data[2399:1920]),
-    .crd_valid         (crd_valid[19:16]),
-    .crd_data          (crd_data[139:112])
+    .crd_valid         (credit_valid[19:16]),
+    .crd_data          (credit_data[139:112])
   );
 
   mca_slice u_slice_5 (
@@ -466,8 +534,8 @@ module mca_top
     .egr_valid         (egr_valid[23:20]),
     .egr_ready         (egr_ready[23:20]),
     .egr_data          (egr_data[2879:2400]),
-    .crd_valid         (crd_valid[23:20]),
-    .crd_data          (crd_data[167:140])
+    .crd_valid         (credit_valid[23:20]),
+    .crd_data          (credit_data[167:140])
   );
 
   mca_slice u_slice_6 (
@@ -490,8 +558,8 @@ module mca_top
     .egr_valid         (egr_valid[27:24]),
     .egr_ready         (egr_ready[27:24]),
     .egr_data          (egr_data[3359:2880]),
-    .crd_valid         (crd_valid[27:24]),
-    .crd_data          (crd_data[195:168])
+    .crd_valid         (credit_valid[27:24]),
+    .crd_data          (credit_data[195:168])
   );
 
   mca_slice u_slice_7 (
@@ -514,11 +582,11 @@ module mca_top
     .egr_valid         (egr_valid[31:28]),
     .egr_ready         (egr_ready[31:28]),
     .egr_data          (egr_data[3839:3360]),
-    .crd_valid         (crd_valid[31:28]),
-    .crd_data          (crd_data[223:196])
+    .crd_valid         (credit_valid[31:28]),
+    .crd_data          (credit_data[223:196])
   );
 
   // Leave the top's own chains to the scan flow
-  assign scan_out[41:40] = 2'b00;
+  assign scan_out[42:40] = 3'b000;
 
 endmodule
