@@ -12,14 +12,15 @@ set_load 10 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Sort the scan ports by clock. The fifth chain of each slice shifts on mac_clk, and
-# the other chains of the slices and the top's own chains 40 and 41 on clk.
+# Sort the scan ports by clock. The fifth chain of each slice and the top's own
+# chain 42 shift on mac_clk, and the other chains of the slices and the top's
+# own chains 40 and 41 on clk.
 set core_scan_in {}
 set core_scan_out {}
 set mac_scan_in {}
 set mac_scan_out {}
-for {set chain 0} {$chain < 42} {incr chain} {
-  if {$chain < 40 && $chain % 5 == 4} {
+for {set chain 0} {$chain < 43} {incr chain} {
+  if {($chain < 40 && $chain % 5 == 4) || $chain == 42} {
     lappend mac_scan_in "scan_in\[$chain\]"
     lappend mac_scan_out "scan_out\[$chain\]"
   } else {

@@ -40,10 +40,10 @@ set pin_layer_horizontal M4
 set place_density 0.55
 set spine_rows_open 3
 
-# Scan: the top's own chains 40 and 41 on clk, with a buffer under each
-# chain input that the RTL leaves without a load, and one that feeds the
-# scan flops' enables
-set scan_chains {40 clk 41 clk}
+# Scan: the top's own chains 40 and 41 on clk and 42 on mac_clk, with a
+# buffer under each chain input that the RTL leaves without a load, and one
+# that feeds the scan flops' enables
+set scan_chains {40 clk 41 clk 42 mac_clk}
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 
