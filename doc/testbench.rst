@@ -220,7 +220,7 @@ The slice's draw also changed the class-credit term of one slot's stage 1 eligib
 Four-state and scan shift runs
 ------------------------------
 
-``make xcheck`` runs the whole top in Icarus from an all-unknown state. Both resets are held for at least eight cycles of their clocks and then released, and after eight idle cycles and again after one descriptor to all 32 ports no control output of the top (``desc_ready``, ``free_valid``, ``egr_valid``, ``scan_out``), no valid register, no pending bit and no credit counter of any slice may be unknown (7,884 bits at each check). The run is made twice, once with the clock gate model of the other benches and once with a model that stays shut while its enable is unknown, because an unknown pulse from the first model acts as a clock edge and would load the reset into a gated register whose gate never opened. ``make xcheck-cases`` applies each patch of ``tests/cases/xcheck`` to a copy of the RTL and must see the check fail: a credit counter without its reset, and a clock gate that stays shut in reset (review finding R7), which only the second model shows.
+``make xcheck`` runs the whole top in Icarus from an all-unknown state. Both resets are held for at least eight cycles of their clocks and then released, and after eight idle cycles and again after one descriptor to all 32 ports no control output of the top (``desc_ready``, ``free_valid``, ``egr_valid``, ``scan_out``), no valid register, no pending bit and no credit counter of any slice may be unknown (7,885 bits at each check). The run is made twice, once with the clock gate model of the other benches and once with a model that stays shut while its enable is unknown, because an unknown pulse from the first model acts as a clock edge and would load the reset into a gated register whose gate never opened. ``make xcheck-cases`` applies each patch of ``tests/cases/xcheck`` to a copy of the RTL and must see the check fail: a credit counter without its reset, and a clock gate that stays shut in reset (review finding R7), which only the second model shows.
 
 ``make scan-shift`` traces every chain of the gate-level netlist from its ``scan_in`` to its ``scan_out`` port through the scan flops, and then shifts a pattern through every chain in Icarus with ``scan_en`` high and both resets inactive. The output must stay unknown until one edge before the traced length and then carry the pattern, with the chain's polarity (the scan flops have only an inverting output). The slice is read from its routed netlist, and the top with the slice's netlist below it. ``make scan-shift-cases`` cuts a chain, swaps two scan inputs, and holds the enable low in copies of the slice netlist, and must see each one fail.
 

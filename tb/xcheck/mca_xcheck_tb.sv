@@ -11,8 +11,8 @@ module mca_xcheck_tb;
   logic           rst_n = 1'b0;
   logic           mac_rst_n = 1'b0;
   logic           scan_en = 1'b0;
-  logic [41:0]    scan_in = '0;
-  logic [41:0]    scan_out;
+  logic [42:0]    scan_in = '0;
+  logic [42:0]    scan_out;
   logic           desc_valid = 1'b0;
   logic           desc_ready;
   logic [159:0]   desc_data = '0;
@@ -105,7 +105,7 @@ module mca_xcheck_tb;
     check_bits("desc_ready", desc_ready, 1);
     check_bits("free_valid", free_valid, 1);
     check_bits("egr_valid", egr_valid, 32);
-    check_bits("scan_out", scan_out, 42);
+    check_bits("scan_out", scan_out, 43);
     check_bits("top valid state",
       {dut.ingress_valid, dut.west_valid, dut.column_valid, dut.pick_valid, dut.returned_valid}, 8);
     `CHECK_SLICE(dut.u_slice_0, "u_slice_0")
