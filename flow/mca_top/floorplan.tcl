@@ -20,7 +20,8 @@ set slice_width [ord::dbu_to_microns [$slice_master_db getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master_db getHeight]]
 puts [format "floorplan: slice outline %.3f x %.3f um" $slice_width $slice_height]
 
-# Split the top's own cells into the spine columns and the west region
+# Split the top's own cells into the spine columns, the port strips and the
+# west region
 set spine_area 0.0
 set groups [placement_groups $slices]
 for {set column 0} {$column < 4} {incr column} {
@@ -29,8 +30,14 @@ for {set column 0} {$column < 4} {incr column} {
   set spine_area [expr {$spine_area + $area}]
   puts [format "floorplan: spine column %d holds %d cells, %.1f um2" $column [llength $cells] $area]
 }
+set strip_cells {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend strip_cells {*}[dict get $groups credit_$index]
+}
+set strip_area [cell_area $strip_cells]
+puts [format "floorplan: credit registers in the port strips, %d cells, %.1f um2" [llength $strip_cells] $strip_area]
 set mix [report_cell_mix "synthesis"]
-set west_area [expr {[dict get $mix area] - $spine_area}]
+set west_area [expr {[dict get $mix area] - $spine_area - $strip_area}]
 
 # Stack the rows from the south edge: strip, south row, spine, north row, strip
 set strip_height [expr {$strip_rows * $row_height}]

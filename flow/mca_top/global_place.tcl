@@ -88,8 +88,36 @@ foreach inst [$block getInsts] {
 }
 make_fence west [list [list [$core xMin] [$core yMin] $west_end [$core yMax]]] $west_cells
 
-# Place for wire length and timing
+# Place for wire length and timing. The credit registers of each slice
+# stay out of the west fence and have no fence of their own, because a fence
+# over a strip would keep the egress port buffers and repair's buffers out
+# of it. Their ports and their slice pins both lie at the strip, so the
+# placer puts them there.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
+
+# Count the credit registers that stand in the port strips beyond their slice
+set in_strip 0
+set credit_registers 0
+dict for {owner cells} $groups {
+  if {![regexp {^credit_([0-7])$} $owner -> index]} {
+    continue
+  }
+  set slice_box [[lindex $slices $index] getBBox]
+  foreach inst $cells {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    incr credit_registers
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set beyond [expr {$index < 4 ? $y > [$slice_box yMax] : $y < [$slice_box yMin]}]
+    if {$beyond && $x >= [$slice_box xMin] && $x <= [$slice_box xMax]} {
+      incr in_strip
+    }
+  }
+}
+puts "global_place: $in_strip of $credit_registers credit registers in the port strip beyond their slice"
 
 # Count the fenced cells that the placer left outside their fence, which the
 # legalizer moves to the fence's nearest rows

@@ -46,9 +46,30 @@ proc track_near {layer position direction} {
   return [ord::dbu_to_microns $best]
 }
 
-# Place each egress, credit and slice scan port on the die edge beyond the
-# one outer-edge slice pin that shares its net, on the pin's layer and at its
-# x, so that the port route runs straight across the strip
+# Place a port on the die edge beyond an outer-edge slice pin, on the pin's
+# layer and at its x, so that the port route runs straight across the strip.
+# A pin on another edge is left alone.
+proc place_beyond {name iterm} {
+  global die_middle
+  set inst [$iterm getInst]
+  set shape [lindex [[$iterm getMTerm] getMPins] 0]
+  set box [lindex [$shape getGeometry] 0]
+  set layer [[$box getTechLayer] getName]
+  set pin_box [$iterm getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set inst_box [$inst getBBox]
+  set north_row [expr {[ord::dbu_to_microns [$inst_box yMin]] > $die_middle}]
+  set outer_y [ord::dbu_to_microns [expr {$north_row ? [$inst_box yMax] : [$inst_box yMin]}]]
+  if {abs($pin_y - $outer_y) > 1.0} {
+    return 0
+  }
+  place_on_edge $name [expr {$north_row ? "north" : "south"}] $layer $pin_x
+  return 1
+}
+
+# Align each egress and slice scan port with the one slice pin that shares
+# its net
 set aligned 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -61,25 +82,25 @@ foreach bterm [$block getBTerms] {
       lappend slice_pins $iterm
     }
   }
-  if {[llength $slice_pins] != 1} {
+  if {[llength $slice_pins] == 1} {
+    incr aligned [place_beyond [$bterm getName] [lindex $slice_pins 0]]
+  }
+}
+
+# Align each credit port with the slice pin that its credit register feeds.
+# Bit b of crd_valid feeds bit b mod 4 of slice b / 4, and bit b of crd_data
+# feeds bit b mod 28 of slice b / 28.
+foreach bterm [$block getBTerms] {
+  if {[regexp {^crd_valid\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    set slice [lindex $slices [expr {$bit / 4}]]
+    set pin "crd_valid\[[expr {$bit % 4}]\]"
+  } elseif {[regexp {^crd_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    set slice [lindex $slices [expr {$bit / 28}]]
+    set pin "crd_data\[[expr {$bit % 28}]\]"
+  } else {
     continue
   }
-  set iterm [lindex $slice_pins 0]
-  set inst [$iterm getInst]
-  set shape [lindex [[$iterm getMTerm] getMPins] 0]
-  set box [lindex [$shape getGeometry] 0]
-  set layer [[$box getTechLayer] getName]
-  set pin_box [$iterm getBBox]
-  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-  set inst_box [$inst getBBox]
-  set north_row [expr {[ord::dbu_to_microns [$inst_box yMin]] > $die_middle}]
-  set outer_y [ord::dbu_to_microns [expr {$north_row ? [$inst_box yMax] : [$inst_box yMin]}]]
-  if {abs($pin_y - $outer_y) > 1.0} {
-    continue
-  }
-  place_on_edge [$bterm getName] [expr {$north_row ? "north" : "south"}] $layer $pin_x
-  incr aligned
+  incr aligned [place_beyond [$bterm getName] [$slice findITerm $pin]]
 }
 puts "pins: $aligned ports aligned with their slice pins"
 

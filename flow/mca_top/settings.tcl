@@ -193,14 +193,19 @@ proc fan_in_gates {registers} {
   return [dict keys $gates]
 }
 
-# Placement groups of the top's own cells: the four spine columns and the west
-# broadcast stage, with the rest of the west logic left over. Registers and
-# clock gates go by instance name, gates by the registers that they feed,
-# and a gate that feeds more than one group stays with the rest. Each column
-# also takes the repeaters from its registers to the slice pins.
+# Placement groups of the top's own cells: the four spine columns, the west
+# broadcast stage and the credit registers of each slice (credit_0 to
+# credit_7), with the rest of the west logic left over. Registers and clock
+# gates go by instance name, gates by the registers that they feed, and a
+# gate that feeds more than one group stays with the rest. Each column and
+# each credit group also takes the repeaters from its registers to the slice
+# pins.
 proc placement_groups {slices} {
   set block [ord::get_db_block]
   set registers [dict create west {} broadcast {} 0 {} 1 {} 2 {} 3 {}]
+  for {set index 0} {$index < 8} {incr index} {
+    dict set registers credit_$index {}
+  }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential]} {
       continue
@@ -210,6 +215,9 @@ proc placement_groups {slices} {
       set owner broadcast
     }
     regexp {^u_column_([0-3])\.} [$inst getName] -> owner
+    if {[regexp {^u_credit_input_([0-7])\.} [$inst getName] -> index]} {
+      set owner credit_$index
+    }
     dict lappend registers $owner $inst
   }
   set claims [dict create]
@@ -219,7 +227,7 @@ proc placement_groups {slices} {
     }
   }
   set groups [dict create]
-  foreach owner {broadcast 0 1 2 3} {
+  foreach owner [lsearch -all -inline -not [dict keys $registers] west] {
     set cells [dict get $registers $owner]
     if {![llength $cells]} {
       error "no registers in placement group $owner"
@@ -232,15 +240,23 @@ proc placement_groups {slices} {
     dict set groups $owner $cells
   }
 
-  # Check that each slice takes its broadcast from its own column, through
-  # repeaters at most. Merged column registers fail here.
+  # Check that each slice takes its broadcast from its own column and its
+  # credit returns from its own credit registers, through repeaters at most.
+  # Merged column registers fail here.
   for {set index 0} {$index < 8} {incr index} {
     set column [expr {$index % 4}]
     foreach iterm [[lindex $slices $index] getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      if {![regexp {^(bc_|seg_sel)} [[$iterm getMTerm] getName]]} {
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^(bc_|seg_sel)} $pin]} {
+        set owner $column
+        set source u_column_$column
+      } elseif {[regexp {^crd_} $pin]} {
+        set owner credit_$index
+        set source u_credit_input_$index
+      } else {
         continue
       }
       set driver [net_driver [$iterm getNet]]
@@ -250,10 +266,10 @@ proc placement_groups {slices} {
         set input [lindex [lmap it [[$driver getInst] getITerms] {expr {[$it isInputSignal] ? $it : [continue]}}] 0]
         set driver [net_driver [$input getNet]]
       }
-      if {$driver eq "NULL" || ![regexp "^u_column_$column\\." [[$driver getInst] getName]]} {
-        error "[[lindex $slices $index] getName]/[[$iterm getMTerm] getName] is not driven by spine column $column"
+      if {$driver eq "NULL" || ![string match "$source.*" [[$driver getInst] getName]]} {
+        error "[[lindex $slices $index] getName]/$pin is not driven by $source"
       }
-      dict set groups $column [concat [dict get $groups $column] $path]
+      dict set groups $owner [concat [dict get $groups $owner] $path]
     }
   }
   dict for {owner cells} $groups {
