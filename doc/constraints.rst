@@ -101,7 +101,7 @@ The budgets of the top are those of the specification.
      - ``mac_clk``
      - 640 ps
      -
-   * - ``scan_in[c]``, ``scan_out[c]`` for ``c`` = 4, 9, 14 ... 39
+   * - ``scan_in[c]``, ``scan_out[c]`` for ``c`` = 4, 9, 14 ... 39 and 42
      - ``mac_clk``
      - 625 ps
      - 625 ps
@@ -116,7 +116,9 @@ The budgets of the top are those of the specification.
 
 In ``shift`` every port takes 5000 ps, half the period.
 
-The top has no ``mac_clk`` register of its own, so ``at_mean_arrival mac_clk`` finds no register at the top and the credit budget counts from the bare clock at its pin. The registers that take ``crd_valid`` and ``crd_data`` sit inside the slices, behind the top's trunk and the slice's own tree, and the hold check of every credit input must cover that whole insertion (260 ps at the fast corner on the top of run top-post-cts-2, before repair). The flow meets it with hold buffers on the 256 credit inputs, about 2,000 cells that stand in the port strips. Setup keeps its margin, because the same insertion delays the capture edge. A ``mac_clk`` register stage at the top would remove those buffers and add a ``mac_clk`` cycle to the credit return, which would change the interface, so the buffers stay.
+``crd_valid`` and ``crd_data`` are taken by the top's credit registers in the port strips, which are the top's only ``mac_clk`` registers. ``at_mean_arrival mac_clk`` therefore counts the credit budget from their clock arrival, in the top's own timing and in flat timing alike. The top's tree balances them against the slices' own ``mac_clk`` insertion, so the path from a credit register to the slice's boundary register has a whole ``mac_clk`` period and its hold check starts near zero, and the credit inputs should need no hold buffers. The top has not yet been built through its clock tree with these registers, so that rests on the plan.
+
+The credit registers replace a chain of hold buffers. Without a ``mac_clk`` register at the top, the top's budget counted from the bare clock at the slice pins, and the hold check of every credit input had to cover the slices' whole insertion (260 ps at FF on the top of run top-post-cts-2, before repair). The flow met it with about 2,000 hold buffers in the port strips, about 1,000 ps on each credit input at SS, and flat timing, which counts the same budget from the slices' registers, then missed setup on the credit inputs by 325.2 ps at SS (flat timing of run top-route-6). The registers add one ``mac_clk`` cycle to every credit return, which the interface states.
 
 Slice
 ~~~~~
@@ -186,7 +188,7 @@ A port that reaches the die edge keeps the budget of the top, and adds the port 
      - 100 ps
      - 775 ps
 
-The port strip allows for a ``BUFx4`` into 10 fF and a few microns of wire. ``scan_en`` is the exception, because it enters with the clocks at the middle of the north edge and fans out over the whole die to the eight slices. Its tree took about 244 ps on the placed top (run top-place-3), so it is given 300 ps in place of the strip, and the top's budget at its pin is 375 ps. ``egr_ready`` is the only slice input that is not registered at the boundary, and its 560 ps inside the slice cover the pop logic of the output queues. Chains 0 to 3 of the slice shift on ``clk`` and chain 4 on ``mac_clk``. ``scan_en`` is counted from ``mac_clk`` in the slice, so that its paths into the ``clk`` registers fall under the bound on crossings from ``mac_clk`` to ``clk`` below, and not under a check between the closest edges of the two clocks (100 ps apart at most).
+The port strip allows for a ``BUFx4`` into 10 fF and a few microns of wire. The credit inputs of the slice are driven by the top's credit registers in the strip, a clock-to-output delay and a few microns of wire, which the same 790 ps covers with room to spare. ``scan_en`` is the exception, because it enters with the clocks at the middle of the north edge and fans out over the whole die to the eight slices. Its tree took about 244 ps on the placed top (run top-place-3), so it is given 300 ps in place of the strip, and the top's budget at its pin is 375 ps. ``egr_ready`` is the only slice input that is not registered at the boundary, and its 560 ps inside the slice cover the pop logic of the output queues. Chains 0 to 3 of the slice shift on ``clk`` and chain 4 on ``mac_clk``. ``scan_en`` is counted from ``mac_clk`` in the slice, so that its paths into the ``clk`` registers fall under the bound on crossings from ``mac_clk`` to ``clk`` below, and not under a check between the closest edges of the two clocks (100 ps apart at most).
 
 In ``shift`` the spine ports take 5000 ps and the ports through the strip 5150 ps. The budgets of the slice are not locked, and they stand in ``signoff/mca_slice.toml``.
 
@@ -214,7 +216,7 @@ Resets and exceptions
      - slice
      - Every such path ends in the synchronizer of a Gray write pointer or is a credit FIFO word, which is read only after its pointer has passed the synchronizer. The bound is the shorter period, so the bits of a pointer cannot skew by a whole write cycle.
 
-No path runs from ``clk`` to ``mac_clk`` in the slice, and the top has no ``mac_clk`` register, so neither direction has another bound. A new crossing would be timed between the closest edges of the two clocks and fail, which shows it.
+No path runs from ``clk`` to ``mac_clk`` in the slice, and the top's only ``mac_clk`` registers, the credit registers, take the credit ports alone and feed only the slices' credit inputs, so neither direction has another bound. A new crossing would be timed between the closest edges of the two clocks and fail, which shows it.
 
 Status
 ------

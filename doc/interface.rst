@@ -19,8 +19,8 @@ Clocks and resets
      - Core reset, active low, asynchronous at the pin. It is synchronized inside the block, so ``clk`` must run while it is low, for at least 4 cycles.
    * - ``mac_rst_n``
      - MAC reset, active low, asynchronous at the pin. ``mac_clk`` and ``clk`` must both run while it is low, for at least 4 cycles of the slower clock.
-   * - ``scan_en``, ``scan_in[41:0]``, ``scan_out[41:0]``
-     - Scan shift. ``scan_en`` must be 0 in functional operation. Chains ``5k`` to ``5k+3`` run through slice ``k`` on ``clk`` and chain ``5k+4`` on ``mac_clk``; chains 40 and 41 run through the top on ``clk``.
+   * - ``scan_en``, ``scan_in[42:0]``, ``scan_out[42:0]``
+     - Scan shift. ``scan_en`` must be 0 in functional operation. Chains ``5k`` to ``5k+3`` run through slice ``k`` on ``clk`` and chain ``5k+4`` on ``mac_clk``. Chains 40 and 41 run through the top on ``clk``, and chain 42 through the top on ``mac_clk``.
 
 Ports
 -----
@@ -137,6 +137,8 @@ Credit return fields
      - Credit count, 0 to 15
 
 A credit return is taken at every rising edge of ``mac_clk`` at which ``crd_valid[p]`` is high, outside the reset window below. The MAC must send at most one return for a port in any two consecutive ``mac_clk`` cycles, and must never hold more than 63 unreturned credits of one class for one port (each class counter is 6 bits). A count of 0 is allowed and has no effect.
+
+A return is registered twice on ``mac_clk``, once by the top and once by the slice that serves the port, so it is written into the slice's credit FIFO at the second ``mac_clk`` edge after the edge that takes it. Its count is added to the class counter at the 4th ``clk`` edge after that write, or at the 5th when the crossing into ``clk`` needs one more cycle to settle. That is about 7 to 9.5 ns after the return was taken.
 
 Normal operation
 ----------------
@@ -317,6 +319,6 @@ Each reset acts on its own domain. The registers and counters below take the val
 
 No port accepts a transfer while the logic behind it is in reset. ``desc_ready``, ``free_valid`` and ``egr_valid`` are low in every cycle in which the core reset is asserted inside the block, which starts at most 3 ``clk`` edges after ``rst_n`` falls and ends at most 3 edges after it rises.
 
-Credit returns are ignored while either reset is asserted, and in a window after the later of the two rises. Returns sampled at the first 10 rising edges of ``mac_clk`` after that rise are always ignored, and returns sampled at the 12th edge or later are always taken. The MAC must send none before the 12th edge. Once that edge has passed, the MAC must return its whole free space for every class, keeping room only for copies that it has already received. A counter value fixed by reset cannot be right for every MAC state, so both resets clear the counters and the MAC states its space again.
+Credit returns are ignored while either reset is asserted, and in a window after the later of the two rises. Returns sampled at the first 9 rising edges of ``mac_clk`` after that rise are always ignored, and returns sampled at the 11th edge or later are always taken. The MAC must send none before the 11th edge. Once that edge has passed, the MAC must return its whole free space for every class, keeping room only for copies that it has already received. A counter value fixed by reset cannot be right for every MAC state, so both resets clear the counters and the MAC states its space again.
 
 After a core reset the buffer manager must treat every slot as free and start the ring at slot 0.

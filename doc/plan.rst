@@ -43,6 +43,8 @@ Resets
 
 Every flop is reset synchronously, because the ASAP7 scan flops have no asynchronous reset. Each domain that uses a reset takes it through its own two-stage synchronizer (``mca_reset_sync``). The top synchronizes ``rst_n`` into ``clk``. Each slice synchronizes ``rst_n`` into ``clk`` and into ``mac_clk``, and ``mac_rst_n`` into ``mac_clk`` and into ``clk``, because a reset of either domain clears the slice's credit state on both sides of the credit-return crossing.
 
+The credit registers of the top (below) have no reset. A slice drops what they hold while either reset is asserted inside it and in its return window after the later rise, and they hold the ports' values again from the first ``mac_clk`` edge, so a reset would add a ``mac_clk`` reset synchronizer at the top and change nothing at the ports.
+
 The synchronized core reset also gates ``desc_ready``, ``free_valid`` and ``egr_valid`` directly, after their registers. A registered ready would stay high for one cycle after the reset took effect, and the buffer manager would then see a transfer that the reset discards.
 
 Every clock gate is an ``ICGx1`` behind the wrapper ``mca_clock_gate``. Its test enable is ``scan_en``, and it also opens while its domain's synchronized reset is asserted, so that gated flops take their reset values.
@@ -64,6 +66,8 @@ A configuration packet is decoded from the ingress register. A write updates its
 
 The port enables travel with the broadcast, through the west broadcast register, the column register and the slice's input register, so that a change reaches each slice in the same order as the descriptors around it.
 
+Every credit return bit (``crd_valid`` and ``crd_data``) is registered on ``mac_clk`` at the top, in a credit register for each slice (``mca_credit_input``, 32 bits) that stands in the port strip beyond its slice, and goes on to the slice's credit inputs. Without it the top had no ``mac_clk`` register, and its own timing and the flat timing of the block counted the credit budget from different clock arrivals (Timing constraints, Port budgets). The register adds one ``mac_clk`` cycle to every credit return.
+
 Slice
 ~~~~~
 
@@ -84,7 +88,7 @@ A port is idle for a broadcast when it holds no pick, owes no slot of a class wh
 
 The read data register is followed by the SEC-DED corrector register and the output queues. Each carries a mask of the ports that take the copy, so that a bypassed write serves every idle port of the slice at once. The output queue holds two entries a port, reserved at the grant or the bypass, and its head drives ``egr_valid`` and ``egr_data`` directly from flops.
 
-Credit returns cross from ``mac_clk`` to ``clk`` through a four-entry asynchronous FIFO a port, with Gray-coded write pointer through ``mca_sync``. The MAC sends at most one return a port in two ``mac_clk`` cycles, and a return leaves the FIFO within about 5 ns, so at most three entries are ever in use and the write side needs no full flag. The read side loads one return a cycle into a register, which adds its count to the class counter.
+Each slice registers the credit returns again at its boundary, one ``mac_clk`` cycle after the top's credit register, and writes them into the credit FIFO at the next edge. Credit returns cross from ``mac_clk`` to ``clk`` through a four-entry asynchronous FIFO a port, with Gray-coded write pointer through ``mca_sync``. The MAC sends at most one return a port in two ``mac_clk`` cycles, and a return leaves the FIFO within about 5 ns, so at most three entries are ever in use and the write side needs no full flag. The read side loads one return a cycle into a register, which adds its count to the class counter.
 
 A port disable, seen in the slice's input register, clears all the port's pending bits, drops its held pick and blocks its grants and bypasses. Copies already granted are delivered.
 
@@ -163,7 +167,7 @@ Floorplan
 
 The slice is a landscape rectangle of aspect about 2:1 at 50% starting utilization (standard cells and macros over the core). Its outer edge carries the four egress ports in port order, with their credit and scan pins. Its inner edge carries the broadcast inputs, the report outputs, and the clock and reset pins at its middle. The two macros stand at the east and west ends with their pin edges facing the middle. The slot arrays and searches fill the middle, the read register and corrector sit between the macros near the outer band, and the output queues and credit logic form the outer band.
 
-The top places the north row in orientation R0 and the south row mirrored (MX), so that every inner edge faces the spine. The spine is the 10 um channel between the rows, and the channels between columns are at most 10 um wide. The ingress, encoder, release, configuration and free-slot logic stand in a region west of the rows. Port buffers stand in a strip of a few microns between each row and the die edge.
+The top places the north row in orientation R0 and the south row mirrored (MX), so that every inner edge faces the spine. The spine is the 10 um channel between the rows, and the channels between columns are at most 10 um wide. The ingress, encoder, release, configuration and free-slot logic stand in a region west of the rows. Port buffers stand in a strip of a few microns between each row and the die edge, and so do the credit registers, each in the part of the strip beyond its slice, between the credit ports and the slice's credit pins. The credit registers have no fence, because a fence over the strip would keep the port buffers out of it, and the placer puts them in the strip since both their ports and their loads are there.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +187,7 @@ Clocking
 
 The clock pins enter over the channel between slices 1 and 2. The top's tree runs down that channel to the middle of the spine and branches east and west, feeding each slice's clock pin and the top's own registers. Insertion delay is at most 600 ps and skew at most 100 ps at every flop and macro, counted flat. A slice's own tree gets at most 250 ps, so that the top's tree can balance its registers against the slices' flops. The macros' clock pins are connected to the register tree after the tree is built.
 
-The top's tree is built by its own script rather than by the tree builder alone, because the builder put the slices' clock pins and the clock gates on one macro tree over the whole die and balanced it with over a nanosecond of delay buffers (run ``top-cts-1``). Each clock runs as a trunk from its pin to a tap for each region, the west region and the four spine columns, and to a branch for the slices' clock pins. The builder grows only the trees below the taps and the clock gates, and delay stages then bring every group to the latest one, counting the slices' own insertion from their timing views.
+The top's tree is built by its own script rather than by the tree builder alone, because the builder put the slices' clock pins and the clock gates on one macro tree over the whole die and balanced it with over a nanosecond of delay buffers (run ``top-cts-1``). Each clock runs as a trunk from its pin to a tap for each region, the west region and the four spine columns, and to a branch for the slices' clock pins. The builder grows only the trees below the taps and the clock gates, and delay stages then bring every group to the latest one, counting the slices' own insertion from their timing views. The credit registers in the port strips hang on the ``mac_clk`` tap of the nearest spine column, so their group is balanced against the slices' own ``mac_clk`` insertion like any other group.
 
 The slice's tree came out above its share: its registers see the clock at 232 to 310 ps at SS (260 ps on average, with the ``BUFx2`` on the clock pin) and its own skew is 77.5 ps (run ``slice-route-3``). Flat insertion still stays within 600 ps, at 454 to 550 ps at SS, but flat skew read 96.6 ps on interim inputs, so the slice's skew leaves the top only about 20 ps.
 
@@ -195,4 +199,4 @@ Static IR drop is at most 2.5% a rail, shared as 1.0% inside a slice and 1.5% in
 Test
 ----
 
-Full scan uses the ASAP7 scan flops, swapped in after synthesis. A slice has four chains on ``clk`` and one on ``mac_clk``, each reaching its own top ports, and the top has two chains of its own on ``clk``. The shift mode runs both clocks at 10 ns. The flow's constraints leave ``scan_en`` free so that repair sees functional and shift paths together, and only the sign-off mode constraints hold it at 0 or 1.
+Full scan uses the ASAP7 scan flops, swapped in after synthesis. A slice has four chains on ``clk`` and one on ``mac_clk``, each reaching its own top ports. The top has two chains of its own on ``clk`` (40 and 41) and one on ``mac_clk`` (42), which runs through the 256 credit registers east along the north strip and back west along the south strip. The shift mode runs both clocks at 10 ns. The flow's constraints leave ``scan_en`` free so that repair sees functional and shift paths together, and only the sign-off mode constraints hold it at 0 or 1.
