@@ -51,12 +51,14 @@ The buffer manager offers descriptors from a queue in order. A data descriptor t
 
 Each egress sink drives ``egr_ready`` high, low or at random with a set probability. ``free_ready`` is driven the same way.
 
-The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 12th ``mac_clk`` edge after the later reset rises. At that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random. Directed cases can also send a single return at a chosen ``mac_clk`` edge outside the MAC model. The two clocks repeat their phase every 40 ns, so a sweep that places a return against an acceptance first waits for one fixed phase of ``mac_clk`` to ``clk``. Each step of the sweep then moves the acceptance by exactly one ``clk`` cycle against the return, and no cycle is skipped.
+The MAC model keeps, for every port and class, a capacity of at most 63, the copies it has received and not yet drained, and the credits it has not yet returned. A received copy drains after a set delay. The MAC returns credit in counts of 1 to 15, at most once for a port in two ``mac_clk`` cycles, and can also send counts of 0. It sends nothing while either reset is low and before the 11th ``mac_clk`` edge after the later reset rises. From that edge it states its whole free space again (capacity less the copies it still holds). A run can hold a port's returns, change a capacity, or skip returns at random. Directed cases can also send a single return at a chosen ``mac_clk`` edge outside the MAC model. The reset runs use this to send returns where the MAC must not, late in a reset and at the edges after it that are always ignored, and check that the block ignores them. The two clocks repeat their phase every 40 ns, so a sweep that places a return against an acceptance first waits for one fixed phase of ``mac_clk`` to ``clk``. Each step of the sweep then moves the acceptance by exactly one ``clk`` cycle against the return, and no cycle is skipped.
 
 Reference model and checks
 --------------------------
 
 The model keeps the ring position, the live slots, the registers, one queue of owed copies for every port and class, and a credit count for every port and class (credit taken at ``mac_clk`` edges, less copies sent). It is updated at every transfer and checks the following.
+
+The model adds a return's count at the ``mac_clk`` edge that takes it, while the block adds it to the class counter several nanoseconds later, as the interface page gives under credit return fields. The model's credit is therefore never below the block's, and a copy that the model finds without credit is an error whatever the return latency. The return latency is not measured by itself. A count that reached its counter after the window of the idle-port condition would delay copies that the model expects on idle ports.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +117,7 @@ Runs
      - Every idle-port copy exactly 7 cycles, the longest (``FIGURE first_copy_cycles``) at most 12. Each case must give a minimum number of idle-port samples, so that a change in the classification cannot empty it.
      - R4, S3
    * - ``order``
-     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 11 after, one trial per ``clk`` cycle. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 7 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 12th ``mac_clk`` edge after it. Every port owing class-0 slots A and B without credit, then class-1 slot C without credit and one class-1 credit, then class-1 slot D with credit. Every port owing class 1 on every slot (one and a half ring laps, so that every slot is owed behind older ones), drained by single credits 12 to 17 cycles apart.
+     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 13 after, one trial per ``clk`` cycle, so that the last trials come a few cycles after the count reaches its class counter. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 9 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 11th ``mac_clk`` edge after it. Every port owing class-0 slots A and B without credit, then class-1 slot C without credit and one class-1 credit, then class-1 slot D with credit. Every port owing class 1 on every slot (one and a half ring laps, so that every slot is owed behind older ones), drained by single credits 12 to 17 cycles apart.
      - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken at its intended edge and each descriptor accepted as offered, X before Y, exactly one copy with two credits. C sent within 150 cycles of its credit and D as an idle-port copy, while A and B still wait. No class-1 copy ahead of an older one in the ring drain, and no credit left over. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
      - R1, R2, R3
    * - ``release``
@@ -123,12 +125,12 @@ Runs
      - No release while the copy is owed, release after it.
      - R5
    * - ``reset_core``
-     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns at the first four ``mac_clk`` edges after the rise and at every other edge up to the 10th.
-     - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns.
+     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns to every port from the last ``mac_clk`` edge in reset through the first five edges after the rise, and at the 7th and the 9th. A fourth reset with one return to every port in class 3 at the 9th edge after the rise and one in class 5 at the 11th, then one all-port descriptor of each class.
+     - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns. No class-3 copy and every class-5 copy after the fourth reset.
      - R6, S1
    * - ``reset_mac``
-     - ``mac_rst_n`` low in all-port traffic with the same early returns, then the MAC states its space at the 12th edge. A MAC reset of an idle block that holds credit. A long MAC reset with descriptors flowing.
-     - Every owed copy sent once, a return taken at the 12th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit.
+     - ``mac_rst_n`` low in all-port traffic with the same early returns, then the MAC states its space at the 11th edge. A MAC reset of an idle block that holds credit. Returns at the 9th and the 11th edge after a MAC reset as in ``reset_core``, in classes 6 and 2. A long MAC reset with descriptors flowing and the same early returns.
+     - Every owed copy sent once, a return taken at the 11th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit. No class-6 copy and every class-2 copy after the returns at the 9th and 11th edge.
      - R6, S1
    * - ``ecc``
      - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, a single flip of each of the 128 codeword bits, each on its own descriptor to all 32 ports, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.

@@ -8,9 +8,11 @@ module mca_tb;
 
   localparam real MAC_PERIOD_NS = 1.6;
 
-  // A return at the 11th mac_clk edge after a reset may be taken or not
-  localparam int MAC_UNSURE_EDGE = 11;
-  localparam int MAC_FIRST_TAKEN = 12;
+  // Return window, counted in mac_clk edges after the later reset rise. A return at the
+  // unsure edge may be taken or not, so the MAC model never sends one there.
+  localparam int MAC_LAST_IGNORED = 9;
+  localparam int MAC_UNSURE_EDGE = 10;
+  localparam int MAC_FIRST_TAKEN = 11;
 
   // Clk cycles from a sweep's mac_clk anchor to its return, which comes 20 mac_clk cycles later
   localparam int RETURN_CYCLES = 25;
@@ -62,7 +64,7 @@ module mca_tb;
   logic [3839:0] egr_data;
   logic [31:0] crd_valid;
   logic [223:0] crd_data;
-  logic [41:0] scan_out;
+  logic [42:0] scan_out;
 
   // Credit sources
   logic [31:0] mac_valid = '0;
@@ -79,7 +81,7 @@ module mca_tb;
     .rst_n      (rst_n),
     .mac_rst_n  (mac_rst_n),
     .scan_en    (1'b0),
-    .scan_in    (42'h0),
+    .scan_in    (43'h0),
     .scan_out   (scan_out),
     .desc_valid (desc_valid),
     .desc_ready (desc_ready),
@@ -114,6 +116,18 @@ module mca_tb;
 
   function automatic int random_below(int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  // Edge numbers in messages
+  function automatic string ordinal(int number);
+    if (number % 100 >= 11 && number % 100 <= 13)
+      return $sformatf("%0dth", number);
+    case (number % 10)
+      1: return $sformatf("%0dst", number);
+      2: return $sformatf("%0dnd", number);
+      3: return $sformatf("%0drd", number);
+      default: return $sformatf("%0dth", number);
+    endcase
   endfunction
 
   // Clocks
@@ -448,7 +462,8 @@ module mca_tb;
         else begin
           returns_ignored++;
           if (window_edges == MAC_UNSURE_EDGE)
-            model.error("testbench sent a credit return at the 11th mac_clk edge after a reset");
+            model.error($sformatf("testbench sent a credit return at the %s mac_clk edge after a reset",
+                                  ordinal(MAC_UNSURE_EDGE)));
         end
       end
 
@@ -628,17 +643,21 @@ module mca_tb;
       mac_drain_ns[p] = drain_ns;
   endtask
 
-  // Returns in the first four mac_clk cycles after a reset ends
-  task automatic early_returns();
+  // Start returns to every port, which the block must ignore
+  task automatic early_start();
     for (int p = 0; p < PORT_COUNT; p++)
       early_data[7 * p +: 7] = {p[2:0], 4'd15};
     early_valid = '1;
+  endtask
+
+  // Keep the returns up in the first five mac_clk cycles after a reset ends
+  task automatic early_returns();
     repeat (4) @(posedge mac_clk);
     #(MAC_PERIOD_NS / 4.0);
 
-    // Continue at every other edge up to the 10th, which is still ignored
-    for (int edge_index = 5; edge_index <= 10; edge_index++) begin
-      early_valid = edge_index % 2 == 0 ? '1 : '0;
+    // Continue at every other edge up to the last one that is always ignored
+    for (int edge_index = 5; edge_index <= MAC_LAST_IGNORED; edge_index++) begin
+      early_valid = (MAC_LAST_IGNORED - edge_index) % 2 == 0 ? '1 : '0;
       @(posedge mac_clk);
       #(MAC_PERIOD_NS / 4.0);
     end
@@ -646,13 +665,38 @@ module mca_tb;
     early_data = '0;
   endtask
 
-  // Core reset pulse, started between clock edges
+  // One return to every port at the last ignored edge after a reset, and one in another class at the first taken edge
+  task automatic window_edge_returns(int ignored_class, int taken_class);
+    repeat (MAC_LAST_IGNORED - 1) @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    for (int p = 0; p < PORT_COUNT; p++)
+      early_data[7 * p +: 7] = {ignored_class[2:0], 4'd1};
+    early_valid = '1;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid = '0;
+    repeat (MAC_FIRST_TAKEN - MAC_LAST_IGNORED - 1) @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    for (int p = 0; p < PORT_COUNT; p++)
+      early_data[7 * p +: 7] = {taken_class[2:0], 4'd1};
+    early_valid = '1;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid = '0;
+    early_data = '0;
+  endtask
+
+  // Core reset pulse, started between clock edges. Early returns start two
+  // cycles before the rise, so that at least one mac_clk edge in reset takes them.
   task automatic core_reset(int low_cycles, bit early);
     @(negedge clk);
     #(period_ns * 0.2);
     rst_n = 1'b0;
     $display("[%t] %s: rst_n low for %0d cycles", $realtime, test_name, low_cycles);
-    repeat (low_cycles) @(negedge clk);
+    repeat (low_cycles - 2) @(negedge clk);
+    if (early)
+      early_start();
+    repeat (2) @(negedge clk);
     #(period_ns * 0.2);
     rst_n = 1'b1;
     if (early)
@@ -665,11 +709,33 @@ module mca_tb;
     model.mac_reset_start();
     mac_rst_n = 1'b0;
     $display("[%t] %s: mac_rst_n low for %0d mac_clk cycles", $realtime, test_name, low_cycles);
-    repeat (low_cycles) @(negedge mac_clk);
+    repeat (low_cycles - 1) @(negedge mac_clk);
+    if (early)
+      early_start();
+    @(negedge mac_clk);
     model.mac_reset();
     mac_rst_n = 1'b1;
     if (early)
       early_returns();
+  endtask
+
+  // One descriptor in each class of window_edge_returns, of which only the second may leave
+  task automatic check_window_edges(int ignored_class, int taken_class);
+    wait_cycles(60);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      expect_value($sformatf("class-%0d credit of port %0d after the %s edge", ignored_class, p,
+                             ordinal(MAC_LAST_IGNORED)), model.credit[p][ignored_class], 0);
+      expect_value($sformatf("class-%0d credit of port %0d after the %s edge", taken_class, p,
+                             ordinal(MAC_FIRST_TAKEN)), model.credit[p][taken_class], 1);
+    end
+    send_data('1, ignored_class);
+    send_data('1, taken_class);
+    wait_items(200);
+    wait_cycles(100);
+    expect_owed_all(ignored_class, 1, $sformatf("after its return at the %s edge", ordinal(MAC_LAST_IGNORED)));
+    expect_owed_all(taken_class, 0, $sformatf("after its return at the %s edge", ordinal(MAC_FIRST_TAKEN)));
+    all_eager();
+    wait_quiet(4000);
   endtask
 
   // End of run
@@ -1164,21 +1230,22 @@ module mca_tb;
     wrapped_ring(RING_SLOTS / 2 + 8, 20, 4);
     set_capacity(20, 4, 16);
 
-    // Credit return swept around a write behind an owed slot, on every port at once
-    $display("[%t] order: every port owes class-2 slot X, one credit from 16 cycles before Y's acceptance to 11 after",
+    // Credit return swept around a write behind an owed slot, on every port at once. The
+    // sweep ends a few cycles after the count of the return reaches its class counter.
+    $display("[%t] order: every port owes class-2 slot X, Y accepted from 16 cycles before one credit to 13 after",
              $realtime);
     starve_all(2);
     all_hold();
-    for (int delta = -16; delta <= 11; delta++)
+    for (int delta = -16; delta <= 13; delta++)
       credit_at_write('1, 2, 1'b1, 1, delta);
 
     // Two credits around the write of a single slot
-    $display("[%t] order: every port without class-0 credit, two credits from 4 cycles before the write to 7 after",
+    $display("[%t] order: every port without class-0 credit, one slot accepted from 4 cycles before two credits to 9 after",
              $realtime);
     all_eager();
     starve_all(0);
     all_hold();
-    for (int delta = -4; delta <= 7; delta++)
+    for (int delta = -4; delta <= 9; delta++)
       credit_at_write('1, 0, 1'b0, 2, delta);
 
     // Class 1 behind two class-0 slots without credit, searched and then bypassed
@@ -1265,8 +1332,8 @@ module mca_tb;
     wait_quiet(2000);
 
     // First credit after a MAC reset
-    $display("[%t] order: port 0 holds pick A ahead of B in class 0, credit at the 1st and 12th edge after a MAC reset",
-             $realtime);
+    $display("[%t] order: port 0 holds pick A ahead of B in class 0, credit at the 1st and %s edge after a MAC reset",
+             $realtime, ordinal(MAC_FIRST_TAKEN));
     restore_queue_credit();
     fill_queue();
     send_data(32'h1, 0);
@@ -1387,7 +1454,8 @@ module mca_tb;
     stream_active = 1'b0;
     wait_quiet(6000);
     if (taken_at_first_edge == 0)
-      model.error("no credit return was taken at the 12th mac_clk edge after the core reset");
+      model.error($sformatf("no credit return was taken at the %s mac_clk edge after the core reset",
+                            ordinal(MAC_FIRST_TAKEN)));
     check_all_registers();
 
     // Read response and copies waiting at reset
@@ -1428,6 +1496,15 @@ module mca_tb;
     expect_value("copies sent before any credit after reset", int'(total_copies() - copies_mark), 0);
     all_eager();
     wait_quiet(4000);
+
+    // Last ignored and first taken edge of the window
+    $display("[%t] reset_core: class-3 returns at the %s mac_clk edge after the rise, class-5 returns at the %s",
+             $realtime, ordinal(MAC_LAST_IGNORED), ordinal(MAC_FIRST_TAKEN));
+    wait_cycles(100);
+    all_hold();
+    core_reset(5, 1'b0);
+    window_edge_returns(3, 5);
+    check_window_edges(3, 5);
   endtask
 
   // MAC reset alone
@@ -1451,7 +1528,8 @@ module mca_tb;
     stream_active = 1'b0;
     wait_quiet(8000);
     if (taken_at_first_edge == 0)
-      model.error("no credit return was taken at the 12th mac_clk edge after the MAC reset");
+      model.error($sformatf("no credit return was taken at the %s mac_clk edge after the MAC reset",
+                            ordinal(MAC_FIRST_TAKEN)));
     check_all_registers();
     write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
 
@@ -1468,6 +1546,15 @@ module mca_tb;
     expect_value("copies sent before any credit after the MAC reset", int'(total_copies() - copies_mark), 0);
     all_eager();
     wait_quiet(4000);
+
+    // Last ignored and first taken edge of the window
+    $display("[%t] reset_mac: class-6 returns at the %s mac_clk edge after the rise, class-2 returns at the %s",
+             $realtime, ordinal(MAC_LAST_IGNORED), ordinal(MAC_FIRST_TAKEN));
+    wait_cycles(100);
+    all_hold();
+    mac_reset(5, 1'b0);
+    window_edge_returns(6, 2);
+    check_window_edges(6, 2);
 
     $display("[%t] reset_mac: descriptors while mac_rst_n is low", $realtime);
     stream_active = 1'b1;
