@@ -67,3 +67,23 @@ The plan was reviewed twice against the requirements before design work, by read
      - serious
      - A port takes the bypass when it holds no pick, stage 1 finds no eligible slot (so every class it owes has no credit), and the new class has credit. The review suggested per-class owed counters, which give the same decisions for about 1,900 more cells a slice.
      - ``latency`` (class-A-starved case), pick model bypass rule
+
+Findings from runs
+------------------
+
+These came from the project's own checks of the built layout, after the reviews. Each changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The credit returns ran from the top's ports straight into the slices, and the top had no ``mac_clk`` register. The top's sign-off then counts the credit budget from the clock at the slice pins, so the top's flow added hold buffers for the slices' own insertion (about 260 ps at FF, 1,000 ps at SS). Flat timing counts the same budget from the slices' ``mac_clk`` registers and missed setup by 325.2 ps at SS through those buffers (``crd_data[32]`` to slice 1).
+     - serious
+     - The top registers every credit-return bit on ``mac_clk`` in the port strip beside its slice, and a top chain on ``mac_clk`` scans them. Both analyses then count from real registers. A return reaches the slice one ``mac_clk`` cycle later, and the reset window at the ports moves by one edge.
+     - ``reset_core`` and ``reset_mac`` (window at the ports), ``make flat-timing`` once the top is rebuilt

@@ -247,7 +247,7 @@ The discard in stage 2 compares the result with the pick held before the edge. T
 
 With credit counted net of the held pick, a held pick always has credit in normal operation. The drop without credit acts only after a MAC reset, which clears the counters under a held pick, and after a port disable. ``mca_pick_no_drop`` shows that the drop is needed then, because without it the pick keeps its port after the reset window, whatever credit another class receives.
 
-The MAC reset window also keeps per-class order. A stage 1 result computed before the counters cleared can still be loaded at the next edge. If a credit return is taken at that edge, the stale pick is granted ahead of an older slot of its class, as ``mca_pick_window_0`` shows. The counters must therefore stay at zero for at least two edges, the edge that clears them and the next, so that a pick from a search started with the old credit is dropped before new credit arrives. The model keeps them at zero for three edges (``RESET_WINDOW`` 2). With ``RESET_WINDOW`` 1 and the credit invariant removed, order still holds. The interface ignores returns for at least 10 ``mac_clk`` edges after the later reset ends, which covers this.
+The MAC reset window also keeps per-class order. A stage 1 result computed before the counters cleared can still be loaded at the next edge. If a credit return is taken at that edge, the stale pick is granted ahead of an older slot of its class, as ``mca_pick_window_0`` shows. The counters must therefore stay at zero for at least two edges, the edge that clears them and the next, so that a pick from a search started with the old credit is dropped before new credit arrives. The model keeps them at zero for three edges (``RESET_WINDOW`` 2). With ``RESET_WINDOW`` 1 and the credit invariant removed, order still holds. The slice ignores returns for its first 10 ``mac_clk`` edges after the later reset ends (9 at the top's ports, since the top registers every return once), which covers this.
 
 A broadcast that has any bitmap bit for the slice takes the store in that cycle, even when every such port takes the write bypass. No read is launched in that cycle, so the read data register is free for the bypass at the next edge.
 

@@ -119,7 +119,8 @@ set_propagated_clock [all_clocks]
 
 # Restate the slice's own constraints that the top's do not reach: the wider
 # derate of the store banks, and the bound on the crossings from mac_clk to
-# clk. The top has no mac_clk register, so the bound covers only the slices.
+# clk. The top's own mac_clk registers feed only the slices' credit FIFOs,
+# so every such crossing lies in a slice.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks clk]

@@ -62,7 +62,7 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
 | `make xcheck` | Icarus four-state run of the whole RTL after reset |
 | `make scan-shift` | scan shift simulation through every chain of both levels |
-| `make bench-cases` | the testbench on eleven broken copies of the RTL, each of which must fail |
+| `make bench-cases` | the testbench on fourteen broken copies of the RTL, each of which must fail |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the slice flow, early sign-off of both levels, the four-state and scan shift checks with their bad inputs |
