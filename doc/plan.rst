@@ -196,6 +196,8 @@ Power
 
 Static IR drop is at most 2.5% a rail, shared as 1.0% inside a slice and 1.5% in the top, with 5 mW assumed for each SRAM macro. The top is fed at the chip's bump sites, modeled as sources on the M9 straps under 16 um pads at a 50 um pitch for each rail.
 
+The project's own check (``make ir-drop``) runs the cells at the activity of the testbench's sustained all-port workload. ``make activity`` dumps 2,000 cycles of ``+test=workload`` on the RTL from the cycle at which the ring is full, and the check gives each bit's activity to the input port, register or macro output of the netlist that carries its RTL name (the slice takes ``u_slice_1``), from which the timer propagates it through the logic. The check fails when fewer than 90% of those sources are annotated. Set ``IR_ACTIVITY=default`` to run it at the timer's default activity, which is far more pessimistic.
+
 Test
 ----
 

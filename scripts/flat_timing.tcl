@@ -234,5 +234,10 @@ if {[llength $failures]} {
   puts "flat_timing: FAIL $mode $corner: [join $failures {, }]"
   exit 1
 }
+# Typical slack is shown but not judged, since the limits stand at the slow and fast corners
+if {$corner eq "typical"} {
+  puts "flat_timing: PASS $mode $corner (slack reported only, not judged at this corner)"
+  exit 0
+}
 puts "flat_timing: PASS $mode $corner"
 exit 0

@@ -50,13 +50,17 @@ if {![dict exists $corner_suffix $corner]} {
   fail "corner $corner is none of [dict keys $corner_suffix]"
 }
 set suffix [dict get $corner_suffix $corner]
+set activity [setting IR_ACTIVITY workload]
+if {$activity ni {workload default}} {
+  fail "IR_ACTIVITY is $activity, not workload or default"
+}
 set sram_watts 0.005
 set total_limit_pct 2.5
 set share_pct [dict create slice 1.0 top 1.5]
 set output_dir [file rootname $report_file]
 file mkdir $output_dir
 set_thread_count [setting THREADS 2]
-puts "ir_drop: $level from $database at the $corner corner"
+puts "ir_drop: $level from $database at the $corner corner, $activity activity"
 
 read_db $database
 set block [ord::get_db_block]
@@ -119,6 +123,188 @@ if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
   puts "ir_drop: wire loads estimated from placement"
 }
 
+# Total of the timer's power report
+proc cell_power {} {
+  utl::teeStringBegin
+  report_power
+  set printed [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $printed -> watts]} {
+    fail "report_power printed no total"
+  }
+  return $watts
+}
+
+# Keep the power at the timer's default activity beside the workload's
+set default_watts [cell_power]
+puts [format "ir_drop: cells and macros draw %.2f mW at the timer's default activity" [expr {1e3 * $default_watts}]]
+
+# Read the workload's activity, named as in the RTL, under the level's scope
+if {$activity eq "workload"} {
+  set activity_file [input_file IR_ACTIVITY_FILE]
+  set scope [setting IR_ACTIVITY_SCOPE]
+  set scope_depth [llength [split $scope /]]
+  set stack {}
+  set prefix ""
+  set inside 0
+  set duration ""
+  set timescale ""
+  set channel [open $activity_file]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(([^ ()]+) \(T0 (\d+)\) \(T1 (\d+)\).* \(TC (\d+)\)\)$} $line -> name t0 t1 toggles]} {
+      if {$inside} {
+        set rtl($prefix[string map {\\ ""} $name]) [list $t0 $t1 $toggles]
+      }
+      continue
+    }
+    if {[regexp {^\(INSTANCE (\S+)$} $line -> name]} {
+      lappend stack [string map {\\ ""} $name]
+    } elseif {$line eq "(NET"} {
+      lappend stack ""
+    } elseif {$line eq ")"} {
+      set stack [lrange $stack 0 end-1]
+    } elseif {[regexp {^\(DURATION (\d+)\)$} $line -> duration] || [regexp {^\(TIMESCALE (\d+ ?\w+)\)$} $line -> timescale]} {
+      continue
+    } elseif {[regexp {^(\(SAIFILE|\(SAIFVERSION |\(DIRECTION |\(PROGRAM_NAME |\(DIVIDER |$)} $line]} {
+      continue
+    } else {
+      fail "$activity_file: unparsed line '$line'"
+    }
+
+    # Follow the instance path
+    set path [lsearch -all -inline -not -exact $stack ""]
+    set inside [expr {[join [lrange $path 0 [expr {$scope_depth - 1}]] /] eq $scope}]
+    set relative [lrange $path $scope_depth end]
+    set prefix [expr {[llength $relative] ? "[join $relative .]." : ""}]
+    if {$inside && [llength $relative]} {
+      set rtl_instance([join $relative .]) 1
+    }
+  }
+  close $channel
+  if {$duration eq "" || $timescale eq ""} {
+    fail "$activity_file has no duration or timescale"
+  }
+  if {![array exists rtl]} {
+    fail "$activity_file has no activity under the scope $scope"
+  }
+  puts "ir_drop: [array size rtl] bits under $scope in $activity_file"
+
+  # Name the netlist's sources as the RTL does. A port keeps its name, a
+  # register drops the suffix that synthesis adds (such as \$_DFF_P_), and an
+  # output of a cell that stands for an RTL instance (a macro, a clock gate, a
+  # slice) is named by the instance and the pin.
+  foreach cell [all_registers -edge_triggered -cells] {
+    set register([get_full_name $cell]) 1
+  }
+  set sources {}
+  set entries {}
+  set unnamed {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [string map {\\ ""} [$port getName]]
+    if {[$port getIoType] eq "INPUT"} {
+      lappend sources $name
+    }
+    if {[info exists rtl($name)]} {
+      dict lappend entries "" [list $name {*}$rtl($name)]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set master [$inst getMaster]
+    set as_instance [expr {[$master isBlock] || [info exists rtl_instance($name)]}]
+    if {!$as_instance && ![info exists register($name)]} {
+      continue
+    }
+    regsub {\$_[A-Z0-9_]+$} $name "" bit
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock] || !$as_instance} {
+        lappend sources $name/$pin
+      }
+      set key [expr {$as_instance ? "$name.$pin" : $bit}]
+      if {![info exists rtl($key)]} {
+        lappend unnamed $name/$pin
+        continue
+      }
+      lassign $rtl($key) t0 t1 toggles
+
+      # A QN output is the register inverted, so its times at 0 and 1 swap
+      if {!$as_instance && [string match *N $pin]} {
+        lassign [list $t1 $t0] t0 t1
+      }
+      dict lappend entries [$inst getName] [list $pin $t0 $t1 $toggles]
+    }
+  }
+
+  # Write the activity in the netlist's names and read it
+  set saif_file $output_dir/activity.saif
+  set output [open $saif_file w]
+  puts $output "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DIVIDER / )\n(TIMESCALE $timescale)"
+  puts $output "(DURATION $duration)"
+  foreach name [split $scope /] {
+    puts $output "(INSTANCE $name"
+  }
+  dict for {inst pins} $entries {
+    if {$inst ne ""} {
+      puts $output "(INSTANCE $inst"
+    }
+    puts $output "(NET"
+    foreach entry $pins {
+      lassign $entry pin t0 t1 toggles
+      puts $output "([regsub -all {[][]} $pin {\\&}] (T0 $t0) (T1 $t1) (TC $toggles))"
+    }
+    puts $output [expr {$inst ne "" ? "))" : ")"}]
+  }
+  puts $output [string repeat ")" [expr {$scope_depth + 1}]]
+  close $output
+  read_saif -scope $scope $saif_file
+
+  # Count the sources that the timer annotated. The timer carries the
+  # activity from them through the logic between them.
+  utl::redirectStringBegin
+  report_activity_annotation -report_annotated
+  set printed [utl::redirectStringEnd]
+  set annotated_pins [regexp -all -inline -line {^ saif (\S+)$} $printed]
+  foreach {match pin} $annotated_pins {
+    set annotated($pin) 1
+  }
+  if {[llength $sources] == 0} {
+    fail "the netlist has no ports or registers to annotate"
+  }
+  set hits 0
+  foreach pin $sources {
+    incr hits [info exists annotated($pin)]
+  }
+  if {![regexp -line {^unannotated\s+(\d+)} $printed -> unannotated]} {
+    fail "report_activity_annotation printed no count"
+  }
+  set share_annotated [expr {100.0 * $hits / [llength $sources]}]
+  puts [format "ir_drop: activity on %d of %d sources (%.1f%%), the input ports and the outputs of registers and macros" \
+    $hits [llength $sources] $share_annotated]
+  puts [format "ir_drop: %d pins annotated in all, %d pins left to propagation from them" \
+    [expr {[llength $annotated_pins] / 2}] $unannotated]
+  if {[llength $unnamed]} {
+    puts "ir_drop: [llength $unnamed] outputs have no RTL bit, such as [lrange $unnamed 0 2]"
+  }
+
+  # Fail below 90% of the sources. Synthesis leaves a few registers without
+  # their RTL name (48 of 3,741 in the slice), while a dump whose names miss
+  # the netlist annotates the input ports alone, about 5% of the sources.
+  set activity_floor_pct 90.0
+  if {$share_annotated < $activity_floor_pct} {
+    fail [format "activity annotated on %.1f%% of the sources, under the floor of %.0f%%" $share_annotated \
+      $activity_floor_pct]
+  }
+  set workload_watts [cell_power]
+  puts [format "ir_drop: cells and macros draw %.2f mW at the workload's activity" [expr {1e3 * $workload_watts}]]
+}
+
 # Check the grid that the sources feed
 set grid_layers {}
 foreach net_name {VDD VSS} {
@@ -152,10 +338,13 @@ foreach inst [$block getInsts] {
     mca_slice {
       if {![dict size $slice_figures]} {
         set slice_figures [read_figures [input_file IR_SLICE_REPORT]]
-        foreach name {power_w VDD_drop_mv VSS_drop_mv} {
+        foreach name {power_w VDD_drop_mv VSS_drop_mv activity} {
           if {![dict exists $slice_figures $name]} {
             fail "$::env(IR_SLICE_REPORT) has no $name"
           }
+        }
+        if {[dict get $slice_figures activity] ne $activity} {
+          fail "$::env(IR_SLICE_REPORT) is at the [dict get $slice_figures activity] activity, the top at the $activity"
         }
       }
       set watts [dict get $slice_figures power_w]
@@ -230,8 +419,14 @@ foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $volts : 0.0}]
 }
 set figures [dict create level $level database $database corner $corner supply_v $volts \
-  activity default]
-puts "ir_drop: cell power at the timer's default switching activity, macros as set"
+  activity $activity default_cell_power_w $default_watts]
+if {$activity eq "workload"} {
+  dict set figures activity_file $activity_file
+  dict set figures activity_scope $scope
+  dict set figures activity_annotated_pct [format %.1f $share_annotated]
+  dict set figures workload_cell_power_w $workload_watts
+}
+puts "ir_drop: cell power at the $activity activity, macros as set"
 foreach net_name {VDD VSS} {
   set voltage_file $output_dir/$net_name.voltage.csv
   file delete $voltage_file

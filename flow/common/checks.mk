@@ -23,7 +23,7 @@ IR_SLICE_LIB ?= $(SLICE)/views/mca_slice_typical.lib
 IR_TOP_DB ?= $(TOP)/final.odb
 IR_TOP_SPEF ?= $(TOP)/final.spef
 WITHDRAWN_FILES ?= $(SLICE)/synth.v $(SLICE)/detail_place.v $(SLICE)/detail_place.def \
-  $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/views $(SLICE)/abstract \
+  $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/views \
   $(TOP)/synth.v $(TOP)/final.v $(TOP)/final.def
 else ifeq ($(CHECK_STAGE),interim)
 FLAT_TOP_DB ?= $(TOP)/detail_place.odb
@@ -106,21 +106,64 @@ check-targets:
 	CHECK_SLICE_START_DB=$(SLICE)/floorplan.odb CHECK_SLICE_DB=$(TARGETS_SLICE_DB) CHECK_TOP_DB=$(TARGETS_TOP_DB) \
 	  CHECK_REPORT=$(CHECKS)/targets.txt $(CHECK_OPENROAD) scripts/check_targets.tcl
 
+# Workload activity: the bench's sustained all-port workload on the RTL, dumped
+# from the cycle at which the ring is full for ACTIVITY_CYCLES cycles, then
+# counted per bit of the design under test
+ACTIVITY := $(CHECKS)/activity
+ACTIVITY_CYCLES ?= 2000
+ACTIVITY_SOURCES := $(shell flow/common/rtl_files.sh mca_top rtl) $(BENCH_FILES) tb/activity.sv
+
+.PHONY: activity
+activity: $(ACTIVITY)/workload.saif
+
+# Gate optimization stays off, because Verilator 5.046 stops with an internal
+# error in V3Localize when it traces this bench with it on.
+$(ACTIVITY)/workload.vcd: $(ACTIVITY_SOURCES)
+	@mkdir -p $(ACTIVITY)
+	@echo "activity: building the bench with tracing in $(ACTIVITY)/obj"
+	@rm -rf $(ACTIVITY)/obj
+	@$(BENCH_VERILATOR) --trace -fno-gate -j $(BENCH_THREADS) -Mdir $(ACTIVITY)/obj $(ACTIVITY_SOURCES) \
+	  > $(ACTIVITY)/build.log 2>&1 || { echo "activity: FAIL, build stopped, see $(ACTIVITY)/build.log"; exit 1; }
+	@$(MAKE) -s -C $(ACTIVITY)/obj -f Vmca_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(ACTIVITY)/build.log 2>&1 || { echo "activity: FAIL, build stopped, see $(ACTIVITY)/build.log"; exit 1; }
+	@echo "activity: running +test=workload, $(ACTIVITY_CYCLES) cycles dumped"
+	@$(ACTIVITY)/obj/Vmca_tb +verilator+seed+1 +test=workload +period_ns=1.25 +activity_cycles=$(ACTIVITY_CYCLES) \
+	  +activity_file=$@.partial > $(ACTIVITY)/run.log 2>&1 || true
+	@grep '^\[.*\] \(workload\|activity\):' $(ACTIVITY)/run.log
+	@if grep -q '^BENCH FAIL' $(ACTIVITY)/run.log || ! grep -q 'activity: window closed' $(ACTIVITY)/run.log; then \
+	  echo "activity: FAIL, the workload run did not reach the end of the window, see $(ACTIVITY)/run.log"; exit 1; fi
+	@mv $@.partial $@
+	@echo "activity: wrote $@ ($$(du -m $@ | cut -f1) MB)"
+
+$(ACTIVITY)/workload.saif: $(ACTIVITY)/workload.vcd scripts/vcd_to_saif.py
+	scripts/vcd_to_saif.py $< mca_tb.dut $@
+
 # Static IR drop: the slice fed at its own pins, then the top fed at its
-# bumps with each slice drawing the slice's power
+# bumps with each slice drawing the slice's power. Cells switch at the
+# workload's activity, or at the timer's default with IR_ACTIVITY=default. The
+# slice takes the activity of u_slice_1, which toggled most in the window (tied
+# with u_slice_5), though all eight lie within 0.05% of each other.
+IR_ACTIVITY ?= workload
+IR_ACTIVITY_FILE ?= $(ACTIVITY)/workload.saif
+IR_SLICE_SCOPE ?= mca_tb/dut/u_slice_1
+IR_TOP_SCOPE ?= mca_tb/dut
+IR_NAME := $(if $(filter default,$(IR_ACTIVITY)),_default)
+
 .PHONY: ir-drop
-ir-drop: ir-drop-bumps
+ir-drop: ir-drop-bumps $(if $(filter workload,$(IR_ACTIVITY)),activity)
 	@mkdir -p $(CHECKS)/logs
 	@status=0; \
 	KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=slice IR_DATABASE=$(IR_SLICE_DB) IR_SPEF=$(IR_SLICE_SPEF) \
-	  IR_SDC=sdc/mca_slice_func.sdc IR_REPORT=$(CHECKS)/ir_drop_slice.txt \
-	  $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/logs/ir_drop_slice.log 2>&1 || status=1; \
-	grep '^ir_drop:' $(CHECKS)/logs/ir_drop_slice.log; \
+	  IR_SDC=sdc/mca_slice_func.sdc IR_REPORT=$(CHECKS)/ir_drop_slice$(IR_NAME).txt IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_ACTIVITY_FILE=$(IR_ACTIVITY_FILE) IR_ACTIVITY_SCOPE=$(IR_SLICE_SCOPE) \
+	  $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/logs/ir_drop_slice$(IR_NAME).log 2>&1 || status=1; \
+	grep '^ir_drop:' $(CHECKS)/logs/ir_drop_slice$(IR_NAME).log; \
 	KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=top IR_DATABASE=$(IR_TOP_DB) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=sdc/mca_top_func.sdc \
-	  IR_SLICE_LIB=$(IR_SLICE_LIB) IR_SLICE_REPORT=$(CHECKS)/ir_drop_slice.txt IR_BUMPS=$(CHECKS)/bumps/bumps.toml \
-	  IR_REPORT=$(CHECKS)/ir_drop_top.txt \
-	  $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/logs/ir_drop_top.log 2>&1 || status=1; \
-	grep '^ir_drop:\|ERROR' $(CHECKS)/logs/ir_drop_top.log; \
+	  IR_SLICE_LIB=$(IR_SLICE_LIB) IR_SLICE_REPORT=$(CHECKS)/ir_drop_slice$(IR_NAME).txt IR_BUMPS=$(CHECKS)/bumps/bumps.toml \
+	  IR_REPORT=$(CHECKS)/ir_drop_top$(IR_NAME).txt IR_ACTIVITY=$(IR_ACTIVITY) \
+	  IR_ACTIVITY_FILE=$(IR_ACTIVITY_FILE) IR_ACTIVITY_SCOPE=$(IR_TOP_SCOPE) \
+	  $(CHECK_OPENROAD) scripts/ir_drop.tcl > $(CHECKS)/logs/ir_drop_top$(IR_NAME).log 2>&1 || status=1; \
+	grep '^ir_drop:\|ERROR' $(CHECKS)/logs/ir_drop_top$(IR_NAME).log; \
 	if [ $$status -ne 0 ]; then echo "ir-drop: FAIL"; exit 1; fi; echo "ir-drop: PASS"
 
 # The withdrawn SRAM shape in every netlist, DEF and view that the flow writes
@@ -148,12 +191,30 @@ check-targets-cases:
 	  CHECK_TOP_DB=$(BUILD)/cases/wide_channel.odb CHECK_REPORT=$(BUILD)/cases/wide_channel.txt \
 	  $(CHECK_OPENROAD) scripts/check_targets.tcl,check_targets.tcl)
 
+# The activity cases run on the placed slice: an activity file whose scope
+# matches nothing, and one that names the slice's ports but no register. The
+# bump case takes the slice's timing view, or its abstract before the views
+# exist.
+IR_CASE_SLICE_LIB = $(firstword $(wildcard $(SLICE)/views/mca_slice_typical.lib) $(SLICE)/abstract/mca_slice_typical.lib)
+IR_CASE_SLICE = KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=slice IR_DATABASE=$(SLICE)/detail_place.odb \
+  IR_SDC=sdc/mca_slice_func.sdc IR_ACTIVITY_SCOPE=$(IR_SLICE_SCOPE)
+
 ir-drop-cases:
 	@mkdir -p $(BUILD)/cases
+	@$(call expect_failure,$(IR_CASE_SLICE) IR_ACTIVITY_FILE=tests/cases/ir_drop/wrong_scope/activity.saif \
+	  IR_REPORT=$(BUILD)/cases/ir_drop_wrong_scope.txt $(CHECK_OPENROAD) scripts/ir_drop.tcl \
+	  > $(BUILD)/cases/ir_drop_wrong_scope.log 2>&1,ir_drop.tcl)
+	@grep '^ir_drop: FAIL: .*no activity under the scope' $(BUILD)/cases/ir_drop_wrong_scope.log
+	@$(call expect_failure,$(IR_CASE_SLICE) IR_ACTIVITY_FILE=tests/cases/ir_drop/ports_only/activity.saif \
+	  IR_REPORT=$(BUILD)/cases/ir_drop_ports_only.txt $(CHECK_OPENROAD) scripts/ir_drop.tcl \
+	  > $(BUILD)/cases/ir_drop_ports_only.log 2>&1,ir_drop.tcl)
+	@grep '^ir_drop: FAIL: .*under the floor' $(BUILD)/cases/ir_drop_ports_only.log
 	@$(call expect_failure,KIT_DIR=$(KIT) THREADS=$(CHECK_THREADS) IR_LEVEL=top IR_DATABASE=$(TOP)/detail_place.odb \
-	  IR_SDC=sdc/mca_top_func.sdc IR_SLICE_LIB=$(SLICE)/abstract/mca_slice_typical.lib \
+	  IR_SDC=sdc/mca_top_func.sdc IR_SLICE_LIB=$(IR_CASE_SLICE_LIB) IR_ACTIVITY=default \
 	  IR_SLICE_REPORT=tests/cases/ir_drop/one_bump/slice.txt IR_BUMPS=tests/cases/ir_drop/one_bump/bumps.toml \
-	  IR_REPORT=$(BUILD)/cases/ir_drop_one_bump.txt $(CHECK_OPENROAD) scripts/ir_drop.tcl,ir_drop.tcl)
+	  IR_REPORT=$(BUILD)/cases/ir_drop_one_bump.txt $(CHECK_OPENROAD) scripts/ir_drop.tcl \
+	  > $(BUILD)/cases/ir_drop_one_bump.log 2>&1,ir_drop.tcl)
+	@grep '^ir_drop: FAIL: .*over' $(BUILD)/cases/ir_drop_one_bump.log
 
 withdrawn-cases:
 	@$(call expect_failure,scripts/check_withdrawn.tcl tests/cases/check_withdrawn,check_withdrawn.tcl)
