@@ -51,7 +51,7 @@ The plan was reviewed twice against the requirements before design work, by read
      - With ``scan_en`` held at 1 in the flow, an ICG passes no edge in the timer, so shift paths into gated registers get no hold repair.
      - serious
      - The flow's constraints leave ``scan_en`` free. Only the sign-off mode files hold it.
-     - Sign-off of the routed slice (run ``slice-signoff-2``) and of the routed top (run ``top-signoff-1``): hold in mode ``shift`` passes at every corner, +5.7 ps at FF on the top. Flat timing of both levels together misses shift hold by 1.7 ps at FF (``make flat-timing``).
+     - Sign-off of the routed slice and top (runs ``slice-signoff-2``, ``top-signoff-1`` and ``make-signoff-1``): hold in mode ``shift`` passes at every corner. Flat timing of both levels together (``make flat-timing`` in ``make-signoff-1``) passes shift hold with +2.5 ps at FF and +26.8 ps at SS.
    * - S1
      - Only the core is reset while all eight class-0 credits of port 0 are held in the slice and the MAC is empty. A counter reset to 0 never recovers, and one reset to 8 overflows a MAC that still holds copies. A MAC reset alone has the same fault.
      - serious

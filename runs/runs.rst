@@ -206,5 +206,25 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - not finished
      - 2,479.9
+   * - :doc:`make-signoff-1 <make_signoff_1>`
+     - ``mca_slice``
+     - 192 slots
+     - GDS, views and sign-off from a clean checkout: SIGNOFF PASS
+     - +7.7
+     - 0
+     - +3.8
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,141.4
+   * - :doc:`make-signoff-1 <make_signoff_1>`
+     - ``mca_top``
+     - 192 slots
+     - GDS and sign-off from a clean checkout: SIGNOFF PASS
+     - +69.4
+     - 0
+     - +2.5
+     - 0
+     - 0 (sign-off DRC passed)
+     - 2,477.8
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

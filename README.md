@@ -10,39 +10,39 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. The top is routed to GDS, and its first sign-off run (`top-signoff-1`, before the slew ECO) passed 27 checks and failed three (structure, electrical and record), each since addressed; no whole sign-off run of the patched top has finished yet. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. `make signoff` was run once, from a clean checkout of commit `ac5fa67` with an empty build folder (run `make-signoff-1`, record in [runs/make_signoff_1.rst](runs/make_signoff_1.rst)). It rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, but two of the own checks fail: flat timing, and the withdrawn-shape check on a list error since fixed. The own IR-drop check ran at the timer's default activity there and failed; at the workload's activity it passes. Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
-The slice is signed off: `signoff run signoff/mca_slice.toml` gives SIGNOFF PASS on its routed database (run `slice-signoff-3`), and its GDS and hand-off views are built. The top is built to GDS on the routed slice's views, with the eight slices merged into its layout (run `top-route-6`).
+Flat timing misses setup by 341.3 ps at SS on the credit inputs (`crd_data[114]` into slice 4). The top had no `mac_clk` register, so its sign-off counted the credit budget from the clock at the slice pins, and its flow added about 1,000 ps (SS) of hold buffers to each credit input for the slices' own insertion, while flat timing counts the same budget from the slices' registers (finding F1 in [doc/design_review.rst](doc/design_review.rst)). Flat hold misses by 24.7 ps at FF on `egr_ready` into the slices' output queues, and by 0.8 ps at SS on `scan_in[41]` into a top register, where the flat reference (the mean over every register of the block) lies earlier than the top's own.
 
-The own flat timing check fails. The credit inputs miss setup by 325.2 ps at SS, because the top has no `mac_clk` register: its sign-off counts the credit budget from the bare clock, the flow then adds about 1,000 ps of hold buffers at SS to each credit input, and flat timing counts the same budget from the slices' `mac_clk` registers, 440 ps later. The fix is a `mac_clk` register stage at the top, which is an RTL change for the next pass. Flat hold misses by 22.4 ps at FF on `egr_ready` into the slices' output queues.
+Since that run, commit `5497d2d` registers every credit-return bit on `mac_clk` at the top's port strips, with a top scan chain on `mac_clk` (`scan_in[42]`), which removes the cause of the credit miss. A return now reaches a slice one `mac_clk` cycle later, and the reset window at the ports moved by one edge. The bench, its new window cases, mutants, coverage, the four-state check, the top's synthesis with its early sign-off and CI pass on it, and the top's flow was run through scan insertion at two threads. The layouts and every layout figure below are still those of `ac5fa67`: the top must be rebuilt on the new RTL, and its bump sites written again, since its die is 0.864 um narrower.
 
-RTL freeze: the RTL is frozen at commit `df115ed`. From then on an RTL change needs a reason from a report, a review or a failing test, written in its commit message.
+RTL freeze: the RTL was frozen at commit `df115ed`. Since then it changed once, in `df8f7d8` (credit registers), for the flat timing report above.
 
-The figures below come from the runs in [runs/runs.rst](runs/runs.rst). The slice's sign-off figures come from commit `325ad3e`, whose flow built the signed-off database, and are recorded in [runs/signoff.csv](runs/signoff.csv). The top's figures come from the flow of commit `da32baf` (run `top-route-6` and its sign-off `top-signoff-1`), and the flat figures from `make checks` on those two layouts.
+The figures below come from `make-signoff-1` (commit `ac5fa67`) unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +7.7 ps, top +74.6 ps in sign-off; flat -325.2 ps (credit inputs) | `slice-signoff-3`, `top-signoff-1`, `make flat-timing` |
-| Hold | 0 ps | slice +3.8 ps, top +5.7 ps in sign-off; flat -22.4 ps at FF | same runs |
-| Egress MAC clock | 1.6 ns | both levels pass in sign-off | same runs |
-| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); chains of both levels flushed by `make scan-shift` | same runs |
-| Insertion delay at every flop and macro, flat | at most 600 ps | 431.1 to 515.0 ps at SS, 300.4 to 375.8 ps at FF | `make flat-timing` |
-| Clock skew, flat | at most 100 ps | 83.9 ps at SS, 75.4 ps at FF; slice alone 77.5 ps | same |
-| SLVT share of cells | at most 35% | slice 18.6%, top 7.9%, whole block 18.0% | `make check-targets` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +7.7 ps, top +69.4 ps in sign-off; flat -341.3 ps (credit inputs) | `make-signoff-1`, `make flat-timing` |
+| Hold | 0 ps | slice +3.8 ps, top +2.5 ps in sign-off; flat -24.7 ps at FF (`egr_ready`), -0.8 ps at SS (`scan_in[41]`) | same |
+| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `make-signoff-1` |
+| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift timing passes at SS and FF; every chain of both levels flushed by `make scan-shift` | `make-signoff-1` |
+| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 422.3 to 506.1 ps at SS, 290.6 to 367.5 ps at FF; `mac_clk` 379.5 to 434.6 ps at SS | `make flat-timing` |
+| Clock skew, flat | at most 100 ps | `clk` 83.8 ps at SS, 77.0 ps at FF; slice alone 77.5 ps | same |
+| SLVT share of cells | at most 35% | slice 18.6%, top 8.0%, whole block 18.0% | `make check-targets` |
 | Slice outline | aspect 1.5 to 2.5, 50% start | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan | `make check-targets` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
-| Static IR drop per rail | at most 2.5% (1.0% slice, 1.5% top) | sign-off on the workload: slice 0.43%, top 1.19% (8.3 mV at 169.9 mW); own check at default activity: slice plus top 6.7% (VDD) | `slice-signoff-3`, `top-signoff-1`, `make ir-drop` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload, slice plus top: 2.016% VDD, 1.955% VSS (slice alone 1.058% VDD, over its share); sign-off: slice 0.43%, top 1.19% (8.3 mV at 169.9 mW) | `make ir-drop` (commit `385001c`), `make-signoff-1` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
-| Withdrawn shape in netlists and DEF | none | none in 18 files of both levels | `make check-withdrawn` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,499 placed and routed | first synthesis, `slice-signoff-3` |
-| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis; 19,180 placed and routed, about 2,700 of them hold buffers | `top-route-6` |
-| Coverage | 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | `signoff run --only coverage` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks; top: SIGNOFF FAIL in `top-signoff-1` (structure, electrical and record) | `slice-signoff-3`, `top-signoff-1` |
+| Withdrawn shape in netlists and DEF | none | none in 16 files of both levels | `make check-withdrawn` (commit `385001c`) |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,499 placed and routed | first synthesis, `make-signoff-1` |
+| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis (9,312 with the credit registers of `5497d2d`); 19,169 placed and routed, about 2,700 of them hold buffers | `make-signoff-1` |
+| Coverage | 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | `make-signoff-1`; same on `5497d2d` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS; the own flat timing check fails | `make-signoff-1` |
 
-The IR-drop check takes every cell at the timer's default switching activity (the slice draws 60.9 mW there, against 20.4 mW on the workload in sign-off), so it is pessimistic. Sign-off's ir on the workload passes at both levels.
+The own IR-drop check and the withdrawn-shape check were run on `make-signoff-1`'s layouts with the scripts of commit `385001c`, after that run. In the run itself, with the scripts of `ac5fa67`, the IR check ran at the timer's default activity (6.7% on VDD) and the withdrawn-shape check failed on the CI abstract that `make signoff` does not build. The own check's power on the workload (17.1 mW for the slice) is lower than sign-off's (20.4 mW), and why has not been looked into.
 
-Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). Those arguments rest on reading the RTL, with no run that compares the two designs.
+Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). Those arguments rest on reading the RTL, with no run that compares the two designs.
 
 ## Tools
 
@@ -67,6 +67,6 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the slice flow, early sign-off of both levels, the four-state and scan shift checks with their bad inputs |
 
-Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. `make signoff` has not yet been run from a clean checkout; its steps were run one by one, as the runs records say.
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. `make signoff THREADS=6` took about six and a half hours from a clean checkout (run `make-signoff-1`): the slice runs at `THREADS` (six gives the signed-off slice again) and the top at its fixed eight threads, since a layout repeats exactly only at the thread count that made it. `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
 
 The test command is `.ci/run`.
