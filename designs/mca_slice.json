@@ -26,7 +26,7 @@
   "more_resets": [{"port": "mac_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "mca_tb",
-    "files": ["rtl/mca_broadcast.sv", "rtl/mca_config.sv", "rtl/mca_find_first.sv", "rtl/mca_free_return.sv", "rtl/mca_ingress.sv", "rtl/mca_release.sv", "rtl/mca_secded_enc.sv", "rtl/mca_slot_decode.sv", "rtl/mca_spine_column.sv", "rtl/mca_top.sv", "tb/mca_ref_pkg.sv", "tb/mca_tb.sv"],
+    "files": ["rtl/mca_broadcast.sv", "rtl/mca_config.sv", "rtl/mca_credit_input.sv", "rtl/mca_find_first.sv", "rtl/mca_free_return.sv", "rtl/mca_ingress.sv", "rtl/mca_release.sv", "rtl/mca_secded_enc.sv", "rtl/mca_slot_decode.sv", "rtl/mca_spine_column.sv", "rtl/mca_top.sv", "tb/mca_ref_pkg.sv", "tb/mca_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 30,
