@@ -87,3 +87,40 @@ These came from the project's own checks of the built layout, after the reviews.
      - serious
      - The top registers every credit-return bit on ``mac_clk`` in the port strip beside its slice, and a top chain on ``mac_clk`` scans them. Both analyses then count from real registers. A return reaches the slice one ``mac_clk`` cycle later, and the reset window at the ports moves by one edge.
      - ``reset_core`` and ``reset_mac`` (window at the ports), ``make flat-timing`` once the top is rebuilt
+
+Review of the credit register stage
+-----------------------------------
+
+The credit registers of F1 changed the architecture after the reviews, so the change was reviewed in the same way, against the requirements and the changed plan and interface. These cases were worked through the RTL edge by edge with both clocks:
+
+- the MAC reset alone and the core reset alone in all-port traffic, each also at its shortest length,
+- a return at the 11th ``mac_clk`` edge after the later rise, with the slice's reset synchronizers releasing on their second and on their third edge,
+- a return taken at the last edge before either reset falls, which the reset meets in the top's credit register or in the slice's crossing,
+- chain 42 in shift mode, and the edges after ``scan_en`` falls.
+
+The RTL does what the interface gives in each of them. A return taken at the last edge before a reset falls enters the slice's register at the next edge and the credit FIFO at the edge after that. The write pointer then needs two ``clk`` edges to pass its synchronizer and one more to be read, and by that edge the reset has taken hold on the ``clk`` side. The write pointer clears one or two edges after the write, at most 6.4 ns after the fall, and after the shortest core reset (5 ns) the ``clk`` side leaves reset no earlier than 7.5 ns after the fall, so the return is dropped. After the later rise, returns at edges 1 to 9 are dropped, one at edge 10 is taken only when the synchronizer releases on its second edge, and one at edge 11 is always taken. While chain 42 shifts, the slices see its data on their credit inputs, but the slice registers that take them lie on chain ``5k+4`` and load their scan inputs. When ``scan_en`` falls, the top's registers hold shifted bits for one more edge, like every scanned register of the slice, and a reset of either domain with both clocks running drops them. Every return is delayed by the same edge, so the rule of one return in two ``mac_clk`` cycles still holds at the slices. No change of the RTL follows from these cases. The findings below concern the testbench and the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The MAC sends returns to every port up to the last edge before a MAC reset of the shortest length (4 cycles), and leaves a non-zero count on ``crd_data`` with ``crd_valid`` low, which the interface allows. A credit FIFO whose ``clk`` side only the core reset clears then reads, after the counters have left reset, the words that the entries loaded while their gates were open in reset, and sends copies without credit. That copy of the RTL passed every run, because no run checked credit after a reset of the shortest length or drove the data lines with ``crd_valid`` low.
+     - serious
+     - Four trials at the end of ``reset_core`` and four at the end of ``reset_mac`` send one to four returns to every port up to the last edge before a reset of the shortest length, and hold the data lines non-zero through it. One all-port descriptor of each class follows with ``egr_ready`` low, and no ``egr_valid`` may rise before the MAC returns credit.
+     - ``reset_core``, ``reset_mac``, bench case ``credit_read_side_reset``
+   * - C2
+     - A return window one edge long (``CREDIT_WINDOW`` of 10) loses a return at the 11th edge whenever the slice's synchronizer releases on its third edge, which the interface allows. Simulation always releases on the second edge, so that copy of the RTL passes every run.
+     - minor
+     - None in the testbench, because a third synchronizer edge cannot be made from the ports, and the bench also runs on netlists, where it cannot force the design's registers. A simulation that held the first synchronizer stage for one more edge took the return at the 11th edge on the design and lost it with a window of 10. The bench case ``credit_window_long`` is two edges long, and its header now says so.
+     - This review, ``credit_window_long`` (two edges)
+   * - C3
+     - A core reset alone while ``mac_clk`` is stopped, which the interface allows, since it asks only that ``clk`` run while ``rst_n`` is low. The ``mac_clk`` side of every slice then sees no reset. Its return window stays open, and the return held in the top's credit register is written into the credit FIFO at the second ``mac_clk`` edge after the clock restarts and reaches a counter that the reset cleared. Returns at the first edges after the restart are taken too. The slice's own input register held such a return before the stage as well.
+     - serious
+     - The interface must also require ``mac_clk`` to run while ``rst_n`` is low, for at least 4 of its cycles, because each slice clears the ``mac_clk`` side of its credit crossing from ``rst_n``. A ``mac_clk`` flop cannot be reset without its clock, since the scan flops have no asynchronous reset. The interface now states the rule at ``rst_n`` and under Reset.
+     - None. Every run of the testbench keeps ``mac_clk`` running.

@@ -16,7 +16,7 @@ Clocks and resets
    * - ``mac_clk``
      - Egress MAC clock, 625 MHz, asynchronous to ``clk``. Only credit return is on ``mac_clk``.
    * - ``rst_n``
-     - Core reset, active low, asynchronous at the pin. It is synchronized inside the block, so ``clk`` must run while it is low, for at least 4 cycles.
+     - Core reset, active low, asynchronous at the pin. It is synchronized inside the block, so ``clk`` and ``mac_clk`` must both run while it is low, for at least 4 cycles of the slower clock.
    * - ``mac_rst_n``
      - MAC reset, active low, asynchronous at the pin. ``mac_clk`` and ``clk`` must both run while it is low, for at least 4 cycles of the slower clock.
    * - ``scan_en``, ``scan_in[42:0]``, ``scan_out[42:0]``
@@ -320,5 +320,7 @@ Each reset acts on its own domain. The registers and counters below take the val
 No port accepts a transfer while the logic behind it is in reset. ``desc_ready``, ``free_valid`` and ``egr_valid`` are low in every cycle in which the core reset is asserted inside the block, which starts at most 3 ``clk`` edges after ``rst_n`` falls and ends at most 3 edges after it rises.
 
 Credit returns are ignored while either reset is asserted, and in a window after the later of the two rises. Returns sampled at the first 9 rising edges of ``mac_clk`` after that rise are always ignored, and returns sampled at the 11th edge or later are always taken. The MAC must send none before the 11th edge. Once that edge has passed, the MAC must return its whole free space for every class, keeping room only for copies that it has already received. A counter value fixed by reset cannot be right for every MAC state, so both resets clear the counters and the MAC states its space again.
+
+Both clocks must run through either reset. A core reset with ``mac_clk`` stopped would leave the ``mac_clk`` side of the credit path out of reset, and a return held in the top's credit register would then reach a counter that the reset cleared.
 
 After a core reset the buffer manager must treat every slot as free and start the ring at slot 0.

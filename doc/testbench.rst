@@ -197,27 +197,120 @@ Each check of the bench has been seen to fail on a copy of the RTL that breaks o
    * - ``search_ignores_credit``
      - Stage 1 of port 2 takes slot 100 as eligible without class credit
      - Class order of the scoreboard in the class-1 ring drain
+   * - ``credit_window_short``
+     - The slice's return window closes one ``mac_clk`` edge early
+     - Return at the 9th edge counted, in ``reset_mac``
+   * - ``credit_window_long``
+     - The slice's return window closes two ``mac_clk`` edges late
+     - Return at the 11th edge lost, in ``reset_core``
+   * - ``credit_read_side_reset``
+     - The read side of the credit FIFO is reset only by the core reset
+     - Stale credit after the shortest MAC reset, in the in-flight trials of ``reset_mac``
 
 Mutant survivors
 ----------------
 
-The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the slice (``signoff/mca_slice.toml``). The slice's draw runs the same bench with its mutants placed in ``dut.u_slice_0``, so only ports 0 to 3 can show them. No sequence at the ports that keeps the interface's rules tells a survivor below apart from the design. Each argument rests on reading the RTL only.
+The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the slice (``signoff/mca_slice.toml``). The slice's draw runs the same bench with its mutants placed in ``dut.u_slice_0``, so only ports 0 to 3 can show them. Four mutants survive, two in each draw, and no bench run that keeps the interface's rules can catch them. Three of them change nothing at the ports, which the formal runs below prove for every input sequence that keeps the interface's rules. The fourth changes only when copies leave a busy port, which the interface leaves free.
 
-Survivors of the top's draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 46 38
 
-The first inverts the clock of the clock gate of one credit FIFO entry (entry 3 of ``mca_credit_fifo``). The gate then latches its enable while ``mac_clk`` is high and opens on the falling edge. Its enable and the write data come from registers on the rising edge of ``mac_clk``, so the entry takes the same word half a ``mac_clk`` cycle earlier than it would at the next rising edge. The read side reads an entry only after the synchronized write pointer has passed it, which is later than that rising edge. The old word of the entry would be read in the half cycle between only with all four entries full, which the rule of at most one return in two ``mac_clk`` cycles excludes and an assertion in the FIFO checks.
+   * - Draw
+     - Mutant
+     - Change
+     - Result
+   * - Top
+     - 7
+     - The clock gate of entry 3 of the credit FIFO of ``u_slice_0.port[0]`` runs on the inverted ``mac_clk``
+     - Proved equal to the design (``make formal``)
+   * - Top
+     - 99
+     - ``pick_valid`` stuck at 0 in the stage 2 discard of ``u_slice_4.port[1].u_search`` (``pick_valid && result_slot == pick_slot``), which removes the discard
+     - Copies of a busy port leave later. Not closed.
+   * - Slice
+     - 8
+     - ``reset`` stuck at 0 in ``enable | reset`` of the clock gate of entry 2 of the credit FIFO of ``port[3]``
+     - Proved equal to the design (``make formal``)
+   * - Slice
+     - 98
+     - ``pick_pending`` stuck at 1 in ``pick_valid & pick_pending`` of ``port[0].u_search``
+     - The term is proved to be 1 whenever a pick is held (``make formal``)
 
-The second removes ``pick_valid`` from the stage 2 discard of ``mca_search`` (``pick_valid && result_slot == pick_slot``). Stage 2 names the pick held in its own cycle only in the first cycle of that pick, because the held pick is masked from stage 1. Without the term, a pick that is granted in its first cycle is loaded once more. Its pending bit is already clear, so it is not ready, gets no grant and is dropped in the next cycle. For that one cycle ``pick_valid`` stays high, which blocks the write bypass of the port and makes stage 1 ask for two credits in the pick's class. A descriptor that meets that cycle then takes the search instead of the bypass and leaves a few cycles later. The port was granted a copy two cycles after the acceptance of that descriptor, so it still owed a copy of a class with credit and was not idle, and the interface gives no latency for such a port. Copies, credit and the order within each class are the same, and the sustained workload still gives 800 copies in 1000 cycles because no port is idle in it. A test that caught this mutant would have to fix a latency that the interface leaves free.
+Both draws were run again on the current RTL (``signoff run signoff/mca_top.toml --only mutants`` and the same for the slice). Each caught 29 of 30 and 19 of 20, with the same survivors.
 
-Survivors of the slice's draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Credit FIFO entries
+~~~~~~~~~~~~~~~~~~~
 
-The first keeps the clock gate of one credit FIFO entry (entry 2 of port 3) shut during reset, with ``reset`` stuck at 0 in ``enable | reset`` of ``mca_clock_gate``. The gate opens in reset so that gated registers can load their reset values, but the entry registers have no reset. A word that the original gate loads in reset is never read. The read side of the FIFO is reset from ``clk``, the faster clock, so it is in reset before the third ``mac_clk`` edge after the reset pin falls, which is the first at which the gate can load an entry in reset. It leaves reset with its read pointer and the synchronized write pointer at 0. The write pointer is held at 0 through the reset and through the return window after it, which takes no write. From then on the read side reads an entry only after the synchronized write pointer has passed it, and the write that moved the pointer past the entry loaded it at the same ``mac_clk`` edge. Every word read is therefore a word written after the reset, the same in both designs.
+With mutant 7 the gate latches its enable while ``mac_clk`` is high and opens at the falling edge. The enable and the write data come from registers on the rising edge of ``mac_clk``, so the entry takes the same word half a ``mac_clk`` cycle early. In traffic the read side reads an entry only after the synchronized write pointer has passed it, and it could meet a write of the same entry only with all four entries full, which the rule of at most one return in two ``mac_clk`` cycles excludes. A reset also opens the gate, and the read side can then read the entry at its last ``clk`` edge before its own reset, after the mutant has already reloaded it. The class counters are cleared at the next edge and never take that word.
 
-The second holds the pick of port 0 ready when its pending bit is clear, with ``pick_pending`` stuck at 1 in ``pick_valid & pick_pending`` of ``mca_search``. In the design a held pick always has its pending bit set, so the term never decides a grant. A pick is loaded from a stage 2 result whose slot was pending and eligible in stage 1 one cycle earlier. A pending bit is cleared only by the port's grant of that slot, by a port disable and by a write of the slot, and none of them can come in between. A grant of the slot in the cycle of stage 1 is excluded because stage 1 masks the held pick, and one in the cycle of stage 2 because the stage 2 discard drops a result that names the held pick. A disable in either cycle leaves nothing to load, because stage 1 and the load both need the port enabled. A write names only a slot that is not live, and the top returns a slot only once every slice reports that no port owes it. Once loaded, a pick is kept only while it is ready and not granted. A disable drops it at the same edge at which the port's pending bits clear, because readiness also needs the port enabled, so a port that is disabled while it holds a pick that waits for the store, a full output queue or another port's grant holds no pick when it is enabled again. At the slice's own ports the term can matter, because a broadcast there may name a slot that a port holds as its pick. The top never sends such a broadcast.
+With mutant 8 the gate stays shut in reset, so the entry keeps its old word through a reset, while the design loads whatever the credit inputs hold. The entry registers have no reset, and the read side reads an entry only after a write since the reset has passed it, so neither word is ever taken.
 
-The slice's draw also changed the class-credit term of one slot's stage 1 eligibility (slot 100 of port 2, ``|(class_select[s] & class_open)`` stuck at 1). That slot is then picked while its class has no credit, and a credit that arrives while it is held sends it ahead of older slots of its class. The class-1 ring drain of the ``order`` run catches it, and the bench case ``search_ignores_credit`` keeps it caught.
+``make formal`` compares the design's slice with a copy that carries the mutant. Both are read with Yosys, flattened without their own assertions and run on the same inputs in SymbiYosys with both clocks (``formal/credit_fifo_miter.sv``). From the end of the first reset on, the run compares the valid bit of the mutated port's FIFO output in every step in which the credit reset is low, and its class and count with it. The FIFO's outputs go only to that port's class counters, which take them at a ``clk`` edge outside the credit reset, so an equal output there gives an equal slice at every port, and an equal top. A first version compared the outputs in every step and failed on mutant 7 after 57 steps, in the reset case above. The inputs are modeled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Model
+   * - ``clk``, ``mac_clk``
+     - Any phase. Between two rising edges of ``mac_clk``, ``clk`` rises once or twice, and between two rising edges of ``clk``, ``mac_clk`` rises at most once, as at 800 and 625 MHz.
+   * - ``rst_n``, ``mac_rst_n``
+     - Low from power-up and low again at any time. ``rst_n`` stays low for at least 4 rising edges of ``clk`` and 3 of ``mac_clk`` (4 ``clk`` cycles), ``mac_rst_n`` for at least 5 of ``clk`` and 4 of ``mac_clk`` (4 ``mac_clk`` cycles).
+   * - ``crd_valid``, ``crd_data``
+     - Registered on ``mac_clk`` as by the top's port strip, with any class and count, in reset too, and at most one return for a port in two ``mac_clk`` cycles
+   * - Broadcast, ``seg_sel``, ``egr_ready``
+     - Free. They do not reach the FIFOs.
+
+Held pick
+~~~~~~~~~
+
+Mutant 98 keeps the pick of port 0 ready when its pending bit is clear. In the design a held pick always has its pending bit set, so the term never decides a grant. A pick is loaded from a stage 2 result whose slot was pending and eligible in stage 1 one cycle earlier, and a pending bit is cleared only by the port's grant of that slot, by a port disable and by a write of the slot. Stage 1 masks the held pick and the stage 2 discard drops a result that names it, so no grant of the slot comes in between. A disable leaves nothing to load, and a write names only a slot that no port owes. Once loaded, a pick is kept only while it is ready and not granted.
+
+``make formal`` proves this for the design, read without its own assertions: a held pick of port 0 has its pending bit set in every state after reset (``formal/pick_pending_check.sv``). The run also proves that the ring position registers of the slot array agree with each other, which the induction needs. The proof is a k-induction over 32 steps (16 ``clk`` cycles) with the smtbmc engine and yices. The credit counters are cut loose, so that any credit in any cycle is covered and ``mac_clk`` drops out. Broadcasts come from a register on ``clk``, at most one in two cycles, name a slot below ``SLOTS`` and, when any pending bit is set, a slot that no port of the slice owes, because the top returns a slot only once no port of any slice owes it. The port enables, codeword, segment select and ``egr_ready`` are free. The check is written for ``SLOTS`` of 192. A broadcast that names a slot held as a pick would make the term matter, and only the slice's own ports could carry one.
+
+Stage 2 discard
+~~~~~~~~~~~~~~~
+
+Without the discard (mutant 99), a pick that is granted in its first cycle is loaded once more. Its pending bit is already clear, so it is not ready, gets no grant and is dropped in the next cycle. For that one cycle ``pick_valid`` stays high, which blocks the write bypass of the port and makes stage 1 ask for two credits in the pick's class. A broadcast that meets that cycle takes the search instead of the bypass, and an older copy of that class can wait one cycle longer. The cycle comes one cycle after a grant and about four after the acceptance of the descriptor that it delays. At that acceptance the granted copy was still owed without a grant, and its class had credit, since a return taken after the acceptance cannot reach a counter that soon. The port was therefore not idle, and the interface gives no latency for such a port. Copies, credit and the order within each class are the same, and the workload still gives 800 copies in 1000 cycles because no port is idle in it.
+
+The verbose traces of all ten runs were compared once by hand, on the top draw's own mutant build, with mutant 99 on and with no mutant. Eight runs give the same trace. In ``backpressure`` and ``protocol`` the copies of slice 4 leave at other cycles, the first being port 17's copy of slot 38 at cycle 205 instead of 201, and both runs still pass. Mutant 7 gives the same trace as the design in all ten runs.
+
+The held pick check refutes mutant 99 from reset, because it reaches a held pick whose pending bit is clear. That state is internal, so the check does not close the survivor. A formal comparison at the top's ports, where the mutant does differ, was not tried. It would need two copies of the top with eight slices in both clocks, over the roughly 30 ``clk`` cycles of reset, return window, crossing and pick that come before the first difference. Closing it by a test would need a latency for a busy port, which the interface leaves free.
+
+Formal cases
+~~~~~~~~~~~~
+
+Each formal run takes the mutant as a patch in ``tests/cases/formal``, whose header names the check, the compared port and the verdict that the run must give. ``make formal`` runs the held pick check on the RTL and every case that must be proved, and ``make formal-cases`` runs every case that must be refuted. A run that ends without a proof or a counterexample fails, and so does a patch that no longer applies. ``make formal`` took about eight minutes and ``make formal-cases`` about three, with at most two processes at a time, because the k-induction runs its base case and its induction step side by side. A refuted run leaves its trace as ``trace.vcd`` under ``build/formal/CASE/run``. A step is half a ``clk`` cycle in the held pick check, and any change of the clocks or inputs in the FIFO comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 32 24
+
+   * - Case
+     - Check
+     - Change
+     - Verdict
+   * - (the RTL)
+     - Held pick, port 0
+     - None
+     - Proved (mutant 98)
+   * - ``fifo_entry_falling_edge``
+     - Credit FIFO, port 0
+     - Mutant 7
+     - Proved
+   * - ``fifo_entry_shut_in_reset``
+     - Credit FIFO, port 3
+     - Mutant 8
+     - Proved
+   * - ``fifo_entry_never_written``
+     - Credit FIFO, port 3
+     - The gate of entry 2 opens only in reset
+     - Refuted
+   * - ``pick_without_discard``
+     - Held pick, port 1
+     - Mutant 99
+     - Refuted after 23 steps, the shortest trace
 
 Four-state and scan shift runs
 ------------------------------
@@ -229,4 +322,4 @@ Four-state and scan shift runs
 Not checked
 -----------
 
-Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are allowed either outcome.
+Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are checked to be dropped in the in-flight trials at the end of ``reset_core`` and ``reset_mac``: one to four returns up to the last edge before the shortest reset, with the data lines held non-zero, and no copy may leave before new credit.

@@ -46,3 +46,39 @@ $(BENCH_CASE_TARGETS): bench-case-%:
 	  exit 1; \
 	fi; \
 	echo "bench-cases: $*: caught: $$(grep -m 1 -E -- "$$expect" $$case_dir/run.log)"
+
+# Formal runs on the sign-off mutants that no bench run can catch
+
+FORMAL := $(BUILD)/formal
+FORMAL_PATCHES := $(sort $(wildcard tests/cases/formal/*.patch))
+
+# The patch header names the check (Check:), the compared port (Port:) and the
+# verdict that the run must give (Expect: pass or fail)
+formal_patches = \
+	for patch_file in $(FORMAL_PATCHES); do \
+	  grep -qx "Expect: $(1)" $$patch_file || continue; \
+	  name=$$(basename $$patch_file .patch); \
+	  check=$$(sed -n 's/^Check: //p' $$patch_file); \
+	  port=$$(sed -n 's/^Port: //p' $$patch_file); \
+	  echo "formal: $$name: $$(head -n 1 $$patch_file)"; \
+	  rm -rf $(FORMAL)/$$name; \
+	  mkdir -p $(FORMAL)/$$name; \
+	  cp -r rtl $(FORMAL)/$$name/; \
+	  patch -s --batch -p1 -d $(FORMAL)/$$name < $$patch_file || { echo "formal: $$name: the patch does not apply"; exit 1; }; \
+	  status=0; \
+	  formal/run.sh $$check $(FORMAL)/$$name/run $(FORMAL)/$$name/rtl $$port || status=$$?; \
+	  case $(1)$$status in \
+	    pass0|fail1) echo "formal: $$name gave the expected verdict ($(1))" ;; \
+	    *) echo "formal: $$name did not give the expected verdict ($(1))"; exit 1 ;; \
+	  esac; \
+	done
+
+.PHONY: formal formal-cases
+formal:
+	formal/run.sh pick_pending $(FORMAL)/pick_pending rtl 0
+	@$(call formal_patches,pass)
+	@echo "formal: every run proved"
+
+formal-cases:
+	@$(call formal_patches,fail)
+	@echo "formal-cases: every bad input refuted"

@@ -1505,6 +1505,11 @@ module mca_tb;
     core_reset(5, 1'b0);
     window_edge_returns(3, 5);
     check_window_edges(3, 5);
+
+    in_flight_reset(1'b0, 1);
+    in_flight_reset(1'b0, 2);
+    in_flight_reset(1'b0, 3);
+    in_flight_reset(1'b0, 4);
   endtask
 
   // MAC reset alone
@@ -1561,6 +1566,74 @@ module mca_tb;
     mac_reset(20, 1'b1);
     stream_active = 1'b0;
     wait_quiet(8000);
+
+    in_flight_reset(1'b1, 1);
+    in_flight_reset(1'b1, 2);
+    in_flight_reset(1'b1, 3);
+    in_flight_reset(1'b1, 4);
+  endtask
+
+  // Returns in flight at the shortest reset
+
+  // The last return meets the reset in the top's credit register or in the slice's crossing, and
+  // the trials send one to four, so that the reset finds the crossing's write pointer at every
+  // position. No copy may leave afterwards until the MAC returns credit again.
+  task automatic in_flight_reset(bit mac, int returns);
+    string reset_name;
+    bit seen;
+    reset_name = mac ? "MAC" : "core";
+    $display("[%t] %s: %0d class-%0d returns to every port up to the last mac_clk edge before the shortest %s reset",
+             $realtime, test_name, returns, returns, reset_name);
+    wait_cycles(100);
+    all_hold();
+    wait_cycles(100);
+
+    // Returns at every other edge, then the reset at the falling edge after the last one. The
+    // data lines keep their value while crd_valid is low, which the interface allows.
+    for (int p = 0; p < PORT_COUNT; p++)
+      early_data[7 * p +: 7] = {returns[2:0], 4'd7};
+    for (int k = returns; k > 0; k--) begin
+      @(negedge mac_clk);
+      early_valid = '1;
+      @(posedge mac_clk);
+      #(MAC_PERIOD_NS / 4.0);
+      early_valid = '0;
+      if (k > 1)
+        @(posedge mac_clk);
+    end
+    if (mac)
+      mac_reset(4, 1'b0);
+    else begin
+      @(negedge mac_clk);
+      rst_n = 1'b0;
+      $display("[%t] %s: rst_n low for 4 cycles", $realtime, test_name);
+      #(4 * period_ns);
+      rst_n = 1'b1;
+    end
+
+    // Hold every copy at its port, so that a grant stays visible
+    for (int p = 0; p < PORT_COUNT; p++)
+      ready_mode[p] = READY_NEVER;
+    wait_cycles(40);
+    early_data = '0;
+    for (int c = 0; c < CLASS_COUNT; c++)
+      send_data('1, c);
+    wait_items(200);
+    seen = 1'b0;
+    for (int i = 0; i < 100 && !seen; i++) begin
+      @(negedge clk);
+      for (int p = 0; p < PORT_COUNT && !seen; p++)
+        if (egr_valid[p]) begin
+          model.error($sformatf("port %0d raised egr_valid without new credit after returns in flight at the %s reset",
+                                p, reset_name));
+          seen = 1'b1;
+        end
+    end
+
+    // Give credit and let the copies go
+    all_eager();
+    all_ready();
+    wait_quiet(4000);
   endtask
 
   // Wait until the ECC counters must hold every copy sent

@@ -42,11 +42,11 @@ The figures below come from `make-signoff-1` (commit `ac5fa67`) unless the row s
 
 The own IR-drop check and the withdrawn-shape check were run on `make-signoff-1`'s layouts with the scripts of commit `385001c`, after that run. In the run itself, with the scripts of `ac5fa67`, the IR check ran at the timer's default activity (6.7% on VDD) and the withdrawn-shape check failed on the CI abstract that `make signoff` does not build. The own check's power on the workload (17.1 mW for the slice) is lower than sign-off's (20.4 mW), and why has not been looked into.
 
-Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). Those arguments rest on reading the RTL, with no run that compares the two designs.
+Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them.
 
 ## Tools
 
-The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenROAD, Yosys (with read_slang), Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. `make model` also needs the Debian package `rumur`, and the bench cases need `patch`.
+The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenROAD, Yosys (with read_slang), SymbiYosys (`sby`), Verilator, Icarus Verilog, KLayout, and the `signoff` command, which is the project's sign-off. `make model` also needs the Debian package `rumur`, and the bench cases need `patch`.
 
 ## Running
 
@@ -62,7 +62,9 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
 | `make xcheck` | Icarus four-state run of the whole RTL after reset |
 | `make scan-shift` | scan shift simulation through every chain of both levels |
-| `make bench-cases` | the testbench on fourteen broken copies of the RTL, each of which must fail |
+| `make bench-cases` | the testbench on fifteen broken copies of the RTL, each of which must fail |
+| `make formal` | formal proofs that three of the sign-off's surviving mutants change nothing at the ports |
+| `make formal-cases` | the formal checks on two broken copies of the RTL, each of which must be refuted |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the slice flow, early sign-off of both levels, the four-state and scan shift checks with their bad inputs |
