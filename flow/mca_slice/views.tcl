@@ -32,6 +32,7 @@ set ::clock_tree_built 1
 load_stage final
 set_propagated_clock [all_clocks]
 read_spef $stage_dir/final.spef
+budget_scan_enable
 
 # Report the worst slack and the clock at this corner
 set scene [sta::find_scene $view]
