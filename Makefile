@@ -34,8 +34,10 @@ $(STAMPS)/kit.hash: FORCE
 $(KIT).removed: $(STAMPS)/kit.hash
 	scripts/kit_setup.sh $(KIT_SOURCE) $(KIT)
 
-# Slice synthesis
+# Slice synthesis. The placer and router give the same layout only at the
+# same thread count, so the slice keeps one count whatever THREADS is.
 SLICE := $(BUILD)/mca_slice
+SLICE_THREADS := 8
 SLICE_VERILOG ?= $(shell flow/common/rtl_files.sh mca_slice rtl)
 SLICE_SDC ?= sdc/mca_slice.sdc
 
@@ -51,12 +53,12 @@ SLICE_ORFS_SETTINGS := DESIGN_CONFIG=$(CURDIR)/flow/mca_slice/config.mk \
   VERILOG_FILES="$(abspath $(SLICE_VERILOG))" \
   SDC_FILE=$(abspath $(SLICE_SDC)) \
   DONT_USE_CELLS="$(SLICE_DONT_USE)"
-SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS) $(SLICE_ORFS_SETTINGS)
+SLICE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(SLICE_THREADS) $(SLICE_ORFS_SETTINGS)
 SLICE_RESULTS := $(SLICE)/orfs/results/asap7/mca_slice/base
 
 # Own OpenROAD steps run from the project root, where the SDC finds its parts
-SLICE_OPENROAD := KIT_DIR=$(KIT) STAGE_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(THREADS) \
-  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
+SLICE_OPENROAD := KIT_DIR=$(KIT) STAGE_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) THREADS=$(SLICE_THREADS) \
+  $(OPENROAD) -threads $(SLICE_THREADS) -no_init -no_splash -exit
 
 .PHONY: synth-slice
 synth-slice: $(SLICE)/synth.v
@@ -248,20 +250,23 @@ include flow/common/checks.mk
 # only reads the slice's views; the top's sign-off runs beside the own checks,
 # which only read the finished layouts. Each sign-off writes its figures to
 # runs/signoff.csv (--record) and its reports to a folder of its own. Every
-# step runs, and the target fails at the end if any of them failed.
-SIGNOFF_JOBS ?= $(THREADS)
+# step runs, and the target fails at the end if any of them failed. The
+# slice's sign-off shares the machine with the top's flow, and the top's
+# with the own checks, whose sessions take a thread or two each.
+SLICE_SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 12
 
 .PHONY: signoff
 signoff:
 	$(MAKE) views-slice
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/mca_slice.toml --record --out $(BUILD)/signoff/mca_slice -j $(SIGNOFF_JOBS) \
+	signoff run signoff/mca_slice.toml --record --out $(BUILD)/signoff/mca_slice -j $(SLICE_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_slice.log 2>&1 & slice_job=$$!; \
 	$(MAKE) gds-top || status=1; \
 	wait $$slice_job || status=1; \
-	signoff run signoff/mca_top.toml --record --out $(BUILD)/signoff/mca_top -j $(SIGNOFF_JOBS) \
+	signoff run signoff/mca_top.toml --record --out $(BUILD)/signoff/mca_top -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top.log 2>&1 & top_job=$$!; \
-	$(MAKE) -k xcheck scan-shift checks || status=1; \
+	$(MAKE) -k xcheck scan-shift checks cell-classes boundary-paths || status=1; \
 	wait $$top_job || status=1; \
 	for level in mca_slice mca_top; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
