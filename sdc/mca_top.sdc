@@ -11,6 +11,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set mac [at_mean_arrival mac_clk]
 
+# Let the flow's hold repair absorb the clock offset between the levels on
+# the scan inputs. The top counts its budgets from its own registers and
+# flat timing from every register of the block, and the slices' timing
+# views read hold at their scan inputs more kindly than the flat netlist
+# does. The functional inputs keep the budget, because their setup cannot
+# carry hold buffers, which are four to five times slower at SS than at FF.
+# Sign-off keeps the budget everywhere.
+set hold_offset [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 40}]
+
 # Descriptor ingress
 set_input_delay {*}$core -max 680 [get_ports {desc_valid desc_data*}]
 set_input_delay {*}$core -min 0 [get_ports {desc_valid desc_data*}]
@@ -35,11 +44,11 @@ set_input_delay {*}$mac -min 0 [get_ports crd_*]
 
 # Scan chains
 set_input_delay {*}$core -max 625 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -min [expr {-$hold_offset}] [get_ports $core_scan_in]
 set_output_delay {*}$core -max 625 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$mac -max 625 [get_ports $mac_scan_in]
-set_input_delay {*}$mac -min 0 [get_ports $mac_scan_in]
+set_input_delay {*}$mac -min [expr {-$hold_offset}] [get_ports $mac_scan_in]
 set_output_delay {*}$mac -max 625 [get_ports $mac_scan_out]
 set_output_delay {*}$mac -min 0 [get_ports $mac_scan_out]
 

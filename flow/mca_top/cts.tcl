@@ -246,7 +246,8 @@ proc balance_clock {clock} {
     set arrivals [dict get [clock_arrivals] $clock]
     set groups {}
     foreach inst [$block getInsts] {
-      if {![string match "${clock}_tap_*_buffer" [$inst getName]]} {
+      if {![string match "${clock}_tap_*_buffer" [$inst getName]]
+          && ![string match "clone_*_${clock}_tap_*_buffer" [$inst getName]]} {
         continue
       }
       dict for {gate group} [sink_groups [[$inst findITerm Y] getNet]] {

@@ -4,12 +4,12 @@ source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 set ::clock_tree_built 1
-load_top_stage detail_route
+load_top_stage eco
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
-read_spef $stage_dir/extracted.spef
+read_spef $stage_dir/eco.spef
 budget_scan_enable
 report_slack "before"
 
@@ -36,7 +36,7 @@ puts "eco_slew: [llength $nets] nets with slew misses: $nets"
 if {[llength $nets] == 0} {
   report_stage eco_slew [list "eco_cells 0"]
   save_stage eco_slew
-  file copy -force $stage_dir/extracted.spef $stage_dir/eco_slew.spef
+  file copy -force $stage_dir/eco.spef $stage_dir/eco_slew.spef
   exit
 }
 

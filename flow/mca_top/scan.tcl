@@ -117,6 +117,62 @@ if {$swapped == 0} {
   error "scan: no flop found to swap"
 }
 
+# Give the credit registers in each port strip an enable branch of their
+# own, fed along the strips and down the channel between slices 1 and 2,
+# beside the clock trunks. Left on the flops' tree, the enable ran from the
+# north edge over the slices to the south strips, and repair at global route
+# put a repeater over a slice, where no row lay within reach of the
+# legalizer (DPL-0036, run top-exp-2). Fed down the west region, the branch
+# to the south-east strip missed the enable's bound by 27.5 ps after the
+# tree (run top-exp-4).
+proc add_enable_buffer {name x y input} {
+  global scan_enable_buffer
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+set credit_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_credit_input_([0-7])\.} [$inst getName] -> index] && [$inst findITerm SE] ne "NULL"} {
+    dict lappend credit_flops $index $inst
+  }
+}
+if {[dict size $credit_flops] != 8} {
+  error "scan: credit registers found for [dict size $credit_flops] slices, not 8"
+}
+set strip_y {}
+dict for {index flops} $credit_flops {
+  set sum 0
+  foreach inst $flops {
+    incr sum [lindex [$inst getLocation] 1]
+  }
+  dict set strip_y $index [expr {$sum / [llength $flops]}]
+}
+set channel_x [expr {([[[lindex $slices 1] getBBox] xMax] + [[[lindex $slices 2] getBBox] xMin]) / 2}]
+set north_y [dict get $strip_y 0]
+set south_y [dict get $strip_y 4]
+set north_net [add_enable_buffer scan_en_credit_north [lindex [$enable_input getLocation] 0] \
+  [lindex [$enable_input getLocation] 1] $scan_en_net]
+set channel_net [add_enable_buffer scan_en_credit_channel $channel_x $north_y $north_net]
+set south_net [add_enable_buffer scan_en_credit_south $channel_x $south_y $channel_net]
+dict for {index flops} $credit_flops {
+  set slice_box [[lindex $slices $index] getBBox]
+  set x [expr {[$slice_box xMin] - [ord::microns_to_dbu 1.5]}]
+  set feed [expr {$index < 4 ? $north_net : $south_net}]
+  set strip_net [add_enable_buffer scan_en_credit_$index $x [dict get $strip_y $index] $feed]
+  foreach inst $flops {
+    set pin [$inst findITerm SE]
+    $pin disconnect
+    $pin connect $strip_net
+  }
+}
+puts "scan: [llength [concat {*}[dict values $credit_flops]]] credit registers take their enable from a branch in their strip"
+
 global_connect
 report_cell_mix "scan"
 

@@ -78,6 +78,11 @@ set hold_margin 20
 set hold_buffer_percent 20
 set hold_buffers {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}
 
+# Hold ECO on the routed top in ps. Routing took about 20 ps of the hold
+# margin at FF in run make-signoff-1, where the flow read -0.6 ps after it.
+set eco_setup_margin 5
+set eco_hold_margin 10
+
 # Global route: the share of each layer's tracks kept back. At 0.25 on every
 # layer the router needed over 30 extra passes for the vertical overflow in
 # the narrow west region, where the release logic and the ingress hold

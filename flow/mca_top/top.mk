@@ -106,7 +106,8 @@ $(eval $(call top_late_step,cts,$(TOP)/detail_place.odb,cts))
 $(eval $(call top_late_step,post_cts,$(TOP)/cts.odb,post_cts))
 $(eval $(call top_late_step,global_route,$(TOP)/post_cts.odb,global_route))
 $(eval $(call top_late_step,detail_route,$(TOP)/global_route.odb,detail_route))
-$(eval $(call top_late_step,eco_slew,$(TOP)/detail_route.odb,eco_slew))
+$(eval $(call top_late_step,eco,$(TOP)/detail_route.odb,eco))
+$(eval $(call top_late_step,eco_slew,$(TOP)/eco.odb,eco_slew))
 $(eval $(call top_late_step,final,$(TOP)/eco_slew.odb,finish))
 
 # Stream the top with the platform's layer map and merge the slice layout
