@@ -219,3 +219,39 @@ ir-drop-cases:
 withdrawn-cases:
 	@$(call expect_failure,scripts/check_withdrawn.tcl tests/cases/check_withdrawn,check_withdrawn.tcl)
 	@$(call expect_failure,scripts/check_withdrawn.tcl $(SLICE)/synth.v tests/cases/check_withdrawn/missing.v,check_withdrawn.tcl)
+
+# Placed cells of the routed top by class, with the hold buffers grouped by
+# the port or cell that starts their path
+.PHONY: cell-classes
+cell-classes:
+	@mkdir -p $(CHECKS)/logs
+	@test -f $(TOP)/final.odb || { echo "cell-classes: FAIL: $(TOP)/final.odb does not exist"; exit 1; }
+	CELLS_DATABASE=$(TOP)/final.odb CELLS_REPORT=$(CHECKS)/cell_classes_top.txt \
+	  $(CHECK_OPENROAD) scripts/cell_classes.tcl > $(CHECKS)/logs/cell_classes_top.log 2>&1 \
+	  || { cat $(CHECKS)/logs/cell_classes_top.log; exit 1; }
+	@cat $(CHECKS)/cell_classes_top.txt
+
+# The five worst paths through each kind of slice pin on the top with the
+# slice's timing views, each timed again flat through the same pin: setup at
+# SS and hold at FF, in the functional mode
+.PHONY: boundary-paths
+boundary-paths:
+	@mkdir -p $(CHECKS)/boundary $(CHECKS)/logs
+	@for corner in slow fast; do \
+	  KIT_DIR=$(KIT) BOUNDARY_SESSION=views BOUNDARY_CORNER=$$corner BOUNDARY_LIST=$(CHECKS)/boundary/$$corner.list \
+	    BOUNDARY_SLICE_LIB=$(TOP_SLICE_VIEWS)/mca_slice_$$corner.lib BOUNDARY_TOP_VERILOG=$(FLAT_TOP_VERILOG) \
+	    BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF) $(STA) -threads 1 -no_init -no_splash -exit scripts/boundary_paths.tcl \
+	    > $(CHECKS)/logs/boundary_views_$$corner.log 2>&1 & \
+	done; wait
+	@for corner in slow fast; do \
+	  grep -q '^boundary_paths: FAIL' $(CHECKS)/logs/boundary_views_$$corner.log && { grep '^boundary_paths: FAIL' $(CHECKS)/logs/boundary_views_$$corner.log; exit 1; }; \
+	  KIT_DIR=$(KIT) BOUNDARY_SESSION=flat BOUNDARY_CORNER=$$corner BOUNDARY_LIST=$(CHECKS)/boundary/$$corner.list \
+	    BOUNDARY_REPORT=$(CHECKS)/boundary/$$corner.txt BOUNDARY_SLICE_VERILOG=$(FLAT_SLICE_VERILOG) \
+	    BOUNDARY_SLICE_SPEF=$(FLAT_SLICE_SPEF) BOUNDARY_TOP_VERILOG=$(FLAT_TOP_VERILOG) BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    $(STA) -threads 1 -no_init -no_splash -exit scripts/boundary_paths.tcl > $(CHECKS)/logs/boundary_flat_$$corner.log 2>&1 & \
+	done; wait
+	@status=0; for corner in slow fast; do \
+	  grep '^boundary_paths: [a-z]' $(CHECKS)/logs/boundary_flat_$$corner.log; \
+	  if grep -q '^boundary_paths: FAIL' $(CHECKS)/logs/boundary_flat_$$corner.log || test ! -s $(CHECKS)/boundary/$$corner.txt; then \
+	    echo "boundary-paths: FAIL at $$corner, see $(CHECKS)/logs/boundary_flat_$$corner.log"; status=1; fi; \
+	done; exit $$status
