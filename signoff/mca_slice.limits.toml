@@ -33,3 +33,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.01, 0.04]
+
+# Slice outline at RTL freeze: 154.008 x 78.570 um, 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12101
