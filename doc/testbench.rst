@@ -125,12 +125,12 @@ Runs
      - No release while the copy is owed, release after it.
      - R5
    * - ``reset_core``
-     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns to every port from the last ``mac_clk`` edge in reset through the first five edges after the rise, and at the 7th and the 9th. A fourth reset with one return to every port in class 3 at the 9th edge after the rise and one in class 5 at the 11th, then one all-port descriptor of each class.
-     - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns. No class-3 copy and every class-5 copy after the fourth reset.
+     - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns to every port from the last ``mac_clk`` edge in reset through the first five edges after the rise, and at the 7th and the 9th. A fourth reset with one return to every port in class 3 at the 9th edge after the rise and one in class 5 at the 11th, then one all-port descriptor of each class. Four trials of the shortest reset with one to four returns to every port up to the last edge before it and the data lines held non-zero.
+     - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns. No class-3 copy and every class-5 copy after the fourth reset. No copy before new credit after each trial.
      - R6, S1
    * - ``reset_mac``
-     - ``mac_rst_n`` low in all-port traffic with the same early returns, then the MAC states its space at the 11th edge. A MAC reset of an idle block that holds credit. Returns at the 9th and the 11th edge after a MAC reset as in ``reset_core``, in classes 6 and 2. A long MAC reset with descriptors flowing and the same early returns.
-     - Every owed copy sent once, a return taken at the 11th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit. No class-6 copy and every class-2 copy after the returns at the 9th and 11th edge.
+     - ``mac_rst_n`` low in all-port traffic with the same early returns, then the MAC states its space at the 11th edge. A MAC reset of an idle block that holds credit. Returns at the 9th and the 11th edge after a MAC reset as in ``reset_core``, in classes 6 and 2. A long MAC reset with descriptors flowing and the same early returns. Four trials of the shortest MAC reset with returns in flight, as in ``reset_core``.
+     - Every owed copy sent once, a return taken at the 11th edge, registers unchanged, ``desc_ready`` unchanged, no copy without new credit. No class-6 copy and every class-2 copy after the returns at the 9th and 11th edge. No copy before new credit after each trial.
      - R6, S1
    * - ``ecc``
      - Single flips of a data, check and parity bit through both fields of ``ECC_INJECT``, a single flip of each of the 128 codeword bits, each on its own descriptor to all 32 ports, double flips, an injection written between back-to-back data descriptors, an injection left pending across a dropped descriptor and a read, and injections with ports disabled.
