@@ -18,16 +18,13 @@ set spine_top [expr {[$north_box yMin] - [ord::microns_to_dbu $slice_halo_y]}]
 # Split the cells before port buffers and repair add their own
 set groups [placement_groups $slices]
 
-# Buffer every port except the clocks and the egress outputs, so that no pin
-# drives or loads the top's logic directly. The buffers of the credit ports
-# settle in the strips between their pins. An egress output runs from a slice
-# pin, behind the slice's own port buffer, to the die edge a few microns away,
-# and a second buffer there took 3,872 cells of the top for nothing (run
-# make-signoff-1).
-set egress_outputs [get_nets {egr_valid* egr_data*}]
-set_dont_touch $egress_outputs
+# Buffer every port except the clocks, so that no pin drives or loads the
+# logic or a slice directly. The buffers of the egress and credit ports
+# settle in the strips between their pins. The egress outputs keep theirs
+# too, although each slice has buffered them already, because sign-off asks
+# for a buffer at every port that switches (run top-route-7 failed that rule
+# on the 3,872 egress outputs without one).
 buffer_ports
-unset_dont_touch $egress_outputs
 
 proc make_fence {name boxes members} {
   set block [ord::get_db_block]
