@@ -192,6 +192,44 @@ The port strip allows for a ``BUFx4`` into 10 fF and a few microns of wire. The 
 
 In ``shift`` the spine ports take 5000 ps and the ports through the strip 5150 ps. The budgets of the slice are not locked, and they stand in ``signoff/mca_slice.toml``.
 
+Hold budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level fixes hold against the reference of its own budgets, but flat timing counts the top's port budgets from the register nearest the mean arrival over every register of the block, most of which lie in the slices. Two offsets separate the analyses at an input of the top:
+
+* The reference. The top alone counts from its own registers, and flat timing from the whole block's. On the layouts of run make-signoff-1 the flat reference arrived 10.9 ps earlier at FF (288.9 ps against 299.8 ps) and 23.2 ps earlier at SS (411.0 ps against 434.2 ps), so every input of the top loses that much hold slack in flat timing. ``scan_in[41]`` into the release logic of the top read +22.3 ps at SS on its own and -0.8 ps flat.
+* The slice's view. ``write_timing_model`` writes its arcs without the 5% early and late derates, so the view's hold arc at a slice input is short by the derate on the slice's own clock and data paths. The hold arc of ``egr_ready[1]`` at FF is 97.2 ps, while the slice alone needs 117.8 ps there (a late clock of 165.8 ps and a hold time of 6.4 ps, less an early data path of 54.4 ps). On the layouts of run make-signoff-1, ``egr_ready[5]`` read +11.5 ps at FF on the views and -24.7 ps flat, 36.2 ps apart.
+
+A hold buffer is four to five times slower at SS than at FF, so a level can absorb an offset only where its paths have the setup to spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Absorbed by
+     - Hold offset
+     - Where it is set
+   * - ``scan_in``
+     - top
+     - 40 ps
+     - ``sdc/mca_top.sdc``, when no sign-off mode is named
+   * - ``crd_valid``, ``crd_data``
+     - top
+     - 0
+     - none needed, see below
+   * - ``desc_valid``, ``desc_data``, ``free_ready``
+     - neither
+     - 0
+     - the flow's hold margin of 20 ps covers most of the reference offset
+   * - ``egr_ready``
+     - neither
+     - 0
+     - open, see below
+
+The offset is the larger gap of 36.2 ps rounded up. The top's scan inputs are timed against the 10 ns shift period and, in ``func``, against a budget of 625 ps, so they carry the buffers. The credit inputs need no offset: the top's tree balances its credit registers against the slices' own ``mac_clk`` registers, so the top's ``mac_clk`` reference and the flat one coincide, With 40 ps there, and one column's credit registers left off the balance behind a cloned tap buffer, hold repair stopped at its limit of 2,727 buffers (run top-exp-3). Sign-off and flat timing keep the specification's budget of 0 everywhere. The outputs need no offset, because an earlier reference only adds to their hold slack.
+
+``egr_ready`` has no level that can take the offset. With 40 ps in the top's flow on every input, the descriptor inputs took three ``HB4xp67`` (485 ps at SS) and missed setup by 129.7 ps after the tree, and the egress paths of the top have about 50 ps to spare. With 40 ps in the slice's hold ECO, the slice put two ``HB4xp67`` (308 ps at SS) on ``egr_ready[0]`` and missed setup by 79.8 ps there. Most of the gap is clock skew: the flat reference lies about 40 ps ahead of the mean arrival at ``u_slice_1``'s own registers at FF, because that slice's trunk is among the longest. Balancing the slices' trunks against the top's registers, or clocking the egress registers of the slice from an earlier branch, removes it at the cause, and neither is made yet.
+
 Resets and exceptions
 ---------------------
 
@@ -216,7 +254,7 @@ Resets and exceptions
      - slice
      - Every such path ends in the synchronizer of a Gray write pointer or is a credit FIFO word, which is read only after its pointer has passed the synchronizer. The bound is the shorter period, so the bits of a pointer cannot skew by a whole write cycle.
 
-No path runs from ``clk`` to ``mac_clk`` in the slice, and the top's only ``mac_clk`` registers, the credit registers, take the credit ports alone and feed only the slices' credit inputs, so neither direction has another bound. A new crossing would be timed between the closest edges of the two clocks and fail, which shows it.
+No path runs from ``clk`` to ``mac_clk`` in the slice, and the top's only ``mac_clk`` registers, the credit registers, take the credit ports and, after scan insertion, their scan chain, and feed only the slices' credit inputs, so neither direction has another bound. ``scan_en`` into them is bounded like the other crossings in the flow and held by case analysis in the sign-off modes. A new crossing would be timed between the closest edges of the two clocks and fail, which shows it.
 
 Status
 ------

@@ -417,7 +417,7 @@ The release logic keeps a live, an armed and a done bit for each of the 192 slot
      - 19,169
      - 2,477.8
 
-The routed top holds twice its synthesized cells. Of the port buffers, 3,872 sit on the egress copy outputs, which only pass from the slice pins to the die edge, where each slice has already buffered its outputs. Of the hold buffers, 1,911 lie on the credit inputs to the slices (finding F1, whose cause the credit registers remove), 1,504 on scan paths alone and 345 on inputs into registers. The top has not been routed with the credit registers, so the count that they give is not known. The egress outputs no longer get a port buffer at the top (``flow/mca_top/global_place.tcl``), which removes those 3,872 cells. The 512 inverters behind the spine column registers are an excess of the same kind as the slice's output queues, left for the same reason.
+The routed top holds twice its synthesized cells. Of the port buffers, 3,872 sit on the egress copy outputs, which only pass from the slice pins to the die edge, where each slice has already buffered its outputs. Of the hold buffers, 1,911 lie on the credit inputs to the slices (finding F1, whose cause the credit registers remove), 1,504 on scan paths alone and 345 on inputs into registers. Routed with the credit registers (run top-route-7), the top keeps 578 hold buffers on the credit inputs. The egress port buffers are not an excess, because sign-off asks for a buffer at every port that switches: a top built without them (run top-route-7) failed that rule on all 3,872 egress outputs. The 512 inverters behind the spine column registers are an excess of the same kind as the slice's output queues, left for the same reason.
 
 Floorplan
 ---------

@@ -226,5 +226,65 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (sign-off DRC passed)
      - 2,477.8
+   * - :doc:`top-exp-1 <closure_1>`
+     - ``mca_top``
+     - credit registers
+     - global route, stopped in repair (DPL-0036)
+     - -129.7 (after the tree)
+     - not recorded
+     - +18.3 (after the tree)
+     - not reached
+     - not routed
+     - not recorded
+   * - :doc:`top-exp-2 <closure_1>`
+     - ``mca_top``
+     - credit registers
+     - global route, stopped in repair (DPL-0036)
+     - -30.6 (after the tree)
+     - not recorded
+     - +18.3 (after the tree)
+     - not reached
+     - not routed
+     - not recorded
+   * - :doc:`top-exp-3 <closure_1>`
+     - ``mca_top``
+     - credit registers
+     - after the tree, stopped in hold repair (RSZ-0060)
+     - -129.7 (before repair)
+     - not recorded
+     - -64.1 (before repair)
+     - not reached
+     - not routed
+     - not recorded
+   * - :doc:`top-exp-4 <closure_1>`
+     - ``mca_top``
+     - credit registers
+     - after the tree, stopped by hand when the new slice was ready
+     - -205.5 (during repair)
+     - not recorded
+     - +20.0 (after hold repair)
+     - not reached
+     - not routed
+     - not recorded
+   * - :doc:`slice-route-4 <closure_1>`
+     - ``mca_slice``
+     - 192 slots
+     - GDS and views, sign-off: SIGNOFF PASS
+     - +6.3
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,129.6
+   * - :doc:`top-route-7 <closure_1>`
+     - ``mca_top``
+     - credit registers
+     - GDS; sign-off fails port_buffers (no egress port buffers)
+     - +51.8
+     - 0
+     - -2.6
+     - 0
+     - 0 (router)
+     - 2,141.3
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

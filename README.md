@@ -10,37 +10,32 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. `make signoff` was run once, from a clean checkout of commit `ac5fa67` with an empty build folder (run `make-signoff-1`, record in [runs/make_signoff_1.rst](runs/make_signoff_1.rst)). It rebuilt both levels to GDS and gave SIGNOFF PASS at both levels, but two of the own checks fail: flat timing, and the withdrawn-shape check on a list error since fixed. The own IR-drop check ran at the timer's default activity there and failed; at the workload's activity it passes. Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. Both levels were rebuilt on the current RTL (credit registers at the top) in this closure work, with a denser slice grid and a new top flow (record in [runs/closure_1.rst](runs/closure_1.rst)): the slice in run `slice-route-4` and the top in run `top-route-7`, both with the flow of commit `51243ab` (the checks with the scripts of `9b9277f`). The slice gives SIGNOFF PASS. The top's sign-off passes slack in every mode and corner but fails `electrical`: `top-route-7` was built without port buffers on its 3,872 egress outputs, and sign-off asks for a buffer at every port that switches. The flow gives them their buffers again (commit `c046172`), and the top must be rebuilt on it. `make signoff` has not been run from a clean checkout of these commits; the last such run is `make-signoff-1` (commit `ac5fa67`, record in [runs/make_signoff_1.rst](runs/make_signoff_1.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
-Flat timing misses setup by 341.3 ps at SS on the credit inputs (`crd_data[114]` into slice 4). The top had no `mac_clk` register, so its sign-off counted the credit budget from the clock at the slice pins, and its flow added about 1,000 ps (SS) of hold buffers to each credit input for the slices' own insertion, while flat timing counts the same budget from the slices' registers (finding F1 in [doc/design_review.rst](doc/design_review.rst)). Flat hold misses by 24.7 ps at FF on `egr_ready` into the slices' output queues, and by 0.8 ps at SS on `scan_in[41]` into a top register, where the flat reference (the mean over every register of the block) lies earlier than the top's own.
+Flat timing now passes at SS (setup +6.3 ps, hold +38.6 ps), where it missed setup by 341.3 ps on the credit inputs before the credit registers, and misses hold by 3.3 ps at FF on `egr_ready[24]` into slice 6's output queue (-24.7 ps before), and by 2.6 ps in `shift` on the same path. That input has no level that can absorb its offset: the top's egress paths and the slice's `egr_ready` paths have too little setup for hold buffers, which are four to five times slower at SS than at FF (the trials are in the record and in [doc/constraints.rst](doc/constraints.rst)).
 
-Since that run, commit `5497d2d` registers every credit-return bit on `mac_clk` at the top's port strips, with a top scan chain on `mac_clk` (`scan_in[42]`), which removes the cause of the credit miss. A return now reaches a slice one `mac_clk` cycle later, and the reset window at the ports moved by one edge. The bench, its new window cases, mutants, coverage, the four-state check, the top's synthesis with its early sign-off and CI pass on it, and the top's flow was run through scan insertion at two threads. The layouts and every layout figure below are still those of `ac5fa67`: the top must be rebuilt on the new RTL, and its bump sites written again, since its die is 0.864 um narrower.
+RTL freeze: the RTL was frozen at commit `df115ed`. Since then it changed once, in `df8f7d8` (credit registers), for the flat timing report of `make-signoff-1`.
 
-RTL freeze: the RTL was frozen at commit `df115ed`. Since then it changed once, in `df8f7d8` (credit registers), for the flat timing report above.
-
-The figures below come from `make-signoff-1` (commit `ac5fa67`) unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
+The figures below come from `slice-route-4` and `top-route-7` and the checks on them unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +7.7 ps, top +69.4 ps in sign-off; flat -341.3 ps (credit inputs) | `make-signoff-1`, `make flat-timing` |
-| Hold | 0 ps | slice +3.8 ps, top +2.5 ps in sign-off; flat -24.7 ps at FF (`egr_ready`), -0.8 ps at SS (`scan_in[41]`) | same |
-| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `make-signoff-1` |
-| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift timing passes at SS and FF; every chain of both levels flushed by `make scan-shift` | `make-signoff-1` |
-| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 422.3 to 506.1 ps at SS, 290.6 to 367.5 ps at FF; `mac_clk` 379.5 to 434.6 ps at SS | `make flat-timing` |
-| Clock skew, flat | at most 100 ps | `clk` 83.8 ps at SS, 77.0 ps at FF; slice alone 77.5 ps | same |
-| SLVT share of cells | at most 35% | slice 18.6%, top 8.0%, whole block 18.0% | `make check-targets` |
-| Slice outline | aspect 1.5 to 2.5, 50% start | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan | `make check-targets` |
-| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload, slice plus top: 2.016% VDD, 1.955% VSS (slice alone 1.058% VDD, over its share); sign-off: slice 0.43%, top 1.19% (8.3 mV at 169.9 mW) | `make ir-drop` (commit `385001c`), `make-signoff-1` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps in sign-off; top +51.8 ps in the flow; flat +6.3 ps | `slice-route-4`, `top-route-7`, `make flat-timing` |
+| Hold | 0 ps | slice +14.2 ps in sign-off; top -2.6 ps in the flow after its hold ECO; flat +38.6 ps at SS, -3.3 ps at FF (`egr_ready[24]`), +9.9 ps at typical (reported only) | same |
+| Egress MAC clock | 1.6 ns | slice passes in sign-off | `slice-route-4` |
+| Scan shift | 10 ns | slice passes in sign-off (mode `shift`); every chain of the slice flushed by `make scan-shift-slice` | `slice-route-4` |
+| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 406.4 to 495.5 ps at SS, 278.9 to 361.4 ps at FF; `mac_clk` 413.0 to 494.0 ps at SS | `make flat-timing` |
+| Clock skew, flat | at most 100 ps | `clk` 89.1 ps at SS, 82.5 ps at FF; `mac_clk` 81.0 ps at SS; slice alone 48.1 ps | same |
+| SLVT share of cells | at most 35% | slice 18.6%, top 9.6% | flow reports |
+| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `slice-route-4` |
+| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` (`make-signoff-1`) |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice alone 0.602% VDD, 0.634% VSS; sign-off: slice 0.22% (1.5 mV at 20.2 mW) | `slice-route-4` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
-| Withdrawn shape in netlists and DEF | none | none in 16 files of both levels | `make check-withdrawn` (commit `385001c`) |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,499 placed and routed | first synthesis, `make-signoff-1` |
-| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis (9,312 with the credit registers of `5497d2d`); 19,169 placed and routed, about 2,700 of them hold buffers | `make-signoff-1` |
-| Coverage | 90% of lines and branches | top 100% and 99.5%, slice 100% and 100% | `make-signoff-1`; same on `5497d2d` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF PASS; the own flat timing check fails | `make-signoff-1` |
-
-The own IR-drop check and the withdrawn-shape check were run on `make-signoff-1`'s layouts with the scripts of commit `385001c`, after that run. In the run itself, with the scripts of `ac5fa67`, the IR check ran at the timer's default activity (6.7% on VDD) and the withdrawn-shape check failed on the CI abstract that `make signoff` does not build. The own check's power on the workload (17.1 mW for the slice) is lower than sign-off's (20.4 mW), and why has not been looked into.
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `slice-route-4` |
+| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 14,573 placed and routed without the 3,872 egress port buffers that sign-off asks for, 2,653 of them hold buffers | `top-route-7` |
+| Coverage | 90% of lines and branches | slice sign-off passes coverage; top 100% and 99.5% | `slice-route-4`; `make-signoff-1` for the top |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: fails `electrical` (port_buffers on the egress outputs), slack passes | `slice-route-4`, `top-route-7` |
 
 Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them.
 
@@ -60,6 +55,8 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
+| `make cell-classes` | the routed top's cells by class, with its hold buffers by the port that starts their path |
+| `make boundary-paths` | the worst paths through each kind of slice pin, on the slice's views and flat |
 | `make xcheck` | Icarus four-state run of the whole RTL after reset |
 | `make scan-shift` | scan shift simulation through every chain of both levels |
 | `make bench-cases` | the testbench on fifteen broken copies of the RTL, each of which must fail |
@@ -67,8 +64,8 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make formal-cases` | the formal checks on two broken copies of the RTL, each of which must be refuted |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
-| `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the slice flow, early sign-off of both levels, the four-state and scan shift checks with their bad inputs |
+| `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the four-state check and the formal proofs with their bad inputs, the slice flow through placement, early sign-off of both levels, the floorplan check and the scan shift with its bad inputs |
 
-Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. `make signoff THREADS=6` took about six and a half hours from a clean checkout (run `make-signoff-1`): the slice runs at `THREADS` (six gives the signed-off slice again) and the top at its fixed eight threads, since a layout repeats exactly only at the thread count that made it. `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. `make signoff THREADS=6` took about six and a half hours from a clean checkout (run `make-signoff-1`), with the slice at six threads. Both levels now run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout repeats exactly only at the thread count that made it; the slice took 2 hours 45 minutes to its views that way (run `slice-route-4`), and the top's sign-off runs at twelve jobs. CI took 1,315 s at six threads on commit `9b9277f`, beside a top build. `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
 
 The test command is `.ci/run`.
