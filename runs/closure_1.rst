@@ -127,7 +127,29 @@ Most of that drop lies in the single-cut via stacks from the M2 rails to the M5 
 
 The slice's grid now has M5 straps 2.7 um apart. Global routing of ``slice-route-4`` used 40.5% of M5 against 43.9% before, with no overflow.
 
-The own check on the routed ``slice-route-4`` gives 0.602% on VDD and 0.634% on VSS at 16.7 mW (worst at ``place2777``, the same corner of the slice), within the slice's share of 1.0%.
+``make ir-drop`` at the workload's activity on ``slice-route-4`` and ``top-route-7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``make-signoff-1``, VDD and VSS
+     - ``slice-route-4`` and ``top-route-7``, VDD and VSS
+     - Share
+   * - slice alone
+     - 1.058%, 0.958% (17.1 mW)
+     - 0.602%, 0.634% (16.7 mW)
+     - 1.0%
+   * - top alone
+     - 0.958%, 0.996%
+     - 1.008%, 0.978% (141.0 mW)
+     - 1.5%
+   * - slice plus top
+     - 2.016%, 1.955%
+     - 1.534%, 1.612%
+     - 2.5%
+
+The slice's worst node is at ``place2777``, the same corner of the slice as before. Both shares and the sum are met on both rails.
 
 Slice: run slice-route-4
 ------------------------
@@ -326,3 +348,10 @@ The typical corner's -15.2 ps was the same egress path as the FF miss, ``egr_rea
      - -41.4 to +29.3
 
 The hold differences above 10 ps follow from the views' nominal arcs, which carry none of the 5% derates that flat timing puts on the slice's own clock and data paths: the report outputs read 31 to 32 ps kinder on the views at hold, because the view's clock-to-output arc is nominal where flat timing derates the launch early, and the egress inputs up to 25 ps kinder, for the hold arc's missing late derate on the capture clock. The two egress paths at -3.3 ps flat are the flat miss. The setup differences (broadcast inputs 90 to 95 ps kinder on the views, report outputs about 40 ps harsher, egress inputs 21 to 35 ps kinder) are larger than the derates alone explain on paths of this length, and they were not traced. They leave every setup path with over 100 ps flat. Each kind keeps its worst flat slack positive except the egress hold.
+
+The other own checks on the same layouts pass: ``make check-targets`` (SLVT slice 18.6%, top 9.5%, whole block 18.2%; channels 10.0 um at the spine and 5.4 um between columns; the slice's outline and start utilization), ``make check-withdrawn`` (16 files, none holds the withdrawn shape), and ``make scan-shift-top``, which traced and flushed all 43 chains of the top over the slices' netlists, chain 42 through the credit registers among them.
+
+Not checked
+-----------
+
+The top was not rebuilt with its egress port buffers, so no layout of the current flow has given SIGNOFF PASS at the top, and ``make signoff`` was not run from a clean checkout. The setup differences between the views and flat timing were not traced. The slice's scan-hop hold buffers and the inverters behind its output queues and the top's spine registers stay as they are. The xcheck and the formal runs were made on the RTL only.

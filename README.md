@@ -26,10 +26,10 @@ The figures below come from `slice-route-4` and `top-route-7` and the checks on 
 | Scan shift | 10 ns | slice passes in sign-off (mode `shift`); every chain of the slice flushed by `make scan-shift-slice` | `slice-route-4` |
 | Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 406.4 to 495.5 ps at SS, 278.9 to 361.4 ps at FF; `mac_clk` 413.0 to 494.0 ps at SS | `make flat-timing` |
 | Clock skew, flat | at most 100 ps | `clk` 89.1 ps at SS, 82.5 ps at FF; `mac_clk` 81.0 ps at SS; slice alone 48.1 ps | same |
-| SLVT share of cells | at most 35% | slice 18.6%, top 9.6% | flow reports |
+| SLVT share of cells | at most 35% | slice 18.6%, top 9.5%, whole block 18.2% | `make check-targets` |
 | Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `slice-route-4` |
-| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` (`make-signoff-1`) |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice alone 0.602% VDD, 0.634% VSS; sign-off: slice 0.22% (1.5 mV at 20.2 mW) | `slice-route-4` |
+| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.612% VSS (slice alone 0.602% and 0.634%, top alone 1.008% and 0.978%); sign-off: slice 0.22% (1.5 mV at 20.2 mW) | `make ir-drop`, `slice-route-4` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
 | Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `slice-route-4` |
