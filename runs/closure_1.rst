@@ -268,13 +268,17 @@ Placed cells by class (``make cell-classes``):
 
 The egress port buffers (3,872) are gone, and the credit inputs keep 578 hold buffers where they had 1,911. They remain because the top's 256 credit registers spread over 60 ps at SS (433.8 to 494.0 ps), so the registers clocked after the reference need hold on their inputs. The balancing of the credit registers against the slices' own insertion added about 800 delay buffers to the tree.
 
-Sign-off of the top on ``top-route-7`` (``signoff run signoff/mca_top.toml --record``, twelve jobs less two) passed slack (30 of 30 items, setup and hold in both modes at every corner) and every other check it reached before this record was written, but failed ``electrical``:
+Sign-off of the top on ``top-route-7`` (``signoff run signoff/mca_top.toml --record``, ten jobs) passed 28 checks, drc among them (0 markers in 242 windows, 35 minutes), and failed ``electrical``:
 
 .. code-block:: text
 
    FAIL  electrical   12 of 13 items passed, 104 s
         fail port_buffers: 3872 ports meet logic with no buffer or pad between: egr_data[0], egr_data[1000], ...
    PASS  slack        30 of 30 items passed, 105 s
+   PASS  drc          3 of 3 items passed, 2072 s
+   SIGNOFF FAIL mca_top (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +59.2 ps, hold +11.0 ps, clock latency 476.0 ps, skew 60.2 ps, port skew 32.6 ps, IR drop 1.18% (8.3 mV) at 169.2 mW, 14,573 cells (2,141.3 um2), die 117,452 um2. Sign-off's hold (+11.0 ps) is better than the flow's (-2.6 ps).
 
 Sign-off asks for a buffer at every port that switches, so the egress port buffers are not the excess that the size breakdown took them for. ``flow/mca_top/global_place.tcl`` gives them their buffers again, and the top must be rebuilt on it. That rebuild was not run in this work.
 

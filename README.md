@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt on the current RTL (credit registers at the top) in this closure work, with a denser slice grid and a new top flow (record in [runs/closure_1.rst](runs/closure_1.rst)): the slice in run `slice-route-4` and the top in run `top-route-7`, both with the flow of commit `51243ab` (the checks with the scripts of `9b9277f`). The slice gives SIGNOFF PASS. The top's sign-off passes slack in every mode and corner but fails `electrical`: `top-route-7` was built without port buffers on its 3,872 egress outputs, and sign-off asks for a buffer at every port that switches. The flow gives them their buffers again (commit `c046172`), and the top must be rebuilt on it. `make signoff` has not been run from a clean checkout of these commits; the last such run is `make-signoff-1` (commit `ac5fa67`, record in [runs/make_signoff_1.rst](runs/make_signoff_1.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. Both levels were rebuilt on the current RTL (credit registers at the top) in this closure work, with a denser slice grid and a new top flow (record in [runs/closure_1.rst](runs/closure_1.rst)): the slice in run `slice-route-4` and the top in run `top-route-7`, both with the flow of commit `51243ab` (the checks with the scripts of `9b9277f`). The slice gives SIGNOFF PASS. The top's sign-off passes 28 checks, slack and DRC among them, but fails `electrical`: `top-route-7` was built without port buffers on its 3,872 egress outputs, and sign-off asks for a buffer at every port that switches. The flow gives them their buffers again (commit `c046172`), and the top must be rebuilt on it. `make signoff` has not been run from a clean checkout of these commits; the last such run is `make-signoff-1` (commit `ac5fa67`, record in [runs/make_signoff_1.rst](runs/make_signoff_1.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
 
 Flat timing now passes at SS (setup +6.3 ps, hold +38.6 ps), where it missed setup by 341.3 ps on the credit inputs before the credit registers, and misses hold by 3.3 ps at FF on `egr_ready[24]` into slice 6's output queue (-24.7 ps before), and by 2.6 ps in `shift` on the same path. That input has no level that can absorb its offset: the top's egress paths and the slice's `egr_ready` paths have too little setup for hold buffers, which are four to five times slower at SS than at FF (the trials are in the record and in [doc/constraints.rst](doc/constraints.rst)).
 
@@ -20,22 +20,22 @@ The figures below come from `slice-route-4` and `top-route-7` and the checks on 
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps in sign-off; top +51.8 ps in the flow; flat +6.3 ps | `slice-route-4`, `top-route-7`, `make flat-timing` |
-| Hold | 0 ps | slice +14.2 ps in sign-off; top -2.6 ps in the flow after its hold ECO; flat +38.6 ps at SS, -3.3 ps at FF (`egr_ready[24]`), +9.9 ps at typical (reported only) | same |
-| Egress MAC clock | 1.6 ns | slice passes in sign-off | `slice-route-4` |
-| Scan shift | 10 ns | slice passes in sign-off (mode `shift`); every chain of the slice flushed by `make scan-shift-slice` | `slice-route-4` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps, top +59.2 ps in sign-off; flat +6.3 ps | `slice-route-4`, `top-route-7`, `make flat-timing` |
+| Hold | 0 ps | slice +14.2 ps, top +11.0 ps in sign-off (the top's flow reads -2.6 ps after its hold ECO); flat +38.6 ps at SS, -3.3 ps at FF (`egr_ready[24]`), +9.9 ps at typical (reported only) | same |
+| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `slice-route-4`, `top-route-7` |
+| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift passes at SS and misses hold by 2.6 ps at FF (`egr_ready[24]`); every chain of both levels flushed by `make scan-shift` | `slice-route-4`, `top-route-7` |
 | Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 406.4 to 495.5 ps at SS, 278.9 to 361.4 ps at FF; `mac_clk` 413.0 to 494.0 ps at SS | `make flat-timing` |
 | Clock skew, flat | at most 100 ps | `clk` 89.1 ps at SS, 82.5 ps at FF; `mac_clk` 81.0 ps at SS; slice alone 48.1 ps | same |
 | SLVT share of cells | at most 35% | slice 18.6%, top 9.5%, whole block 18.2% | `make check-targets` |
 | Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `slice-route-4` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.612% VSS (slice alone 0.602% and 0.634%, top alone 1.008% and 0.978%); sign-off: slice 0.22% (1.5 mV at 20.2 mW) | `make ir-drop`, `slice-route-4` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.612% VSS (slice alone 0.602% and 0.634%, top alone 1.008% and 0.978%); sign-off: slice 0.22% (1.5 mV at 20.2 mW), top 1.18% (8.3 mV at 169.2 mW) | `make ir-drop`, `slice-route-4`, `top-route-7` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
 | Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `slice-route-4` |
 | Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 14,573 placed and routed without the 3,872 egress port buffers that sign-off asks for, 2,653 of them hold buffers | `top-route-7` |
 | Coverage | 90% of lines and branches | slice sign-off passes coverage; top 100% and 99.5% | `slice-route-4`; `make-signoff-1` for the top |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: fails `electrical` (port_buffers on the egress outputs), slack passes | `slice-route-4`, `top-route-7` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: SIGNOFF FAIL, 28 passed, `electrical` failed (port_buffers on the egress outputs); DRC 0 at both levels | `slice-route-4`, `top-route-7` |
 
 Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them.
 
