@@ -279,12 +279,12 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
    * - :doc:`top-route-7 <closure_1>`
      - ``mca_top``
      - credit registers
-     - GDS; sign-off fails port_buffers (no egress port buffers)
+     - GDS and sign-off: SIGNOFF FAIL on port_buffers (no egress port buffers)
      - +51.8
      - 0
      - -2.6
      - 0
-     - 0 (router)
+     - 0 (sign-off DRC passed)
      - 2,141.3
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.
