@@ -30,7 +30,20 @@ report_slack "global route"
 # Repair on the routed parasitics, then legalize inside the fences and route
 # what moved
 set_max_fanout $repair_max_fanout [current_design]
-repair_design
+
+# Repair slew and capacitance. On routed nets repair_design legalizes its new
+# buffers at once, and the legalizer keeps every cell outside a group out of
+# that group's region, so a buffer that it puts deep in the west region can
+# find no site within reach (DPL-0036). Such buffers join the fence that they
+# stand in, and the repair goes on from there.
+for {set attempt 1} {[catch {repair_design} message]} {incr attempt} {
+  if {$attempt == 3 || ![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "global_route: repair_design stopped in legalization ($message), pass $attempt"
+  adopt_into_fences
+  detailed_placement -max_displacement $displacement
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -max_buffer_percent $hold_buffer_percent
