@@ -245,10 +245,14 @@ include tb/bench.mk
 # Own checks of the built layouts: flat timing, targets, IR drop, withdrawn shape
 include flow/common/checks.mk
 
+# Hand-off views for chip integration
+include flow/common/handoff.mk
+
 # Whole build and sign-off: both levels to GDS, the sign-off of each level,
-# then the own checks. The slice's sign-off runs beside the top's flow, which
-# only reads the slice's views; the top's sign-off runs beside the own checks,
-# which only read the finished layouts. Each sign-off writes its figures to
+# then the own checks and the hand-off views. The slice's sign-off runs
+# beside the top's flow, which only reads the slice's views; the top's
+# sign-off runs beside the own checks and the hand-off, which only read the
+# finished layouts. Each sign-off writes its figures to
 # runs/signoff.csv (--record) and its reports to a folder of its own. Every
 # step runs, and the target fails at the end if any of them failed. The
 # slice's sign-off shares the machine with the top's flow, and the top's
@@ -266,11 +270,11 @@ signoff:
 	wait $$slice_job || status=1; \
 	signoff run signoff/mca_top.toml --record --out $(BUILD)/signoff/mca_top -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top.log 2>&1 & top_job=$$!; \
-	$(MAKE) -k xcheck scan-shift checks cell-classes boundary-paths || status=1; \
+	$(MAKE) -k xcheck scan-shift handoff checks cell-classes boundary-paths || status=1; \
 	wait $$top_job || status=1; \
 	for level in mca_slice mca_top; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
-	  grep -qE '^SIGNOFF (PASS|OPEN)' $(BUILD)/signoff_$$level.log || status=1; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
 	done; \
 	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status

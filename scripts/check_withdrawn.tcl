@@ -10,7 +10,7 @@ if {[llength $argv] == 0} {
   exit 2
 }
 
-# Collect the netlists, DEF files and views, searching folders
+# Collect the netlists, DEF files, views and layouts, searching folders
 proc design_files {path} {
   if {[file isfile $path]} {
     return [list $path]
@@ -23,7 +23,7 @@ proc design_files {path} {
   foreach entry [lsort [glob -nocomplain -directory $path *]] {
     if {[file isdirectory $entry]} {
       lappend files {*}[design_files $entry]
-    } elseif {[regexp {\.(v|sv|def|lef|lib|spef)(\.gz)?$} $entry]} {
+    } elseif {[regexp {\.(v|sv|def|lef|lib|spef|gds)(\.gz)?$} $entry]} {
       lappend files $entry
     }
   }
@@ -34,7 +34,7 @@ set files {}
 foreach path $argv {
   set found [design_files $path]
   if {[llength $found] == 0} {
-    puts stderr "withdrawn: FAIL: $path holds no netlist, DEF or view"
+    puts stderr "withdrawn: FAIL: $path holds no netlist, DEF, view or layout"
     exit 1
   }
   lappend files {*}$found
@@ -44,6 +44,56 @@ if {[llength $files] == 0} {
   exit 1
 }
 
+# Search a GDS stream for the shape as a whole name. Structure and reference
+# names are stored as ASCII after a binary record header and padded with a
+# zero byte, so a name is bounded by bytes that cannot be part of it. The
+# stream must open with a HEADER record and close with ENDLIB, or it was not
+# read through.
+proc gds_hits {file channel shape} {
+  fconfigure $channel -translation binary
+  if {[read $channel 4] ne "\x00\x06\x00\x02"} {
+    puts stderr "withdrawn: FAIL: $file is not a GDS stream"
+    exit 1
+  }
+  set size [string length $shape]
+  set hits 0
+  set carry ""
+  set last ""
+  set position 4
+  while {1} {
+    set data [read $channel 4194304]
+    set at_end [eof $channel]
+    set last [string range $last$data end-4095 end]
+    set text $carry$data
+    set start [expr {$carry eq "" ? 0 : 1}]
+    while {[set index [string first $shape $text $start]] >= 0} {
+      set after [expr {$index + $size}]
+      if {$after >= [string length $text] && !$at_end} {
+        break
+      }
+      set before [expr {$index == 0 ? "" : [string index $text [expr {$index - 1}]]}]
+      if {![regexp {[A-Za-z0-9_]} $before] && ![regexp {[A-Za-z0-9_]} [string index $text $after]]} {
+        incr hits
+        if {$hits <= 20} {
+          puts "withdrawn: $file: byte [expr {$position - [string length $carry] + $index}]: name $shape"
+        }
+      }
+      set start [expr {$index + 1}]
+    }
+    set position [expr {$position + [string length $text] - [string length $carry]}]
+    if {$at_end} {
+      break
+    }
+    set carry [string range $text end-$size end]
+  }
+  set end [string last "\x00\x04\x04\x00" $last]
+  if {$end < 0 || [string trim [string range $last [expr {$end + 4}] end] "\x00"] ne ""} {
+    puts stderr "withdrawn: FAIL: $file does not end with an ENDLIB record"
+    exit 1
+  }
+  return $hits
+}
+
 # Look for the shape as a whole word: an instance, a module or a component
 set hits 0
 foreach file $files {
@@ -51,6 +101,17 @@ foreach file $files {
     set channel [open "| gzip -dc [list $file]"]
   } else {
     set channel [open $file]
+  }
+  if {[regexp {\.gds(\.gz)?$} $file]} {
+    set found [gds_hits $file $channel $shape]
+    close $channel
+    if {$found > 0} {
+      puts "withdrawn: $file names $shape $found times"
+    } else {
+      puts "withdrawn: $file is clean"
+    }
+    incr hits $found
+    continue
   }
   set number 0
   set found 0

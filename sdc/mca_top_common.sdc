@@ -5,8 +5,14 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # Outside drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# Drive the clock ports too, except while the timing views of the top are
+# written, because write_timing_model adds the driver to every arc
+if {!([info exists ::writing_views] && $::writing_views)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk mac_clk}]
+}
 
 # On-chip variation
 set_timing_derate -early 0.95

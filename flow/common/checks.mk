@@ -217,8 +217,13 @@ ir-drop-cases:
 	@grep '^ir_drop: FAIL: .*over' $(BUILD)/cases/ir_drop_one_bump.log
 
 withdrawn-cases:
+	@mkdir -p $(BUILD)/cases
 	@$(call expect_failure,scripts/check_withdrawn.tcl tests/cases/check_withdrawn,check_withdrawn.tcl)
 	@$(call expect_failure,scripts/check_withdrawn.tcl $(SLICE)/synth.v tests/cases/check_withdrawn/missing.v,check_withdrawn.tcl)
+	$(PYTHON_EXE) tests/cases/check_withdrawn/store_on_withdrawn_shape_gds.py $(BUILD)/cases/store_on_withdrawn_shape.gds
+	@$(call expect_failure,scripts/check_withdrawn.tcl $(BUILD)/cases/store_on_withdrawn_shape.gds \
+	  > $(BUILD)/cases/withdrawn_gds.log 2>&1,check_withdrawn.tcl)
+	@grep '^withdrawn: .*store_on_withdrawn_shape.gds names fakeram_256x128' $(BUILD)/cases/withdrawn_gds.log
 
 # Placed cells of the routed top by class, with the hold buffers grouped by
 # the port or cell that starts their path
@@ -255,3 +260,18 @@ boundary-paths:
 	  if grep -q '^boundary_paths: FAIL' $(CHECKS)/logs/boundary_flat_$$corner.log || test ! -s $(CHECKS)/boundary/$$corner.txt; then \
 	    echo "boundary-paths: FAIL at $$corner, see $(CHECKS)/logs/boundary_flat_$$corner.log"; status=1; fi; \
 	done; exit $$status
+
+# Read-path figures of the slice's store banks for the banking note, setup at
+# SS and hold at FF, in one single-thread session a corner
+.PHONY: banking-figures
+banking-figures:
+	@mkdir -p $(CHECKS)/banking $(CHECKS)/logs
+	@for corner in slow fast; do \
+	  echo "banking-figures: $$corner corner"; \
+	  KIT_DIR=$(KIT) BANKING_CORNER=$$corner BANKING_DATABASE=$(SLICE)/final.odb BANKING_SPEF=$(SLICE)/final.spef \
+	    BANKING_REPORT=$(CHECKS)/banking/$$corner.txt $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	    scripts/banking_figures.tcl > $(CHECKS)/logs/banking_figures_$$corner.log 2>&1 \
+	    || { grep '^banking_figures' $(CHECKS)/logs/banking_figures_$$corner.log; \
+	         echo "banking-figures: FAIL at $$corner, see $(CHECKS)/logs/banking_figures_$$corner.log"; exit 1; }; \
+	  grep '^banking_figures:' $(CHECKS)/logs/banking_figures_$$corner.log; \
+	done

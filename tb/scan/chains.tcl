@@ -55,9 +55,9 @@ proc scan_targets {net} {
   return $targets
 }
 
-# Trace the port that clocks a flop back through clock gates and buffers
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
+# Trace the port behind a flop's pin back through clock gates and buffers
+proc driving_port {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
   set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq "NULL"} {
@@ -113,6 +113,7 @@ foreach chain $chains {
   set length 0
   set inverted 0
   set clocks {}
+  set enables {}
   set first ""
   set last ""
   set end ""
@@ -142,7 +143,8 @@ foreach chain $chains {
       set first $name
     }
     set last $name
-    dict incr clocks [clock_port $target]
+    dict incr clocks [driving_port $target CLK]
+    dict incr enables [driving_port $target SE]
 
     # Each scan flop has only QN, so every flop inverts
     set inverted [expr {!$inverted}]
@@ -167,7 +169,7 @@ foreach chain $chains {
   }
   puts [format "scan: chain %2d  %-8s %5d flops  %-12s %s" $chain $clock $length \
     [expr {$inverted ? "inverting" : "in phase"}] [expr {$status eq "ok" ? "$first .. $last" : "ERROR $status"}]]
-  lappend table [list $chain $clock $length $inverted]
+  lappend table [list $chain $clock $length $inverted [dict keys $enables] $first $last]
 }
 
 # Check that every flop is a scan flop and sits on a chain
@@ -239,6 +241,23 @@ puts $file "logic \[[expr {$chain_count - 1}]:0\] scan_out;"
 puts $file "$top dut ("
 puts $file [join $connections ",\n"]
 puts $file ");"
+close $file
+
+# Write the chain list for the hand-off, one line a chain
+set file [open $out_dir/chains.txt w]
+set sources [join [lmap netlist $netlists {file tail $netlist}] {, }]
+puts $file "# Scan chains of $top, traced by tb/scan/chains.tcl from $sources"
+puts $file "# Every scan flop shifts while its enable is 1 and passes its bit on inverted, so a chain"
+puts $file "# with an odd count of inversions gives at scan_out the complement of what entered (inverted)."
+puts $file "# chain scan_in scan_out clock flops scan_out_phase scan_enable first_flop last_flop"
+foreach row $table {
+  lassign $row chain clock length inverted enables first last
+  set enables [lmap enable $enables {string map {{ } _} $enable}]
+  set enables [expr {[llength $enables] ? [join $enables ,] : "-"}]
+  puts $file [format "%d scan_in\[%d\] scan_out\[%d\] %s %d %s %s %s %s" $chain $chain $chain \
+    [string map {{ } _} $clock] $length [expr {$inverted ? "inverted" : "in_phase"}] $enables \
+    [expr {$first eq "" ? "-" : $first}] [expr {$last eq "" ? "-" : $last}]]
+}
 close $file
 
 if {$errors > 0} {

@@ -55,6 +55,7 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
+| `make handoff` | hand-off folder for chip integration (`build/handoff`): GDS, LEF, Liberty, netlists, parasitics, standalone SDC, scan chains, kit script and manifest |
 | `make cell-classes` | the routed top's cells by class, with its hold buffers by the port that starts their path |
 | `make boundary-paths` | the worst paths through each kind of slice pin, on the slice's views and flat |
 | `make xcheck` | Icarus four-state run of the whole RTL after reset |
