@@ -146,7 +146,7 @@ Normal operation
 Ring of slots
 ~~~~~~~~~~~~~
 
-The block has ``SLOTS`` slots (256 in this build), numbered 0 to ``SLOTS-1``. The buffer manager allocates them strictly in ring order. After a core reset every slot is free and the next slot in ring order is 0. A slot is live from the acceptance of its descriptor until the block returns it on the free-slot interface.
+The block has ``SLOTS`` slots (192 in this build), numbered 0 to ``SLOTS-1``. The buffer manager allocates them strictly in ring order. After a core reset every slot is free and the next slot in ring order is 0. A slot is live from the acceptance of its descriptor until the block returns it on the free-slot interface.
 
 The buffer manager must offer a data descriptor only for the slot that ring order expects next, and only once that slot has been returned. The block checks both rules at acceptance. A data descriptor whose slot index is not the expected one, or names a live slot, is accepted and dropped, and counts as a protocol error. It neither uses nor advances the ring.
 

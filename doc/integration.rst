@@ -1,0 +1,254 @@
+Integration notes
+=================
+
+The multicast arbiter is delivered as one hard block, ``mca_top``, with its eight slices merged into its layout. In run ``top-route-7`` the block measures 663.12 um by 177.12 um, routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. Its 32 egress ports, each with its copy and credit return interfaces, lie on the north and south edges, and the buffer manager's descriptor and free-slot interfaces on the west edge. What the ports and registers do is specified in Multicast arbiter interface, and the constraints are derived in Timing constraints.
+
+Instantiating the block
+-----------------------
+
+``mca_top`` has no parameters at its boundary. The ring size is fixed at build time by ``SLOTS`` in ``mca_pkg``, 192 slots in this build. Connect every port. For the chip's LVS, take the netlist with supply pins, whose instance also connects ``VDD`` and ``VSS``.
+
+.. code-block:: systemverilog
+
+   mca_top u_multicast_arbiter (
+     .clk        (core_clk),
+     .mac_clk    (egress_mac_clk),
+     .rst_n      (core_rst_n),
+     .mac_rst_n  (egress_mac_rst_n),
+     .scan_en    (scan_en),
+     .scan_in    (scan_in),      // [42:0]
+     .scan_out   (scan_out),     // [42:0]
+     .desc_valid (desc_valid),
+     .desc_ready (desc_ready),
+     .desc_data  (desc_data),    // [159:0]
+     .free_valid (free_valid),
+     .free_ready (free_ready),
+     .free_data  (free_data),    // [47:0]
+     .egr_valid  (egr_valid),    // [31:0]
+     .egr_ready  (egr_ready),    // [31:0]
+     .egr_data   (egr_data),     // [3839:0]
+     .crd_valid  (crd_valid),    // [31:0]
+     .crd_data   (crd_data)      // [223:0]
+   );
+
+In functional operation ``scan_en`` must be tied to 0. The ``scan_in`` bits can be tied to either level and ``scan_out`` left open.
+
+Clocks and resets
+-----------------
+
+``clk`` (800 MHz) runs every interface except credit return, and ``mac_clk`` (625 MHz) runs credit return. The two are asynchronous, and the block needs no phase relation between them. Both clocks must run whenever either reset is asserted.
+
+Both resets are active low and asynchronous at the pins, and the block synchronizes each one in every domain that uses it. They act on their own domains and can be asserted and released in any order. A reset must stay low for at least 4 cycles of the slower clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What you do
+     - What the block does
+   * - Power-up
+     - Hold ``rst_n`` and ``mac_rst_n`` low with both clocks running
+     - ``desc_ready``, ``free_valid`` and ``egr_valid`` are low from at most 3 ``clk`` edges after ``rst_n`` falls
+   * - Core reset release
+     - Raise ``rst_n``, and restart the ring at slot 0
+     - ``desc_ready`` rises at most 3 ``clk`` edges later, and a descriptor can be accepted in the first cycle that it is high
+   * - MAC reset release
+     - Raise ``mac_rst_n``, before or after ``rst_n``
+     - Credit returns stay ignored through the window below
+   * - Credit restatement
+     - From the 11th ``mac_clk`` rising edge after the later of the two resets rises, return the whole free space of every port and class
+     - Returns sampled at the first 9 edges are ignored, and those from the 11th edge on are taken
+
+A core reset alone clears the ring, the pending copies, the registers and every credit counter, and loses the copies in the output queues. A MAC reset alone clears the credit counters and drops the returns in flight between the clocks, and leaves the ring, the output queues and the registers as they were. After either one the MAC must send no return before the 11th edge and then state its space again, keeping room only for copies that it has already received. The full table is in Multicast arbiter interface, Reset. The testbench asserts each reset alone in mid-traffic and makes an access in the first cycle after each one ends (Testbench, Runs).
+
+Port budgets and clock insertion
+--------------------------------
+
+The top's port budgets are the specification's on its four interfaces (680 ps on descriptor ingress, 625 ps on free-slot return, 500 ps on egress copy and 640 ps of the ``mac_clk`` period on credit return), and the scan ports take 625 ps and ``scan_en`` 375 ps. Each is the delay outside the block, counted from the mean arrival of the clock at the block's own registers, with a minimum of 0 (Timing constraints, Port budgets). In ``shift`` every port takes 5000 ps. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and every output to drive 10 fF.
+
+The budgets therefore hold when the chip clocks the registers that face the block (the buffer manager, the egress schedulers and the MACs) at the same time as that mean arrival. A partner clocked later than it by some amount loses that amount from the setup budget of each input and from the hold margin of each output, and gains it on the setup of the outputs and the hold of the inputs. In run ``top-route-7`` sign-off measured the mean clock arrival at the top's own registers at 476.0 ps at SS and 333.6 ps at FF on ``clk``, and at 465.6 ps at SS on ``mac_clk``. Counted flat over every flop and bank, ``clk`` arrives at 406.4 to 495.5 ps at SS and 278.9 to 361.4 ps at FF, and ``mac_clk`` at 413.0 to 494.0 ps at SS (``make flat-timing`` on ``slice-route-4`` and ``top-route-7``). The head of each hand-off SDC file states the insertion that its numbers assume.
+
+``egr_ready`` has the least hold margin. Flat timing of the block misses hold by 3.3 ps at FF on ``egr_ready[24]`` with the budget's minimum of 0 (Timing constraints, Hold budgets between the levels). An egress scheduler that drives ``egr_ready`` from a register clocked at the reference adds its own clock-to-output delay to that minimum.
+
+Pins and layers
+---------------
+
+Every signal pin lies on the die edge. The egress and credit pins stand straight beyond the slice pins that they serve, so each port's pins group over its slice in port order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``desc_valid``, ``desc_ready``, ``desc_data``, ``free_valid``, ``free_ready``, ``free_data``
+     - west
+     - M4
+     - spread over the core height in that order from the north end, ``desc_data`` and ``free_data`` from the high bit down
+   * - ``egr_*`` and ``crd_*`` of ports 0 to 15
+     - north
+     - M5
+     - over slices 0 to 3
+   * - ``egr_*`` and ``crd_*`` of ports 16 to 31
+     - south
+     - M5
+     - under slices 4 to 7
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 39
+     - north for slices 0 to 3, south for slices 4 to 7
+     - M5
+     - beside the ports of the same slice, chain ``5k+4`` at the middle of slice ``k``
+   * - ``scan_in`` and ``scan_out`` of chains 40 to 42
+     - north
+     - M5
+     - over the west region
+   * - ``rst_n``, ``clk``, ``scan_en``, ``mac_clk``, ``mac_rst_n``
+     - north
+     - M5
+     - in that order from the west, over the channel between slices 1 and 2
+   * - ``VDD``, ``VSS``
+     - the whole die
+     - M9
+     - straps 1.6 um wide, each rail at a 6.25 um pitch
+
+The exact pin shapes are in the LEF abstract.
+
+Supply and bump sites
+---------------------
+
+The block is fed from the chip's bumps on its M9 straps, which reach the M6 supply pins of each slice through the M8 and M7 straps. Its IR drop was analysed with sources at the following bump sites, written by ``flow/mca_top/bumps.tcl`` from the routed grid and listed in ``signoff/mca_top.toml``:
+
+- 39 bumps a rail, 16 um pads at a 50 um pitch in both directions,
+- ``VDD`` at x = 25, 75 ... 625 um and ``VSS`` at x = 50, 100 ... 650 um, so the rails alternate every 25 um,
+- three rows at y = 38.56, 88.56 and 138.56 um, about the middle of the die,
+- each bump fed at three points along each of the three M9 straps of its rail under the pad.
+
+The specification allows 2.5% static IR drop a rail from these sites down to the cells, shared as 1.0% inside a slice and 1.5% in the top. At the activity of the testbench's sustained workload the project's own check reads 1.534% on ``VDD`` and 1.612% on ``VSS`` for slice and top together, and sign-off reads 1.18% for the top (8.3 mV at 169.2 mW) and 0.22% for a slice (``slice-route-4``, ``top-route-7``). Both take the bump sites as ideal sources, so the drop in the package, the bumps and any chip grid above M9 is not in these figures and belongs to the chip's own budget. If your bumps over the block stand elsewhere, the figures do not hold and the drop must be analysed again. The power includes the specification's 5 mW for each of the 16 SRAM banks, since their Liberty is a typical view only.
+
+Scan and test
+-------------
+
+The block has full scan on the ASAP7 scan flops, in 43 chains with their own ``scan_in`` and ``scan_out`` ports and one ``scan_en`` for all of them. Every clock gate opens while ``scan_en`` is high. The chain lengths below are those of ``top-route-7`` with the slices of ``slice-route-4`` (``make scan-shift``). The scan description of each level in the hand-off lists every chain with its ports, clock and length. Some chains invert, because the scan flops have only an inverted output, and ``make scan-shift`` reports the polarity of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain
+   * - ``5k`` to ``5k+3`` for slice ``k``
+     - slice
+     - ``clk``
+     - 896, 895, 895, 895
+   * - ``5k+4`` for slice ``k``
+     - slice
+     - ``mac_clk``
+     - 160
+   * - 40 and 41
+     - top
+     - ``clk``
+     - 1,112
+   * - 42, through the 256 credit registers
+     - top
+     - ``mac_clk``
+     - 256
+
+To shift, hold ``scan_en`` at 1 and both resets high, and clock ``clk`` and ``mac_clk`` at up to 100 MHz. The sign-off mode ``shift`` times the shift paths of both levels at 10 ns. A capture with ``scan_en`` at 0 is timed by mode ``func`` at the functional periods. No path from ``mac_clk`` to ``clk`` is checked for hold (Timing constraints, Resets and exceptions), so a capture that pulses both clocks at once is not covered by the timing, and you should pulse one clock in each capture. No test patterns were generated and no fault coverage was measured. ``make scan-shift`` only proves that every chain shifts.
+
+Kit modification
+----------------
+
+The ASAP7 release that the block is built on withdraws ``fakeram_256x128``. ``kit_setup.sh`` (``scripts/kit_setup.sh`` in the repository) makes a run-time copy of the installed platform without that shape, and every step of the flow reads the copy. Run it as follows, from a folder where you may write:
+
+.. code-block:: sh
+
+   kit_setup.sh [PLATFORM [COPY]]
+
+``PLATFORM`` defaults to ``$FLOW_HOME/platforms/asap7`` and ``COPY`` to ``build/kit/asap7``. Set ``WITHDRAWN_SHAPE`` to name another shape. ``make kit`` runs it with the defaults, and again whenever the script or the installed platform changes. Point the flow at the copy with ``PLATFORM_DIR`` and the project's own scripts with ``KIT_DIR``.
+
+The script copies the platform into ``COPY.staging``, removes every file whose name holds the shape's name or whose text (unpacked, for a ``.gz`` file) names it as a whole word, and then moves the copy to ``COPY`` and lists the removed files in ``COPY.removed``. In the installed kit it removes three files: ``lef/fakeram_256x128.lef``, ``lib/NLDM/fakeram_256x128.lib`` and ``verilog/fakeram_256x128.v``. It never writes into the installed platform and edits no file. Every other file of the copy, links included, stays identical to the installed one.
+
+The script checks its own result, and stops with ``kit: FAIL`` and a non-zero status when it finds no view of the shape, when the LEF, Liberty or Verilog view is not among the removed files, when ``diff`` finds any other difference between the copy and the installed platform, or when a file of the copy still names the shape. It prints ``kit: PASS`` otherwise. ``make check-cases`` runs it on a platform that lacks the Verilog view and must see it fail.
+
+``make check-withdrawn`` then searches every netlist, DEF, LEF, Liberty, parasitics file and GDS that the flow writes, and those of the hand-off folder, for the shape's name as a whole word, in GDS structure and reference names too. It fails when it finds the name, when a file that it was given is missing, or when a GDS stream does not read through to its end. On ``slice-route-4`` and ``top-route-7`` none of its 16 files held the shape.
+
+Hand-off files
+--------------
+
+``make handoff`` writes these into one folder under ``build/`` from the routed databases of both levels. ``LEVEL`` is ``mca_slice`` or ``mca_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is for
+   * - ``gds/mca_slice.gds``, ``gds/mca_top.gds``
+     - Layout of the slice, and of the top with the eight slices merged. The store banks are empty cells named ``fakeram_256x64``, because the kit has no layout for them.
+   * - ``lef/mca_slice.lef``, ``lef/mca_top.lef``
+     - Abstracts for placement and routing: pins, obstructions by layer, and for the top the M8 and M9 supply.
+   * - ``lib/LEVEL_slow.lib``, ``lib/LEVEL_typical.lib``, ``lib/LEVEL_fast.lib``
+     - Timing models at the three corners, for the chip's timing with the block as one cell.
+   * - ``verilog/LEVEL.v``, ``verilog/LEVEL_pg.v``
+     - Final netlist of each level, and the same with supply pins for the chip's LVS.
+   * - ``spef/LEVEL_nominal.spef``
+     - Parasitics of each level, for timing the block flat inside the chip. The kit has one set of extraction rules, which sign-off uses at every corner, so there is one file a level.
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - Constraints of each mode (``func``, ``shift``) at each corner, standalone with every delay resolved into numbers, and the assumed clock insertion stated in the head. The budgets count from the mean clock arrival at the block's registers, which differs by about 100 ps between SS and FF, so each corner has a file of its own. ``make handoff`` times each file alone on the hand-off netlist, Liberty and parasitics and fails unless it gives the same worst slack as the project's constraints.
+   * - ``scan/LEVEL_scan.txt``
+     - Scan chains with their ports, clocks and lengths, and ``scan_en``.
+   * - ``kit/kit_setup.sh``
+     - The kit-modification script above.
+   * - ``MANIFEST.tsv``, ``NOTES.txt``
+     - Every file with its size, SHA-256 checksum and the commit that built it, and notes on what the files leave out.
+
+The timing models are written by ``write_timing_model``, which ignores the 5% OCV derates, so their arcs are nominal. Flat timing with the netlists and parasitics is the closer figure at the boundary (Timing constraints, Hold budgets between the levels). Every arc through a store bank rests on the typical-only SRAM view and is an estimate.
+
+What was checked
+----------------
+
+The figures come from runs ``slice-route-4`` and ``top-route-7`` and the project's checks on them, as the README lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corners and modes
+     - Result
+   * - Sign-off of the slice (``signoff run signoff/mca_slice.toml``)
+     - ``func`` and ``shift`` at SS, TT and FF, extracted parasitics, 5% OCV
+     - SIGNOFF PASS, 28 checks: setup +6.3 ps, hold +14.2 ps, IR drop 0.22%, DRC 0
+   * - Sign-off of the top (``signoff run signoff/mca_top.toml``)
+     - the same
+     - SIGNOFF FAIL on ``electrical`` alone (no buffer on the 3,872 egress outputs), 28 checks passed: setup +59.2 ps, hold +11.0 ps, IR drop 1.18%, DRC 0
+   * - Flat timing of the block (``make flat-timing``)
+     - ``func`` and ``shift`` at SS and FF, typical reported only
+     - SS passes (setup +6.3 ps, hold +38.6 ps). FF misses hold by 3.3 ps in ``func`` and 2.6 ps in ``shift`` on ``egr_ready[24]``. Typical reads hold +9.9 ps.
+   * - Clock insertion and skew, flat
+     - SS and FF
+     - ``clk`` at most 495.5 ps, skew 89.1 ps at SS and 82.5 ps at FF, against 600 ps and 100 ps
+   * - Static IR drop (``make ir-drop``)
+     - activity of the testbench's sustained workload
+     - 1.534% ``VDD``, 1.612% ``VSS`` for slice and top together, against 2.5%
+   * - Scan shift (``make scan-shift``)
+     - simulation, both clocks at 10 ns
+     - all 43 chains flushed
+   * - Withdrawn shape (``make check-withdrawn``)
+     - netlists, DEF files and views
+     - no file names ``fakeram_256x128``
+   * - Testbench on the sustained all-port workload
+     - RTL and netlists
+     - first copy of an idle port after 7 cycles, 800 copies in 1000 cycles a slice
+
+These were not checked, or only in part:
+
+- The top built with its egress port buffers again has not been signed off, and ``make signoff`` has not been run from a clean checkout since run ``make-signoff-1``.
+- Flat hold at FF on ``egr_ready`` is open, as above.
+- The SRAM banks have a typical timing view only, timed with a 10% derate at every corner, and their power is the Liberty's plus the specification's 5 mW. Every figure that depends on them is an estimate.
+- One set of extraction rules serves every corner.
+- The kit has no antenna rules, so antennas were not checked. The DRC deck ran on a sample of windows (36 of 128 in the slice, 242 of 1,206 in the top), and markers of the rules that stock blocks break too were not judged. The banks have no layout and were taken as their LEF pins.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins without extracting devices, and traced the slices inside the top only to their pins.
+- Equivalence was proved with ``scan_en`` at 0, without the scan outputs.
+- Power comes from activity without cell delays, so glitch power is left out.
+- No scan patterns were generated.
+- The four-state check and the formal proofs ran on the RTL only.
