@@ -52,6 +52,10 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# Add the new buffers that stand in a fence to its group, since the
+# legalizer keeps every cell outside a group out of its region
+adopt_into_fences
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
