@@ -286,5 +286,35 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (sign-off DRC passed)
      - 2,141.3
+   * - :doc:`top-route-8 <closure_2>`
+     - ``mca_top``
+     - credit registers
+     - GDS; flat timing passes; sign-off in the working build: every check passes but ``record``, which compared with ``top-route-7``'s figures
+     - +49.6
+     - 0
+     - +10.2
+     - 0
+     - 0 (sign-off DRC passed)
+     - 2,541.5
+   * - :doc:`make-signoff-2 <closure_2>` (slice)
+     - ``mca_slice``
+     - 192 slots
+     - GDS and views, sign-off: SIGNOFF PASS; the same layout as ``slice-route-4``
+     - +6.3
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,129.6
+   * - :doc:`make-signoff-2 <closure_2>` (top)
+     - ``mca_top``
+     - credit registers
+     - GDS and hand-off, sign-off: SIGNOFF PASS
+     - +25.7
+     - 0
+     - +11.2
+     - 0
+     - 0 (sign-off DRC passed)
+     - 2,543.4
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

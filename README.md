@@ -10,34 +10,34 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt on the current RTL (credit registers at the top) in this closure work, with a denser slice grid and a new top flow (record in [runs/closure_1.rst](runs/closure_1.rst)): the slice in run `slice-route-4` and the top in run `top-route-7`, both with the flow of commit `51243ab` (the checks with the scripts of `9b9277f`). The slice gives SIGNOFF PASS. The top's sign-off passes 28 checks, slack and DRC among them, but fails `electrical`: `top-route-7` was built without port buffers on its 3,872 egress outputs, and sign-off asks for a buffer at every port that switches. The flow gives them their buffers again (commit `c046172`), and the top must be rebuilt on it. `make signoff` has not been run from a clean checkout of these commits; the last such run is `make-signoff-1` (commit `ac5fa67`, record in [runs/make_signoff_1.rst](runs/make_signoff_1.rst)). Every open item stands in [signoff/pending](signoff/pending) with its figure.
+Both levels give **SIGNOFF PASS** in one `make signoff` from a clean checkout (run `make-signoff-2`, commit `aaf7f1e`, record in [runs/closure_2.rst](runs/closure_2.rst)), and every own check of that run passes: flat timing in both modes at SS and FF, the targets, IR drop at the workload's activity, the withdrawn shape in 24 netlists, DEFs, views and hand-off files, the scan shift through every chain of both levels, and the four-state check. The run also built the hand-off folder (`make handoff`). Its slice is the layout of run `slice-route-4` (the same files), and the checkout was laid at `c075014` and moved to `aaf7f1e` for a fix of the top's hold ECO; the record says which stages each commit built. Release 1.0 has not been made.
 
-Flat timing now passes at SS (setup +6.3 ps, hold +38.6 ps), where it missed setup by 341.3 ps on the credit inputs before the credit registers, and misses hold by 3.3 ps at FF on `egr_ready[24]` into slice 6's output queue (-24.7 ps before), and by 2.6 ps in `shift` on the same path. That input has no level that can absorb its offset: the top's egress paths and the slice's `egr_ready` paths have too little setup for hold buffers, which are four to five times slower at SS than at FF (the trials are in the record and in [doc/constraints.rst](doc/constraints.rst)).
+What stays open is listed in [signoff/pending](signoff/pending) (nothing at the time of this run) and in the record: four surviving mutants (below), the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)), and the top's placement, which does not repeat from one run to the next at a fixed thread count.
 
 RTL freeze: the RTL was frozen at commit `df115ed`. Since then it changed once, in `df8f7d8` (credit registers), for the flat timing report of `make-signoff-1`.
 
-The figures below come from `slice-route-4` and `top-route-7` and the checks on them unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
+The figures below come from `make-signoff-2` unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps, top +59.2 ps in sign-off; flat +6.3 ps | `slice-route-4`, `top-route-7`, `make flat-timing` |
-| Hold | 0 ps | slice +14.2 ps, top +11.0 ps in sign-off (the top's flow reads -2.6 ps after its hold ECO); flat +38.6 ps at SS, -3.3 ps at FF (`egr_ready[24]`), +9.9 ps at typical (reported only) | same |
-| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `slice-route-4`, `top-route-7` |
-| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift passes at SS and misses hold by 2.6 ps at FF (`egr_ready[24]`); every chain of both levels flushed by `make scan-shift` | `slice-route-4`, `top-route-7` |
-| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 406.4 to 495.5 ps at SS, 278.9 to 361.4 ps at FF; `mac_clk` 413.0 to 494.0 ps at SS | `make flat-timing` |
-| Clock skew, flat | at most 100 ps | `clk` 89.1 ps at SS, 82.5 ps at FF; `mac_clk` 81.0 ps at SS; slice alone 48.1 ps | same |
-| SLVT share of cells | at most 35% | slice 18.6%, top 9.5%, whole block 18.2% | `make check-targets` |
-| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `slice-route-4` |
-| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make check-targets` |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.612% VSS (slice alone 0.602% and 0.634%, top alone 1.008% and 0.978%); sign-off: slice 0.22% (1.5 mV at 20.2 mW), top 1.18% (8.3 mV at 169.2 mW) | `make ir-drop`, `slice-route-4`, `top-route-7` |
-| Idle-port latency | at most 12 cycles | 7 | bench `+test=latency` |
-| Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `slice-route-4` |
-| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 14,573 placed and routed without the 3,872 egress port buffers that sign-off asks for, 2,653 of them hold buffers | `top-route-7` |
-| Coverage | 90% of lines and branches | slice sign-off passes coverage; top 100% and 99.5% | `slice-route-4`; `make-signoff-1` for the top |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: SIGNOFF FAIL, 28 passed, `electrical` failed (port_buffers on the egress outputs); DRC 0 at both levels | `slice-route-4`, `top-route-7` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps, top +56.2 ps in sign-off; flat +6.3 ps | `make-signoff-2` |
+| Hold | 0 ps | slice +14.2 ps, top +12.6 ps in sign-off; flat +25.0 ps at SS, +12.6 ps at FF, +19.3 ps at typical (reported only) | `make-signoff-2` |
+| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `make-signoff-2` |
+| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift hold +37.5 ps at SS, +15.4 ps at FF; every chain of both levels flushed by `make scan-shift` | `make-signoff-2` |
+| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 422.1 to 496.0 ps at SS, 294.9 to 359.9 ps at FF; `mac_clk` 403.0 to 483.8 ps at SS, 275.3 to 344.6 ps at FF | `make-signoff-2`, `make flat-timing` |
+| Clock skew, flat | at most 100 ps | `clk` 73.8 ps at SS, 65.0 ps at FF; `mac_clk` 80.8 ps at SS, 69.3 ps at FF; slice alone 48.1 ps, top 53.0 ps in sign-off | same |
+| SLVT share of cells | at most 35% | slice 18.6%, top 7.5%, whole block 18.0% | `make-signoff-2`, `make check-targets` |
+| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `make-signoff-2` |
+| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make-signoff-2`, `make check-targets` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.613% VSS (slice alone 0.602% and 0.634%, top alone 0.933% and 1.000%); sign-off: slice 0.22% (1.5 mV at 20.2 mW), top 1.18% (8.3 mV at 170.2 mW) | `make-signoff-2`, `make ir-drop` |
+| Idle-port latency | at most 12 cycles | 7 | bench `+test=latency`, sign-off `bench` |
+| Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `make-signoff-2` |
+| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 19,365 placed and routed, of them 3,872 egress port buffers and 2,959 hold buffers | `make-signoff-2`, `make cell-classes` |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | `make-signoff-2` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 passed); top: SIGNOFF PASS (28 passed); DRC 0 at both levels | `make-signoff-2` |
 
-Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them.
+Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts.
 
 ## Tools
 
@@ -67,6 +67,6 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the four-state check and the formal proofs with their bad inputs, the slice flow through placement, early sign-off of both levels, the floorplan check and the scan shift with its bad inputs |
 
-Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. `make signoff THREADS=6` took about six and a half hours from a clean checkout (run `make-signoff-1`), with the slice at six threads. Both levels now run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout repeats exactly only at the thread count that made it; the slice took 2 hours 45 minutes to its views that way (run `slice-route-4`), and the top's sign-off runs at twelve jobs. CI took 1,315 s at six threads on commit `9b9277f`, beside a top build. `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needs about four and a half hours on this machine. CI took 917 s on the landing of commit `7ba083b`. `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
 
 The test command is `.ci/run`.
