@@ -89,7 +89,7 @@ The shapes below give 256 words of 128 bits with a single-cycle read. Every one 
      - 2,084
      - 4 to 1, 128 bits unused
 
-Size, signal pins and footprint area are those of each shape's LEF. The 32-word and 64-word shapes of 20 to 46 bits would need 20 to 28 macros a slice, and ``fakeram7_2048x39`` stands 166.6 um tall, twice the slice's height of 78.57 um.
+Size, signal pins and area are read from each shape's LEF. The 32-word and 64-word shapes of 20 to 46 bits would need 20 to 28 macros a slice, and ``fakeram7_2048x39`` is 166.6 um tall, twice the slice's height.
 
 Arrangement
 -----------
@@ -129,7 +129,7 @@ A grant at edge 7 drives the address and enables into both banks, and the read d
      - 26.4 to 80.6 um, mean 50.8 um
      - 32.5 to 72.2 um, mean 46.6 um
 
-The address side sets the stage. Its worst path runs from the pick register of port 2 through the grant to ``addr_in[1]`` of the low bank, and the slice's sign-off timing gives the same endpoint and slack. The read data side has over 770 ps to spare, so the wire from the banks at the ends of the slice to the read data register between them costs no cycle. The banks hang on clock buffers of their own and see the clock at 240.4 ps and 237.9 ps at SS, midway between early and late, 27 to 29 ps ahead of the mean arrival of 267.3 ps at the slice's registers, and 14 to 16 ps ahead at FF. The early clock helps their 50 ps hold and costs the address path as much. The slice's worst paths lie elsewhere (setup +6.3 ps, hold +14.2 ps in sign-off).
+The address side sets the stage. Its worst path runs from the pick register of port 2 through the grant to ``addr_in[1]`` of the low bank, the same endpoint and slack as in the slice's sign-off. The read data side has over 770 ps to spare, so the wire from the banks at the ends of the slice to the read data register between them costs no cycle. The banks have clock buffers of their own and see the clock 27 to 29 ps ahead of the slice's registers at SS (240.4 ps and 237.9 ps against a mean of 267.3 ps) and 14 to 16 ps ahead at FF. The early clock helps their 50 ps hold and costs the address path as much. The slice's worst paths lie elsewhere (setup +6.3 ps, hold +14.2 ps in sign-off).
 
 Placement and power
 -------------------
@@ -159,4 +159,4 @@ Sign-off's power check of ``slice-route-4`` gives each bank 2.30 mW from its Lib
 Sources
 -------
 
-The read path figures, the access, the clock arrivals and the placement come from ``make banking-figures``, which runs ``scripts/banking_figures.tcl`` on ``build/mca_slice/final.odb`` and ``final.spef`` of ``slice-route-4``, one single-thread OpenROAD session at SS and one at FF, and writes ``build/checks/banking``. The sign-off figures (the slice's worst slack and the bank power) come from ``signoff run signoff/mca_slice.toml --record`` on the same run, whose report names the hashes of that ``final.odb`` and GDS. The shapes' figures are read from their LEF (``SIZE`` and ``PIN``) and Liberty (``area``, the ``rd_out`` delay, the setup and hold tables and the power) in ``build/kit/asap7``, and the withdrawn shape's from the installed kit, since the run-time copy no longer holds it. No slice was built on another shape, so the comparison rests on the kit's views alone and was not tried on a layout.
+``make banking-figures`` gives the read path figures, the access, the clock arrivals and the placement, from one OpenROAD session at SS and one at FF on the routed slice and its parasitics (``build/checks/banking``). The slack and the bank power come from the slice's sign-off. The shapes' figures are read from their LEF and Liberty, the withdrawn shape's from the installed kit. No slice was built on another shape, so the comparison rests on the kit's views alone.
