@@ -277,8 +277,15 @@ proc placement_groups {slices} {
       dict set groups $owner [concat [dict get $groups $owner] $path]
     }
   }
+  # Sort each group by instance name. A handle's text holds its address, so
+  # a sort by handle changed the member order from run to run, and with it
+  # the legalizer's result (top-route-8 and make-signoff-2).
   dict for {owner cells} $groups {
-    dict set groups $owner [lsort -unique $cells]
+    set by_name [dict create]
+    foreach inst $cells {
+      dict set by_name [$inst getName] $inst
+    }
+    dict set groups $owner [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
   }
   return $groups
 }
