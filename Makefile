@@ -259,19 +259,16 @@ include flow/common/handoff.mk
 # with the own checks, whose sessions take a thread or two each.
 SLICE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 12
-# SIGNOFF_FLAGS=--release gives the release bars, under which nothing may be
-# open; the release run is `make signoff SIGNOFF_FLAGS=--release`.
-SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) views-slice
 	@status=0; mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/mca_slice.toml $(SIGNOFF_FLAGS) --record --out $(BUILD)/signoff/mca_slice -j $(SLICE_SIGNOFF_JOBS) \
+	signoff run signoff/mca_slice.toml --record --out $(BUILD)/signoff/mca_slice -j $(SLICE_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_slice.log 2>&1 & slice_job=$$!; \
 	$(MAKE) gds-top || status=1; \
 	wait $$slice_job || status=1; \
-	signoff run signoff/mca_top.toml $(SIGNOFF_FLAGS) --record --out $(BUILD)/signoff/mca_top -j $(TOP_SIGNOFF_JOBS) \
+	signoff run signoff/mca_top.toml --record --out $(BUILD)/signoff/mca_top -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top.log 2>&1 & top_job=$$!; \
 	$(MAKE) -k xcheck scan-shift handoff checks cell-classes boundary-paths || status=1; \
 	wait $$top_job || status=1; \
@@ -280,4 +277,22 @@ signoff:
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
 	done; \
 	echo "signoff: make signoff ends with status $$status"; \
+	exit $$status
+
+# Release bars on both levels, after make signoff. A release run compares
+# its figures with runs/signoff.csv and can't write it, so it follows the
+# recording run and reads the figures that it wrote.
+.PHONY: release
+release:
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/mca_slice.toml --release --out $(BUILD)/signoff/mca_slice_release -j $(SLICE_SIGNOFF_JOBS) \
+	  > $(BUILD)/release_mca_slice.log 2>&1 & slice_job=$$!; \
+	signoff run signoff/mca_top.toml --release --out $(BUILD)/signoff/mca_top_release -j $(TOP_SIGNOFF_JOBS) \
+	  > $(BUILD)/release_mca_top.log 2>&1 || status=1; \
+	wait $$slice_job || status=1; \
+	for level in mca_slice mca_top; do \
+	  tail -n 3 $(BUILD)/release_$$level.log; \
+	  grep -q '^SIGNOFF PASS' $(BUILD)/release_$$level.log || status=1; \
+	done; \
+	echo "release: make release ends with status $$status"; \
 	exit $$status
