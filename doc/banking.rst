@@ -99,7 +99,7 @@ The two banks stand side by side on one address. ``u_store.u_bank_low`` holds co
 Read path timing
 ----------------
 
-A grant at edge 7 drives the address and enables into both banks, and the read data is loaded into the read data register at edge 8 (Multicast arbiter plan, Pipeline). The figures below come from the signed-off slice of run ``slice-route-4`` in mode ``func``, with its extracted parasitics and 5% OCV. Every slack and access figure rests on the typical-only SRAM model and is an estimate. The wire is the routed length of the nets from each read data pin through the write bypass select to the read data register, over the 64 bits of each bank.
+A grant at edge 7 drives the address and enables into both banks, and the read data is loaded into the read data register at edge 8 (Multicast arbiter plan, Pipeline). The figures below come from the signed-off slice of run ``slice-route-4`` in mode ``func``, with its extracted parasitics and 5% OCV, and ``make banking-figures`` gave every one of them again on the slice of the release run, ``release-2``. Every slack and access figure rests on the typical-only SRAM model and is an estimate. The wire is the routed length of the nets from each read data pin through the write bypass select to the read data register, over the 64 bits of each bank.
 
 .. list-table::
    :header-rows: 1

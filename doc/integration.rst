@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The multicast arbiter is delivered as one hard block, ``mca_top``, with its eight slices merged into its layout. In run ``make-signoff-2`` the block measures 663.12 um by 177.12 um, routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. Its 32 egress ports, each with its copy and credit return interfaces, lie on the north and south edges, and the buffer manager's descriptor and free-slot interfaces on the west edge. What the ports and registers do is specified in Multicast arbiter interface, and the constraints are derived in Timing constraints.
+The multicast arbiter is delivered as one hard block, ``mca_top``, with its eight slices merged into its layout. In runs ``make-signoff-2`` and ``release-2`` the block measures 663.12 um by 177.12 um, routes its signals on M1 to M7 and carries its supply mesh on M8 and M9. Its 32 egress ports, each with its copy and credit return interfaces, lie on the north and south edges, and the buffer manager's descriptor and free-slot interfaces on the west edge. What the ports and registers do is specified in Multicast arbiter interface, and the constraints are derived in Timing constraints.
 
 Instantiating the block
 -----------------------
@@ -66,7 +66,7 @@ Port budgets and clock insertion
 
 The top's port budgets are the specification's on its four interfaces (680 ps on descriptor ingress, 625 ps on free-slot return, 500 ps on egress copy and 640 ps of the ``mac_clk`` period on credit return), and the scan ports take 625 ps and ``scan_en`` 375 ps. Each is the delay outside the block, counted from the mean arrival of the clock at the block's own registers, with a minimum of 0 (Timing constraints, Port budgets). In ``shift`` every port takes 5000 ps. Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and every output to drive 10 fF.
 
-The budgets therefore hold when the chip clocks the registers that face the block (the buffer manager, the egress schedulers and the MACs) at the same time as that mean arrival. A partner clocked later than it by some amount loses that amount from the setup budget of each input and from the hold margin of each output, and gains it on the setup of the outputs and the hold of the inputs. In run ``make-signoff-2`` sign-off measured the mean clock arrival at the top's own registers at 478.8 ps at SS and 336.1 ps at FF on ``clk``, and at 461.1 ps at SS and 324.4 ps at FF on ``mac_clk``. Counted flat over every flop and bank, ``clk`` arrives at 422.1 to 496.0 ps at SS and 294.9 to 359.9 ps at FF, and ``mac_clk`` at 403.0 to 483.8 ps at SS and 275.3 to 344.6 ps at FF (``make flat-timing`` in the same run). The head of each hand-off SDC file states the insertion that its numbers assume.
+The budgets therefore hold when the chip clocks the registers that face the block (the buffer manager, the egress schedulers and the MACs) at the same time as that mean arrival. A partner clocked later than it by some amount loses that amount from the setup budget of each input and from the hold margin of each output, and gains it on the setup of the outputs and the hold of the inputs. In the release run ``release-2`` the hand-off's SDC files give the mean arrival at the top's own registers from the routed tree as 457.4 ps at SS and 314.8 ps at FF on ``clk``, and 452.4 ps at SS and 316.9 ps at FF on ``mac_clk``. Counted flat over every flop and bank, ``clk`` arrives at 396.4 to 475.5 ps at SS and 269.7 to 340.8 ps at FF, and ``mac_clk`` at 393.8 to 476.9 ps at SS and 270.7 to 338.3 ps at FF (``make flat-timing`` in the same run). The head of each hand-off SDC file states the insertion that its numbers assume.
 
 ``egr_ready`` has the least hold margin. Flat timing of the block gives hold +12.6 ps at FF with the budget's minimum of 0, after the top's flow gave ``egr_ready`` a hold offset of its own (Timing constraints, Hold budgets between the levels). An egress scheduler that drives ``egr_ready`` from a register clocked at the reference adds its own clock-to-output delay to that minimum.
 
@@ -123,12 +123,12 @@ The block is fed from the chip's bumps on its M9 straps, which reach the M6 supp
 - three rows at y = 38.56, 88.56 and 138.56 um, about the middle of the die,
 - each bump fed at three points along each of the three M9 straps of its rail under the pad.
 
-The specification allows 2.5% static IR drop a rail from these sites down to the cells, shared as 1.0% inside a slice and 1.5% in the top. At the activity of the testbench's sustained workload the project's own check reads 1.534% on ``VDD`` and 1.613% on ``VSS`` for slice and top together, and sign-off reads 1.18% for the top (8.3 mV at 170.2 mW) and 0.22% for a slice (``make-signoff-2``). Both take the bump sites as ideal sources, so the drop in the package, the bumps and any chip grid above M9 is not in these figures and belongs to the chip's own budget. If your bumps over the block stand elsewhere, the figures do not hold and the drop must be analysed again. The power includes the specification's 5 mW for each of the 16 SRAM banks, since their Liberty is a typical view only.
+The specification allows 2.5% static IR drop a rail from these sites down to the cells, shared as 1.0% inside a slice and 1.5% in the top. At the activity of the testbench's sustained workload the project's own check reads 1.534% on ``VDD`` and 1.613% on ``VSS`` for slice and top together, and sign-off reads 1.18% for the top (8.3 mV at 170.2 mW) and 0.22% for a slice (``release-2``). Both take the bump sites as ideal sources, so the drop in the package, the bumps and any chip grid above M9 is not in these figures and belongs to the chip's own budget. If your bumps over the block stand elsewhere, the figures do not hold and the drop must be analysed again. The power includes the specification's 5 mW for each of the 16 SRAM banks, since their Liberty is a typical view only.
 
 Scan and test
 -------------
 
-The block has full scan on the ASAP7 scan flops, in 43 chains with their own ``scan_in`` and ``scan_out`` ports and one ``scan_en`` for all of them. Every clock gate opens while ``scan_en`` is high. The chain lengths below are those of run ``make-signoff-2`` (``make scan-shift``). The scan description of each level in the hand-off lists every chain with its ports, clock and length. Some chains invert, because the scan flops have only an inverted output, and ``make scan-shift`` reports the polarity of each.
+The block has full scan on the ASAP7 scan flops, in 43 chains with their own ``scan_in`` and ``scan_out`` ports and one ``scan_en`` for all of them. Every clock gate opens while ``scan_en`` is high. The chain lengths below are those of run ``make-signoff-2`` (``make scan-shift``), and ``release-2`` traced the same 43 chains. The scan description of each level in the hand-off lists every chain with its ports, clock and length. Some chains invert, because the scan flops have only an inverted output, and ``make scan-shift`` reports the polarity of each.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +207,7 @@ The timing models are written by ``write_timing_model``, which ignores the 5% OC
 What was checked
 ----------------
 
-The figures come from run ``make-signoff-2`` and the project's checks in it, as the README lists them.
+The figures come from the release run ``release-2`` (commit ``e1e54df``) and the project's checks in it, as the README lists them.
 
 .. list-table::
    :header-rows: 1
@@ -217,16 +217,16 @@ The figures come from run ``make-signoff-2`` and the project's checks in it, as 
      - Result
    * - Sign-off of the slice (``signoff run signoff/mca_slice.toml``)
      - ``func`` and ``shift`` at SS, TT and FF, extracted parasitics, 5% OCV
-     - SIGNOFF PASS, 27 checks: setup +6.3 ps, hold +14.2 ps, IR drop 0.22%, DRC 0
+     - SIGNOFF PASS, 27 checks, and 28 under the release bars: setup +6.3 ps, hold +14.2 ps, IR drop 0.22%, DRC 0
    * - Sign-off of the top (``signoff run signoff/mca_top.toml``)
      - the same
-     - SIGNOFF PASS, 28 checks: setup +56.2 ps, hold +12.6 ps, IR drop 1.18%, DRC 0
+     - SIGNOFF PASS, 28 checks, and 29 under the release bars: setup +77.0 ps, hold +8.5 ps, IR drop 1.18%, DRC 0
    * - Flat timing of the block (``make flat-timing``)
      - ``func`` and ``shift`` at SS and FF, typical reported only
-     - PASS: setup +6.3 ps at SS; hold +25.0 ps at SS and +12.6 ps at FF in ``func``, +37.5 ps and +15.4 ps in ``shift``. Typical reads hold +19.3 ps.
+     - PASS: setup +6.3 ps at SS; hold +19.4 ps at SS and +8.5 ps at FF in ``func``, +38.5 ps and +15.4 ps in ``shift``. Typical reads hold +14.7 ps.
    * - Clock insertion and skew, flat
      - SS and FF
-     - ``clk`` at most 496.0 ps, skew 73.8 ps at SS and 65.0 ps at FF, against 600 ps and 100 ps
+     - ``clk`` at most 475.5 ps, skew 79.0 ps at SS and 71.1 ps at FF, against 600 ps and 100 ps
    * - Static IR drop (``make ir-drop``)
      - activity of the testbench's sustained workload
      - 1.534% ``VDD``, 1.613% ``VSS`` for slice and top together, against 2.5%

@@ -316,5 +316,45 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 0
      - 0 (sign-off DRC passed)
      - 2,543.4
+   * - :doc:`release-2 <release_1>` (slice)
+     - ``mca_slice``
+     - 192 slots
+     - release 1.0: GDS and views, SIGNOFF PASS recorded and under the release bars
+     - +6.3
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0 (sign-off DRC passed)
+     - 5,129.6
+   * - :doc:`release-2 <release_1>` (top)
+     - ``mca_top``
+     - credit registers
+     - release 1.0: GDS and hand-off, SIGNOFF PASS recorded and under the release bars
+     - +12.7
+     - 0
+     - +7.3
+     - 0
+     - 0 (sign-off DRC passed)
+     - 2,543.4
+   * - :doc:`release-1 <release_1>`
+     - both
+     - as ``release-2``
+     - cut off: slice SIGNOFF PASS, top's sign-offs unfinished, build lost with the machine
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+   * - :doc:`det-1 <release_1>`
+     - ``mca_top``
+     - credit registers
+     - final database, to compare with ``release-1``
+     - +12.6
+     - 0
+     - +7.3
+     - 0
+     - 0 (router)
+     - 2,541.9
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.

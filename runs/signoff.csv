@@ -18,16 +18,16 @@ mca_slice,wire_length_um,474853
 mca_top,bench_copies_per_kcycle,800
 mca_top,bench_cycles,21461
 mca_top,bench_first_copy_cycles,7
-mca_top,cell_area_um2,2543.38
+mca_top,cell_area_um2,2543.39
 mca_top,core_area_um2,116546
 mca_top,die_area_um2,117452
 mca_top,excepted_endpoints,68
 mca_top,exceptions,4
-mca_top,hold_slack_ns,0.012641
+mca_top,hold_slack_ns,0.008518
 mca_top,max_delays_ns,1.25
 mca_top,period_ns,1.25
-mca_top,power_mw,170.208
-mca_top,setup_slack_ns,0.056172
+mca_top,power_mw,170.184
+mca_top,setup_slack_ns,0.07701
 mca_top,synth_cells,9312
 mca_top,timed_endpoints,20896
-mca_top,wire_length_um,270195
+mca_top,wire_length_um,270213

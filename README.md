@@ -8,36 +8,56 @@ The slice alone, routed, is in [runs/pictures/mca_slice_routed.png](runs/picture
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floorplan, clocking) and [doc/interface.rst](doc/interface.rst) (ports, registers, reset behaviour). [doc/design_review.rst](doc/design_review.rst) holds the review findings and the tests that cover them.
 
+## Release 1.0
+
+Release 1.0 is commit `e1e54df`, built in run `release-2` from a clean clone of that commit in an empty build folder (record in [runs/release_1.rst](runs/release_1.rst)). `make signoff` ended with status 0, with **SIGNOFF PASS** at both levels (slice 27 passed, top 28 passed) and every own check passing, and `signoff run --release` gave **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed). The run's record of `runs/signoff.csv` is committed after it.
+
+The hand-off folder, written by `make handoff` into `build/handoff`, holds:
+
+| Files | For |
+|---|---|
+| `gds/mca_slice.gds`, `gds/mca_top.gds` | layout of the slice, and of the top with the eight slices merged |
+| `lef/mca_slice.lef`, `lef/mca_top.lef` | abstracts with pins, obstructions and the top's M8 and M9 supply |
+| `lib/LEVEL_slow.lib`, `_typical.lib`, `_fast.lib` | timing models of each level at the three corners |
+| `verilog/LEVEL.v`, `verilog/LEVEL_pg.v` | final netlists, and the same with supply pins for LVS |
+| `spef/LEVEL_nominal.spef` | parasitics of each level |
+| `sdc/LEVEL_MODE_CORNER.sdc` | standalone constraints for `func` and `shift` at each corner |
+| `scan/LEVEL_scan.txt` | scan chains, their ports, clocks and lengths, and `scan_en` |
+| `kit/kit_setup.sh` | the kit-modification script that removes the withdrawn shape |
+| `MANIFEST.tsv`, `NOTES.txt` | checksums and the building commit of every file, and what the files leave out |
+
+How to use them is in [doc/integration.rst](doc/integration.rst), and the store's banking in [doc/banking.rst](doc/banking.rst).
+
 ## Status
 
-Both levels give **SIGNOFF PASS** in one `make signoff` from a clean checkout (run `make-signoff-2`, commit `aaf7f1e`, record in [runs/closure_2.rst](runs/closure_2.rst)), and every own check of that run passes: flat timing in both modes at SS and FF, the targets, IR drop at the workload's activity, the withdrawn shape in 24 netlists, DEFs, views and hand-off files, the scan shift through every chain of both levels, and the four-state check. The run also built the hand-off folder (`make handoff`). Its slice is the layout of run `slice-route-4` (the same files), and the checkout was laid at `c075014` and moved to `aaf7f1e` for a fix of the top's hold ECO; the record says which stages each commit built. Release 1.0 has not been made.
+Closed: both levels are signed off in the release run `release-2` (commit `e1e54df`) under the recording and the release bars, and every own check of that run passes: flat timing in both modes at SS and FF, the targets, IR drop at the workload's activity, the withdrawn shape in 24 netlists, DEFs, views and hand-off files, the scan shift through every chain of both levels, and the four-state check. [signoff/pending](signoff/pending) is empty.
 
-What stays open is listed in [signoff/pending](signoff/pending) (nothing at the time of this run) and in the record: four surviving mutants (below), the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)), and the top's placement, which does not repeat from one run to the next at a fixed thread count.
+Open, as the record lists them: four surviving mutants (below); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock` not applicable in the release clone (it passes in the working checkout); the slice's fast timing view, whose timing groups come out in a different order from build to build, so its checksum in the manifest does not repeat; `make banking-figures`, which has no bad input that it fails on; and `make release`, whose two command lines were run by hand in `release-2` rather than as one target.
 
 RTL freeze: the RTL was frozen at commit `df115ed`. Since then it changed once, in `df8f7d8` (credit registers), for the flat timing report of `make-signoff-1`.
 
-The figures below come from `make-signoff-2` unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
+The figures below come from `release-2` unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps, top +56.2 ps in sign-off; flat +6.3 ps | `make-signoff-2` |
-| Hold | 0 ps | slice +14.2 ps, top +12.6 ps in sign-off; flat +25.0 ps at SS, +12.6 ps at FF, +19.3 ps at typical (reported only) | `make-signoff-2` |
-| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `make-signoff-2` |
-| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift hold +37.5 ps at SS, +15.4 ps at FF; every chain of both levels flushed by `make scan-shift` | `make-signoff-2` |
-| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 422.1 to 496.0 ps at SS, 294.9 to 359.9 ps at FF; `mac_clk` 403.0 to 483.8 ps at SS, 275.3 to 344.6 ps at FF | `make-signoff-2`, `make flat-timing` |
-| Clock skew, flat | at most 100 ps | `clk` 73.8 ps at SS, 65.0 ps at FF; `mac_clk` 80.8 ps at SS, 69.3 ps at FF; slice alone 48.1 ps, top 53.0 ps in sign-off | same |
-| SLVT share of cells | at most 35% | slice 18.6%, top 7.5%, whole block 18.0% | `make-signoff-2`, `make check-targets` |
-| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `make-signoff-2` |
-| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `make-signoff-2`, `make check-targets` |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.613% VSS (slice alone 0.602% and 0.634%, top alone 0.933% and 1.000%); sign-off: slice 0.22% (1.5 mV at 20.2 mW), top 1.18% (8.3 mV at 170.2 mW) | `make-signoff-2`, `make ir-drop` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps, top +77.0 ps in sign-off; flat +6.3 ps | `release-2` |
+| Hold | 0 ps | slice +14.2 ps, top +8.5 ps in sign-off; flat +19.4 ps at SS, +8.5 ps at FF, +14.7 ps at typical (reported only) | `release-2` |
+| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `release-2` |
+| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift hold +38.5 ps at SS, +15.4 ps at FF; every chain of both levels flushed by `make scan-shift` | `release-2` |
+| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 396.4 to 475.5 ps at SS, 269.7 to 340.8 ps at FF; `mac_clk` 393.8 to 476.9 ps at SS, 270.7 to 338.3 ps at FF | `release-2`, `make flat-timing` |
+| Clock skew, flat | at most 100 ps | `clk` 79.0 ps at SS, 71.1 ps at FF; `mac_clk` 83.1 ps at SS, 67.6 ps at FF; slice alone 48.1 ps, top 50.8 ps in sign-off | same |
+| SLVT share of cells | at most 35% | slice 18.6%, top 7.5%, whole block 18.0% | `release-2`, `make check-targets` |
+| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `release-2` |
+| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `release-2`, `make check-targets` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.613% VSS (slice alone 0.602% and 0.634%, top alone 0.933% and 1.000%); sign-off: slice 0.22% (1.5 mV at 20.2 mW), top 1.18% (8.3 mV at 170.2 mW) | `release-2`, `make ir-drop` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency`, sign-off `bench` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `make-signoff-2` |
-| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 19,365 placed and routed, of them 3,872 egress port buffers and 2,959 hold buffers | `make-signoff-2`, `make cell-classes` |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | `make-signoff-2` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 passed); top: SIGNOFF PASS (28 passed); DRC 0 at both levels | `make-signoff-2` |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-2` |
+| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 19,352 placed and routed, of them 6,426 repair cells (the egress port buffers among them) and 2,937 hold buffers | `release-2`, `make cell-classes` |
+| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | `make-signoff-2`; `coverage` passes in `release-2` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 passed, 28 under `--release`); top: SIGNOFF PASS (28 passed, 29 under `--release`); DRC 0 at both levels | `release-2` |
 
-Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts.
+Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
 
 ## Tools
 
@@ -52,7 +72,8 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make gds-slice` | slice clock tree, repair, routing, ECO rounds, fill and GDS |
 | `make views-slice` | slice hand-off views: LEF abstract, Liberty a corner, netlist, parasitics |
 | `make gds-top` | top synthesis through GDS on the slice's views, slices merged in |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each with its figures recorded, then the own checks and the hand-off |
+| `make release` | `signoff run --release` on both levels, after `make signoff` |
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
 | `make handoff` | hand-off folder for chip integration (`build/handoff`): GDS, LEF, Liberty, netlists, parasitics, standalone SDC, scan chains, kit script and manifest |
