@@ -88,6 +88,6 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the four-state check and the formal proofs with their bad inputs, the slice flow through placement, early sign-off of both levels, the floorplan check and the scan shift with its bad inputs |
 
-Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needs about four and a half hours on this machine. CI took 1,100 s on a clean clone of commit `b13662f`, with an empty HOME. `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needs about four and a half hours on this machine. CI took 1,175 s on a clean clone of commit `f3fdeed`, with an empty HOME (PASS). `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
 
 The test command is `.ci/run`.
