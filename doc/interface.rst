@@ -1,7 +1,7 @@
 Multicast arbiter interface
 ===========================
 
-The multicast arbiter (``mca_top``) takes descriptors from the buffer manager, keeps one protected copy of each record in every slice that owes a copy, and issues one copy to each destination port as that port's class credit allows. This page gives what you see at the ports and in the registers, in enough detail to verify the block from. The internal pipeline is described in the plan.
+The multicast arbiter (``mca_top``) takes descriptors from the buffer manager, keeps one protected copy of each record in every slice that owes a copy, and issues one copy to each destination port as that port's class credit allows. This page gives what you see at the ports and in the registers of release 1.1, in enough detail to verify the block from. The internal pipeline is described in the plan.
 
 Clocks and resets
 -----------------
@@ -138,7 +138,7 @@ Credit return fields
 
 A credit return is taken at every rising edge of ``mac_clk`` at which ``crd_valid[p]`` is high, outside the reset window below. The MAC must send at most one return for a port in any two consecutive ``mac_clk`` cycles, and must never hold more than 63 unreturned credits of one class for one port (each class counter is 6 bits). A count of 0 is allowed and has no effect.
 
-A return is registered twice on ``mac_clk``, once by the top and once by the slice that serves the port, so it is written into the slice's credit FIFO at the second ``mac_clk`` edge after the edge that takes it. Its count is added to the class counter at the 4th ``clk`` edge after that write, or at the 5th when the crossing into ``clk`` needs one more cycle to settle. That is about 7 to 9.5 ns after the return was taken.
+A return is registered twice on ``mac_clk``, once by the top and once by the slice that serves the port, so it is written into the slice's credit FIFO at the second ``mac_clk`` edge after the edge that takes it. Its count is added to the class counter at the 4th ``clk`` edge after that write, or at the 5th when the crossing into ``clk`` needs one more cycle to settle. That is about 7 to 9.5 ns after the return was taken. A credit restore of the same port (see Uncorrectable copies) takes the port's return register first, and each one delays the return by one more ``clk`` edge. A port has at most two restores in a row, so a return is delayed by at most two edges.
 
 Normal operation
 ----------------
@@ -159,9 +159,9 @@ The buffer manager must offer a data descriptor only for the slot that ring orde
 Data descriptors
 ~~~~~~~~~~~~~~~~
 
-A data descriptor accepted for the expected slot makes the slot live and advances the ring. Its bitmap is masked by ``PORT_ENABLE`` at acceptance. Each enabled destination port then owes exactly one copy of the record. A port receives it on ``egr_data`` as the same 120 bits that arrived in ``desc_data[151:32]``, corrected if a single bit of the stored codeword is wrong. A descriptor whose masked bitmap is zero still makes its slot live and advances the ring. It sends no copy, and its slot is returned as soon as the release logic sees it done.
+A data descriptor accepted for the expected slot makes the slot live and advances the ring. Its bitmap is masked by ``PORT_ENABLE`` at acceptance. Each enabled destination port then owes exactly one copy of the record. A port receives it on ``egr_data`` as the same 120 bits that arrived in ``desc_data[151:32]``, corrected if a single bit of the stored codeword is wrong. A copy whose codeword has an uncorrectable error is never sent (see Uncorrectable copies). A descriptor whose masked bitmap is zero still makes its slot live and advances the ring. It sends no copy, and its slot is returned as soon as the release logic sees it done.
 
-A port sends a copy only while it has credit for the copy's class. Each copy uses one credit of its class at that port. Copies of one class leave a port in the order in which their descriptors were accepted. Copies of different classes at one port may leave in any order, and a class without credit never holds up another class. Ports are independent of each other.
+A port sends a copy only while it has credit for the copy's class. Each copy uses one credit of its class at that port. The class is read from the codeword as the slice stored it, which differs from the descriptor's class only when ``ECC_INJECT`` flips a class bit. Copies of one class leave a port in the order in which their descriptors were accepted. Copies of different classes at one port may leave in any order, and a class without credit never holds up another class. Ports are independent of each other.
 
 When every port that owed a copy of a slot has taken it from the store, or has been disabled, the slot is returned on the free-slot interface, one slot a transfer. Slots may be returned in any order. The buffer manager may reuse a slot once it has seen it returned.
 
@@ -170,13 +170,21 @@ Latency and throughput
 
 A port is idle for a descriptor when, at the descriptor's acceptance:
 
-- every copy that the port owed for earlier descriptors has left on ``egr_data``, except copies of classes for which the port has no credit,
+- every copy that the port owed for earlier descriptors has left on ``egr_data`` or been dropped, except copies of classes for which the port has no credit,
 - the port has credit for the descriptor's class,
-- and no credit return for the port was taken in the 16 core cycles before acceptance or the 4 after it.
+- no credit return for the port was taken in the 16 core cycles before acceptance or the 4 after it,
+- and no copy for the port was dropped with an uncorrectable error in the 16 core cycles before acceptance.
 
-The credit of a class is the sum of the counts returned since the last reset, less the copies of that class that the port has sent or still owes from a grant. On an idle port ``egr_valid`` rises carrying the copy exactly 7 core cycles after the acceptance edge, and in at most 12 in any case. The bound holds whatever the other ports of the slice are doing.
+The credit of a class is the sum of the counts returned since the last reset, less the copies of that class that the port has sent, still owes from a grant, or has dropped and not yet restored. On an idle port ``egr_valid`` rises carrying the copy exactly 7 core cycles after the acceptance edge, and in at most 12 in any case. The bound holds whatever the other ports of the slice are doing.
 
 With every descriptor sent to all 32 ports and credit always available, each slice issues four copies in every five core cycles (800 copies in 1000 cycles), limited by its record store, which does one write or one read a cycle.
+
+Uncorrectable copies
+~~~~~~~~~~~~~~~~~~~~
+
+Each slice checks the stored codeword of every copy that it reads from its store or takes from the write bypass. A copy with a single-bit error is corrected and sent. A copy with an uncorrectable error is dropped: ``egr_valid`` never rises for it, and it counts once in ``ECC_UNCORRECTABLE``. A dropped copy is otherwise handled as a sent one. The port's pending bit was cleared when the copy was granted, so the slot is released as usual, and the port goes on to its next copy.
+
+The MAC never returns a credit for a copy that it never receives, so the slice restores the credit that the copy used. A copy is dropped at the ``clk`` edge at which ``egr_valid`` would have risen for it had the port's output queue been empty, which for a copy to an idle port is the 7th edge after the acceptance edge. The restore adds one to the class counter that the grant or write bypass charged, at the next ``clk`` edge, and a credit return that meets it waits (see Where requests meet). Like a return, a restore holds off the write bypass of that port for one cycle, so a new descriptor never overtakes an older owed copy of the class that the restore unblocks. The class counter never exceeds what the MAC has returned, because a restore only gives back a credit that a grant took.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -199,8 +207,8 @@ Registers are 32 bits wide. Unused bits read 0.
    * - 0x00
      - ``ID``
      - read
-     - 0x4D43_4101
-     - Block identifier and version
+     - 0x4D43_4111
+     - Block identifier and release
    * - 0x04
      - ``PORT_ENABLE``
      - read, write
@@ -220,7 +228,7 @@ Registers are 32 bits wide. Unused bits read 0.
      - ``ECC_UNCORRECTABLE``
      - read, write clears
      - 0
-     - Copies sent with an uncorrectable error, bits 15:0, saturating
+     - Copies dropped with an uncorrectable error, bits 15:0, saturating
    * - 0x14
      - ``PROTOCOL_ERRORS``
      - read, write clears
@@ -236,6 +244,24 @@ Registers are 32 bits wide. Unused bits read 0.
      - read
      - 0
      - Slot index that ring order expects next, bits 7:0
+
+``ID`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:8
+     - Block identifier, ASCII ``MCA``
+     - 0x4D4341
+   * - 7:4
+     - Minor release
+     - 1 (release 1.0 reads 0)
+   * - 3:0
+     - Major release
+     - 1
 
 ``ECC_INJECT`` fields:
 
@@ -253,7 +279,7 @@ Registers are 32 bits wide. Unused bits read 0.
    * - 17
      - Flip the second bit
 
-The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, each copy counts once in ``ECC_UNCORRECTABLE``, and the copies are still sent, with a record that is undefined. A write to a counter clears it whatever the data. The counters are summed along the spine, so a read counts every copy that left ``egr_data`` at least 16 cycles before the read's acceptance, and may or may not count later ones. ``LIVE_SLOTS`` counts a slot until the edge after its release transfer completes on the free-slot interface.
+The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, each copy counts once in ``ECC_UNCORRECTABLE``, and every copy is dropped with its credit restored. A write to a counter clears it whatever the data. The counters are summed along the spine, so a read counts every copy that left ``egr_data`` or was dropped at least 16 cycles before the read's acceptance, and may or may not count later ones. ``LIVE_SLOTS`` counts a slot until the edge after its release transfer completes on the free-slot interface.
 
 Where requests meet
 -------------------
@@ -271,6 +297,16 @@ Where requests meet
      - One a cycle, in round-robin order among the ports that can be granted.
    * - A grant and a credit return on one class counter
      - Both take effect in the same cycle: the counter gains the count and loses one.
+   * - A credit restore and a credit return of one port in one cycle, on one class or on two
+     - They never reach the counters in one cycle. The restore takes the port's return register, and the return is added one cycle later, or two after two restores in a row. Both are added.
+   * - A credit restore and a grant or write bypass of the same class and port in one cycle
+     - Both take effect in the same cycle, as for a return: the counter gains one and loses one, so it keeps its value.
+   * - A credit restore in flight when the core reset or the MAC reset is asserted
+     - Cancelled. No credit of a copy granted before either reset is asserted inside the block is restored after it, because both resets clear the counters and the MAC states its space again.
+   * - A credit restore for a port that a ``PORT_ENABLE`` write disables
+     - Restored. The counters of a disabled port are kept and go on counting returns and restores.
+   * - An uncorrectable copy taken from the write bypass
+     - Dropped, counted and restored like a copy read from the store.
    * - A slot release and a read response on the free-slot interface
      - The read response goes first. Releases wait.
    * - Several slots ready for release
@@ -278,7 +314,7 @@ Where requests meet
    * - A configuration packet among descriptors
      - Handled in acceptance order. A write takes effect for every later descriptor and for none earlier.
    * - A ``PORT_ENABLE`` write that disables a port that owes copies
-     - Each copy that the port owed when the write took effect is sent at most once. Copies already granted are sent, the rest are dropped, and which of the two a copy gets is not specified.
+     - Each copy that the port owed when the write took effect is sent at most once. Copies already granted are sent (or dropped with their credit restored, if uncorrectable), the rest are never sent, and which of the two a copy gets is not specified.
    * - A credit return for a port during a core or MAC reset or its window
      - Ignored.
    * - A descriptor for a live slot, or out of ring order
@@ -307,6 +343,9 @@ Each reset acts on its own domain. The registers and counters below take the val
    * - Credit returns in flight between the clocks
      - Dropped
      - Dropped
+   * - Credit restores in flight
+     - Cancelled
+     - Cancelled
    * - Registers
      - Reset values
      - Unchanged
@@ -319,8 +358,13 @@ Each reset acts on its own domain. The registers and counters below take the val
 
 No port accepts a transfer while the logic behind it is in reset. ``desc_ready``, ``free_valid`` and ``egr_valid`` are low in every cycle in which the core reset is asserted inside the block, which starts at most 3 ``clk`` edges after ``rst_n`` falls and ends at most 3 edges after it rises.
 
-Credit returns are ignored while either reset is asserted, and in a window after the later of the two rises. Returns sampled at the first 9 rising edges of ``mac_clk`` after that rise are always ignored, and returns sampled at the 11th edge or later are always taken. The MAC must send none before the 11th edge. Once that edge has passed, the MAC must return its whole free space for every class, keeping room only for copies that it has already received. A counter value fixed by reset cannot be right for every MAC state, so both resets clear the counters and the MAC states its space again.
+Credit returns are ignored while either reset is asserted, and in a window after the later of the two rises. Returns sampled at the first 9 rising edges of ``mac_clk`` after that rise are always ignored, and returns sampled at the 11th edge or later are always taken. The MAC must send none before the 11th edge. Once that edge has passed, the MAC must return its whole free space for every class, keeping room for copies that it has already received. After a MAC reset alone it must also keep room in every class for two more copies a port, because copies granted before the reset are still sent (at most two a port, in its output queue or on their way to it) and were charged to counters that the reset cleared. A counter value fixed by reset cannot be right for every MAC state, so both resets clear the counters and the MAC states its space again.
 
 Both clocks must run through either reset. A core reset with ``mac_clk`` stopped would leave the ``mac_clk`` side of the credit path out of reset, and a return held in the top's credit register would then reach a counter that the reset cleared.
 
 After a core reset the buffer manager must treat every slot as free and start the ring at slot 0.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 sent a copy whose codeword had an uncorrectable error, with an undefined record, and counted it in ``ECC_UNCORRECTABLE``. A corrupted buffer pointer then made the egress scheduler send another frame's buffer. Release 1.1 drops such a copy, counts it in ``ECC_UNCORRECTABLE`` and restores its credit, as described under Uncorrectable copies. ``ID`` reads 0x4D43_4111 in place of 0x4D43_4101. A credit return can reach its counter one cycle later than in release 1.0 when it meets a restore. Every other port and register behaves as in release 1.0, and the ports, pins and timing budgets are unchanged.
