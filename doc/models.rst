@@ -285,3 +285,195 @@ Each counterexample becomes a directed case that the testbench drives from the p
      - ``mca_pick_window_0``
      - Fill port 0's output queue as above. Send A and then B for port 0, both class 0, with no class 0 credit, and return two class 0 credits, so that A is picked and not granted. Assert and release ``mac_rst_n``, and raise ``egr_ready[0]``. Return two class 0 credits at the first ``mac_clk`` edge after the release, which must be ignored, and again at the twelfth.
      - A's copy leaves before B's.
+
+Release 1.1
+-----------
+
+Release 1.1 drops a copy whose codeword is uncorrectable and restores the credit that its grant or bypass took (interface, Uncorrectable copies). The release 1.0 models in ``model/`` are kept as they are, so that ``make model`` still checks release 1.0. The pick model's changes are a patch, ``eco/model.patch``, that is applied to a copy of ``model/`` with the RTL patch. Run ``make model-eco`` to run the patched script from that copy. It takes the same ``MODEL_BUILD`` and ``MODEL_TIME_LIMIT`` settings as ``make model``, and it also runs the slot model, which the release does not change.
+
+What the pick model adds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each copy, granted or bypassed, carries the class that its access charged and a live bit through the access, read data and corrector stages, as the slice does. When a copy leaves the corrector register it may be uncorrectable. An uncorrectable copy is not pushed, and its output queue entry is released at that edge. If its live bit is still set, it also loads the port's return register with a restore of one credit, which is added to its class counter at the next edge and sets ``return_added`` like a credit return. A credit return cannot take the return register while it holds a restore. A MAC reset clears the live bits, the return register and ``return_added``, so a copy granted before the reset is dropped without a restore.
+
+The output queue reservation is now the slice's counter, which gains one at a grant or a bypass and loses one at a pop or a drop. The write bypass is decided as the slice decides it, from the last stage 1 result and ``return_added``, and the plan's idle rule (owed slots counted per class) is checked against that decision at every bypass. The two forms are therefore now compared, which the release 1.0 model left to the testbench.
+
+Credit returns now come from a MAC that holds 2 credits of each class for port 0. It returns a credit of a class only while it has one, and a copy counts as held by the MAC from its push into the output queue. After a MAC reset the MAC states its 2 credits a class again. This closed loop is what makes credit conservation a property that can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Kind
+     - Meaning
+   * - credit conservation
+     - invariant
+     - For each class, the counter, the credits charged by live copies in the three stages, a restore in the return register and the MAC's credits add up to 2. No counter exceeds what the MAC has returned less what is outstanding.
+   * - output queue reservation matches its copies
+     - invariant
+     - The reservation counter equals the copies in the three stages plus the queued copies, so a drop never leaks an entry
+   * - uncorrectable copy reaches the output queue
+     - assertion
+     - A dropped copy is never pushed
+   * - bypass taken by a port that is not idle
+     - assertion
+     - The slice's bypass rule never bypasses a port that holds a pick or owes a slot of a class with credit
+   * - owed copies drain
+     - liveness
+     - From every state port 0 can reach a state in which it owes nothing
+
+The release 1.0 properties are unchanged and still hold. Covers confirm that the runs reach a dropped copy, a drop in the cycle of a pop, a drop whose restore a MAC reset cancelled, a restore added to an empty counter, a restore and a grant of the same class in one cycle, and a restore cancelled by a MAC reset.
+
+Decisions
+~~~~~~~~~
+
+The uncorrectable flag is chosen at the edge at which the copy leaves the corrector register, since that is the only edge at which the slice acts on it. This gives the same behavior as a flag drawn at the access, with fewer states.
+
+The model's credit return still stands for the return register holding a MAC return, as in release 1.0. A FIFO entry that waits behind a restore is the same as a return offered one edge later, which the model already allows, so the credit FIFO is not modelled. A dropped copy holds its output queue entry from its access to its drop, so the restores of one port take the return register at no more than two of any four edges. The FIFO then still reads an entry at least every other ``clk`` cycle (400 M/s), which is above the highest return rate of 312.5 M/s.
+
+``return_added`` is undefined in a cycle that cannot hold a broadcast, because only the bypass reads it. This and the late uncorrectable flag keep the state count down.
+
+Copies granted before a MAC reset are still sent (interface, Reset), and the model leaves them out of the MAC's credits after the reset. Such a copy, at most 2 a port, reaches a MAC that has stated its space again. Release 1.0's interface asked the MAC to keep room only for copies that it had already received, so the copy could reach a MAC that had returned all its room. The release 1.1 interface also asks the MAC to keep room for two more copies a port in every class after a MAC reset alone (review finding E3). The restore does not change this case.
+
+Without the restore, a dropped copy's credit comes back only when a MAC reset restates the space. ``mca_pick_no_restore`` therefore has no MAC reset, and none of the covers that need one, and it stalls the ring on an owed slot whose class has lost its credits. ``mca_pick_no_block`` removes the idle check, which would otherwise fail on the same bypass, so that the run shows the order error.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+The model has no core reset. A core reset clears every stage and, through the credit reset, every live bit, so no restore survives it. Port disable (restores of a disabled port are kept), the ECC counters, the restores of ports 1 to 3 and the clock crossing of the credit FIFO are also left out. At six slots the uncorrectable copies take the safety run to 3,940,520 states and about 346 s, past the limit. ``mca_pick`` therefore runs at six slots with every copy correctable, and the drop and the restore are checked at four slots in two groups, where a grant, a bypass, a return, a pop and a MAC reset still meet a restore.
+
+Results
+~~~~~~~
+
+The times are from one run of the patched script on a 15-core machine that other jobs were also using, with two threads, and the whole script took 7 minutes 41 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from the source
+     - Expected
+     - Verdict
+     - States
+     - Rules fired
+     - Time
+   * - ``mca_slots``
+     - none
+     - pass
+     - pass
+     - 571,670
+     - 2,134,163
+     - 123 s
+   * - ``mca_slots_y8``
+     - ``ARM_DELAY`` 8
+     - fail on ownership
+     - slot released while a slice holds a pending bit for it
+     -
+     -
+     - 0 s
+   * - ``mca_pick``
+     - ``UNCORRECTABLE`` false, restore covers and liveness removed
+     - pass
+     - pass
+     - 2,879,852
+     - 30,905,936
+     - 216 s
+   * - ``mca_pick_4``
+     - ``SLOTS`` 4
+     - pass
+     - pass
+     - 373,284
+     - 4,797,866
+     - 79 s
+   * - ``mca_pick_no_discard``
+     - ``DISCARD_HELD`` false
+     - fail on R1
+     - a held pick has its pending bit
+     -
+     -
+     - 0 s
+   * - ``mca_pick_no_split``
+     - ``SPLIT_OLDEST`` false, credit invariant removed
+     - fail on R3
+     - grant passes an older slot of its class
+     -
+     -
+     - 0 s
+   * - ``mca_pick_no_drop``
+     - ``DROP_NO_CREDIT`` false
+     - fail on R2
+     - a held pick lacks credit only just after a MAC reset
+     -
+     -
+     - 0 s
+   * - ``mca_pick_window_0``
+     - ``RESET_WINDOW`` 0, credit invariant removed
+     - fail on order
+     - grant passes an older slot of its class
+     -
+     -
+     - 1 s
+   * - ``mca_pick_send_uncorrectable``
+     - ``DROP_UNCORRECTABLE`` false
+     - fail on the drop
+     - uncorrectable copy reaches the output queue
+     -
+     -
+     - 0 s
+   * - ``mca_pick_no_release``
+     - ``RELEASE_ON_DROP`` false
+     - fail on the reservation
+     - output queue reservation matches its copies
+     -
+     -
+     - 0 s
+   * - ``mca_pick_no_cancel``
+     - ``CANCEL_RESTORE`` false
+     - fail on conservation
+     - credit conservation
+     -
+     -
+     - 0 s
+   * - ``mca_pick_no_restore``
+     - ``SLOTS`` 4, ``RESTORE`` false, no MAC reset, conservation and covers removed
+     - fail on deadlock
+     - deadlock
+     -
+     -
+     - 15 s
+   * - ``mca_pick_no_block``
+     - ``RESTORE_BLOCKS_BYPASS`` false, idle check removed
+     - fail on order
+     - bypass passes an older slot of its class
+     -
+     -
+     - 1 s
+
+No counterexample was found in the release 1.1 RTL as patched. Each counterexample comes from a run that removes a part of the drop or the restore.
+
+``mca_pick_no_cancel`` fails at its first MAC reset. A bypass is taken at the edge of the reset, its live bit survives, and the credit that it charged before the reset would be restored after it. ``mca_pick_no_block`` bypasses A with the port's last class 0 credit, and A is dropped at the edge that writes B, class 0, which is owed for lack of credit. The restore is added at the next edge, and C, class 0, written two edges after B, takes the bypass ahead of B because stage 1 has not yet seen the restored credit.
+
+Cases for the release 1.1 testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A copy to an idle port is dropped at the 7th edge after its acceptance, so the offsets below are counted from acceptance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - From run
+     - Sequence at the ports
+     - Expected
+   * - Restore meets the next write
+     - ``mca_pick_no_block``
+     - Port 0 has one class 0 credit. Write ``ECC_INJECT`` with two flips and send A for port 0 only, class 0, so that A takes the write bypass. Send B for port 0, class 0, 2 to 5 cycles after A, and C for port 0, class 0, 2 or 3 cycles after B, one run for each pair of offsets. Later return one class 0 credit.
+     - A's copy never leaves and counts once in ``ECC_UNCORRECTABLE``. B's copy leaves on the restored credit, and C's copy leaves after it.
+   * - Restore across a MAC reset
+     - ``mca_pick_no_cancel``
+     - Port 0 has one class 0 credit. Write ``ECC_INJECT`` with two flips and send A for port 0 only, class 0. Assert ``mac_rst_n`` from 0 to 10 cycles after A's acceptance, one run for each offset. After the reset window, return one class 0 credit and send B and C for port 0, class 0.
+     - B's copy leaves. C's copy waits until one more class 0 credit is returned.
+   * - Two drops at one port
+     - ``mca_pick_no_release``, ``mca_pick_no_restore``, ``mca_pick_send_uncorrectable``
+     - Port 0 has two class 0 credits and ``egr_ready[0]`` is high. Write ``ECC_INJECT`` with two flips and send A for port 0, class 0, then write it again and send B for port 0, class 0. Then send C for port 0, class 0, and return no credit.
+     - A's and B's copies never leave, and ``ECC_UNCORRECTABLE`` counts 2. C's copy leaves on a restored credit, and its slot is returned.
