@@ -70,6 +70,7 @@
       "+test=reset_core",
       "+test=reset_mac",
       "+test=ecc",
+      "+test=drop",
       "+test=registers",
       "+test=backpressure",
       "+test=protocol"

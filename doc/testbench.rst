@@ -319,7 +319,160 @@ Four-state and scan shift runs
 
 ``make scan-shift`` traces every chain of the gate-level netlist from its ``scan_in`` to its ``scan_out`` port through the scan flops, and then shifts a pattern through every chain in Icarus with ``scan_en`` high and both resets inactive. The output must stay unknown until one edge before the traced length and then carry the pattern, with the chain's polarity (the scan flops have only an inverting output). The slice is read from its routed netlist, and the top with the slice's netlist below it. ``make scan-shift-cases`` cuts a chain, swaps two scan inputs, and holds the enable low in copies of the slice netlist, and must see each one fail.
 
+Release 1.1
+-----------
+
+Release 1.1 drops a copy whose stored codeword has an uncorrectable error, counts it in ``ECC_UNCORRECTABLE`` and restores the credit that its grant took. Its bench is this bench with ``eco/bench.patch``, which ``make eco-sources`` applies to a copy in ``build/eco/src/tb``. The release 1.0 files stay as they are. You build and run the patched bench as above, with ``build/eco/src/rtl`` and ``build/eco/src/tb`` in place of ``rtl`` and ``tb``.
+
+The model changes as follows:
+
+- ``ID`` reads 0x4D43_4111.
+- A copy with two flipped bits is owed like any other, but it must never appear on ``egr_data``. The model charges no credit for it, because the restore gives back what its grant took. The copy is retired as dropped, and counted in ``ECC_UNCORRECTABLE``, when its slot is released or when a younger copy of its class leaves the port, since both show that it was granted.
+- A copy is queued under the class of its stored codeword, flips included, which is the class that its grant charges.
+- A port is not idle in the 24 cycles after a dropped copy is retired. The interface gives 16 cycles after the drop, and a release can come a few cycles before the drop that it shows.
+- After a MAC reset a dropped copy keeps no credit, and its release is not checked against credit, because its grant may have used credit from before the reset.
+- A disabled port's uncorrectable copy may have been granted and counted, or not. The model widens the range of an ``ECC_UNCORRECTABLE`` read by such copies until the counter is cleared.
+
+The release 1.1 cases are in a new run, ``drop``, and at the end of ``reset_core`` and ``reset_mac``. Class 5 carries the drops, class 6 the returns beside them, and the MAC model holds its returns, so that every credit comes from a directed return. Each case ends by counting the copies that leave before the class blocks again, so a lost restore leaves one copy owed and a doubled one sends a copy without credit. The ``ecc`` run is unchanged, but its double flips now expect no copy, and its counts are counts of drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``drop``
+     - An uncorrectable descriptor to all 32 ports, each idle with exactly one class-5 credit, and an ``ECC_UNCORRECTABLE`` read accepted 23 cycles after it. Then two more class-5 descriptors.
+     - No copy on ``egr_data``. The read gives 32, since the drops come at the 7th edge. Exactly one more copy leaves per port without a return.
+   * - ``drop``
+     - The same descriptor and two more of class 5 waiting without credit, then one credit.
+     - The dropped copy is taken from the store and its credit sends exactly one younger copy.
+   * - ``drop``
+     - Ports 0 and 17, each alone in its slice, owing 24 uncorrectable copies, then 15 class-5 credits and 40 class-6 returns at every other ``mac_clk`` edge.
+     - 48 drops counted. Exactly 15 class-5 and 40 class-6 copies leave afterwards, so no return is lost while restores take the return register.
+   * - ``drop``
+     - A double flip of bits 117 and 40, and a single flip of bit 117, of a class-5 descriptor, with one class-4 credit and none in class 5.
+     - The grant, the drop and the restore use class 4, the stored class. The single flip is corrected and sent on the class-4 credit.
+   * - ``drop``
+     - One class-5 credit on every port and an uncorrectable descriptor accepted from 10 cycles before a return to 6 after, one ``clk`` cycle a step. The return is in class 5 on even ports and class 6 on odd ports.
+     - Both the restore and the return count at every step, including the steps where they meet (an even port can send two class-5 copies, an odd port one of each class).
+   * - ``drop``
+     - Two class-5 credits on even ports and one on odd ports, an uncorrectable descriptor, and a second class-5 descriptor 2 to 13 cycles after it.
+     - A grant in the cycle of the restore keeps the counter's value. One credit is left on even ports and none on odd ports.
+   * - ``drop``
+     - A ``PORT_ENABLE`` write that disables the odd ports, accepted 2 to 10 cycles after an uncorrectable descriptor, then every port enabled again.
+     - No copy. Each port keeps its one credit, whether its copy was granted before the write or not. ``ECC_UNCORRECTABLE`` counts the even ports and at most the odd ones.
+   * - ``drop``
+     - Every port holding a class-0 copy with ``egr_ready`` low, an uncorrectable descriptor and one more of class 5, and ``egr_ready`` rising 4 to 11 cycles after the acceptance.
+     - Every copy leaves, so the drop gives its output queue entry back, also in the cycle of a pop.
+   * - ``drop``
+     - One all-port descriptor of each of classes 0 to 3 into the idle block after the drops.
+     - Every copy exactly 7 cycles after its acceptance (128 idle-port samples).
+   * - ``reset_core``, ``reset_mac``
+     - One class-5 credit, an uncorrectable descriptor, and a reset of one domain 1 to 9 cycles after its acceptance (6 ``clk`` cycles low), or 0 to 8 cycles after it (the shortest MAC reset), then one or two class-5 credits after the window.
+     - Exactly as many class-5 copies leave as the MAC returned after the reset. ``ECC_UNCORRECTABLE`` reads 0 after the core reset and 32 after the MAC reset.
+
+The run times on the patched RTL are below, with the bench built without C++ optimization as the bench cases build it, and as the sign-off's bench check builds it, on a machine shared with other work. The figures of ``workload`` and ``latency`` are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Seconds, unoptimized
+     - Seconds, sign-off build
+     - Figures
+   * - ``workload``
+     - 21,461
+     - 20.6
+     - 3.7
+     - ``copies_per_kcycle`` 800
+   * - ``latency``
+     - 5,254
+     - 5.3
+     - 1.2
+     - ``first_copy_cycles`` 7
+   * - ``order``
+     - 18,366
+     - 15.1
+     - 3.0
+     -
+   * - ``release``
+     - 1,770
+     - 1.9
+     - 0.3
+     -
+   * - ``reset_core``
+     - 7,144
+     - 6.8
+     - 1.6
+     -
+   * - ``reset_mac``
+     - 7,341
+     - 7.2
+     - 1.4
+     -
+   * - ``ecc``
+     - 2,005
+     - 1.7
+     - 0.4
+     -
+   * - ``drop``
+     - 16,139
+     - 13.1
+     - 2.6
+     -
+   * - ``registers``
+     - 2,011
+     - 1.7
+     - 0.4
+     -
+   * - ``backpressure``
+     - 2,047
+     - 2.0
+     - 0.5
+     -
+   * - ``protocol``
+     - 1,881
+     - 1.7
+     - 0.3
+     -
+   * - Total
+     -
+     - 77.1
+     - 15.5
+     -
+
+Release 1.1 cases
+~~~~~~~~~~~~~~~~~
+
+The cases for the new checks are patches of the patched RTL in ``tests/cases/eco_bench``. ``make eco-bench-cases`` applies each one to a copy of ``build/eco/src/rtl``, builds it with the patched bench and must see the named run fail with the expected error, as ``make bench-cases`` does for release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Case
+     - Broken rule
+     - Caught by
+   * - ``copy_sent_uncorrectable``
+     - The uncorrectable copy is sent, as in release 1.0, and its credit is still restored
+     - Copy of a slot with an uncorrectable error, in ``drop``
+   * - ``restore_never_given``
+     - No restore
+     - Two copies owed after the idle-port drop, in ``drop``
+   * - ``return_lost_at_restore``
+     - The credit FIFO reads its next entry while a restore takes the return register
+     - Class-6 copies owed after the burst, in ``drop``. Without the burst, the return sweep catches it at step -2.
+   * - ``drop_keeps_queue_entry``
+     - A dropped copy keeps its output queue entry
+     - Two copies owed after one credit, in ``drop``
+   * - ``restore_kept_through_reset``
+     - The restore stages are cleared by the core reset only and wait while the credit reset is asserted
+     - Copy without credit after the MAC reset 4 cycles after acceptance, in ``reset_mac``
+
 Not checked
 -----------
 
-Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are checked to be dropped in the in-flight trials at the end of ``reset_core`` and ``reset_mac``: one to four returns up to the last edge before the shortest reset, with the data lines held non-zero, and no copy may leave before new credit.
+Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are checked to be dropped in the in-flight trials at the end of ``reset_core`` and ``reset_mac``: one to four returns up to the last edge before the shortest reset, with the data lines held non-zero, and no copy may leave before new credit. In release 1.1 the drop time and the restore time are seen only through counts of copies and through the ``ECC_UNCORRECTABLE`` read 16 cycles after the drop, so a restore that came a few cycles late but before the next descriptor would pass. A restore, a return and a grant of one class in a single cycle is not aimed at, because the two sweeps each meet the restore with one of them.

@@ -1,8 +1,11 @@
 # Testbench cases
 
 BUILD ?= build
-BENCH_CASE_DIR := $(BUILD)/bench_cases
-BENCH_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/bench/*.patch))))
+# Release 1.1's cases patch the patched RTL with their own bench (eco-bench-cases)
+BENCH_CASE_DIR ?= $(BUILD)/bench_cases
+BENCH_CASE_PATCHES ?= tests/cases/bench
+BENCH_CASE_RTL ?= rtl
+BENCH_CASES := $(sort $(basename $(notdir $(wildcard $(BENCH_CASE_PATCHES)/*.patch))))
 BENCH_CASE_TARGETS := $(addprefix bench-case-,$(BENCH_CASES))
 BENCH_THREADS ?= 2
 
@@ -10,7 +13,7 @@ BENCH_THREADS ?= 2
 BENCH_VERILATOR := verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -DFUNCTIONAL --top-module mca_tb --output-groups $(BENCH_THREADS) \
   --output-split-cfuncs 1000
-BENCH_FILES := tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/mca_ref_pkg.sv tb/mca_tb.sv
+BENCH_FILES ?= tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/mca_ref_pkg.sv tb/mca_tb.sv
 
 .PHONY: bench-cases $(BENCH_CASE_TARGETS)
 bench-cases: $(BENCH_CASE_TARGETS)
@@ -19,13 +22,13 @@ bench-cases: $(BENCH_CASE_TARGETS)
 # The patch header names the run that must fail (Run:) and a pattern of its error (Expect:)
 $(BENCH_CASE_TARGETS): bench-case-%:
 	@case_dir=$(BENCH_CASE_DIR)/$*; \
-	patch_file=tests/cases/bench/$*.patch; \
+	patch_file=$(BENCH_CASE_PATCHES)/$*.patch; \
 	run=$$(sed -n 's/^Run: //p' $$patch_file); \
 	expect=$$(sed -n 's/^Expect: //p' $$patch_file); \
 	echo "bench-cases: $*: $$(head -n 1 $$patch_file)"; \
 	rm -rf $$case_dir; \
 	mkdir -p $$case_dir; \
-	cp -r rtl $$case_dir/; \
+	cp -r $(BENCH_CASE_RTL) $$case_dir/rtl; \
 	patch -s --batch -p1 -d $$case_dir < $$patch_file; \
 	echo "bench-cases: $*: building the patched copy"; \
 	if ! { $(BENCH_VERILATOR) -Mdir $$case_dir/obj $$(flow/common/rtl_files.sh mca_top $$case_dir/rtl) $(BENCH_FILES) && \

@@ -1,0 +1,385 @@
+# Functional ECO procedures
+
+# Note every cell with its master and place
+proc note_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Write the fill as Tcl lines of name, master, place and orientation
+proc write_fill_list {block path} {
+  set file [open $path w]
+  puts $file "set release_fill {"
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      continue
+    }
+    puts $file "  {[$inst getName]} [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    incr count
+  }
+  puts $file "}"
+  close $file
+  puts "eco: $count fill cells noted in $path"
+}
+
+# Find a net by name, or stop
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name not found"
+  }
+  return $net
+}
+
+# The net behind the buffer that the flow put on an input port
+proc buffered_input_net {block name} {
+  set net [[$block findBTerm $name] getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
+}
+
+# The port that clocks a net through buffers alone, or "" behind a clock gate
+proc ungated_clock_port {net} {
+  for {set depth 0} {$depth < 24} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Centre of an instance in database units
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The release's cell nearest a point among a list
+proc nearest_inst {candidates x y} {
+  set best ""
+  set best_distance -1
+  foreach inst $candidates {
+    lassign [inst_centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Create the new nets and cells, turn the new flops into scan flops, rewire
+# the changed registers and remove the cells that drive nothing. Returns the
+# names of every net whose pins changed.
+proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_enable clock_port} {
+  set db [ord::get_db]
+  set touched {}
+
+  # Create the nets of the copied cones
+  foreach name $new_nets {
+    if {[$block findNet $name] ne "NULL"} {
+      error "eco: net $name already exists"
+    }
+    odb::dbNet_create $block $name
+  }
+  puts "eco: [llength $new_nets] nets created"
+
+  # Create the copied cells
+  set created 0
+  foreach {name master_name pins} $new_cells {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    foreach {pin net_name} $pins {
+      [$inst findITerm $pin] connect [find_net $block $net_name]
+      dict set touched $net_name 1
+    }
+    incr created
+  }
+  puts "eco: $created cells copied"
+
+  # Create each new flop as the scan flop of the same drive and flavour
+  set flops {}
+  foreach {name master_name pins} $new_flops {
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+      error "eco: new flop $name is a $master_name"
+    }
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+    foreach {pin net_name} $pins {
+      if {$pin eq "CLK"} {
+        if {$net_name ne "clock:$clock_port"} {
+          error "eco: new flop $name is clocked by $net_name"
+        }
+        continue
+      }
+      [$inst findITerm $pin] connect [find_net $block $net_name]
+      dict set touched $net_name 1
+    }
+    [$inst findITerm SE] connect $scan_enable
+    dict set touched [$scan_enable getName] 1
+    lappend flops $inst
+  }
+  puts "eco: [llength $flops] flops created"
+
+  # Connect each changed register to its new cone
+  foreach {cell pin old_name new_name} $rewires {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "eco: register $cell not found"
+    }
+    set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne $old_name} {
+      error "eco: $cell/$pin is on [[$iterm getNet] getName], not $old_name"
+    }
+    $iterm disconnect
+    $iterm connect [find_net $block $new_name]
+    dict set touched $old_name 1
+    dict set touched $new_name 1
+  }
+  puts "eco: [expr {[llength $rewires] / 4}] register inputs rewired"
+
+  # Remove the cells that drive nothing now
+  foreach cell $dead_cells {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "eco: cell $cell not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: [llength $dead_cells] cells removed"
+
+  # Remove the nets that nothing connects any more
+  set emptied 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      dict unset touched $name
+      incr emptied
+    }
+  }
+  puts "eco: $emptied nets left empty and removed"
+
+  global eco_flops
+  set eco_flops $flops
+  return [dict keys $touched]
+}
+
+# Place each new cell at the centre of the release's cells that it connects
+# to, or of the new cells placed so far, then legalize with the release's
+# cells locked. New flops then take the clock of the nearest flop on the
+# ungated clock and join the scan chain ahead of the nearest flop of that
+# clock.
+proc place_new_cells {block original} {
+  global eco_flops
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $original [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend new $inst
+    }
+  }
+  set placed {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new {
+      if {[dict exists $placed [$inst getName]]} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          set name [$neighbour getName]
+          if {[dict exists $original $name] || [dict exists $placed $name]} {
+            lassign [inst_centre $neighbour] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+          }
+        }
+      }
+      if {$count > 0} {
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $inst setPlacementStatus PLACED
+        dict set placed [$inst getName] 1
+      }
+    }
+  }
+  foreach inst $new {
+    if {![dict exists $placed [$inst getName]]} {
+      error "eco: [$inst getName] connects to nothing placed"
+    }
+  }
+
+  # Clock and scan chain of each new flop
+  set ungated {}
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $original [$inst getName]]} {
+      continue
+    }
+    if {[ungated_clock_port [[$inst findITerm CLK] getNet]] ne "clk"} {
+      continue
+    }
+    lappend ungated $inst
+    set si_driver ""
+    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set si_driver [[$iterm getInst] getName]
+      }
+    }
+    if {![string match *stage1* $si_driver] && ![string match *stage1* [$inst getName]]} {
+      lappend chained $inst
+    }
+  }
+  foreach flop $eco_flops {
+    lassign [inst_centre $flop] x y
+    set clock_neighbour [nearest_inst $ungated $x $y]
+    [$flop findITerm CLK] connect [[$clock_neighbour findITerm CLK] getNet]
+    set chain_neighbour [nearest_inst $chained $x $y]
+    set chained [lsearch -all -inline -not -exact $chained $chain_neighbour]
+    set si_net [[$chain_neighbour findITerm SI] getNet]
+    set qn_net [[$flop findITerm QN] getNet]
+    [$chain_neighbour findITerm SI] disconnect
+    [$flop findITerm SI] connect $si_net
+    [$chain_neighbour findITerm SI] connect $qn_net
+    puts "eco: [$flop getName] on the clock net [[[$flop findITerm CLK] getNet] getName], scan ahead of [$chain_neighbour getName]"
+    global eco_scan_touched
+    lappend eco_scan_touched [$si_net getName] [$qn_net getName]
+  }
+
+  # Legalize the new cells around the locked release. At the top, a new cell
+  # that stands in a fence joins its group first.
+  foreach inst [$block getInsts] {
+    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  if {[info procs adopt_into_fences] ne ""} {
+    adopt_into_fences
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"
+        && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original $name] && [lindex [dict get $original $name] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "eco: legalization moved $moved cells of the release"
+  }
+  puts "eco: [llength $new] new cells placed, no cell of the release moved"
+}
+
+# Destroy the wires of every net whose pins changed, so that the router
+# takes them again. Returns the nets by name.
+proc touched_nets {block names} {
+  global eco_scan_touched
+  set nets {}
+  foreach name [concat $names $eco_scan_touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets $name $net
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $nets
+}
+
+# Put back each filler of the release that no cell overlaps, then fill the
+# gaps that remain with new fillers
+proc restore_fill {block fill_list fill_cells} {
+  set db [ord::get_db]
+  source $fill_list
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set restored 0
+  set dropped {}
+  foreach {name master_name x y orient} $release_fill {
+    set master [$db findMaster $master_name]
+    set x_max [expr {$x + [$master getWidth]}]
+    set overlap 0
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        if {[lindex $span 0] < $x_max && [lindex $span 1] > $x} {
+          set overlap 1
+          break
+        }
+      }
+    }
+    if {$overlap} {
+      lappend dropped $name
+      continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+  }
+  puts "eco: $restored fillers of the release put back, [llength $dropped] covered by new cells"
+  filler_placement $fill_cells
+  return $dropped
+}

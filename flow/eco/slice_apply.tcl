@@ -1,0 +1,74 @@
+# Slice functional ECO on the routed release database
+
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. mca_slice settings.tcl]
+source [file join [file dirname [info script]] .. mca_slice stages.tcl]
+source [file join [file dirname [info script]] patch.tcl]
+set ::clock_tree_built 1
+
+# Read the release database and time it on its own parasitics
+puts "eco: load $::env(ECO_START_DB)"
+read_db $::env(ECO_START_DB)
+read_kit_liberty
+read_timing_setup
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_START_SPEF)
+budget_scan_enable
+set before [report_slack "release"]
+report_cell_mix "release"
+
+# Note every cell of the release with its master and place
+set original [note_cells $block]
+
+# Take out the fill, and keep a list of it so that finish can put back every
+# filler that no new cell covers
+write_fill_list $block $stage_dir/release_fill.tcl
+remove_fillers
+
+dict for {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Apply the patch that scripts/eco_cones.py wrote
+source $::env(ECO_PLAN)
+set touched [apply_patch $block $eco_new_nets $eco_new_cells $eco_new_flops $eco_rewires $eco_dead_cells \
+  [buffered_input_net $block scan_en] clk]
+
+# Place the new cells beside their cones, with the release's cells locked
+place_new_cells $block $original
+check_placement -verbose
+
+# Keep the release's cells as they are in the repair rounds that follow
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# Reroute every net whose pins changed
+set nets [touched_nets $block $touched]
+puts "eco: [dict size $nets] nets to reroute"
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_patch.rpt
+detailed_route \
+  -output_drc $stage_dir/reports/route_drc_eco_patch.rpt \
+  -droute_end_iter $route_end_iteration \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: $violations violations remain"
+}
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+save_stage eco_patch
+
+# Time the patched slice on fresh parasitics
+extract_routed_parasitics $stage_dir/eco_patch.spef
+budget_scan_enable
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_stage eco_patch [list "nets_rerouted [dict size $nets]" "router_violations $violations"]

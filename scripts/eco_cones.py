@@ -1,0 +1,592 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two synthesized netlists onto a routed one
+
+Writes the Tcl that turns the routed netlist of a release into the patched
+design, and a summary of the cones that it copies.
+"""
+
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from collections import defaultdict
+
+# Cells that hold state or are macros: their outputs are cone leaves and
+# their inputs are cone roots
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
+BUFFER = re.compile(r"^(BUF|HB)")
+TIE = re.compile(r"^TIE")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+TEST_PINS = {"SI", "SE"}
+
+
+def log(message):
+    print(f"eco_cones: {message}", flush=True)
+
+
+# Read pin directions from the LEF files
+def read_directions(lef_files):
+    directions = defaultdict(dict)
+    for path in lef_files:
+        macro = None
+        pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return directions
+
+
+def clean(name):
+    """A Verilog name as the database holds it: an escaped identifier keeps its
+    brackets escaped, which a bit of a declared vector does not"""
+    name = name.strip()
+    if name.startswith("\\"):
+        return name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return name
+
+
+class Netlist:
+    """One flat structural Verilog module"""
+
+    def __init__(self, path, directions):
+        self.path = path
+        self.cells = {}
+        self.ports = {}
+        self.vectors = {}
+        self.directions = directions
+        self.parse(path)
+        self.index()
+
+    def expand(self, expression):
+        expression = expression.strip()
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            bits = []
+            for part in split_top(expression[1:-1]):
+                bits.extend(self.expand(part))
+            return bits
+        constant = re.match(r"^(\d+)'([bh])([0-9a-fA-FxXzZ_]+)$", expression)
+        if constant:
+            width = int(constant.group(1))
+            digits = constant.group(3).replace("_", "")
+            value = int(digits, 2 if constant.group(2) == "b" else 16)
+            return [f"const{(value >> bit) & 1}" for bit in range(width - 1, -1, -1)]
+        name = clean(expression)
+        part = re.match(r"^(.*)\[(\d+):(\d+)\]$", name)
+        if part and part.group(1) in self.vectors:
+            high, low = int(part.group(2)), int(part.group(3))
+            step = -1 if high >= low else 1
+            return [f"{part.group(1)}[{bit}]" for bit in range(high, low + step, step)]
+        if name in self.vectors:
+            high, low = self.vectors[name]
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        return [name]
+
+    def parse(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"\(\*.*?\*\)", "", text)
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        statements = text.split(";")
+        for statement in statements:
+            statement = statement.strip()
+            if not statement:
+                continue
+            declaration = re.match(r"^(input|output|inout|wire)\s+(\[(\d+):(\d+)\]\s+)?(.*)$", statement, re.S)
+            if declaration:
+                kind = declaration.group(1)
+                for name in split_top(declaration.group(5)):
+                    name = clean(name)
+                    if declaration.group(2):
+                        self.vectors[name] = (int(declaration.group(3)), int(declaration.group(4)))
+                    if kind != "wire":
+                        self.ports[name] = kind
+                continue
+            if statement.startswith("endmodule"):
+                statement = statement[len("endmodule"):].strip()
+                if not statement:
+                    continue
+            if statement.startswith("module"):
+                continue
+            if statement.startswith("assign"):
+                raise SystemExit(f"eco_cones: {path} has an assign, which this reader does not take: {statement[:80]}")
+            instance = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not instance:
+                raise SystemExit(f"eco_cones: {path}: statement not understood: {statement[:120]}")
+            master = instance.group(1)
+            name = clean(instance.group(2))
+            pins = {}
+            for connection in re.finditer(r"\.(\w+)\s*\(", instance.group(3)):
+                start = connection.end()
+                depth = 1
+                position = start
+                while depth:
+                    if instance.group(3)[position] == "(":
+                        depth += 1
+                    elif instance.group(3)[position] == ")":
+                        depth -= 1
+                    position += 1
+                pins[connection.group(1)] = instance.group(3)[start:position - 1]
+            self.cells[name] = (master, pins)
+        if "endmodule" not in text:
+            raise SystemExit(f"eco_cones: {path} has no endmodule")
+
+    def index(self):
+        """Bit-level connections: driver and loads of every net"""
+        self.connections = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.cells.items():
+            bits = {}
+            for pin, expression in pins.items():
+                nets = self.expand(expression)
+                if len(nets) == 1:
+                    bits[pin] = nets[0]
+                else:
+                    for offset, net in enumerate(nets):
+                        bits[f"{pin}[{len(nets) - 1 - offset}]"] = net
+            self.connections[name] = (master, bits)
+            for pin, net in bits.items():
+                if net is None or net == "":
+                    continue
+                direction = self.direction(master, pin)
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        raise SystemExit(f"eco_cones: {self.path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for port, kind in self.ports.items():
+            for net in self.expand(port):
+                if kind == "input":
+                    self.driver[net] = ("port", net)
+                else:
+                    self.loads[net].append(("port", net))
+
+    def direction(self, master, pin):
+        pins = self.directions.get(master)
+        if pins is None:
+            raise SystemExit(f"eco_cones: no LEF for cell {master}")
+        if pin not in pins:
+            raise SystemExit(f"eco_cones: cell {master} has no pin {pin}")
+        return pins[pin]
+
+
+def split_top(text):
+    parts = []
+    depth = 0
+    current = ""
+    for character in text:
+        if character in "{(":
+            depth += 1
+        elif character in "})":
+            depth -= 1
+        if character == "," and depth == 0:
+            parts.append(current)
+            current = ""
+        else:
+            current += character
+    if current.strip():
+        parts.append(current)
+    return [part.strip() for part in parts if part.strip()]
+
+
+def register_key(name):
+    """A register's name without the cell suffix that synthesis adds"""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
+def read_functions(liberty_files):
+    """Boolean function of every combinational output pin, as a Python expression"""
+    functions = defaultdict(dict)
+    for path in liberty_files:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text):
+            name = cell.group(1)
+            body_start = cell.end()
+            next_cell = text.find("cell (", body_start)
+            body = text[body_start:next_cell if next_cell > 0 else len(text)]
+            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{(.*?)\bfunction\s*:\s*\"([^\"]*)\"", body, re.S):
+                if "pin (" in pin.group(2) or "pin(" in pin.group(2):
+                    continue
+                expression = pin.group(3)
+                expression = re.sub(r"!\s*(\w+)", r"(MASK ^ \1)", expression)
+                expression = expression.replace("*", "&").replace("+", "|")
+                expression = re.sub(r"\b0\b", "0", expression)
+                expression = re.sub(r"\b1\b", "MASK", expression)
+                functions[name][pin.group(1)] = expression
+    return functions
+
+
+BITS = 2048
+MASK = (1 << BITS) - 1
+
+
+def random_value(key):
+    return int.from_bytes(hashlib.shake_256(key.encode()).digest(BITS // 8), "little")
+
+
+class Simulator:
+    """Random simulation of each net's cone, with registers, macros and ports as
+    leaves that take the same values in both netlists. Equal values stand for
+    equal functions, which the equivalence check of the sign-off then proves."""
+
+    def __init__(self, netlist, functions, anonymous):
+        self.netlist = netlist
+        self.functions = functions
+        self.anonymous = anonymous
+        self.memo = {}
+        self.compiled = {}
+
+    def leaf(self, cell, pin):
+        key = self.anonymous.get(cell, register_key(cell))
+        return random_value(f"{key}:{pin}")
+
+    def net(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            value, pending = self.try_net(current)
+            if pending:
+                stack.extend(pending)
+                if len(stack) > 500000:
+                    raise SystemExit("eco_cones: combinational loop or cone too deep")
+                continue
+            self.memo[current] = value
+            stack.pop()
+        return self.memo[net]
+
+    def try_net(self, net):
+        if net.startswith("const"):
+            return (MASK if net == "const1" else 0), []
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return random_value(f"undriven:{net}"), []
+        cell, pin = driver
+        if cell == "port":
+            return random_value(f"port:{net}"), []
+        master, bits = self.netlist.connections[cell]
+        if SEQUENTIAL.match(master):
+            return self.leaf(cell, pin), []
+        inputs = [(p, n) for p, n in bits.items() if self.netlist.direction(master, p) != "OUTPUT"]
+        pending = [n for _, n in inputs if n not in self.memo]
+        if pending:
+            return None, pending
+        key = (master, pin)
+        if key not in self.compiled:
+            expression = self.functions.get(master, {}).get(pin)
+            if expression is None:
+                raise SystemExit(f"eco_cones: no function for {master} pin {pin}")
+            self.compiled[key] = compile(expression, f"{master}.{pin}", "eval")
+        scope = {p: self.memo[n] for p, n in inputs}
+        scope["MASK"] = MASK
+        return eval(self.compiled[key], {"__builtins__": {}}, scope), []
+
+
+def anonymous_keys(netlist, functions, rounds=4):
+    """Key each register that synthesis left unnamed by the value of its D input"""
+    unnamed = [cell for cell, (master, _) in netlist.connections.items()
+               if SEQUENTIAL.match(master) and re.match(r"^_\d+_$", cell)]
+    keys = {cell: f"unnamed:{netlist.path}:{cell}" for cell in unnamed}
+    for _ in range(rounds):
+        simulator = Simulator(netlist, functions, keys)
+        updated = {}
+        for cell in unnamed:
+            master, bits = netlist.connections[cell]
+            updated[cell] = "unnamed:" + hashlib.sha1(str(simulator.net(bits["D"])).encode()).hexdigest()
+        if updated == keys:
+            break
+        keys = updated
+    return keys
+
+
+def roots(netlist, keys):
+    """Every input pin of a sequential cell or macro, and every output port"""
+    result = {}
+    for cell, (master, bits) in netlist.connections.items():
+        if not SEQUENTIAL.match(master):
+            continue
+        for pin, net in bits.items():
+            if netlist.direction(master, pin) == "OUTPUT" or pin in TEST_PINS:
+                continue
+            result[(keys.get(cell, register_key(cell)), pin)] = net
+    for port, kind in netlist.ports.items():
+        if kind == "output":
+            for net in netlist.expand(port):
+                result[("port", net)] = net
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old-synth", required=True)
+    parser.add_argument("--new-synth", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", default="eco11_")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--leaf-cells", default="",
+                        help="pattern of further cells, such as hardened blocks, whose outputs are cone leaves")
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--summary", required=True)
+    arguments = parser.parse_args()
+
+    global SEQUENTIAL
+    if arguments.leaf_cells:
+        SEQUENTIAL = re.compile(SEQUENTIAL.pattern[:-1] + "|" + arguments.leaf_cells + ")")
+    directions = read_directions(arguments.lef)
+    log(f"reading {arguments.old_synth}")
+    old = Netlist(arguments.old_synth, directions)
+    log(f"reading {arguments.new_synth}")
+    new = Netlist(arguments.new_synth, directions)
+    log(f"reading {arguments.routed}")
+    routed = Netlist(arguments.routed, directions)
+    log(f"cells: release synthesis {len(old.cells)}, patched synthesis {len(new.cells)}, routed {len(routed.cells)}")
+
+    functions = read_functions(arguments.liberty)
+    old_keys = anonymous_keys(old, functions)
+    new_keys = anonymous_keys(new, functions)
+    old_hash = Simulator(old, functions, old_keys)
+    new_hash = Simulator(new, functions, new_keys)
+
+    # Find the roots whose cone changed, and the sequential cells that are new
+    old_roots = roots(old, old_keys)
+    new_roots = roots(new, new_keys)
+    changed = []
+    for key, net in sorted(new_roots.items()):
+        if key not in old_roots:
+            changed.append((key, net, "new"))
+        elif new_hash.net(net) != old_hash.net(old_roots[key]):
+            changed.append((key, net, "changed"))
+    removed_roots = sorted(key for key in old_roots if key not in new_roots)
+    log(f"{len(changed)} roots with a new or changed cone, {len(removed_roots)} roots gone")
+    if removed_roots:
+        raise SystemExit(f"eco_cones: the patch removes sequential cells, which this flow does not handle: {removed_roots[:5]}")
+
+    # Nets of the release that carry a given function, by hash, where the
+    # routed netlist still has the net
+    available = {}
+    for net in sorted(old.driver):
+        if net.startswith("const"):
+            continue
+        value = old_hash.net(net)
+        if net in routed.driver and value not in available:
+            available[value] = net
+    routed_registers = {old_keys.get(cell, register_key(cell)): cell for cell, (master, _) in routed.connections.items()
+                        if SEQUENTIAL.match(master)}
+
+    # New sequential cells, named as the patched synthesis names them
+    new_sequential = {}
+    for cell, (master, bits) in new.connections.items():
+        if SEQUENTIAL.match(master) and new_keys.get(cell, register_key(cell)) not in routed_registers:
+            if not master.startswith("DFFHQN"):
+                raise SystemExit(f"eco_cones: new sequential cell {cell} is a {master}, which this flow does not place")
+            new_sequential[cell] = (master, bits)
+
+    # Map a net of the patched synthesis to a routed net, copying its driver
+    # when the release has no net of that function
+    mapping = {}
+    copied = {}
+
+    def map_net(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in mapping:
+                stack.pop()
+                continue
+            if current.startswith("const"):
+                raise SystemExit(f"eco_cones: constant {current} reaches a cone input")
+            driver = new.driver.get(current)
+            if driver is None:
+                raise SystemExit(f"eco_cones: net {current} of the patched synthesis has no driver")
+            cell, pin = driver
+            if cell == "port":
+                mapping[current] = ("port", current)
+                stack.pop()
+                continue
+            master, bits = new.connections[cell]
+            if SEQUENTIAL.match(master):
+                key = new_keys.get(cell, register_key(cell))
+                if cell in new_sequential:
+                    mapping[current] = ("new", arguments.prefix + "net_" + current)
+                else:
+                    routed_master, routed_bits = routed.connections[routed_registers[key]]
+                    routed_net = routed_bits.get(pin)
+                    if routed_net is None:
+                        raise SystemExit(f"eco_cones: routed {routed_registers[key]} has no {pin} net")
+                    mapping[current] = ("old", routed_net)
+                stack.pop()
+                continue
+            value = new_hash.net(current)
+            if value in available:
+                mapping[current] = ("old", available[value])
+                stack.pop()
+                continue
+
+            # Take the complement of a release net through one new inverter
+            if MASK ^ value in available:
+                inverter = arguments.prefix + "inv_" + current
+                copied[inverter] = (arguments.inverter, {"A": ("old", available[MASK ^ value]),
+                                                         "Y": current})
+                mapping[current] = ("new", arguments.prefix + "net_" + current)
+                stack.pop()
+                continue
+            inputs = [n for p, n in sorted(bits.items())
+                      if new.direction(master, p) != "OUTPUT" and not n.startswith("const")]
+            pending = [n for n in inputs if n not in mapping]
+            if pending:
+                stack.extend(pending)
+                continue
+            copied[cell] = (master, bits)
+            mapping[current] = ("new", arguments.prefix + "net_" + current)
+            stack.pop()
+
+    cone_sizes = {}
+    for key, net, kind in changed:
+        before = len(copied)
+        map_net(net)
+        cone_sizes[key] = len(copied) - before
+    for cell, (master, bits) in new_sequential.items():
+        for pin, net in bits.items():
+            if new.direction(master, pin) != "OUTPUT" and pin != "CLK" and not net.startswith("const"):
+                map_net(net)
+
+    # Every output of a copied cell needs a net, even one that only the copy reads
+    for cell, (master, bits) in copied.items():
+        for pin, net in bits.items():
+            if isinstance(net, tuple):
+                continue
+            if new.direction(master, pin) == "OUTPUT" and net not in mapping:
+                mapping[net] = ("new", arguments.prefix + "net_" + net)
+
+    # Rewire each changed root of the release to its new net, and sweep the
+    # cells that then drive nothing
+    rewires = []
+    for key, net, kind in changed:
+        if kind != "changed":
+            continue
+        register, pin = key
+        if register == "port":
+            raise SystemExit(f"eco_cones: output port {net} changed, which this flow does not handle")
+        routed_cell = routed_registers[register]
+        routed_net = routed.connections[routed_cell][1].get(pin)
+        target = mapping[net][1]
+        if routed_net == target:
+            continue
+        rewires.append((routed_cell, pin, routed_net, target))
+
+    loads = {net: list(entries) for net, entries in routed.loads.items()}
+    for cell, pin, old_net, target in rewires:
+        loads[old_net] = [entry for entry in loads.get(old_net, []) if entry != (cell, pin)]
+    dead = set()
+    queue = sorted({old_net for _, _, old_net, _ in rewires})
+    while queue:
+        net = queue.pop()
+        if loads.get(net):
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "port":
+            continue
+        cell = driver[0]
+        master, bits = routed.connections[cell]
+        if SEQUENTIAL.match(master) or PHYSICAL.match(master) or cell in dead:
+            continue
+        outputs = [n for p, n in bits.items() if routed.direction(master, p) == "OUTPUT"]
+        if any(loads.get(n) for n in outputs):
+            continue
+        dead.add(cell)
+        for pin, input_net in bits.items():
+            if routed.direction(master, pin) != "OUTPUT":
+                loads[input_net] = [entry for entry in loads.get(input_net, []) if entry[0] != cell]
+                queue.append(input_net)
+    reused_nets = sorted({target for kind, target in mapping.values() if kind == "old"})
+
+    # Write the Tcl that applies the patch to the routed database
+    with open(arguments.tcl, "w") as out:
+        out.write("# Generated by scripts/eco_cones.py from\n")
+        out.write(f"#   release synthesis {arguments.old_synth}\n")
+        out.write(f"#   patched synthesis {arguments.new_synth}\n")
+        out.write(f"#   routed netlist {arguments.routed}\n")
+        new_nets = sorted({target for kind, target in mapping.values() if kind == "new"})
+        out.write("set eco_new_nets {\n")
+        for net in new_nets:
+            out.write(f"  {{{net}}}\n")
+        out.write("}\n")
+        out.write("set eco_new_cells {\n")
+        for cell in sorted(copied):
+            master, bits = copied[cell]
+            pins = []
+            for pin, net in sorted(bits.items()):
+                if isinstance(net, tuple):
+                    pins.append(f"{{{pin}}} {{{net[1]}}}")
+                    continue
+                if net.startswith("const"):
+                    raise SystemExit(f"eco_cones: copied cell {cell} has a constant on {pin}")
+                pins.append(f"{{{pin}}} {{{mapping[net][1]}}}")
+            name = cell if cell.startswith(arguments.prefix) else arguments.prefix + cell
+            out.write(f"  {{{name}}} {master} {{{' '.join(pins)}}}\n")
+        out.write("}\n")
+        out.write("set eco_new_flops {\n")
+        for cell in sorted(new_sequential):
+            master, bits = new_sequential[cell]
+            pins = []
+            for pin, net in sorted(bits.items()):
+                if pin == "CLK":
+                    pins.append(f"{{{pin}}} {{clock:{net}}}")
+                else:
+                    pins.append(f"{{{pin}}} {{{mapping[net][1]}}}")
+            out.write(f"  {{{cell}}} {master} {{{' '.join(pins)}}}\n")
+        out.write("}\n")
+        out.write("set eco_rewires {\n")
+        for cell, pin, old_net, target in rewires:
+            out.write(f"  {{{cell}}} {pin} {{{old_net}}} {{{target}}}\n")
+        out.write("}\n")
+        out.write("set eco_dead_cells {\n")
+        for cell in sorted(dead):
+            out.write(f"  {{{cell}}}\n")
+        out.write("}\n")
+
+    # Summary of the roots and cones
+    with open(arguments.summary, "w") as out:
+        out.write(f"roots {len(changed)}\n")
+        for key, net, kind in changed:
+            out.write(f"root {kind} {key[0]} {key[1]} cells {cone_sizes[key]}\n")
+        out.write(f"copied_cells {len(copied)}\n")
+        out.write(f"new_flops {len(new_sequential)}\n")
+        out.write(f"rewired_pins {len(rewires)}\n")
+        out.write(f"dead_cells {len(dead)}\n")
+        out.write(f"reused_nets {len(reused_nets)}\n")
+        by_master = defaultdict(int)
+        for cell, (master, _) in copied.items():
+            by_master[master] += 1
+        for master in sorted(by_master):
+            out.write(f"copied {master} {by_master[master]}\n")
+    log(f"{len(changed)} roots, {len(copied)} cells copied, {len(new_sequential)} new flops, "
+        f"{len(rewires)} pins rewired, {len(dead)} cells swept, {len(reused_nets)} routed nets reused")
+
+
+if __name__ == "__main__":
+    main()
