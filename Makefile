@@ -248,7 +248,10 @@ include flow/common/checks.mk
 # Hand-off views for chip integration
 include flow/common/handoff.mk
 
-# Whole build and sign-off: both levels to GDS, the sign-off of each level,
+# Release 1.1 functional ECO
+include flow/eco/eco.mk
+
+# Release 1.0's whole build and sign-off: both levels to GDS, the sign-off of each level,
 # then the own checks and the hand-off views. The slice's sign-off runs
 # beside the top's flow, which only reads the slice's views; the top's
 # sign-off runs beside the own checks and the hand-off, which only read the
@@ -260,8 +263,8 @@ include flow/common/handoff.mk
 SLICE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 12
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) views-slice
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/mca_slice.toml --record --out $(BUILD)/signoff/mca_slice -j $(SLICE_SIGNOFF_JOBS) \
@@ -276,14 +279,14 @@ signoff:
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
 	done; \
-	echo "signoff: make signoff ends with status $$status"; \
+	echo "signoff: make signoff-1.0 ends with status $$status"; \
 	exit $$status
 
-# Release bars on both levels, after make signoff. A release run compares
+# Release 1.0's release bars on both levels, after make signoff-1.0. A release run compares
 # its figures with runs/signoff.csv and can't write it, so it follows the
 # recording run and reads the figures that it wrote.
-.PHONY: release
-release:
+.PHONY: release-1.0
+release-1.0:
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/mca_slice.toml --release --out $(BUILD)/signoff/mca_slice_release -j $(SLICE_SIGNOFF_JOBS) \
 	  > $(BUILD)/release_mca_slice.log 2>&1 & slice_job=$$!; \
@@ -294,5 +297,5 @@ release:
 	  tail -n 3 $(BUILD)/release_$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/release_$$level.log || status=1; \
 	done; \
-	echo "release: make release ends with status $$status"; \
+	echo "release: make release-1.0 ends with status $$status"; \
 	exit $$status

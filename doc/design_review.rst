@@ -124,3 +124,46 @@ The RTL does what the interface gives in each of them. A return taken at the las
      - serious
      - The interface must also require ``mac_clk`` to run while ``rst_n`` is low, for at least 4 of its cycles, because each slice clears the ``mac_clk`` side of its credit crossing from ``rst_n``. A ``mac_clk`` flop cannot be reset without its clock, since the scan flops have no asynchronous reset. The interface now states the rule at ``rst_n`` and under Reset.
      - None. Every run of the testbench keeps ``mac_clk`` running.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 drops a copy whose codeword is uncorrectable and restores its credit, which changes the credit accounting. The change was reviewed against the requirements, the changed interface and the plan, without the RTL or the testbench. These cases were worked edge by edge with the class counter at 0, at 1 and at 63:
+
+- a restore and a credit return of one port at one edge, on one class and on two,
+- a restore and a grant or a write bypass of the same class at one edge,
+- a restore in flight when the core reset or the MAC reset is asserted, and in the return window after either,
+- a restore for a port that a ``PORT_ENABLE`` write disables, and a dropped copy from the write bypass,
+- the output queue entry of a dropped copy, the idle-port latency, oldest-first order within a class after a restore, the credit FIFO without a full flag, a double flip that includes a class bit, and the release and reuse of the slot.
+
+The restore at 63 cannot occur, since a counter with a restore pending is at most 62, and a grant cannot meet a restore at 0, since a grant needs credit. The other cases came out as the interface gives them, apart from the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Port ``p`` has one class-2 credit. Uncorrectable A takes the bypass at edge 4 and is dropped at 7, and its restore reaches the counter at 8. B (class 2) was written at 6 without credit. N (class 2) is written at 9 and, with no credit return added at 8, takes the bypass ahead of B, so two copies of one class leave out of order.
+     - serious
+     - The restore passes through the port's return register, which also sets the flag that refuses the bypass for a cycle after a return, so N waits and B goes first. The interface and the plan now say that a restore holds off the bypass like a return.
+     - Pick model property ``bypass passes an older slot of its class``, seen to fail in ``mca_pick_no_block``; BENCH_E1
+   * - E2
+     - A grant at G and a bypass at G+1, both uncorrectable, restore at G+3 and G+4, and a credit return waiting in the FIFO reaches its counter two edges late. The interface said one.
+     - minor
+     - The interface gives the bound of two edges in the credit return section and in the table of meeting requests.
+     - BENCH_E2
+   * - E3
+     - Outside the change, and in release 1.0 too. Two copies wait in port ``p``'s output queue with ``egr_ready`` low across a MAC reset alone. The MAC states its whole free space S again, the two queued copies leave uncharged, and the MAC receives S+2 copies into S places.
+     - serious
+     - The interface now asks the MAC to keep room in every class for two more copies a port after a MAC reset alone. The block does not change, because a presented copy cannot be withdrawn and the ECO keeps to the restore.
+     - None at the ports: the bench's MAC model does not hold copies across a reset. Listed as open in the README.
+   * - E4
+     - Outside the change. A single ``ECC_INJECT`` flip of class bit 117 charges a class-2 copy to class 3, and the MAC returns its credit to class 2, whose counter at 63 would pass to 64.
+     - minor
+     - The interface now says that a class-bit flip leaves both counters one off until the next reset and that a counter wraps past 63, and limits class-bit flips to tests that reset afterwards. Writing the class array before the flips would remove it, but the ECO keeps to the restore.
+     - None

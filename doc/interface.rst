@@ -175,7 +175,7 @@ A port is idle for a descriptor when, at the descriptor's acceptance:
 - no credit return for the port was taken in the 16 core cycles before acceptance or the 4 after it,
 - and no copy for the port was dropped with an uncorrectable error in the 16 core cycles before acceptance.
 
-The credit of a class is the sum of the counts returned since the last reset, less the copies of that class that the port has sent, still owes from a grant, or has dropped and not yet restored. On an idle port ``egr_valid`` rises carrying the copy exactly 7 core cycles after the acceptance edge, and in at most 12 in any case. The bound holds whatever the other ports of the slice are doing.
+The credit of a class is the sum of the counts returned since the last reset, less the copies of that class that the port has sent, still owes from a grant, or has dropped and not yet restored. On an idle port ``egr_valid`` rises carrying the copy exactly 7 core cycles after the acceptance edge, and in at most 12 in any case, unless the copy is dropped with an uncorrectable error. The bound holds whatever the other ports of the slice are doing.
 
 With every descriptor sent to all 32 ports and credit always available, each slice issues four copies in every five core cycles (800 copies in 1000 cycles), limited by its record store, which does one write or one read a cycle.
 
@@ -279,7 +279,7 @@ Registers are 32 bits wide. Unused bits read 0.
    * - 17
      - Flip the second bit
 
-The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, each copy counts once in ``ECC_UNCORRECTABLE``, and every copy is dropped with its credit restored. A write to a counter clears it whatever the data. The counters are summed along the spine, so a read counts every copy that left ``egr_data`` or was dropped at least 16 cycles before the read's acceptance, and may or may not count later ones. ``LIVE_SLOTS`` counts a slot until the edge after its release transfer completes on the free-slot interface.
+The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, and every copy that is granted or bypassed is dropped with its credit restored and counts once in ``ECC_UNCORRECTABLE``. A flip of a class bit (codeword bits 119 to 117) charges the copies to the flipped class, while the MAC returns the credit of a sent copy to the descriptor's class. Both counters then stay one off until the next reset, and a counter that would pass 63 wraps, so use class-bit flips only in tests that reset afterwards. A write to a counter clears it whatever the data. The counters are summed along the spine, so a read counts every copy that left ``egr_data`` or was dropped at least 16 cycles before the read's acceptance, and may or may not count later ones. ``LIVE_SLOTS`` counts a slot until the edge after its release transfer completes on the free-slot interface.
 
 Where requests meet
 -------------------
@@ -336,7 +336,7 @@ Each reset acts on its own domain. The registers and counters below take the val
      - Unchanged
    * - Copies granted or waiting in output queues
      - Lost
-     - Unchanged, and sent
+     - Unchanged, and sent (an uncorrectable one is dropped and counted, with no restore)
    * - Credit counters of every port and class
      - 0
      - 0

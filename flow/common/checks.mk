@@ -1,30 +1,34 @@
 # Own checks of the targets
 
-CHECKS := $(BUILD)/checks
+CHECKS ?= $(BUILD)/checks
 CHECK_THREADS ?= 2
 STA ?= sta
 CHECK_OPENROAD := $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit
 
 # Inputs. CHECK_STAGE=interim runs the checks on what exists before the top
 # is routed: the placed top, and the placed slice or its earlier routed run.
+# LAYOUT_SLICE and LAYOUT_TOP name the folders of the finished layouts, which
+# for release 1.1 are those of the ECO.
 CHECK_STAGE ?= final
+LAYOUT_SLICE ?= $(SLICE)
+LAYOUT_TOP ?= $(TOP)
 
 ifeq ($(CHECK_STAGE),final)
-FLAT_TOP_VERILOG ?= $(TOP)/final.v
-FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_TOP_VERILOG ?= $(LAYOUT_TOP)/final.v
+FLAT_TOP_SPEF ?= $(LAYOUT_TOP)/final.spef
 FLAT_TOP_PARASITICS ?= extracted
-FLAT_SLICE_VERILOG ?= $(SLICE)/final.v
-FLAT_SLICE_SPEF ?= $(SLICE)/final.spef
-TARGETS_SLICE_DB ?= $(SLICE)/final.odb
-TARGETS_TOP_DB ?= $(TOP)/final.odb
-IR_SLICE_DB ?= $(SLICE)/final.odb
-IR_SLICE_SPEF ?= $(SLICE)/final.spef
-IR_SLICE_LIB ?= $(SLICE)/views/mca_slice_typical.lib
-IR_TOP_DB ?= $(TOP)/final.odb
-IR_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_SLICE_VERILOG ?= $(LAYOUT_SLICE)/final.v
+FLAT_SLICE_SPEF ?= $(LAYOUT_SLICE)/final.spef
+TARGETS_SLICE_DB ?= $(LAYOUT_SLICE)/final.odb
+TARGETS_TOP_DB ?= $(LAYOUT_TOP)/final.odb
+IR_SLICE_DB ?= $(LAYOUT_SLICE)/final.odb
+IR_SLICE_SPEF ?= $(LAYOUT_SLICE)/final.spef
+IR_SLICE_LIB ?= $(LAYOUT_SLICE)/views/mca_slice_typical.lib
+IR_TOP_DB ?= $(LAYOUT_TOP)/final.odb
+IR_TOP_SPEF ?= $(LAYOUT_TOP)/final.spef
 WITHDRAWN_FILES ?= $(SLICE)/synth.v $(SLICE)/detail_place.v $(SLICE)/detail_place.def \
-  $(SLICE)/final.v $(SLICE)/final.def $(SLICE)/views \
-  $(TOP)/synth.v $(TOP)/final.v $(TOP)/final.def
+  $(LAYOUT_SLICE)/final.v $(LAYOUT_SLICE)/final.def $(LAYOUT_SLICE)/views \
+  $(TOP)/synth.v $(LAYOUT_TOP)/final.v $(LAYOUT_TOP)/final.def
 else ifeq ($(CHECK_STAGE),interim)
 FLAT_TOP_DB ?= $(TOP)/detail_place.odb
 FLAT_TOP_VERILOG ?= $(CHECKS)/mca_top_detail_place.v
@@ -230,8 +234,8 @@ withdrawn-cases:
 .PHONY: cell-classes
 cell-classes:
 	@mkdir -p $(CHECKS)/logs
-	@test -f $(TOP)/final.odb || { echo "cell-classes: FAIL: $(TOP)/final.odb does not exist"; exit 1; }
-	CELLS_DATABASE=$(TOP)/final.odb CELLS_REPORT=$(CHECKS)/cell_classes_top.txt \
+	@test -f $(LAYOUT_TOP)/final.odb || { echo "cell-classes: FAIL: $(LAYOUT_TOP)/final.odb does not exist"; exit 1; }
+	CELLS_DATABASE=$(LAYOUT_TOP)/final.odb CELLS_REPORT=$(CHECKS)/cell_classes_top.txt \
 	  $(CHECK_OPENROAD) scripts/cell_classes.tcl > $(CHECKS)/logs/cell_classes_top.log 2>&1 \
 	  || { cat $(CHECKS)/logs/cell_classes_top.log; exit 1; }
 	@cat $(CHECKS)/cell_classes_top.txt
@@ -268,7 +272,7 @@ banking-figures:
 	@mkdir -p $(CHECKS)/banking $(CHECKS)/logs
 	@for corner in slow fast; do \
 	  echo "banking-figures: $$corner corner"; \
-	  KIT_DIR=$(KIT) BANKING_CORNER=$$corner BANKING_DATABASE=$(SLICE)/final.odb BANKING_SPEF=$(SLICE)/final.spef \
+	  KIT_DIR=$(KIT) BANKING_CORNER=$$corner BANKING_DATABASE=$(LAYOUT_SLICE)/final.odb BANKING_SPEF=$(LAYOUT_SLICE)/final.spef \
 	    BANKING_REPORT=$(CHECKS)/banking/$$corner.txt $(OPENROAD) -threads 1 -no_init -no_splash -exit \
 	    scripts/banking_figures.tcl > $(CHECKS)/logs/banking_figures_$$corner.log 2>&1 \
 	    || { grep '^banking_figures' $(CHECKS)/logs/banking_figures_$$corner.log; \

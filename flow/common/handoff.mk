@@ -8,7 +8,9 @@ HANDOFF_STAGE := $(HANDOFF).partial
 HANDOFF_WORK ?= $(HANDOFF).work
 HANDOFF_THREADS ?= 2
 HANDOFF_JOBS ?= 2
-HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_SLICE ?= $(SLICE)
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SLICE)/views
 HANDOFF_OPENROAD := $(OPENROAD) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 
 HANDOFF_LEVELS := mca_slice mca_top
@@ -19,8 +21,8 @@ HANDOFF_CORNERS := slow typical fast
 # corner, so each level has one parasitics file
 HANDOFF_RC := nominal
 
-HANDOFF_DATABASE_mca_slice := $(SLICE)/final.odb
-HANDOFF_DATABASE_mca_top := $(TOP)/final.odb
+HANDOFF_DATABASE_mca_slice := $(HANDOFF_SLICE)/final.odb
+HANDOFF_DATABASE_mca_top := $(HANDOFF_TOP)/final.odb
 
 HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc)))
@@ -30,10 +32,10 @@ HANDOFF_FILES := gds/mca_slice.gds gds/mca_top.gds lef/mca_slice.lef lef/mca_top
     spef/$(level)_$(HANDOFF_RC).spef scan/$(level)_scan.txt) \
   $(HANDOFF_SDC_FILES) kit/kit_setup.sh NOTES.txt
 
-HANDOFF_INPUTS := $(SLICE)/final.odb $(SLICE)/final.v $(SLICE)/final.spef $(SLICE)/final.gds \
+HANDOFF_INPUTS := $(HANDOFF_SLICE)/final.odb $(HANDOFF_SLICE)/final.v $(HANDOFF_SLICE)/final.spef $(HANDOFF_SLICE)/final.gds \
   $(HANDOFF_SLICE_VIEWS)/mca_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/mca_slice_$(corner).lib) \
-  $(TOP)/final.odb $(TOP)/final.v $(TOP)/final.spef $(TOP)/final.gds $(KIT).removed scripts/kit_setup.sh
+  $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/final.v $(HANDOFF_TOP)/final.spef $(HANDOFF_TOP)/final.gds $(KIT).removed scripts/kit_setup.sh
 
 # Send a step's output to its own log, and on a failure show the end of it
 handoff_log = > $(HANDOFF_WORK)/logs/$(1).log 2>&1 \
@@ -41,7 +43,7 @@ handoff_log = > $(HANDOFF_WORK)/logs/$(1).log 2>&1 \
 
 .PHONY: handoff handoff-files
 handoff:
-	@echo "handoff: slice $(SLICE), top $(TOP), into $(HANDOFF)"
+	@echo "handoff: slice $(HANDOFF_SLICE), top $(HANDOFF_TOP), into $(HANDOFF)"
 	@for input in $(HANDOFF_INPUTS); do \
 	  test -s $$input || { echo "handoff: FAIL: $$input does not exist or is empty"; exit 1; }; \
 	done
@@ -57,23 +59,26 @@ handoff:
 
 handoff-files: $(HANDOFF_STAGE)/MANIFEST.tsv
 
-# Copy what the flow writes as it is
+# Copy the layouts and parasitics without the dates of writing, so that
+# their checksums repeat for one layout
 $(HANDOFF_STAGE)/gds/mca_slice.gds:
-	cp $(SLICE)/final.gds $@
+	$(PYTHON_EXE) scripts/handoff_undated.py $(HANDOFF_SLICE)/final.gds $@
 $(HANDOFF_STAGE)/gds/mca_top.gds:
-	cp $(TOP)/final.gds $@
+	$(PYTHON_EXE) scripts/handoff_undated.py $(HANDOFF_TOP)/final.gds $@
+$(HANDOFF_STAGE)/spef/mca_slice_$(HANDOFF_RC).spef:
+	$(PYTHON_EXE) scripts/handoff_undated.py $(HANDOFF_SLICE)/final.spef $@
+$(HANDOFF_STAGE)/spef/mca_top_$(HANDOFF_RC).spef:
+	$(PYTHON_EXE) scripts/handoff_undated.py $(HANDOFF_TOP)/final.spef $@
+
+# Copy the rest as the flow writes it
 $(HANDOFF_STAGE)/lef/mca_slice.lef:
 	cp $(HANDOFF_SLICE_VIEWS)/mca_slice.lef $@
 $(HANDOFF_STAGE)/lib/mca_slice_%.lib:
 	cp $(HANDOFF_SLICE_VIEWS)/mca_slice_$*.lib $@
 $(HANDOFF_STAGE)/verilog/mca_slice.v:
-	cp $(SLICE)/final.v $@
+	cp $(HANDOFF_SLICE)/final.v $@
 $(HANDOFF_STAGE)/verilog/mca_top.v:
-	cp $(TOP)/final.v $@
-$(HANDOFF_STAGE)/spef/mca_slice_$(HANDOFF_RC).spef:
-	cp $(SLICE)/final.spef $@
-$(HANDOFF_STAGE)/spef/mca_top_$(HANDOFF_RC).spef:
-	cp $(TOP)/final.spef $@
+	cp $(HANDOFF_TOP)/final.v $@
 $(HANDOFF_STAGE)/kit/kit_setup.sh:
 	cp scripts/kit_setup.sh $@
 
@@ -87,13 +92,13 @@ $(HANDOFF_WORK)/gds.checked: $(HANDOFF_STAGE)/gds/mca_slice.gds $(HANDOFF_STAGE)
 # Netlists with supply pins, and the top's abstract with its M8 and M9 supply
 $(HANDOFF_STAGE)/verilog/mca_slice_pg.v:
 	@echo "handoff: netlist with supplies of mca_slice"
-	@HANDOFF_DATABASE=$(SLICE)/final.odb HANDOFF_PG_NETLIST=$@ \
+	@HANDOFF_DATABASE=$(HANDOFF_SLICE)/final.odb HANDOFF_PG_NETLIST=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl $(call handoff_log,views_mca_slice)
 	@grep '^handoff_views:' $(HANDOFF_WORK)/logs/views_mca_slice.log
 
 $(HANDOFF_STAGE)/verilog/mca_top_pg.v $(HANDOFF_STAGE)/lef/mca_top.lef &: $(HANDOFF_STAGE)/lef/mca_slice.lef
 	@echo "handoff: netlist with supplies and abstract of mca_top"
-	@HANDOFF_DATABASE=$(TOP)/final.odb HANDOFF_PG_NETLIST=$(HANDOFF_STAGE)/verilog/mca_top_pg.v \
+	@HANDOFF_DATABASE=$(HANDOFF_TOP)/final.odb HANDOFF_PG_NETLIST=$(HANDOFF_STAGE)/verilog/mca_top_pg.v \
 	  HANDOFF_SLICE_LEF=$< HANDOFF_LEF=$(HANDOFF_STAGE)/lef/mca_top.lef HANDOFF_NOTE=$(HANDOFF_WORK)/notes/lef.txt \
 	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl $(call handoff_log,views_mca_top)
 	@grep '^handoff_views:' $(HANDOFF_WORK)/logs/views_mca_top.log
@@ -105,7 +110,7 @@ $(HANDOFF_STAGE)/lib/mca_top_%.lib: $(HANDOFF_STAGE)/lib/mca_slice_%.lib $(HANDO
   $(HANDOFF_STAGE)/spef/mca_top_$(HANDOFF_RC).spef
 	@echo "handoff: timing view of mca_top at $*"
 	@mkdir -p $(HANDOFF_WORK)/liberty_$*
-	@ln -sf $(abspath $(TOP))/final.odb $(HANDOFF_WORK)/liberty_$*/final.odb
+	@ln -sf $(abspath $(HANDOFF_TOP))/final.odb $(HANDOFF_WORK)/liberty_$*/final.odb
 	@KIT_DIR=$(KIT) STAGE_DIR=$(HANDOFF_WORK)/liberty_$* SDC_FILE=$(TOP_SDC) THREADS=$(HANDOFF_THREADS) \
 	  SLICE_LEF=$(HANDOFF_STAGE)/lef/mca_slice.lef SLICE_LIB_SLOW=$< SLICE_LIB_FAST=$< \
 	  HANDOFF_CORNER=$* HANDOFF_SPEF=$(HANDOFF_STAGE)/spef/mca_top_$(HANDOFF_RC).spef HANDOFF_LIB=$@ \
@@ -163,7 +168,7 @@ $(HANDOFF_STAGE)/MANIFEST.tsv: $(addprefix $(HANDOFF_STAGE)/,$(filter-out NOTES.
   $(HANDOFF_WORK)/gds.checked $(HANDOFF_SDC_CHECKS)
 	@echo "handoff: notes and manifest"
 	@$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF_STAGE) --notes $(HANDOFF_WORK)/notes \
-	  --source "mca_slice $(abspath $(SLICE))" --source "mca_top $(abspath $(TOP))" --expect $(HANDOFF_FILES)
+	  --source "mca_slice $(abspath $(HANDOFF_SLICE))" --source "mca_top $(abspath $(HANDOFF_TOP))" --expect $(HANDOFF_FILES)
 
 # The withdrawn shape in the hand-off's netlists, abstracts and layouts,
 # once the folder exists or is being built in the same run

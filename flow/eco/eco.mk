@@ -39,7 +39,7 @@ ECO_SLICE_RESULTS := $(ECO_SLICE)/orfs/results/asap7/mca_slice/base
 eco-synth-slice: $(ECO_SLICE)/synth.v
 
 $(STAMPS)/eco.mca_slice.synth.hash: $(ECO_SRC)/patched $(KIT).removed FORCE
-	@$(STAMP) $@ $(STAMPS)/eco.src.hash $(STAMPS)/kit.hash flow/mca_slice/config.mk $(SLICE_SDC)
+	@$(STAMP) $@ $(ECO_SRC)/rtl $(STAMPS)/kit.hash flow/mca_slice/config.mk $(SLICE_SDC)
 
 $(ECO_SLICE)/synth.v: $(STAMPS)/eco.mca_slice.synth.hash
 	@mkdir -p $(ECO_SLICE)
@@ -144,7 +144,7 @@ ECO_TOP_RESULTS := $(ECO_TOP)/orfs/results/asap7/mca_top/base
 eco-synth-top: $(ECO_TOP)/synth.v
 
 $(STAMPS)/eco.mca_top.synth.hash: $(ECO_SRC)/patched $(KIT).removed $(TOP_SLICE_VIEW_FILES) FORCE
-	@$(STAMP) $@ $(STAMPS)/eco.src.hash $(STAMPS)/kit.hash flow/mca_top/config.mk flow/mca_top/synth_keep.tcl \
+	@$(STAMP) $@ $(ECO_SRC)/rtl $(STAMPS)/kit.hash flow/mca_top/config.mk flow/mca_top/synth_keep.tcl \
 	  $(TOP_SDC_FILES) $(TOP_SLICE_VIEW_FILES)
 
 $(ECO_TOP)/synth.v: $(STAMPS)/eco.mca_top.synth.hash

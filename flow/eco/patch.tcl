@@ -66,6 +66,29 @@ proc ungated_clock_port {net} {
   return ""
 }
 
+# The flop or port that drives a scan input, through buffers. A chain must
+# run from a synchronizer's first stage straight into its second, so no new
+# flop may go in between.
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Centre of an instance in database units
 proc inst_centre {inst} {
   set box [$inst getBBox]
@@ -257,13 +280,7 @@ proc place_new_cells {block original} {
       continue
     }
     lappend ungated $inst
-    set si_driver ""
-    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set si_driver [[$iterm getInst] getName]
-      }
-    }
-    if {![string match *stage1* $si_driver] && ![string match *stage1* [$inst getName]]} {
+    if {![string match *stage* [$inst getName]] && ![string match *stage* [scan_source [$inst findITerm SI]]]} {
       lappend chained $inst
     }
   }
