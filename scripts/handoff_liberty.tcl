@@ -52,5 +52,10 @@ write_timing_model -scene $corner -library_name mca_top_$corner -cell_name mca_t
 if {![file isfile $lib_file.partial] || [file size $lib_file.partial] == 0} {
   error "handoff_liberty: write_timing_model wrote nothing"
 }
+
+# Sort the timing groups of each pin, as for the slice, since the writer's
+# order changes from session to session
+source $project_dir/scripts/liberty_order.tcl
+sort_liberty_timing $lib_file.partial
 file rename -force $lib_file.partial $lib_file
 puts "handoff_liberty: wrote $lib_file ([file size $lib_file] bytes)"

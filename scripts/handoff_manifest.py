@@ -13,7 +13,10 @@ NOTES = [
     "and serves every corner. No other RC corner was extracted.",
     "sdc: one file for each level, mode and corner. The port delays add the clock arrival at the level's "
     "registers, which differs from corner to corner, so a file holds for its own corner only.",
-    "lib: one timing view for each corner, each written in a session with that corner alone.",
+    "lib: one timing view for each corner, each written in a session with that corner alone. The timing "
+    "groups of each pin are sorted on their text, since the writer's order changes from session to session.",
+    "gds and spef: the dates of writing are cleared. The GDS library and structure dates are zero and the "
+    "SPEF *DATE is empty, so that a file's checksum repeats for one layout.",
     "verilog: the netlists leave out fill and tap cells, which hold no device. LEVEL_pg.v adds the "
     "VDD and VSS connections for LVS.",
 ]

@@ -13,8 +13,12 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/mca_slice.lef.partial
   file rename -force $views_dir/mca_slice.lef.partial $views_dir/mca_slice.lef
   file copy -force $stage_dir/final.v $views_dir/mca_slice.v
+
+  # Copy the parasitics without the extraction date in their header, which
+  # would change the checksum from build to build of one layout
   foreach corner {slow typical fast} {
-    file copy -force $stage_dir/final.spef $views_dir/mca_slice_$corner.spef
+    puts [exec python3 $project_dir/scripts/handoff_undated.py $stage_dir/final.spef \
+      $views_dir/mca_slice_$corner.spef]
   }
   puts "views: wrote mca_slice.lef, mca_slice.v and the parasitics of each corner"
   exit
@@ -52,5 +56,11 @@ dict for {clock corners} [clock_tree_figures] {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view -library_name mca_slice_$view -cell_name mca_slice \
   $views_dir/mca_slice_$view.lib.partial
+
+# Sort the timing groups of each pin. write_timing_model orders the arcs of
+# an input timed by both clocks on the clock edges' memory addresses, which
+# change from session to session, so the view's checksum would not repeat.
+source $project_dir/scripts/liberty_order.tcl
+sort_liberty_timing $views_dir/mca_slice_$view.lib.partial
 file rename -force $views_dir/mca_slice_$view.lib.partial $views_dir/mca_slice_$view.lib
 puts "views: wrote mca_slice_$view.lib"
