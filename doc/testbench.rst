@@ -361,6 +361,9 @@ The release 1.1 cases are in a new run, ``drop``, and at the end of ``reset_core
      - Two class-5 credits on even ports and one on odd ports, an uncorrectable descriptor, and a second class-5 descriptor 2 to 13 cycles after it.
      - A grant in the cycle of the restore keeps the counter's value. One credit is left on even ports and none on odd ports.
    * - ``drop``
+     - One class-5 credit on every port, an uncorrectable descriptor A that takes the write bypass, and class-5 descriptors B 2 to 4 cycles after A and N 4 to 8 cycles after A, at least 2 after B (12 trials). With N 5 cycles after A, N is written at the edge after A's restore, where only the hold-off of the bypass keeps it behind B.
+     - B leaves on the restored credit, before N, and N waits for a return. Exactly one copy leaves each port before the return and one after it. A copy of N on ``egr_data`` while B is still owed is reported when ``egr_valid`` rises, ahead of the scoreboard's order check.
+   * - ``drop``
      - A ``PORT_ENABLE`` write that disables the odd ports, accepted 2 to 10 cycles after an uncorrectable descriptor, then every port enabled again.
      - No copy. Each port keeps its one credit, whether its copy was granted before the write or not. ``ECC_UNCORRECTABLE`` counts the even ports and at most the odd ones.
    * - ``drop``
@@ -385,63 +388,63 @@ The run times on the patched RTL are below, with the bench built without C++ opt
      - Figures
    * - ``workload``
      - 21,461
-     - 20.6
-     - 3.7
+     - 18.5
+     - 4.2
      - ``copies_per_kcycle`` 800
    * - ``latency``
      - 5,254
-     - 5.3
+     - 4.5
      - 1.2
      - ``first_copy_cycles`` 7
    * - ``order``
      - 18,366
      - 15.1
-     - 3.0
+     - 3.5
      -
    * - ``release``
      - 1,770
-     - 1.9
-     - 0.3
+     - 1.4
+     - 0.4
      -
    * - ``reset_core``
      - 7,144
-     - 6.8
-     - 1.6
+     - 6.0
+     - 1.3
      -
    * - ``reset_mac``
      - 7,341
-     - 7.2
-     - 1.4
+     - 7.8
+     - 1.3
      -
    * - ``ecc``
      - 2,005
-     - 1.7
+     - 1.6
      - 0.4
      -
    * - ``drop``
-     - 16,139
-     - 13.1
-     - 2.6
+     - 18,615
+     - 14.6
+     - 3.2
      -
    * - ``registers``
      - 2,011
-     - 1.7
-     - 0.4
+     - 1.6
+     - 0.5
      -
    * - ``backpressure``
      - 2,047
-     - 2.0
+     - 1.9
      - 0.5
      -
    * - ``protocol``
      - 1,881
-     - 1.7
-     - 0.3
+     - 1.6
+     - 0.4
      -
    * - Total
      -
-     - 77.1
-     - 15.5
+     - 74.5
+     - 17.0
      -
 
 Release 1.1 cases
@@ -471,6 +474,9 @@ The cases for the new checks are patches of the patched RTL in ``tests/cases/eco
    * - ``restore_kept_through_reset``
      - The restore stages are cleared by the core reset only and wait while the credit reset is asserted
      - Copy without credit after the MAC reset 4 cycles after acceptance, in ``reset_mac``
+   * - ``restore_passes_bypass``
+     - The flag that refuses the write bypass for a cycle after a return or a restore is never set
+     - N offered ahead of B, in ``drop``, only at the trials with N 5 cycles after A (B at 2 and at 3), where N's write comes at the edge after the restore. The return sweep of ``order`` also fails, because returns set the same flag.
 
 Not checked
 -----------

@@ -439,7 +439,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    endtask
  
    // Returns in flight at the shortest reset
-@@ -1739,6 +1758,495 @@
+@@ -1739,6 +1758,590 @@
      expect_value("uncorrectable copies after a masked descriptor", model.ecc_uncorrectable, 0);
    endtask
  
@@ -756,6 +756,95 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +    wait_quiet(2000);
 +  endtask
 +
++  // Uncorrectable descriptor A on the write bypass with the port's only credit, then B and N of
++  // its class, accepted older and newer cycles after A. A's restore lets B leave, and N must
++  // wait behind B for a return. At the newer offset whose write lands on the edge after the
++  // restore, only the bypass hold-off keeps N behind B.
++  task automatic restore_before_bypass(int older, int newer);
++    longint count_before;
++    longint drop_cycle;
++    logic [119:0] older_record;
++    logic [119:0] newer_record;
++    logic [119:0] word;
++    int older_slot;
++    int newer_slot;
++    int sent [PORT_COUNT];
++    bit older_left [PORT_COUNT];
++    bit overtaken [PORT_COUNT];
++    bit done;
++    string step;
++    step = $sformatf("at offsets %0d and %0d", older, newer);
++    expect_credit_all(DROP_CLASS, 1, {"before ", step});
++    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
++    wait_items(200);
++    wait_cycles(20);
++    for (int p = 0; p < PORT_COUNT; p++) begin
++      sent[p] = 0;
++      older_left[p] = 1'b0;
++      overtaken[p] = 1'b0;
++    end
++    older_slot = -1;
++    newer_slot = -1;
++    done = 1'b0;
++
++    count_before = accept_count;
++    send_data('1, DROP_CLASS);
++    send_data('1, DROP_CLASS, older - 1);
++    older_record = items[items.size() - 1].record;
++    send_data('1, DROP_CLASS, newer - older - 1);
++    newer_record = items[items.size() - 1].record;
++    fork
++      begin
++        wait_accept(count_before);
++        drop_cycle = last_accept_cycle;
++        for (int p = 0; p < PORT_COUNT; p++)
++          if (!model.owed[p][DROP_CLASS][$].idle)
++            model.error($sformatf("port %0d was not idle for the uncorrectable descriptor %s", p, step));
++        wait_accept(count_before + 1);
++        expect_accept_after("second descriptor", drop_cycle, older);
++        older_slot = model.owed[0][DROP_CLASS][$].slot;
++        wait_accept(count_before + 2);
++        expect_accept_after("third descriptor", drop_cycle, newer);
++        newer_slot = model.owed[0][DROP_CLASS][$].slot;
++
++        // Expect B on the restored credit and N waiting without one
++        wait_cycles(150);
++        for (int p = 0; p < PORT_COUNT; p++) begin
++          expect_value($sformatf("copies sent by port %0d %s", p, step), sent[p], 1);
++          expect_value($sformatf("class-%0d copies owed by port %0d %s", DROP_CLASS, p, step),
++                       model.owed[p][DROP_CLASS].size(), 1);
++        end
++        expect_credit_all(DROP_CLASS, 0, step);
++
++        // Send N with one return and keep one credit for the next step
++        pay_owed(DROP_CLASS, 1);
++        wait_quiet(2000);
++        for (int p = 0; p < PORT_COUNT; p++)
++          expect_value($sformatf("copies sent by port %0d after the return %s", p, step), sent[p], 2);
++        done = 1'b1;
++      end
++
++      // Watch the ports at the falling edge, so that a copy of N that overtakes B is reported
++      // when it is offered, ahead of the scoreboard's check at its transfer
++      while (!done) begin
++        @(negedge clk);
++        for (int p = 0; p < PORT_COUNT; p++) begin
++          word = egr_data[120 * p +: 120];
++          if (egr_valid[p] && word == newer_record && !older_left[p] && !overtaken[p]) begin
++            overtaken[p] = 1'b1;
++            model.error($sformatf("port %0d offered slot %0d ahead of older slot %0d of class %0d %s", p, newer_slot,
++                                  older_slot, DROP_CLASS, step));
++          end
++          if (egr_valid[p] && egr_ready[p]) begin
++            sent[p]++;
++            if (word == older_record)
++              older_left[p] = 1'b1;
++          end
++        end
++      end
++    join
++  endtask
++
 +  // Odd ports disabled a few cycles after an uncorrectable descriptor, then enabled again
 +  task automatic drop_with_disable(int gap);
 +    longint count_before;
@@ -849,6 +938,12 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
 +    for (int gap = 1; gap <= 12; gap++)
 +      drop_meets_grant(gap);
 +
++    $display("[%t] drop: one class-%0d credit, an uncorrectable descriptor on the write bypass, and two more of its class 2 to 4 and 4 to 8 cycles after it",
++             $realtime, DROP_CLASS);
++    for (int older = 2; older <= 4; older++)
++      for (int newer = older + 2; newer <= 8; newer++)
++        restore_before_bypass(older, newer);
++
 +    $display("[%t] drop: odd ports disabled 2 to 10 cycles after an uncorrectable descriptor", $realtime);
 +    for (int gap = 1; gap <= 9; gap++)
 +      drop_with_disable(gap);
@@ -935,7 +1030,7 @@ diff -ruN a/tb/mca_tb.sv b/tb/mca_tb.sv
    // Registers and configuration packets
    task automatic run_registers();
      int held;
-@@ -2001,6 +2509,7 @@
+@@ -2001,6 +2604,7 @@
        "reset_core": run_reset_core();
        "reset_mac": run_reset_mac();
        "ecc": run_ecc();
