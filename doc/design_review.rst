@@ -151,12 +151,12 @@ The restore at 63 cannot occur, since a counter with a restore pending is at mos
      - Port ``p`` has one class-2 credit. Uncorrectable A takes the bypass at edge 4 and is dropped at 7, and its restore reaches the counter at 8. B (class 2) was written at 6 without credit. N (class 2) is written at 9 and, with no credit return added at 8, takes the bypass ahead of B, so two copies of one class leave out of order.
      - serious
      - The restore passes through the port's return register, which also sets the flag that refuses the bypass for a cycle after a return, so N waits and B goes first. The interface and the plan now say that a restore holds off the bypass like a return.
-     - Pick model property ``bypass passes an older slot of its class``, seen to fail in ``mca_pick_no_block``; BENCH_E1
+     - Pick model property ``bypass passes an older slot of its class``, seen to fail in ``mca_pick_no_block``; ``drop`` (order after a restore, with the bypass sweep), bench case ``restore_passes_bypass``
    * - E2
      - A grant at G and a bypass at G+1, both uncorrectable, restore at G+3 and G+4, and a credit return waiting in the FIFO reaches its counter two edges late. The interface said one.
      - minor
      - The interface gives the bound of two edges in the credit return section and in the table of meeting requests.
-     - BENCH_E2
+     - ``drop`` (return sweep around the restore and the burst at the fastest return rate), bench case ``return_lost_at_restore``
    * - E3
      - Outside the change, and in release 1.0 too. Two copies wait in port ``p``'s output queue with ``egr_ready`` low across a MAC reset alone. The MAC states its whole free space S again, the two queued copies leave uncharged, and the MAC receives S+2 copies into S places.
      - serious

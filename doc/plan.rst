@@ -92,7 +92,7 @@ Each slice registers the credit returns again at its boundary, one ``mac_clk`` c
 
 A port disable, seen in the slice's input register, clears all the port's pending bits, drops its held pick and blocks its grants and bypasses. Copies already granted are delivered.
 
-From release 1.1 the corrector drops a copy whose codeword is uncorrectable and gives its credit back. The class that each access charged (the held pick's class for a grant, the write's class for a bypass) travels with the access through the launch, read data and corrector stages, with a live bit at each stage that either credit reset clears. At the corrector register a dropped copy raises no push into the output queues and instead releases the queue entries that its grant or bypass reserved. One cycle later the restore takes each dropped port's credit FIFO return register ahead of any FIFO entry, which waits a cycle, and the class counter adds a count of one as it does for a return. The return register also drives the flag that refuses the write bypass for a cycle after a return, so a restore holds off a new descriptor exactly as a return does. The restore adds 13 flops to the read path and no state to the counters or the search. Putting the restore through the return register, rather than into the counters as a third input, keeps the change out of the 192 counter flops' logic, which the ECO would otherwise have had to copy in full.
+From release 1.1 the corrector drops a copy whose codeword is uncorrectable and gives its credit back. At each access the launch stage notes every port's pick class, since the search may load a new pick at the grant, and the read data stage takes the class that the access charged: the write's class for a bypass, whose codeword is still held in that cycle, else the granted port's. A live bit from the read data stage on is cleared by either credit reset. At the corrector register a dropped copy raises no push into the output queues and instead releases the queue entries that its grant or bypass reserved. One cycle later the restore takes each dropped port's credit FIFO return register ahead of any FIFO entry, which waits a cycle, and the class counter adds a count of one as it does for a return. The return register also drives the flag that refuses the write bypass for a cycle after a return, so a restore holds off a new descriptor exactly as a return does. The restore adds 21 flops to the read path and no state to the counters or the search. Its logic starts from registers, and no new term reaches the grant's cone, because the ECO adds every new gate's load to the nets that it reads. Putting the restore through the return register, rather than into the counters as a third input, keeps the change out of the 192 counter flops' logic.
 
 Pipeline
 ~~~~~~~~

@@ -138,59 +138,58 @@ diff -ruN a/rtl/mca_read_path.sv b/rtl/mca_read_path.sv
  );
  
    // Note a read granted or a write bypassed at this edge
-@@ -34,6 +40,30 @@
+@@ -34,6 +40,14 @@
      end
    end
  
-+  // Note the class that the access charged. A credit reset cancels its restore, because
-+  // the counters are restated after either reset.
-+  logic [2:0] access_class;
-+  logic [2:0] launch_class;
-+  logic       launch_live;
-+
-+  always_comb begin
-+    access_class = write_class;
-+    for (int p = 0; p < PORTS_PER_SLICE; p++)
-+      if (grant[p])
-+        access_class = pick_class[p];
-+  end
++  // Note every port's pick class at the access, since the search may load a new pick at
++  // the grant
++  logic [PORTS_PER_SLICE-1:0][2:0] launch_class;
 +
 +  always_ff @(posedge clk) begin
-+    launch_class <= access_class;
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (credit_reset)
-+      launch_live <= 1'b0;
-+    else
-+      launch_live <= (|grant) | (|bypass);
++    launch_class <= pick_class;
 +  end
 +
    // Load the read data from the store or from the write
    logic                       read_clock;
    logic                       read_valid;
-@@ -65,6 +95,20 @@
+@@ -65,6 +79,35 @@
      end
    end
  
++  // Take the class that the access charged: the write's for a bypass, which still holds
++  // its codeword in this cycle, else the granted port's pick class
++  logic [2:0] access_class;
 +  logic [2:0] read_class;
 +  logic       read_live;
 +
-+  always_ff @(posedge clk) begin
-+    read_class <= launch_class;
++  always_comb begin
++    access_class = '0;
++    for (int p = 0; p < PORTS_PER_SLICE; p++)
++      if (launch_mask[p])
++        access_class = access_class | launch_class[p];
++    if (launch_bypass)
++      access_class = write_class;
 +  end
 +
++  always_ff @(posedge clk) begin
++    read_class <= access_class;
++  end
++
++  // Cancel the restore of an access that meets a credit reset, because the counters are
++  // restated after either reset. A credit reset lasts several cycles, so an access in its
++  // first cycle, whose charge the reset clears, still meets it here.
 +  always_ff @(posedge clk) begin
 +    if (credit_reset)
 +      read_live <= 1'b0;
 +    else
-+      read_live <= launch_live;
++      read_live <= launch_valid;
 +  end
 +
    // Check and correct the codeword
    logic [RECORD_BITS-1:0] decoded_record;
    logic                   decoded_corrected;
-@@ -92,17 +136,40 @@
+@@ -92,17 +135,40 @@
      correct_record <= decoded_record;
    end
  

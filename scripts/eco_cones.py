@@ -234,12 +234,22 @@ def read_functions(liberty_files):
     return functions
 
 
-BITS = 2048
+BITS = 4096
 MASK = (1 << BITS) - 1
 
 
 def random_value(key):
-    return int.from_bytes(hashlib.shake_256(key.encode()).digest(BITS // 8), "little")
+    """Half the patterns with each leaf at 1 by even odds, a quarter mostly 0
+    and a quarter mostly 1, so that a difference behind a wide decode (an
+    address of 0, say) still shows"""
+    stream = hashlib.shake_256(key.encode()).digest(BITS // 8 * 4)
+    words = [int.from_bytes(stream[index * BITS // 8:(index + 1) * BITS // 8], "little") for index in range(4)]
+    half = (1 << (BITS // 2)) - 1
+    quarter = (1 << (BITS // 4)) - 1
+    even = words[0] & half
+    low = (words[1] & words[2] & words[3]) & quarter
+    high = (words[1] | words[2] | words[3]) & quarter
+    return even | (low << (BITS // 2)) | (high << (3 * BITS // 4))
 
 
 class Simulator:
@@ -338,6 +348,140 @@ def roots(netlist, keys):
     return result
 
 
+class Support:
+    """The leaves (registers, macros and ports) that a net's cone reads, by key,
+    with the net that each leaf drives"""
+
+    def __init__(self, netlist, keys):
+        self.netlist = netlist
+        self.keys = keys
+
+    def leaves(self, net):
+        result = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen or current.startswith("const"):
+                continue
+            seen.add(current)
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                continue
+            cell, pin = driver
+            if cell == "port":
+                result.add((f"port:{current}", current))
+                continue
+            master, bits = self.netlist.connections[cell]
+            if SEQUENTIAL.match(master):
+                result.add((f"{self.keys.get(cell, register_key(cell))}:{pin}", current))
+                continue
+            for input_pin, input_net in bits.items():
+                if self.netlist.direction(master, input_pin) != "OUTPUT":
+                    stack.append(input_net)
+        return frozenset(result)
+
+
+def truth_table(output, inputs):
+    """The output as a function of the inputs over every simulated pattern, or
+    None where two patterns with equal inputs give different outputs"""
+    table = {}
+    for bit in range(BITS):
+        index = 0
+        for position, value in enumerate(inputs):
+            index |= ((value >> bit) & 1) << position
+        out = (output >> bit) & 1
+        if table.setdefault(index, out) != out:
+            return None
+    return table
+
+
+def map_functions(decomposed, arguments, routed, routed_registers, mapping, directions):
+    """Map the decomposed functions to cells with Yosys and ABC"""
+    # Map each register group apart, so that no gate is shared between
+    # registers that lie apart, such as the same register of two ports
+    groups = defaultdict(dict)
+    for key, entry in decomposed.items():
+        groups[re.sub(r"\\\[\d+\\\]$", "", key[0])][key] = entry
+    cells = {}
+    new_nets = set()
+    for number, group in enumerate(sorted(groups)):
+        group_cells, group_nets = map_group(groups[group], f"{number}_", arguments, routed, routed_registers,
+                                            mapping, directions)
+        cells.update(group_cells)
+        new_nets |= group_nets
+    return cells, new_nets
+
+
+def map_group(decomposed, prefix, arguments, routed, routed_registers, mapping, directions):
+    """Map one group of decomposed functions"""
+    import os
+    import subprocess
+    import tempfile
+
+    work = tempfile.mkdtemp(prefix="eco_cones_")
+    nets = {}
+    lines = []
+    outputs = []
+    for key, (inputs, table) in sorted(decomposed.items()):
+        register = key[0]
+        names = []
+        for kind, name, _ in inputs:
+            if kind == "old_next":
+                net = routed.connections[routed_registers[name]][1]["D"]
+            elif kind == "register":
+                net = routed.connections[routed_registers[name]][1]["QN"]
+            else:
+                net = mapping[name][1]
+            port = nets.setdefault(net, f"in{len(nets)}")
+            names.append(port)
+        output = f"out{len(outputs)}"
+        outputs.append((output, arguments.prefix + "next_" + register))
+        terms = []
+        for index, value in sorted(table.items()):
+            if value:
+                literals = [name if (index >> position) & 1 else f"~{name}" for position, name in enumerate(names)]
+                terms.append("(" + " & ".join(literals) + ")")
+        lines.append(f"  assign {output} = " + (" | ".join(terms) if terms else "1'b0") + ";")
+    with open(f"{work}/patch.v", "w") as out:
+        ports = [port for port in nets.values()] + [output for output, _ in outputs]
+        out.write(f"module eco_patch({', '.join(ports)});\n")
+        for port in nets.values():
+            out.write(f"  input {port};\n")
+        for output, _ in outputs:
+            out.write(f"  output {output};\n")
+        out.write("\n".join(lines) + "\nendmodule\n")
+    liberty = " ".join(f"-liberty {path}" for path in arguments.map_liberty)
+    script = (f"read_verilog {work}/patch.v; synth -flatten -top eco_patch; "
+              f"abc {liberty} -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -D 1250; "
+              f"opt_clean -purge; hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L; "
+              f"write_verilog -noattr {work}/mapped.v")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                            env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0:
+        raise SystemExit(f"eco_cones: Yosys could not map the decomposed functions: {result.stderr[-400:]}")
+    mapped = Netlist(f"{work}/mapped.v", directions)
+    port_nets = {port: net for net, port in nets.items()}
+    port_nets.update({output: net for output, net in outputs})
+    cells = {}
+    new_nets = {net for _, net in outputs}
+    for cell, (master, bits) in sorted(mapped.connections.items()):
+        pins = {}
+        for pin, net in bits.items():
+            if net in port_nets:
+                pins[pin] = port_nets[net]
+            else:
+                pins[pin] = arguments.prefix + "function_" + prefix + net
+                new_nets.add(pins[pin])
+        cells[arguments.prefix + "function_" + prefix + cell.strip("_").replace("$", "_")] = (master, pins)
+    for output, net in outputs:
+        if mapped.driver.get(output) is None:
+            raise SystemExit(f"eco_cones: no cell drives {output} of the decomposed functions")
+        if mapped.driver[output][0] == "port":
+            raise SystemExit(f"eco_cones: {output} of the decomposed functions is a wire from an input")
+    return cells, new_nets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old-synth", required=True)
@@ -347,6 +491,12 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco11_")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
+    parser.add_argument("--decompose-inputs", type=int, default=6,
+                        help="most leaves that only the patch reads in a register's decomposed next state")
+    parser.add_argument("--map-liberty", nargs="+", default=[],
+                        help="Liberty files for mapping the decomposed functions")
+    parser.add_argument("--exact-roots", default="",
+                        help="pattern of registers whose change random patterns cannot reach, copied gate for gate")
     parser.add_argument("--leaf-cells", default="",
                         help="pattern of further cells, such as hardened blocks, whose outputs are cone leaves")
     parser.add_argument("--tcl", required=True)
@@ -380,6 +530,19 @@ def main():
             changed.append((key, net, "new"))
         elif new_hash.net(net) != old_hash.net(old_roots[key]):
             changed.append((key, net, "changed"))
+    # Registers named on the command line are taken as changed whatever the
+    # simulation gave, and their cones are copied gate for gate
+    exact = set()
+    if arguments.exact_roots:
+        pattern = re.compile(arguments.exact_roots)
+        for key, net in sorted(new_roots.items()):
+            if key[0] != "port" and key[1] == "D" and pattern.search(key[0].replace("\\", "")):
+                exact.add(key)
+                if all(entry[0] != key for entry in changed):
+                    changed.append((key, net, "changed"))
+        if not exact:
+            raise SystemExit(f"eco_cones: --exact-roots {arguments.exact_roots} matches no register")
+        log(f"{len(exact)} registers taken as changed by name")
     removed_roots = sorted(key for key in old_roots if key not in new_roots)
     log(f"{len(changed)} roots with a new or changed cone, {len(removed_roots)} roots gone")
     if removed_roots:
@@ -410,7 +573,7 @@ def main():
     mapping = {}
     copied = {}
 
-    def map_net(net):
+    def map_net(net, reuse=True):
         stack = [net]
         while stack:
             current = stack[-1]
@@ -441,13 +604,13 @@ def main():
                 stack.pop()
                 continue
             value = new_hash.net(current)
-            if value in available:
+            if reuse and value in available:
                 mapping[current] = ("old", available[value])
                 stack.pop()
                 continue
 
             # Take the complement of a release net through one new inverter
-            if MASK ^ value in available:
+            if reuse and MASK ^ value in available:
                 inverter = arguments.prefix + "inv_" + current
                 copied[inverter] = (arguments.inverter, {"A": ("old", available[MASK ^ value]),
                                                          "Y": current})
@@ -464,11 +627,74 @@ def main():
             mapping[current] = ("new", arguments.prefix + "net_" + current)
             stack.pop()
 
+    # Write a changed register's new next state as a small function of its
+    # group's old next states and outputs and of the leaves that only the
+    # patch reads, where random simulation shows that it is one. The release's
+    # cone then stays as it is, and the new logic sits in front of the
+    # register's D pin alone.
+    old_support = Support(old, old_keys)
+    new_support = Support(new, new_keys)
+    decomposed = {}
+    for key, net, kind in changed:
+        if kind != "changed" or key[0] == "port" or key in exact:
+            continue
+        group = re.sub(r"\\\[\d+\\\]$", "", key[0])
+        members = sorted(other for other in changed if other[2] == "changed" and other[0][1] == key[1]
+                         and re.sub(r"\\\[\d+\\\]$", "", other[0][0]) == group)
+        old_leaves = {leaf_key for leaf_key, _ in old_support.leaves(old_roots[key])}
+        extra = {(leaf_key, leaf_net) for leaf_key, leaf_net in new_support.leaves(net) if leaf_key not in old_leaves}
+        if len(extra) > arguments.decompose_inputs:
+            continue
+        inputs = []
+        for other_key, _, _ in members:
+            inputs.append(("old_next", other_key[0], old_hash.net(old_roots[other_key])))
+            cell = routed_registers[other_key[0]]
+            inputs.append(("register", other_key[0], old_hash.leaf(cell, "QN")))
+        for leaf_key, leaf_net in sorted(extra):
+            inputs.append(("leaf", leaf_net, new_hash.net(leaf_net)))
+        for leaf_key, leaf_net in sorted(new_support.leaves(net)):
+            if "reset" in leaf_key and all(entry[1] != leaf_net for entry in inputs):
+                inputs.append(("leaf", leaf_net, new_hash.net(leaf_net)))
+        if len(inputs) > arguments.decompose_inputs + 4:
+            continue
+        output = new_hash.net(net)
+        if truth_table(output, [value for _, _, value in inputs]) is None:
+            continue
+
+        # Keep only the inputs that the function needs
+        for position in reversed(range(len(inputs))):
+            trial = inputs[:position] + inputs[position + 1:]
+            if truth_table(output, [value for _, _, value in trial]) is not None:
+                inputs = trial
+        table = truth_table(output, [value for _, _, value in inputs])
+
+        # A pattern that no simulation gave takes the value of the nearest one
+        # that did. Such patterns are mostly ones that no input can give, such
+        # as an old next state of 1 in reset, and the equivalence check of the
+        # sign-off proves the result.
+        unseen = [index for index in range(2 ** len(inputs)) if index not in table]
+        for index in unseen:
+            nearest = min(table, key=lambda seen: (bin(seen ^ index).count("1"), seen))
+            table[index] = table[nearest]
+        if unseen:
+            log(f"decompose {key[0]}: {len(unseen)} of {2 ** len(inputs)} patterns not simulated")
+        decomposed[key] = (inputs, table)
+        log(f"decompose {key[0]}: {len(inputs)} inputs, {sum(table.values())} of {len(table)} patterns high, "
+            f"inputs {[(kind, name) for kind, name, _ in inputs]}")
+    log(f"{len(decomposed)} changed registers written as functions of their old next state")
+
     cone_sizes = {}
     for key, net, kind in changed:
+        if key in decomposed:
+            cone_sizes[key] = 0
+            continue
         before = len(copied)
-        map_net(net)
+        map_net(net, reuse=key not in exact)
         cone_sizes[key] = len(copied) - before
+    for key, (inputs, table) in decomposed.items():
+        for kind, name, _ in inputs:
+            if kind == "leaf":
+                map_net(name)
     for cell, (master, bits) in new_sequential.items():
         for pin, net in bits.items():
             if new.direction(master, pin) != "OUTPUT" and pin != "CLK" and not net.startswith("const"):
@@ -493,14 +719,37 @@ def main():
             raise SystemExit(f"eco_cones: output port {net} changed, which this flow does not handle")
         routed_cell = routed_registers[register]
         routed_net = routed.connections[routed_cell][1].get(pin)
-        target = mapping[net][1]
+        if key in decomposed:
+            target = arguments.prefix + "next_" + register
+        else:
+            target = mapping[net][1]
         if routed_net == target:
             continue
         rewires.append((routed_cell, pin, routed_net, target))
 
+    # Map the decomposed functions to cells, with the release's old next
+    # states, the registers' outputs and the new leaves as inputs
+    function_cells = {}
+    function_nets = set()
+    if decomposed:
+        function_cells, function_nets = map_functions(decomposed, arguments, routed, routed_registers, mapping,
+                                                      directions)
+
+    # Count the new cells' inputs on the release's nets as loads, so that a
+    # net that feeds new logic is never swept
     loads = {net: list(entries) for net, entries in routed.loads.items()}
     for cell, pin, old_net, target in rewires:
         loads[old_net] = [entry for entry in loads.get(old_net, []) if entry != (cell, pin)]
+    for cell, (master, bits) in copied.items():
+        for pin, net in bits.items():
+            if isinstance(net, tuple):
+                loads.setdefault(net[1], []).append((cell, pin))
+            elif new.direction(master, pin) != "OUTPUT" and mapping.get(net, ("", ""))[0] == "old":
+                loads.setdefault(mapping[net][1], []).append((cell, pin))
+    for cell, (master, pins) in function_cells.items():
+        for pin, net in pins.items():
+            if routed.direction(master, pin) != "OUTPUT" and net in routed.driver:
+                loads.setdefault(net, []).append((cell, pin))
     dead = set()
     queue = sorted({old_net for _, _, old_net, _ in rewires})
     while queue:
@@ -530,7 +779,7 @@ def main():
         out.write(f"#   release synthesis {arguments.old_synth}\n")
         out.write(f"#   patched synthesis {arguments.new_synth}\n")
         out.write(f"#   routed netlist {arguments.routed}\n")
-        new_nets = sorted({target for kind, target in mapping.values() if kind == "new"})
+        new_nets = sorted({target for kind, target in mapping.values() if kind == "new"} | function_nets)
         out.write("set eco_new_nets {\n")
         for net in new_nets:
             out.write(f"  {{{net}}}\n")
@@ -548,6 +797,10 @@ def main():
                 pins.append(f"{{{pin}}} {{{mapping[net][1]}}}")
             name = cell if cell.startswith(arguments.prefix) else arguments.prefix + cell
             out.write(f"  {{{name}}} {master} {{{' '.join(pins)}}}\n")
+        for cell in sorted(function_cells):
+            master, pins = function_cells[cell]
+            text = " ".join(f"{{{pin}}} {{{net}}}" for pin, net in sorted(pins.items()))
+            out.write(f"  {{{cell}}} {master} {{{text}}}\n")
         out.write("}\n")
         out.write("set eco_new_flops {\n")
         for cell in sorted(new_sequential):
@@ -574,6 +827,8 @@ def main():
         out.write(f"roots {len(changed)}\n")
         for key, net, kind in changed:
             out.write(f"root {kind} {key[0]} {key[1]} cells {cone_sizes[key]}\n")
+        out.write(f"decomposed_registers {len(decomposed)}\n")
+        out.write(f"function_cells {len(function_cells)}\n")
         out.write(f"copied_cells {len(copied)}\n")
         out.write(f"new_flops {len(new_sequential)}\n")
         out.write(f"rewired_pins {len(rewires)}\n")
@@ -584,7 +839,8 @@ def main():
             by_master[master] += 1
         for master in sorted(by_master):
             out.write(f"copied {master} {by_master[master]}\n")
-    log(f"{len(changed)} roots, {len(copied)} cells copied, {len(new_sequential)} new flops, "
+    log(f"{len(changed)} roots, {len(decomposed)} decomposed into {len(function_cells)} cells, "
+        f"{len(copied)} cells copied, {len(new_sequential)} new flops, "
         f"{len(rewires)} pins rewired, {len(dead)} cells swept, {len(reused_nets)} routed nets reused")
 
 

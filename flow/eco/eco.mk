@@ -54,6 +54,7 @@ ECO_SLICE_OPENROAD := KIT_DIR=$(KIT) STAGE_DIR=$(ECO_SLICE) SDC_FILE=$(SLICE_SDC
   $(OPENROAD) -threads $(SLICE_THREADS) -no_init -no_splash -exit
 ECO_LEFS := $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 ECO_LIBERTY = $(foreach flavour,L R SL,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_*))
+ECO_MAP_LIBERTY = $(foreach flavour,L R,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_*))
 
 $(STAMPS)/eco.mca_slice.plan.hash: $(ECO_SLICE)/synth.v $(SLICE)/final.odb FORCE
 	@$(STAMP) $@ $(SLICE)/synth.v $(ECO_SLICE)/synth.v $(SLICE)/final.v scripts/eco_cones.py
@@ -62,7 +63,7 @@ $(ECO_SLICE)/plan.tcl: $(STAMPS)/eco.mca_slice.plan.hash
 	@mkdir -p $(ECO_SLICE)/reports
 	$(PYTHON_EXE) scripts/eco_cones.py --old-synth $(SLICE)/synth.v --new-synth $(ECO_SLICE)/synth.v \
 	  --routed $(SLICE)/final.v --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) \
-	  --tcl $@.partial --summary $(ECO_SLICE)/reports/cones.txt
+	  --map-liberty $(ECO_MAP_LIBERTY) --tcl $@.partial --summary $(ECO_SLICE)/reports/cones.txt
 	mv $@.partial $@
 
 ECO_SLICE_COMMON := flow/eco/patch.tcl flow/common/stage.tcl flow/mca_slice/settings.tcl \
@@ -164,6 +165,11 @@ ECO_TOP_OPENROAD := KIT_DIR=$(KIT) STAGE_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) THRE
 ECO_TOP_COMMON := flow/eco/patch.tcl flow/common/stage.tcl flow/mca_top/settings.tcl flow/mca_top/stages.tcl \
   $(TOP_SDC_FILES) $(ECO_SLICE_VIEWS)/mca_slice.lef
 
+# The ID register's bit 4 reaches the read response register only behind the
+# configuration packet's all-zero bitmap, read operation and address 0, which
+# random patterns do not reach, so the top names that register
+ECO_TOP_EXACT_ROOTS := 'u_free_return.response_payload\[4\]$$'
+
 $(STAMPS)/eco.mca_top.plan.hash: $(ECO_TOP)/synth.v $(TOP)/final.odb FORCE
 	@$(STAMP) $@ $(TOP)/synth.v $(ECO_TOP)/synth.v $(TOP)/final.v scripts/eco_cones.py
 
@@ -171,7 +177,8 @@ $(ECO_TOP)/plan.tcl: $(STAMPS)/eco.mca_top.plan.hash
 	@mkdir -p $(ECO_TOP)/reports
 	$(PYTHON_EXE) scripts/eco_cones.py --old-synth $(TOP)/synth.v --new-synth $(ECO_TOP)/synth.v \
 	  --routed $(TOP)/final.v --lef $(ECO_LEFS) $(TOP_SLICE_LEF) --liberty $(ECO_LIBERTY) --leaf-cells mca_slice \
-	  --tcl $@.partial --summary $(ECO_TOP)/reports/cones.txt
+	  --exact-roots $(ECO_TOP_EXACT_ROOTS) \
+	  --map-liberty $(ECO_MAP_LIBERTY) --tcl $@.partial --summary $(ECO_TOP)/reports/cones.txt
 	mv $@.partial $@
 
 $(STAMPS)/eco.mca_top.eco_patch.hash: $(ECO_TOP)/plan.tcl $(ECO_SLICE_VIEWS)/mca_slice.lef FORCE

@@ -220,7 +220,7 @@ proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_ena
 # cells locked. New flops then take the clock of the nearest flop on the
 # ungated clock and join the scan chain ahead of the nearest flop of that
 # clock.
-proc place_new_cells {block original} {
+proc place_new_cells {block original leaf_sinks} {
   global eco_flops
   set new {}
   foreach inst [$block getInsts] {
@@ -249,10 +249,15 @@ proc place_new_cells {block original} {
           }
           set name [$neighbour getName]
           if {[dict exists $original $name] || [dict exists $placed $name]} {
+            # Pull a cell that drives a register's D pin next to the register
+            set weight 1
+            if {[$iterm isOutputSignal] && [[$other getMTerm] getName] eq "D"} {
+              set weight 8
+            }
             lassign [inst_centre $neighbour] x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
+            incr sum_x [expr {$weight * $x}]
+            incr sum_y [expr {$weight * $y}]
+            incr count $weight
           }
         }
       }
@@ -287,9 +292,26 @@ proc place_new_cells {block original} {
   foreach flop $eco_flops {
     lassign [inst_centre $flop] x y
     set clock_neighbour [nearest_inst $ungated $x $y]
-    [$flop findITerm CLK] connect [[$clock_neighbour findITerm CLK] getNet]
+    set clock_net [[$clock_neighbour findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $clock_net
+
+    # Leave a leaf no more sinks than the tree builder's cluster size
+    if {[llength [$clock_net getITerms]] > $leaf_sinks} {
+      set others {}
+      foreach inst $ungated {
+        if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+          lappend others $inst
+        }
+      }
+      set ungated $others
+    }
     set chain_neighbour [nearest_inst $chained $x $y]
     set chained [lsearch -all -inline -not -exact $chained $chain_neighbour]
+
+    # Take scan enable from the branch that serves the neighbour, since the
+    # enable's own net is the root of its buffer tree
+    [$flop findITerm SE] disconnect
+    [$flop findITerm SE] connect [[$chain_neighbour findITerm SE] getNet]
     set si_net [[$chain_neighbour findITerm SI] getNet]
     set qn_net [[$flop findITerm QN] getNet]
     [$chain_neighbour findITerm SI] disconnect

@@ -39,7 +39,7 @@ set touched [apply_patch $block $eco_new_nets $eco_new_cells $eco_new_flops $eco
   [buffered_input_net $block scan_en] clk]
 
 # Place the new cells beside their cones, with the release's cells locked
-place_new_cells $block $original
+place_new_cells $block $original [expr {$clock_cluster_size + 1}]
 check_placement -verbose
 
 # Keep the release's cells as they are in the repair rounds that follow

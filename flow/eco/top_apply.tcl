@@ -34,7 +34,7 @@ global_route -start_incremental
 source $::env(ECO_PLAN)
 set touched [apply_patch $block $eco_new_nets $eco_new_cells $eco_new_flops $eco_rewires $eco_dead_cells \
   [buffered_input_net $block scan_en] clk]
-place_new_cells $block $original
+place_new_cells $block $original [expr {$clock_cluster_size + 1}]
 check_placement -verbose
 
 # Reroute every net whose pins changed
