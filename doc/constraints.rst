@@ -232,6 +232,8 @@ The offset is the larger gap of 36.2 ps rounded up. The top's scan inputs are ti
 
 The full 36.2 ps of ``make-signoff-1`` could not be absorbed. With 40 ps in the top's flow on every input, the descriptor inputs took three ``HB4xp67`` (485 ps at SS) and missed setup by 129.7 ps after the tree (run top-exp-1). With 40 ps in the slice's hold ECO, the slice put two ``HB4xp67`` (308 ps at SS) on ``egr_ready[0]`` and missed setup by 79.8 ps there (run slice-route-4, before the ECO was run again without it). The rest of the gap is clock skew: the flat reference lies ahead of the mean arrival at the registers of the slices with the longest trunks.
 
+Scan hops between gated branches are the block's thinnest hold. A scan hop runs from a flop's ``QN`` straight to the next flop's ``SI``, with no logic between, so its data path at FF is a clock-to-output delay and a few microns of wire, about 30 to 40 ps. In ``func`` the hop is still timed for hold, because the case analysis on ``scan_en`` leaves the ``SI`` check of the scan flop in place. Where the chain, which is ordered by place and not by clock branch, steps from a register on one clock gate's branch to a register on another's, the capture clock can arrive tens of ps after the launch clock, and the hold check must cover that skew, the 10 ps of uncertainty and the hold time. Hold repair fills the gap with ``HB`` buffers only up to its margin, so such a hop ends close to that margin. In ``release-2`` and its rebuild from a clean checkout of ``600d002``, the top's worst hold at FF, +8.5 ps in sign-off and flat, is the hop from ``u_release.g_segment[2].done_segment[29]`` (``QN``) to ``u_column_0.bc_code[0]`` (``SI``), whose capture clock arrives 44 ps after the launch clock behind another clock gate. A functional path has at least one gate and usually more, and its registers mostly share a branch, so none comes this close.
+
 Resets and exceptions
 ---------------------
 

@@ -78,7 +78,7 @@ $(ECO_SLICE)/eco_patch.odb: $(STAMPS)/eco.mca_slice.eco_patch.hash
 	  $(ECO_SLICE_OPENROAD) flow/eco/slice_apply.tcl 2>&1 | tee $(ECO_SLICE)/logs/eco_patch.log
 
 $(STAMPS)/eco.mca_slice.eco_repair.hash: $(ECO_SLICE)/eco_patch.odb FORCE
-	@$(STAMP) $@ $(ECO_SLICE)/eco_patch.odb flow/eco/slice_repair.tcl flow/mca_slice/eco.tcl $(ECO_SLICE_COMMON)
+	@$(STAMP) $@ $(ECO_SLICE)/eco_patch.odb flow/eco/slice_repair.tcl $(ECO_SLICE_COMMON)
 
 $(ECO_SLICE)/eco_repair.odb: $(STAMPS)/eco.mca_slice.eco_repair.hash
 	$(ECO_SLICE_OPENROAD) flow/eco/slice_repair.tcl 2>&1 | tee $(ECO_SLICE)/logs/eco_repair.log

@@ -220,7 +220,7 @@ proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_ena
 # cells locked. New flops then take the clock of the nearest flop on the
 # ungated clock and join the scan chain ahead of the nearest flop of that
 # clock.
-proc place_new_cells {block original leaf_sinks} {
+proc place_new_cells {block original leaf_sinks {late_nets {}}} {
   global eco_flops
   set new {}
   foreach inst [$block getInsts] {
@@ -249,9 +249,13 @@ proc place_new_cells {block original leaf_sinks} {
           }
           set name [$neighbour getName]
           if {[dict exists $original $name] || [dict exists $placed $name]} {
-            # Pull a cell that drives a register's D pin next to the register
+            # Pull a cell that drives a register's D pin next to the register,
+            # and one that reads a register's old next state, which arrives
+            # late, next to that state's driver
             set weight 1
             if {[$iterm isOutputSignal] && [[$other getMTerm] getName] eq "D"} {
+              set weight 8
+            } elseif {[$net getName] in $late_nets && [$other isOutputSignal]} {
               set weight 8
             }
             lassign [inst_centre $neighbour] x y
@@ -317,38 +321,14 @@ proc place_new_cells {block original leaf_sinks} {
     [$chain_neighbour findITerm SI] disconnect
     [$flop findITerm SI] connect $si_net
     [$chain_neighbour findITerm SI] connect $qn_net
-    puts "eco: [$flop getName] on the clock net [[[$flop findITerm CLK] getNet] getName], scan ahead of [$chain_neighbour getName]"
+    puts "eco: [$flop getName] on the clock net [$clock_net getName] ([llength [$clock_net getITerms]] pins),\
+      scan ahead of [$chain_neighbour getName]"
     global eco_scan_touched
     lappend eco_scan_touched [$si_net getName] [$qn_net getName]
   }
 
-  # Legalize the new cells around the locked release. At the top, a new cell
-  # that stands in a fence joins its group first.
-  foreach inst [$block getInsts] {
-    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  if {[info procs adopt_into_fences] ne ""} {
-    adopt_into_fences
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"
-        && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $original $name] && [lindex [dict get $original $name] 1] ne [$inst getLocation]} {
-      incr moved
-    }
-  }
-  if {$moved > 0} {
-    error "eco: legalization moved $moved cells of the release"
-  }
+  # Legalize the new cells around the locked release
+  legalize_new_cells $block $original
   puts "eco: [llength $new] new cells placed, no cell of the release moved"
 }
 
@@ -421,4 +401,161 @@ proc restore_fill {block fill_list fill_cells} {
   puts "eco: $restored fillers of the release put back, [llength $dropped] covered by new cells"
   filler_placement $fill_cells
   return $dropped
+}
+
+# Keep the release's nets near the loads that they had: a release net that
+# feeds four new cells or more drives them through one new buffer. A new net
+# with many loads or a wide spread drives each group of its loads, by 20 um
+# squares, through a buffer of its own. Few buffers are used, because the
+# router reroutes a clock trunk that a new cell crowds (the mac_clk trunk of
+# the slice doubled its capacitance in run eco-slice-4). Returns the buffers.
+proc buffer_new_loads {block original buffer_name rewired} {
+  set db [ord::get_db]
+  set buffer_master [$db findMaster $buffer_name]
+  set square [ord::microns_to_dbu 20.0]
+  set buffers {}
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set new_loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+        set clock 1
+      }
+      lappend loads $iterm
+      if {![dict exists $original [[$iterm getInst] getName]]} {
+        lappend new_loads $iterm
+      }
+    }
+    if {$clock || $driver eq "" || [llength $new_loads] == 0} {
+      continue
+    }
+    set driver_is_new [expr {![dict exists $original [[$driver getInst] getName]]}]
+
+    # Isolate the new loads of a release net behind one buffer, except on a
+    # register's old next state, which the register's D pin gave up and which
+    # the new gates beside the register take instead
+    if {!$driver_is_new && [$net getName] ni $rewired && [llength $new_loads] >= 4} {
+      set inst [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
+      lappend buffers $inst
+      set net [[$inst findITerm Y] getNet]
+      set loads $new_loads
+    }
+
+    # Split a wide or heavy new net into groups of nearby loads
+    if {!$driver_is_new} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= 6 && $span <= 2 * $square} {
+      continue
+    }
+    set groups {}
+    foreach iterm $loads x $xs y $ys {
+      dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $iterm
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    dict for {cell members} $groups {
+      if {[llength $members] < 2} {
+        continue
+      }
+      lappend buffers [buffer_loads $block $net $members $buffer_master "eco11_fanout_[incr count]"]
+    }
+  }
+  puts "eco: [llength $buffers] buffers put in front of new loads"
+  return $buffers
+}
+
+# Put a buffer, at the centre of the loads, between a net and some of its loads
+proc buffer_loads {block net loads master name} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [inst_centre [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $inst
+}
+
+# Legalize the new cells with the release's cells locked
+proc legalize_new_cells {block original} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $original $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  if {[info procs adopt_into_fences] ne ""} {
+    adopt_into_fences
+  }
+
+  # Keep new cells 2 um clear of the clock trunk's buffers, where the trunk
+  # comes down to M1. A new cell beside them made the router reroute the
+  # mac_clk trunk at twice its capacitance (runs eco-slice-4 and eco-slice-5).
+  set halo [ord::microns_to_dbu 2.0]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ![string match clknet* [$output getName]] || [string match clknet_leaf* [$output getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $original $name]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[lindex [dict get $original $name] 0] eq [[$inst getMaster] getName]
+        && [lindex [dict get $original $name] 1] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "eco: legalization moved $moved cells that it had to keep"
+  }
 }

@@ -39,7 +39,13 @@ set touched [apply_patch $block $eco_new_nets $eco_new_cells $eco_new_flops $eco
   [buffered_input_net $block scan_en] clk]
 
 # Place the new cells beside their cones, with the release's cells locked
-place_new_cells $block $original [expr {$clock_cluster_size + 1}]
+set late_nets [lmap {cell pin old new} $eco_rewires {set old}]
+place_new_cells $block $original [expr {$clock_cluster_size + 1}] $late_nets
+
+# Keep the release's nets at their loads and split the new wide nets, then
+# legalize the buffers
+buffer_new_loads $block $original BUFx4_ASAP7_75t_R $late_nets
+legalize_new_cells $block $original
 check_placement -verbose
 
 # Keep the release's cells as they are in the repair rounds that follow

@@ -1,8 +1,93 @@
-# Slice ECO repair round on the patched database
+# Slice ECO repair on the patched database
 
-# The release's timing ECO does the round. Its cells keep their masters and
-# places, since the patch marked them do-not-touch.
-set eco_stage eco_repair
-set eco_source eco_patch
-set eco_parasitics eco_patch.spef
-source [file join [file dirname [info script]] .. mca_slice eco.tcl]
+source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. mca_slice settings.tcl]
+source [file join [file dirname [info script]] .. mca_slice stages.tcl]
+source [file join [file dirname [info script]] patch.tcl]
+set ::clock_tree_built 1
+load_stage eco_patch
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_propagated_clock [all_clocks]
+read_spef $stage_dir/eco_patch.spef
+budget_scan_enable
+set before [report_slack "patched"]
+
+# Leave the patched slice alone when it meets both margins
+set eco_setup_margin 5
+if {[dict get $before setup_wns_ps] >= 0.0 && [dict get $before hold_wns_ps] >= 0.0} {
+  puts "eco: the patched slice meets timing, nothing to repair"
+  report_stage eco_repair [list "repair_cells 0"]
+  save_stage eco_repair
+  file copy -force $stage_dir/eco_patch.spef $stage_dir/eco_repair.spef
+  exit
+}
+
+# Size the new cells only. The release's cells are marked do-not-touch, and
+# buffering stops on a do-not-touch load (RSZ-3006 in run eco-slice-4), so
+# setup repair resizes. Hold repair buffers, and runs only on a miss.
+set original [note_cells $block]
+dict for {layer adjustment} $route_layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal
+if {[dict get $before hold_wns_ps] < 0.0} {
+  free_hold_buffers
+  repair_timing -hold -hold_margin 0 -setup_margin $eco_setup_margin \
+    -max_buffer_percent $hold_buffer_percent -skip_pin_swap -skip_gate_cloning
+}
+
+# Legalize the new and resized cells with the release's cells locked
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name] || [lindex [dict get $original $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+legalize_new_cells $block $original
+check_placement -verbose
+puts "eco: [llength $changed] cells added or resized"
+
+# Reroute every net of a changed cell
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to reroute"
+global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_repair.rpt
+detailed_route \
+  -output_drc $stage_dir/reports/route_drc_eco_repair.rpt \
+  -droute_end_iter $route_end_iteration \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: $violations violations remain"
+}
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+save_stage eco_repair
+
+# Time the repaired slice on fresh parasitics
+extract_routed_parasitics $stage_dir/eco_repair.spef
+budget_scan_enable
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_stage eco_repair [list "repair_cells [llength $changed]" "nets_rerouted [dict size $nets]" \
+  "router_violations $violations"]

@@ -34,7 +34,13 @@ global_route -start_incremental
 source $::env(ECO_PLAN)
 set touched [apply_patch $block $eco_new_nets $eco_new_cells $eco_new_flops $eco_rewires $eco_dead_cells \
   [buffered_input_net $block scan_en] clk]
-place_new_cells $block $original [expr {$clock_cluster_size + 1}]
+set late_nets [lmap {cell pin old new} $eco_rewires {set old}]
+place_new_cells $block $original [expr {$clock_cluster_size + 1}] $late_nets
+
+# Keep the release's nets at their loads and split the new wide nets, then
+# legalize the buffers
+buffer_new_loads $block $original BUFx4_ASAP7_75t_R $late_nets
+legalize_new_cells $block $original
 check_placement -verbose
 
 # Reroute every net whose pins changed
