@@ -8,6 +8,27 @@ The slice alone, routed, is in [runs/pictures/mca_slice_routed.png](runs/picture
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floorplan, clocking) and [doc/interface.rst](doc/interface.rst) (ports, registers, reset behaviour). [doc/design_review.rst](doc/design_review.rst) holds the review findings and the tests that cover them.
 
+## Release 1.1 (in progress)
+
+Release 1.1 drops a copy whose codeword has an uncorrectable error, counts it in `ECC_UNCORRECTABLE` and gives its class credit back, where release 1.0 sent such a copy with an undefined record. `ID` reads 0x4D43_4111. The change and its meeting cases are in [doc/interface.rst](doc/interface.rst) (Uncorrectable copies, Changes from release 1.0), its review in [doc/design_review.rst](doc/design_review.rst) (E1 to E4), and its pipeline in [doc/plan.rst](doc/plan.rst).
+
+Release 1.1 is a functional ECO on release 1.0's routed layouts. Release 1.0's RTL, bench, models and scripts stay as they are, so `make` still rebuilds release 1.0's databases. The RTL, bench and model changes are patches in `eco/`, which `make eco-sources` applies to a copy in `build/eco/src`. `scripts/eco_cones.py` turns the two synthesized netlists into a patch of the routed database, and the stages in `flow/eco` apply it with every release cell kept in place, route only the nets whose pins changed, and add only the new flops to the clock tree. Each ECO level has its own sign-off configuration with the same locked limits, a `[frozen]` table on the release database and goals on the cells added, removed and moved (`signoff/mca_slice_eco.toml`, `signoff/mca_top_eco.toml`). `make signoff` now builds release 1.1: release 1.0 from the checkout, the ECO on each level, the sign-off of both ECO levels, the own checks on the ECO layouts and the hand-off from them. `make signoff-1.0` and `make release-1.0` keep release 1.0's targets.
+
+Neither release carries spare cells, so a later change can't be metal-only either.
+
+Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](runs/eco_1.rst)):
+
+| Item | State |
+|---|---|
+| Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`) |
+| Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
+| Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
+| Slice ECO | not closed: see the runs record for the latest setup figure |
+| Top ECO | not run |
+| Sign-off of the ECO levels, release run | not run |
+
+The two mutant survivors of the patched design's draw are a credit FIFO entry's clock gate with its clock inverted (`mca_clock_gate.sv` line 12 in `u_slice_0.port[0].u_credit_fifo.slot[3]`) and the held pick's term of the stage 2 discard stuck at 0 (`mca_search.sv` line 175), both of the same kinds as release 1.0's survivors. `formal/run.sh pick_pending` on the patched RTL proves for every depth that a held pick has its pending bit set, as for release 1.0, since the search is unchanged.
+
 ## Release 1.0
 
 Release 1.0 is commit `e1e54df`, built in run `release-2` from a clean clone of that commit in an empty build folder (record in [runs/release_1.rst](runs/release_1.rst)). `make signoff` ended with status 0, with **SIGNOFF PASS** at both levels (slice 27 passed, top 28 passed) and every own check passing, and `signoff run --release` gave **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed). The run's record of `runs/signoff.csv` is committed after it.
@@ -72,8 +93,14 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make gds-slice` | slice clock tree, repair, routing, ECO rounds, fill and GDS |
 | `make views-slice` | slice hand-off views: LEF abstract, Liberty a corner, netlist, parasitics |
 | `make gds-top` | top synthesis through GDS on the slice's views, slices merged in |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each with its figures recorded, then the own checks and the hand-off |
-| `make release` | `signoff run --release` on both levels, after `make signoff` |
+| `make signoff` | release 1.1: both release 1.0 levels from a clean checkout to GDS, the ECO on each, `signoff` on both ECO levels with their figures recorded, then the own checks and the hand-off from the ECO layouts |
+| `make release` | `signoff run --release` on both ECO levels, after `make signoff` |
+| `make signoff-1.0`, `make release-1.0` | the same for release 1.0's levels alone |
+| `make eco-sources` | the patched RTL, bench and models in `build/eco/src` |
+| `make eco-synth-slice`, `make eco-synth-top` | synthesis of the patched RTL with release 1.0's settings |
+| `make eco-slice`, `make eco-views-slice`, `make eco-top` | the ECO stages on release 1.0's routed slice and top, to GDS and views, with a picture of the slice's new cells |
+| `make eco-bench-cases`, `make eco-xcheck`, `make model-eco` | the patched bench on six broken copies of the patched RTL, the four-state check and the Murphi models of the patched design |
+| `make eco-scan-shift`, `make eco-checks`, `make eco-handoff`, `make eco-reports` | the own checks, hand-off and reports on the ECO layouts |
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
 | `make handoff` | hand-off folder for chip integration (`build/handoff`): GDS, LEF, Liberty, netlists, parasitics, standalone SDC, scan chains, kit script and manifest |
@@ -86,7 +113,7 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make formal-cases` | the formal checks on two broken copies of the RTL, each of which must be refuted |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
-| `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the four-state check and the formal proofs with their bad inputs, the slice flow through placement, early sign-off of both levels, the floorplan check and the scan shift with its bad inputs |
+| `.ci/run` | the CI run: lock, design, bench, mutants and coverage of release 1.0 and of the patched design, the four-state check of both, the formal proofs with their bad inputs, the patched bench's bad inputs, the slice flow through placement, early sign-off of all four levels (release 1.0 and ECO), the floorplan check and the scan shift with its bad inputs |
 
 Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needs about four and a half hours on this machine. CI took 1,175 s on a clean clone of commit `f3fdeed`, with an empty HOME (PASS). `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
 
