@@ -78,11 +78,50 @@ Runs
      - the worst path is the release's own, through ``port[1].u_search.pick_class[2]``, whose output now also fed a distant new ``launch_class`` flop (138 ps of clock-to-output)
    * - eco-slice-8
      - a new flop placed beside the driver of its ``D`` pin
-     - see below
-     - see below
-     - see below
+     - -98.1 / -1,057 routed, -63.6 / -612 after repair by sizing (estimate)
+     - +6.1
+     - the release's paths are back to their own slack; the misses are the patch's own, on the output queues' reservation counters, whose old next state arrives at 1,374 ps at SS (the ``egr_ready`` input budget and the pop logic) and then crosses two new gates and the wire to the register
+
+Where it stands
+---------------
+
+The slice ECO is not closed. In eco-slice-8 the patch keeps every release cell in place (the legalizer locks them and the stage stops if one moves), adds 172 cells and 25 buffers, removes no release cell, reroutes 331 nets with no router violation, and leaves the clock trunks as they were (the leaves that took new flops gained 3 to 5 fF). Hold is met at FF by 6.1 ps. Setup misses by about 60 ps, on the four ports' reservation counters alone:
+
+.. code-block:: text
+
+    10   12.1   97.8  102.2 1249.2 ^ _60058_/Y (NAND2x2_ASAP7_75t_SL)
+     1    0.6   15.0   49.0 1298.2 v _61537_/Y (XNOR2x2_ASAP7_75t_SL)
+     3   21.5  133.2   76.1 1374.3 v _61538_/Y (AND2x2_ASAP7_75t_R)
+     1   13.5  140.8  150.5 1524.8 v eco11_function_19_10/Y (OR5x1_ASAP7_75t_L)
+     1    0.7   39.9   41.3 1566.0 ^ eco11_function_19_11/Y (OAI21x1_ASAP7_75t_L)
+                39.9    0.1 1566.1 ^ port[3].u_out_queue.reserved[1]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L)
+
+The old next state (``_61538_``) drove the register's ``D`` pin over a long wire, and the two gates that ABC chose for the new function sit on that wire. ABC maps the function without knowing that one input arrives 300 ps after the others. The next step is to split each such function on its old next state inputs, so that they enter only the last gate (an ``XOR`` for bit 0 of a reservation counter, which a drop decrements), map the early part alone, and place the last gate at the register.
+
+Sign-off of the logic on eco-slice-8
+------------------------------------
+
+``signoff run signoff/mca_slice_eco.toml --only equiv,frozen,structure,crossings,goals`` on the finished layout of eco-slice-8 (its final stage, GDS and views ran after the repair, at -63.4 ps setup and +6.1 ps hold, the same as the repair's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``structure``
+     - PASS, 6 of 6
+   * - ``crossings``
+     - PASS, 6 of 6, 124 crossings
+   * - ``frozen``
+     - pins, pin order, outline, placement and clock tree pass; cells added 197 (goal at most 220), removed 0, resized 0, moved 0, nets rerouted 1,944. The one failing item was the configuration's: ``FILLER*`` under ``except`` matched no change, because fill is not counted, and it has been taken out.
+   * - ``equiv``
+     - FAIL: 136 of 3,762 registers' next states differ from the patched synthesis (the picks of ports 0 to 2, port 2's credit counters) and 49 registers are unmatched (port 3's 48 credit counters and a register that the check names ``port[1].u_out_queue.free``); ``correct_record`` and ``correct_drop`` were left undecided
+   * - ``goals``
+     - FAIL: the slice's locked ``die_area_um2`` goal needs a layout figure that this subset does not measure
+
+The equivalence failure is not traced yet. The registers that differ are not among those that the patch changed, so the first suspects are a release net that the simulation matched to a patched net of another function, a function whose unsimulated patterns were filled wrongly, and the naming of the reservation counter's register. ``nets_rerouted`` counts 1,944 nets against the 331 whose wires the ECO destroyed, because the detailed router also moves neighbouring wires.
 
 What went unchecked
 -------------------
 
-No sign-off of an ECO level has been run yet, so ``equiv``, ``frozen``, ``crossings`` and the layout checks have not judged the ECO. The decomposition and the reuse of release nets rest on random simulation, and only the equivalence check of the sign-off proves them. The top's ECO has not been run.
+The decomposition and the reuse of release nets rest on random simulation, and the equivalence check above does not yet pass. Timing, layout, DRC, LVS, power and IR drop of the ECO slice have not been signed off. The top's ECO plan (42 copied gates, 5 swept) stopped on a script error in its first run and was started again at the end of the session. No release 1.1 run from a clean checkout has been made.

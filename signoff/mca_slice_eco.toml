@@ -9,14 +9,13 @@ odb = "build/eco/mca_slice/final.odb"
 gds = "build/eco/mca_slice/final.gds"
 
 # Release 1.0's routed slice, which the ECO keeps but for the patch. The new
-# flops of the read path join the clock tree as sinks, and fill cells give
-# their sites to the new cells.
+# flops of the read path join the clock tree as sinks. Fill is not counted.
 [frozen]
 start = "build/mca_slice/final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_read_path.launch_class*", "u_read_path.read_class*", "u_read_path.read_live*",
-  "u_read_path.restore_class*", "u_read_path.restore_live*", "u_read_path.correct_drop*", "FILLER*"]
-reason = "the 21 read-path flops that carry each access's class and live bit to the corrector are new sinks of the clock tree, and the fill cells under the new cells are removed; no cell of the release is moved or removed"
+  "u_read_path.restore_class*", "u_read_path.restore_live*", "u_read_path.correct_drop*"]
+reason = "the 21 read-path flops that carry each access's class and live bit to the corrector are new sinks of the clock tree; no cell of the release is moved or removed"
 
 # Bounds derived from the patch before the layout (scripts/eco_cones.py on
 # the synthesized netlists): 172 new cells (21 flops, 128 gates in front of

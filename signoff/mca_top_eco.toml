@@ -28,8 +28,6 @@ lib = { slow = "$slice_views/mca_slice_slow.lib", typical = "$slice_views/mca_sl
 [frozen]
 start = "build/mca_top/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "the fill cells under the new cells of the ID read are removed; no cell of the release is moved or removed"
 
 # Bounds derived from the patch before the layout: 42 copied gates of the
 # read response register's cone and up to 8 buffers, 5 gates of the old cone

@@ -257,6 +257,11 @@ proc place_new_cells {block original leaf_sinks {late_nets {}}} {
               set weight 8
             } elseif {[$net getName] in $late_nets && [$other isOutputSignal]} {
               set weight 8
+            } elseif {[[$iterm getMTerm] getName] eq "D" && [$other isOutputSignal]} {
+              # Put a new flop beside the driver of its D pin, which may be a
+              # net of the release on a critical path (a pick class of the
+              # search lost 40 ps to a distant new flop in run eco-slice-7)
+              set weight 16
             }
             lassign [inst_centre $neighbour] x y
             incr sum_x [expr {$weight * $x}]
@@ -336,6 +341,9 @@ proc place_new_cells {block original leaf_sinks {late_nets {}}} {
 # takes them again. Returns the nets by name.
 proc touched_nets {block names} {
   global eco_scan_touched
+  if {![info exists eco_scan_touched]} {
+    set eco_scan_touched {}
+  }
   set nets {}
   foreach name [concat $names $eco_scan_touched] {
     set net [$block findNet $name]

@@ -23,9 +23,14 @@ Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](ru
 | Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`) |
 | Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
-| Slice ECO | not closed: see the runs record for the latest setup figure |
-| Top ECO | not run |
-| Sign-off of the ECO levels, release run | not run |
+| Slice ECO (run eco-slice-8) | routed with no release cell moved or removed, 197 cells added, hold +6.1 ps at FF; setup misses by 63.4 ps at SS on the reservation counters (flow figure); picture below |
+| Slice ECO sign-off, logic only | `structure` and `crossings` pass; `frozen` passes pins, outline, placement and clock tree; `equiv` fails (136 registers differ, 49 unmatched), not traced yet |
+| Top ECO | planned (42 copied gates); not routed yet |
+| Full sign-off of the ECO levels, release run | not run |
+
+Both open misses of the slice ECO stand in [signoff/pending](signoff/pending).
+
+![Routed slice after the ECO, new cells in red](runs/pictures/mca_slice_eco.png)
 
 The two mutant survivors of the patched design's draw are a credit FIFO entry's clock gate with its clock inverted (`mca_clock_gate.sv` line 12 in `u_slice_0.port[0].u_credit_fifo.slot[3]`) and the held pick's term of the stage 2 discard stuck at 0 (`mca_search.sv` line 175), both of the same kinds as release 1.0's survivors. `formal/run.sh pick_pending` on the patched RTL proves for every depth that a held pick has its pending bit set, as for release 1.0, since the search is unchanged.
 
