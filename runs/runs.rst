@@ -358,3 +358,83 @@ Each row is one run of a level's flow, with its last stage. Slack is at the slow
      - 2,541.9
 
 The slack of ``top-place-1`` rests on a slice view that the top flow wrote for itself from ``slice-place-1``'s outline, with a scalar timing model, so it is an estimate. ``top-place-2`` uses the views that ``make abstract-slice`` writes from the placed 192-slot slice, one corner a session.
+   * - :doc:`eco-slice-1 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -629.0
+     - -454,623
+     - -11.9
+     - incremental, none reported
+     - 0 by the router
+     - 5,140.8
+   * - :doc:`eco-slice-2 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -455.1
+     - -3,509
+     - +2.1
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-3 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -100.8
+     - -2,720
+     - +7.0
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-4 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -135.5
+     - not recorded
+     - -423.2
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-5 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -111.9
+     - -2,403
+     - -309.3
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-6 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -128.1
+     - -1,981
+     - +10.2
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-7 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -43.7
+     - -1,291
+     - +8.3
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-8 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - final, GDS and views
+     - -63.4
+     - -892
+     - +6.1
+     - incremental, none reported
+     - 0 by the router
+     - 5,153.6
