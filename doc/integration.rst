@@ -204,6 +204,13 @@ Hand-off files
 
 The timing models are written by ``write_timing_model``, which ignores the 5% OCV derates, so their arcs are nominal. Flat timing with the netlists and parasitics is the closer figure at the boundary (Timing constraints, Hold budgets between the levels). Every arc through a store bank rests on the typical-only SRAM view and is an estimate.
 
+The written views repeat for one layout, so you can compare checksums between drops. ``write_timing_model`` orders the timing groups of a pin by the addresses of the clock edges in its session, so each Liberty file is written with the timing groups of every pin sorted by their text, which changes no arc. The SPEF and the GDS carry the time at which they were written, which the hand-off clears. Two builds of one slice layout, at four and two threads, gave the same checksum for every slice view. The top's views go through the same steps, but two builds of one top layout have not been compared.
+
+Views in release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, every file of the hand-off changes with it: the netlists, parasitics and GDS of both levels, the slice's LEF (its obstructions may follow the new wires), the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files, whose heads state the clock insertion of the new layouts. The pin shapes and the port budgets do not change. Release 1.1 has not yet been released, so the hand-off of this checkout is release 1.0's.
+
 What was checked
 ----------------
 
