@@ -119,7 +119,7 @@ Sign-off of the logic on eco-slice-8
    * - ``goals``
      - FAIL: the slice's locked ``die_area_um2`` goal needs a layout figure that this subset does not measure
 
-The equivalence failure is not traced yet. The registers that differ are not among those that the patch changed, so the first suspects are a release net that the simulation matched to a patched net of another function, a function whose unsimulated patterns were filled wrongly, and the naming of the reservation counter's register. ``nets_rerouted`` counts 1,944 nets against the 331 whose wires the ECO destroyed, because the detailed router also moves neighbouring wires.
+``signoff run signoff/mca_slice_eco.toml --only gatesim`` then passed: the patched bench, all 11 runs, passes on the patched synthesized netlist and on eco-slice-8's final netlist, from random starts and from all ones. The equivalence failure is not traced yet. The registers that differ are not among those that the patch changed, so the first suspects are a release net that the simulation matched to a patched net of another function, a function whose unsimulated patterns were filled wrongly, and the naming of the reservation counter's register. ``nets_rerouted`` counts 1,944 nets against the 331 whose wires the ECO destroyed, because the detailed router also moves neighbouring wires.
 
 What went unchecked
 -------------------

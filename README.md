@@ -24,7 +24,7 @@ Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](ru
 | Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
 | Slice ECO (run eco-slice-8) | routed with no release cell moved or removed, 197 cells added, hold +6.1 ps at FF; setup misses by 63.4 ps at SS on the reservation counters (flow figure); picture below |
-| Slice ECO sign-off, logic only | `structure` and `crossings` pass; `frozen` passes pins, outline, placement and clock tree; `equiv` fails (136 registers differ, 49 unmatched), not traced yet |
+| Slice ECO sign-off, logic only | `structure` and `crossings` pass; `frozen` passes pins, outline, placement and clock tree; `equiv` fails (136 registers differ, 49 unmatched), not traced yet; `gatesim` passes, the patched bench on the ECO netlist |
 | Top ECO | planned (42 copied gates); not routed yet |
 | Full sign-off of the ECO levels, release run | not run |
 
