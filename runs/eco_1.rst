@@ -1,5 +1,5 @@
-Release 1.1 ECO: runs eco-slice-1 to eco-slice-8
-================================================
+Release 1.1 ECO: runs eco-slice-1 to eco-slice-10
+=================================================
 
 Release 1.1 drops a copy with an uncorrectable codeword and restores its credit (interface, Uncorrectable copies). The change was made as an all-layer ECO on the routed slice of release 1.0, rebuilt in this session from a clean checkout of ``600d002`` (slice flow to its views in 45 minutes, top to its GDS in about an hour). Every run below starts from that slice's ``final.odb`` and ``final.spef`` and writes into ``build/eco/mca_slice``.
 
@@ -82,10 +82,10 @@ Runs
      - +6.1
      - the release's paths are back to their own slack; the misses are the patch's own, on the output queues' reservation counters, whose old next state arrives at 1,374 ps at SS (the ``egr_ready`` input budget and the pop logic) and then crosses two new gates and the wire to the register
 
-Where it stands
----------------
+The state after eco-slice-8
+---------------------------
 
-The slice ECO is not closed. In eco-slice-8 the patch keeps every release cell in place (the legalizer locks them and the stage stops if one moves), adds 172 cells and 25 buffers, removes no release cell, reroutes 331 nets with no router violation, and leaves the clock trunks as they were (the leaves that took new flops gained 3 to 5 fF). Hold is met at FF by 6.1 ps. Setup misses by about 60 ps, on the four ports' reservation counters alone:
+In eco-slice-8 the patch keeps every release cell in place (the legalizer locks them and the stage stops if one moves), adds 172 cells and 25 buffers, removes no release cell, reroutes 331 nets with no router violation, and leaves the clock trunks as they were (the leaves that took new flops gained 3 to 5 fF). Hold is met at FF by 6.1 ps. Setup misses by about 60 ps, on the four ports' reservation counters alone:
 
 .. code-block:: text
 
@@ -120,6 +120,25 @@ Sign-off of the logic on eco-slice-8
      - FAIL: the slice's locked ``die_area_um2`` goal needs a layout figure that this subset does not measure
 
 ``signoff run signoff/mca_slice_eco.toml --only gatesim`` then passed: the patched bench, all 11 runs, passes on the patched synthesized netlist and on eco-slice-8's final netlist, from random starts and from all ones. The equivalence failure is not traced yet. The registers that differ are not among those that the patch changed, so the first suspects are a release net that the simulation matched to a patched net of another function, a function whose unsimulated patterns were filled wrongly, and the naming of the reservation counter's register. ``nets_rerouted`` counts 1,944 nets against the 331 whose wires the ECO destroyed, because the detailed router also moves neighbouring wires.
+
+Tracing the equivalence failure
+-------------------------------
+
+Two naming differences between release 1.0's synthesis and the patched one caused the differing and unmatched registers; the ECO's logic did not.
+
+- Synthesis leaves 48 registers of the searches' stage unnamed (``stage_offset`` and ``stage_class``, cells such as ``_71696_``) and numbers them anew on each run: the patched synthesis calls them ``_71819_`` to ``_71866_``, and gives ``_71696_`` to an ``AND2`` gate. The check paired the layout's registers with the wrong cells, so every pick behind them differed.
+- 24 named registers changed their cell suffix with their new reset or enable (``return_count[0]$_DFFE_PP_`` in the release, ``$_SDFFE_PP1P_`` in the patched synthesis; the reservation counters' ``$_SDFFE_PN0P_`` against ``$_SDFF_PN0_``). The check matched most of them by function, but not port 1's reservation counter bit 0 and port 3's return count bit 0, and the credit counters behind those then differed or went unmatched.
+
+``scripts/eco_register_names.py`` now writes ``build/eco/mca_slice/synth_named.v``: the patched synthesis with the 48 unnamed registers under the release's names (paired by the next-state key of ``scripts/eco_cones.py``), the 24 registers under the release's full names, and the 48 cells that held a wanted name given a suffix. Nothing else in the netlist changes, and the slice's ``files.synth`` names it. With it, ``signoff run --only equiv`` on eco-slice-8's layout (run ``eq-try-2``, 1,295 s) proves every register but the corrector's 126 (``correct_record``, ``correct_valid``, ``correct_drop``, ``ecc_uncorrectable``, ``restore_live``), which stay undecided: the release's layout and the patched synthesis build the same wide syndrome parities in different orders, and the check's SAT run ends after 10 minutes without a verdict. That is the tool's limit, and it stands in ``signoff/pending`` as a ``tool:`` row.
+
+The own stand-in is ``scripts/cone_equiv.py`` (``make eco-cone-equiv``): it cuts both netlists at registers, macros and ports, matched by name, writes the cones of the chosen registers' ``D`` pins and clock enables into one miter, and lets ABC's BDD collapse decide each output exactly. On eco-slice-8's netlist it proves all 133 registers of the corrector (253 functions) equal in 16 seconds. ``make eco-cone-equiv-case`` swaps two corrected bits' ``D`` pins in a copy of the ECO netlist; the check then fails and names ``correct_record[5]``.
+
+eco-slice-9: the old next state through the last gate only
+----------------------------------------------------------
+
+``scripts/eco_cones.py`` now expands each decomposed function on its late inputs, the release's old next states (Shannon expansion): where the two cofactors are equal, constant, complements or nested, the late input enters one gate (``XOR2``, ``AND2``, ``OR2``, ``NOR2``, ``NAND2``, ``AO21`` or ``OAI21``), and Yosys and ABC map only the early cofactors. Patterns that the simulation never gave (mostly an old next state of 1 in reset) take the values that put the fewest gates behind the old next state, where there are 12 or fewer; the equivalence check proves the result. A reservation counter's bit 0 becomes ``XOR2(old0, drop)`` and bit 1 ``XOR2(old1, NOR2(old0, ~drop))``, and the plan shrank from 180 to 152 gates.
+
+The layout then missed by 457 ps (flow figure, SS), on paths that the ECO did not touch. A search net of port 2 (``net3268``, a ``BUFx3`` with eleven loads) went from 30.2 to 70.8 fF of wire, and the ``AOI221x1`` behind it took 781 ps; the scan enable's tree slowed the same way (-219 ps on its ``set_max_delay``). Comparing the extracted parasitics with the release's, 52 nets grew by more than 5 fF, several of them release nets without a new load (``net3911`` 44.6 to 93.2 fF, ``net4501`` 15.1 to 47.8 fF). The detailed router, repairing the shorts between the new wires and the release's (some 9,600 violations after its first pass, as in eco-slice-8), tears up and detours neighbouring nets: 1,944 nets were rerouted in eco-slice-8 against the 331 whose wires the ECO destroyed. Which nets it detours changes from run to run, so the 63 ps of eco-slice-8 was partly luck.
 
 What went unchecked
 -------------------

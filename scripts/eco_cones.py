@@ -413,8 +413,112 @@ def map_functions(decomposed, arguments, routed, routed_registers, mapping, dire
     return cells, new_nets
 
 
+# Cells of the last gates in front of a changed register, which take the
+# release's old next state (the late input) on one pin and early functions on
+# the others
+LATE_CELLS = {
+    "BUF": ("BUFx2_ASAP7_75t_R", ["A"]),
+    "INV": ("INVx1_ASAP7_75t_R", ["A"]),
+    "AND2": ("AND2x2_ASAP7_75t_R", ["A", "B"]),
+    "OR2": ("OR2x2_ASAP7_75t_R", ["A", "B"]),
+    "NAND2": ("NAND2x1_ASAP7_75t_R", ["A", "B"]),
+    "NOR2": ("NOR2x1_ASAP7_75t_R", ["A", "B"]),
+    "XOR2": ("XOR2x1_ASAP7_75t_R", ["A", "B"]),
+    "AO21": ("AO21x1_ASAP7_75t_R", ["A1", "A2", "B"]),
+    "OAI21": ("OAI21x1_ASAP7_75t_R", ["A1", "A2", "B"]),
+}
+
+
+def late_tree(function, size, late):
+    """Shannon expansion of a function, given as a truth-table bit mask over
+    size inputs, on its late inputs, so that each late input passes as few
+    gates as the cofactors allow (one where the cofactors are equal, constant,
+    complements or nested; two otherwise). Returns (tree, late depth, cells):
+    a tree is ("early", mask) for a function of early inputs only, ("late",
+    position) for a late input itself, or (gate, [trees]) in the order of the
+    gate's pins in LATE_CELLS."""
+    full = (1 << (1 << size)) - 1
+
+    def cofactor(mask, position, value):
+        result = 0
+        for index in range(1 << size):
+            source = (index | (1 << position)) if value else (index & ~(1 << position))
+            if (mask >> source) & 1:
+                result |= 1 << index
+        return result
+
+    def depends(mask, position):
+        return cofactor(mask, position, 0) != cofactor(mask, position, 1)
+
+    memo = {}
+
+    def build(mask):
+        if mask in memo:
+            return memo[mask]
+        remaining = [position for position in late if depends(mask, position)]
+        if not remaining:
+            memo[mask] = (("early", mask), 0, 0)
+            return memo[mask]
+        best = None
+        for position in remaining:
+            low, high = cofactor(mask, position, 0), cofactor(mask, position, 1)
+            x = ("late", position)
+            candidates = []
+            if low == 0 and high == full:
+                candidates.append(("BUF", [x], []))
+            elif low == full and high == 0:
+                candidates.append(("INV", [x], []))
+            elif low == 0:
+                candidates.append(("AND2", [x, None], [high]))
+            elif high == full:
+                candidates.append(("OR2", [x, None], [low]))
+            elif high == 0:
+                candidates.append(("NOR2", [x, None], [full ^ low]))
+            elif low == full:
+                candidates.append(("NAND2", [x, None], [full ^ high]))
+            elif high == full ^ low:
+                candidates.append(("XOR2", [x, None], [low]))
+            elif low & ~high == 0:
+                candidates.append(("AO21", [x, None, None], [high, low]))
+            elif high & ~low == 0:
+                candidates.append(("OAI21", [x, None, None], [full ^ low, full ^ high]))
+            else:
+                candidates.append(("XOR2", [None, ("AND2", [x, None])], [low, low ^ high]))
+            for gate, pins, masks in candidates:
+                children = [build(child) for child in masks]
+                depth = 1 + max([0] + [child[1] for child in children])
+                cells = 1 + sum(child[2] for child in children)
+                iterator = iter(children)
+
+                def fill(pin_list):
+                    filled = []
+                    for pin in pin_list:
+                        if pin is None:
+                            filled.append(next(iterator)[0])
+                        elif pin[0] == "AND2":
+                            filled.append(("AND2", fill(pin[1])))
+                        else:
+                            filled.append(pin)
+                    return filled
+
+                filled = fill(pins)
+                if gate == "XOR2" and isinstance(filled[1], tuple) and filled[1][0] == "AND2":
+                    depth += 1
+                    cells += 1
+                score = (depth, cells)
+                if best is None or score < best[0]:
+                    best = (score, ((gate, filled), depth, cells))
+        memo[mask] = best[1]
+        return memo[mask]
+
+    return build(function)
+
+
 def map_group(decomposed, prefix, arguments, routed, routed_registers, mapping, directions):
-    """Map one group of decomposed functions"""
+    """Map one group of decomposed functions. Where a function reads the
+    release's old next state, which arrives late in the cycle, the old next
+    state enters only the last gates (late_tree), and Yosys and ABC map the
+    early cofactors"""
     import os
     import subprocess
     import tempfile
@@ -423,23 +527,76 @@ def map_group(decomposed, prefix, arguments, routed, routed_registers, mapping, 
     nets = {}
     lines = []
     outputs = []
-    for key, (inputs, table) in sorted(decomposed.items()):
+    early_outputs = {}
+    trees = []
+    for key, (inputs, table, unseen) in sorted(decomposed.items()):
         register = key[0]
         names = []
-        for kind, name, _ in inputs:
+        late = []
+        for position, (kind, name, _) in enumerate(inputs):
             if kind == "old_next":
                 net = routed.connections[routed_registers[name]][1]["D"]
+                late.append(position)
             elif kind == "register":
                 net = routed.connections[routed_registers[name]][1]["QN"]
             else:
                 net = mapping[name][1]
             port = nets.setdefault(net, f"in{len(nets)}")
             names.append(port)
-        output = f"out{len(outputs)}"
-        outputs.append((output, arguments.prefix + "next_" + register))
-        terms = []
-        for index, value in sorted(table.items()):
+        size = len(inputs)
+        mask = 0
+        for index, value in table.items():
             if value:
+                mask |= 1 << index
+        target = arguments.prefix + "next_" + register
+        tree, depth, count = late_tree(mask, size, late)
+        # Patterns that no simulation gave are mostly ones that no input can
+        # give (an old next state of 1 in reset): where there are few, take
+        # the values for them that put the fewest gates behind the old next
+        # state. The equivalence check of the sign-off proves the result.
+        if late and 0 < len(unseen) <= 12:
+            base = mask
+            for index in unseen:
+                base &= ~(1 << index)
+            best = (depth, count, mask)
+            for choice in range(1 << len(unseen)):
+                trial = base
+                for bit, index in enumerate(unseen):
+                    if (choice >> bit) & 1:
+                        trial |= 1 << index
+                _, trial_depth, trial_count = late_tree(trial, size, late)
+                if (trial_depth, trial_count) < best[:2]:
+                    best = (trial_depth, trial_count, trial)
+            mask = best[2]
+            tree, depth, count = late_tree(mask, size, late)
+        if tree[0] == "early":
+            early_outputs[(tuple(names), mask, target)] = target
+        else:
+            trees.append((target, tree, names))
+            log(f"map {register}: old next state through {depth} gates, {count} late cells")
+
+        def collect(node):
+            if node[0] == "early":
+                early_outputs.setdefault((tuple(names), node[1], None), None)
+            elif node[0] != "late":
+                for child in node[1]:
+                    collect(child)
+
+        if tree[0] != "early":
+            collect(tree)
+    # One output of the mapped module for each early function
+    output_of = {}
+    for (names, mask, target) in sorted(early_outputs, key=lambda entry: (entry[2] is None, str(entry))):
+        if (names, mask) in output_of and target is None:
+            continue
+        output = f"out{len(outputs)}"
+        net = target if target is not None else f"{arguments.prefix}function_{prefix}early_{len(outputs)}"
+        outputs.append((output, net))
+        output_of.setdefault((names, mask), net)
+        size = len(names)
+        terms = []
+        for index in range(1 << size):
+            if (mask >> index) & 1:
                 literals = [name if (index >> position) & 1 else f"~{name}" for position, name in enumerate(names)]
                 terms.append("(" + " & ".join(literals) + ")")
         lines.append(f"  assign {output} = " + (" | ".join(terms) if terms else "1'b0") + ";")
@@ -455,7 +612,7 @@ def map_group(decomposed, prefix, arguments, routed, routed_registers, mapping, 
     script = (f"read_verilog {work}/patch.v; synth -flatten -top eco_patch; "
               f"abc {liberty} -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -D 1250; "
               f"opt_clean -purge; hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L; "
-              f"write_verilog -noattr {work}/mapped.v")
+              f"insbuf -buf BUFx2_ASAP7_75t_R A Y; write_verilog -noattr {work}/mapped.v")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                             env=dict(os.environ, TMPDIR="/tmp"))
     if result.returncode != 0:
@@ -479,6 +636,29 @@ def map_group(decomposed, prefix, arguments, routed, routed_registers, mapping, 
             raise SystemExit(f"eco_cones: no cell drives {output} of the decomposed functions")
         if mapped.driver[output][0] == "port":
             raise SystemExit(f"eco_cones: {output} of the decomposed functions is a wire from an input")
+
+    # The last gates, with the old next states on their late pins
+    count = [0]
+
+    def emit(node, names, net):
+        if node[0] == "late":
+            return port_nets[names[node[1]]]
+        if node[0] == "early":
+            return output_of[(tuple(names), node[1])]
+        gate, children = node
+        master, pin_names = LATE_CELLS[gate]
+        if net is None:
+            net = f"{arguments.prefix}function_{prefix}late_{count[0]}"
+            count[0] += 1
+        pins = {pin: emit(child, names, None) for pin, child in zip(pin_names, children)}
+        pins["Y"] = net
+        cells[f"{arguments.prefix}function_{prefix}late_cell_{count[0]}"] = (master, pins)
+        count[0] += 1
+        new_nets.add(net)
+        return net
+
+    for target, tree, names in trees:
+        emit(tree, names, target)
     return cells, new_nets
 
 
@@ -678,7 +858,7 @@ def main():
             table[index] = table[nearest]
         if unseen:
             log(f"decompose {key[0]}: {len(unseen)} of {2 ** len(inputs)} patterns not simulated")
-        decomposed[key] = (inputs, table)
+        decomposed[key] = (inputs, table, unseen)
         log(f"decompose {key[0]}: {len(inputs)} inputs, {sum(table.values())} of {len(table)} patterns high, "
             f"inputs {[(kind, name) for kind, name, _ in inputs]}")
     log(f"{len(decomposed)} changed registers written as functions of their old next state")
@@ -691,7 +871,7 @@ def main():
         before = len(copied)
         map_net(net, reuse=key not in exact)
         cone_sizes[key] = len(copied) - before
-    for key, (inputs, table) in decomposed.items():
+    for key, (inputs, table, _) in decomposed.items():
         for kind, name, _ in inputs:
             if kind == "leaf":
                 map_net(name)

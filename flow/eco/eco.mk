@@ -66,6 +66,15 @@ $(ECO_SLICE)/plan.tcl: $(STAMPS)/eco.mca_slice.plan.hash
 	  --map-liberty $(ECO_MAP_LIBERTY) --tcl $@.partial --summary $(ECO_SLICE)/reports/cones.txt
 	mv $@.partial $@
 
+# The patched synthesis with its unnamed registers under the release's names,
+# which the equivalence check compares the ECO netlist with
+$(STAMPS)/eco.mca_slice.named.hash: $(ECO_SLICE)/synth.v FORCE
+	@$(STAMP) $@ $(SLICE)/synth.v $(ECO_SLICE)/synth.v scripts/eco_register_names.py scripts/eco_cones.py
+
+$(ECO_SLICE)/synth_named.v: $(STAMPS)/eco.mca_slice.named.hash
+	$(PYTHON_EXE) scripts/eco_register_names.py --old-synth $(SLICE)/synth.v --new-synth $(ECO_SLICE)/synth.v \
+	  --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) --out $@
+
 ECO_SLICE_COMMON := flow/eco/patch.tcl flow/common/stage.tcl flow/mca_slice/settings.tcl \
   flow/mca_slice/stages.tcl $(SLICE_SDC)
 
@@ -124,7 +133,7 @@ $(ECO_SLICE)/views/mca_slice.lef: $(STAMPS)/eco.mca_slice.views.hash
 	done
 
 .PHONY: eco-slice eco-views-slice
-eco-slice: $(ECO_SLICE)/final.gds
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth_named.v
 eco-views-slice: eco-slice $(ECO_SLICE)/views/mca_slice.lef
 
 # Synthesize the patched top with release 1.0's settings and slice views, so
@@ -251,6 +260,33 @@ eco-checks: $(ECO_SRC)/patched
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT) HANDOFF=$(BUILD)/handoff
 
+# Own stand-in for the sign-off's equivalence on the corrector's registers,
+# which it leaves undecided (signoff/pending, mca_slice_eco:equiv): their
+# next-state functions and clock enables in the ECO netlist against the
+# patched synthesis, by BDD (scripts/cone_equiv.py). The case after it swaps
+# two corrected bits' D pins in a copy of the ECO netlist, and must fail.
+ECO_CONE_REGISTERS := ^u_read_path\.(correct_|ecc_|restore_live)
+ECO_CONE_EQUIV = $(PYTHON_EXE) scripts/cone_equiv.py --reference $(ECO_SLICE)/synth_named.v \
+  --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) \
+  --registers '$(ECO_CONE_REGISTERS)' --hold scan_en=0
+.PHONY: eco-cone-equiv eco-cone-equiv-case
+eco-cone-equiv: $(ECO_SLICE)/synth_named.v
+	@mkdir -p $(ECO_SLICE)/reports
+	$(ECO_CONE_EQUIV) --implementation $(ECO_SLICE)/final.v --report $(ECO_SLICE)/reports/cone_equiv.txt
+
+eco-cone-equiv-case: $(ECO_SLICE)/synth_named.v
+	@mkdir -p $(ECO_SLICE)/cases
+	sed 's/\.D(\\u_read_path\.decoded_record\[5\] )/.D(\\u_read_path.decoded_record[6] )/' \
+	  $(ECO_SLICE)/final.v > $(ECO_SLICE)/cases/swapped_d.v
+	@if cmp -s $(ECO_SLICE)/final.v $(ECO_SLICE)/cases/swapped_d.v; then \
+	  echo "eco-cone-equiv-case: the swap matched nothing in $(ECO_SLICE)/final.v"; exit 1; fi
+	@if $(ECO_CONE_EQUIV) --implementation $(ECO_SLICE)/cases/swapped_d.v \
+	  --report $(ECO_SLICE)/cases/swapped_d.txt; then \
+	  echo "eco-cone-equiv-case: the swapped D pins passed: FAIL"; exit 1; fi
+	@grep -q 'DIFFERS D of u_read_path.correct_record\[5\]' $(ECO_SLICE)/cases/swapped_d.txt || \
+	  { echo "eco-cone-equiv-case: the report does not name correct_record[5]: FAIL"; exit 1; }
+	@echo "eco-cone-equiv-case: the swapped D pins fail as they should: PASS"
+
 eco-reports:
 	$(MAKE) --no-print-directory -k cell-classes boundary-paths $(ECO_LAYOUT)
 
@@ -273,7 +309,7 @@ signoff:
 	signoff run signoff/mca_top_eco.toml --record --out $(BUILD)/signoff/mca_top_eco -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top_eco.log 2>&1 & top_job=$$!; \
 	$(MAKE) -k eco-xcheck eco-scan-shift eco-handoff || status=1; \
-	$(MAKE) -k eco-checks eco-reports || status=1; \
+	$(MAKE) -k eco-checks eco-reports eco-cone-equiv eco-cone-equiv-case || status=1; \
 	wait $$top_job || status=1; \
 	for level in mca_slice_eco mca_top_eco; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
