@@ -1,5 +1,5 @@
-Release 1.1 ECO: runs eco-slice-1 to eco-slice-10
-=================================================
+Release 1.1 ECO: runs eco-slice-1 to eco-slice-11
+==================================================
 
 Release 1.1 drops a copy with an uncorrectable codeword and restores its credit (interface, Uncorrectable copies). The change was made as an all-layer ECO on the routed slice of release 1.0, rebuilt in this session from a clean checkout of ``600d002`` (slice flow to its views in 45 minutes, top to its GDS in about an hour). Every run below starts from that slice's ``final.odb`` and ``final.spef`` and writes into ``build/eco/mca_slice``.
 
@@ -139,6 +139,16 @@ eco-slice-9: the old next state through the last gate only
 ``scripts/eco_cones.py`` now expands each decomposed function on its late inputs, the release's old next states (Shannon expansion): where the two cofactors are equal, constant, complements or nested, the late input enters one gate (``XOR2``, ``AND2``, ``OR2``, ``NOR2``, ``NAND2``, ``AO21`` or ``OAI21``), and Yosys and ABC map only the early cofactors. Patterns that the simulation never gave (mostly an old next state of 1 in reset) take the values that put the fewest gates behind the old next state, where there are 12 or fewer; the equivalence check proves the result. A reservation counter's bit 0 becomes ``XOR2(old0, drop)`` and bit 1 ``XOR2(old1, NOR2(old0, ~drop))``, and the plan shrank from 180 to 152 gates.
 
 The layout then missed by 457 ps (flow figure, SS), on paths that the ECO did not touch. A search net of port 2 (``net3268``, a ``BUFx3`` with eleven loads) went from 30.2 to 70.8 fF of wire, and the ``AOI221x1`` behind it took 781 ps; the scan enable's tree slowed the same way (-219 ps on its ``set_max_delay``). Comparing the extracted parasitics with the release's, 52 nets grew by more than 5 fF, several of them release nets without a new load (``net3911`` 44.6 to 93.2 fF, ``net4501`` 15.1 to 47.8 fF). The detailed router, repairing the shorts between the new wires and the release's (some 9,600 violations after its first pass, as in eco-slice-8), tears up and detours neighbouring nets: 1,944 nets were rerouted in eco-slice-8 against the 331 whose wires the ECO destroyed. Which nets it detours changes from run to run, so the 63 ps of eco-slice-8 was partly luck.
+
+eco-slice-10: every release wire destroyed and routed again along its global route
+----------------------------------------------------------------------------------
+
+To take the router's choice of detours out of the result, eco-slice-10 destroyed the wires of every signal net of the slice after the incremental global route, so that each net was routed again along its global route, as one entry of the ECO notes of ``signoff help closing`` reports (every wire destroyed, guides kept, slack within 7 ps). The layout routed with no violation, but missed by 369.3 ps after the patch and 361.7 ps after the repair (flow figures, SS), hold +10.0 ps at FF, with 196 new cells and 18 buffers. The same release nets grew as in eco-slice-9 (``net3268`` 30.2 to 71.9 fF and 3.9 to 12.3 kohm, ``net3911`` 44.6 to 90.9 fF, ``net4501`` 15.1 to 49.5 fF), with their pins unchanged. Routed along their global routes, they do not come back to their release wires, so those global routes are not the ones that the release's wires followed, and a reroute of the release's nets cannot be trusted to give back their timing. The change was not kept.
+
+eco-slice-11: the release's wires held
+--------------------------------------
+
+``flow/eco/patch.tcl`` now holds every release net whose pins did not change while the router takes the changed nets, as the ECO notes of ``signoff help closing`` describe (hold other wires as special wires and route the changed nets alone): each held net's wire is taken off the net and kept, its shapes stand in as special wires that the router treats as fixed, and its global route is kept aside, since the router reads a special net's global route as one that reaches no pin (DRT-0218). After the route the kept wire and global route go back unchanged. The release's nets with a shape on M1, V1 or M2 over a new cell are routed again with the changed nets, since a fixed wire there can bar a new pin; clock nets are always held, but for the leaves that gain new flops. The note reports that a session started from the ``.odb`` crashes; here the router stopped in ``dbITerm::setAccessPoint`` on a small test layout until the release's pin access points were cleared ahead of the route, after which it routed the changed nets with no violation and every held wire came back shape for shape. The same holding serves the repair round and the top's ECO.
 
 What went unchecked
 -------------------

@@ -567,3 +567,171 @@ proc legalize_new_cells {block original} {
     error "eco: legalization moved $moved cells that it had to keep"
   }
 }
+
+# The shapes of a wire: {via VIA X Y} with the via's origin, or
+# {rect LAYER X1 Y1 X2 Y2}
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [$shape getBox]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set via_box [$via getBBox]
+        lappend shapes [list via $via [expr {[$box xMin] - [$via_box xMin]}] [expr {[$box yMin] - [$via_box yMin]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The release's signal nets with a shape on a new cell's pin layers (M1, V1,
+# M2) over the cell. Their wires are destroyed before the global route, so
+# that they are routed again with the changed nets: held as fixed wires, they
+# could bar a new cell's pin. Clock nets are left alone.
+proc nets_over_new_cells {block routed_nets new_insts} {
+  set tech [[ord::get_db] getTech]
+  set pin_layers {}
+  foreach name {M1 V1 M2} {
+    dict set pin_layers [$tech findLayer $name] 1
+  }
+  set boxes {}
+  foreach inst $new_insts {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set found 0
+    foreach item [wire_shapes $wire] {
+      if {[lindex $item 0] eq "via"} {
+        set via [lindex $item 1]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        lassign [lrange $item 4 7] x1 y1 x2 y2
+      } else {
+        set layers [list [lindex $item 1]]
+        lassign [lrange $item 2 5] x1 y1 x2 y2
+      }
+      set on_pin_layer 0
+      foreach layer $layers {
+        if {[dict exists $pin_layers $layer]} {
+          set on_pin_layer 1
+        }
+      }
+      if {!$on_pin_layer} {
+        continue
+      }
+      foreach cell $boxes {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+    if {$found} {
+      odb::dbWire_destroy $wire
+      dict set over [$net getName] $net
+    }
+  }
+  puts "eco: [dict size $over] nets of the release over new cells routed again"
+  return $over
+}
+
+# Hold the wires of the release's nets while the router takes the changed
+# nets. The router repairs a new wire's short by tearing up its neighbours,
+# and, even with their global routes kept, it routed some of the release's
+# nets again along much longer paths (a search net grew from 30 to 72 fF in
+# runs eco-slice-9 and eco-slice-10 alike). So each held net's wire is taken
+# off its net and kept as it is, its shapes stand in as special wires, which
+# the router treats as fixed, and release_held_wires puts the kept wire back.
+# Returns the held nets with their kept wires.
+proc hold_release_wires {block routed_nets} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set shapes [wire_shapes $wire]
+    # The router reads a special net's global route as one that reaches no
+    # pin (DRT-0218), so the route is kept and taken off as well
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $shapes {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item - via x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        lassign $item - layer x1 y1 x2 y2
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+    }
+    $net setSpecial
+    dict set held [$net getName] [list $net $wire $guides]
+  }
+  # The release's pin access points go too: the router keeps none for a pin
+  # of a special net and stopped on a stale one (SIGSEGV in
+  # dbITerm::setAccessPoint, seen on a small test layout); it computes
+  # them again
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  puts "eco: [dict size $held] nets of the release held"
+  return $held
+}
+
+# Put back the wires that hold_release_wires kept
+proc release_held_wires {held} {
+  dict for {name item} $held {
+    lassign $item net wire guides
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "eco: the router wired the held net $name"
+    }
+    $wire attach $net
+    foreach kept $guides {
+      lassign $kept layer via_layer x1 y1 x2 y2 congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+  puts "eco: [dict size $held] held wires put back"
+}
