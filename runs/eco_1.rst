@@ -1,4 +1,4 @@
-Release 1.1 ECO: runs eco-slice-1 to eco-slice-11
+Release 1.1 ECO: runs eco-slice-1 to eco-slice-12
 ==================================================
 
 Release 1.1 drops a copy with an uncorrectable codeword and restores its credit (interface, Uncorrectable copies). The change was made as an all-layer ECO on the routed slice of release 1.0, rebuilt in this session from a clean checkout of ``600d002`` (slice flow to its views in 45 minutes, top to its GDS in about an hour). Every run below starts from that slice's ``final.odb`` and ``final.spef`` and writes into ``build/eco/mca_slice``.
@@ -150,7 +150,11 @@ eco-slice-11: the release's wires held
 
 ``flow/eco/patch.tcl`` now holds every release net whose pins did not change while the router takes the changed nets, as the ECO notes of ``signoff help closing`` describe (hold other wires as special wires and route the changed nets alone): each held net's wire is taken off the net and kept, its shapes stand in as special wires that the router treats as fixed, and its global route is kept aside, since the router reads a special net's global route as one that reaches no pin (DRT-0218). After the route the kept wire and global route go back unchanged. The release's nets with a shape on M1, V1 or M2 over a new cell are routed again with the changed nets, since a fixed wire there can bar a new pin; clock nets are always held, but for the leaves that gain new flops. The note reports that a session started from the ``.odb`` crashes; here the router stopped in ``dbITerm::setAccessPoint`` on a small test layout until the release's pin access points were cleared ahead of the route, after which it routed the changed nets with no violation and every held wire came back shape for shape. The same holding serves the repair round and the top's ECO.
 
+Run eco-slice-11 (release 1.0 rebuilt from the checkout in an empty build folder first, its slice and top figures as release-2's: top setup +12.7 ps, hold +7.3 ps in the flow's final report) held 41,019 release nets and routed 883: the 348 whose pins changed and 535 with a shape on M1, V1 or M2 over a new cell. The router cannot run twice in one session (a second run read freed nets' pins as having no access, DRT-0218, on a small test layout), so a round that ends with violations writes its database and net list and ``flow/eco/route_round.tcl`` takes the next round in a new session; a kept global route also has to go back in its listed order reversed, or the router reads it as reaching no pin. Round 1 ended with 83 violations after 20 passes and named 39 held nets, round 2 with 4 (``runs/eco_slice_11/route_drc_round_2.rpt``), and round 3 stalled at 2 and was stopped. Timing on the round-2 database (extracted, ``runs/eco_slice_11/timing_round_2.txt``): setup -377.8 ps at SS, hold +10.4 ps at FF, and the worst path is the same search path as in eco-slice-9, through ``net3268`` at 81.2 fF. ``flow/eco/wire_changes.tcl`` on that database: 40,987 release nets keep their wires shape for shape, 741 have new ones, among them ``net3268``, ``net3911`` and ``net4501``, which were among the 535 nets over new cells and were routed on new global routes. So the detours come from routing release nets on the incremental global router's new routes, not from the detailed router alone.
+
+Run eco-slice-12 frees no release net ahead of routing: only the changed nets are routed, and the held nets that the router names are freed round by round along their own kept global routes (up to five rounds). Its rounds ended with 443, 470 and 176 violations (154, 111 and 35 held nets named); round 4 was running when the session ended and its result is not recorded.
+
 What went unchecked
 -------------------
 
-The decomposition and the reuse of release nets rest on random simulation, and the equivalence check above does not yet pass. Timing, layout, DRC, LVS, power and IR drop of the ECO slice have not been signed off. The top's ECO plan (42 copied gates, 5 swept) stopped on a script error in its first run and was started again at the end of the session. No release 1.1 run from a clean checkout has been made.
+The decomposition and the reuse of release nets rest on random simulation, and the equivalence check above does not yet pass. Timing, layout, DRC, LVS, power and IR drop of the ECO slice have not been signed off; no ECO slice of runs eco-slice-11 or eco-slice-12 reached a routed database without violations. The top's ECO plan (42 copied gates, 5 swept) stopped on a script error in its first run and was started again at the end of the session. No release 1.1 run from a clean checkout has been made.

@@ -596,69 +596,6 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# The release's signal nets with a shape on a new cell's pin layers (M1, V1,
-# M2) over the cell. Their wires are destroyed before the global route, so
-# that they are routed again with the changed nets: held as fixed wires, they
-# could bar a new cell's pin. Clock nets are left alone.
-proc nets_over_new_cells {block routed_nets new_insts} {
-  set tech [[ord::get_db] getTech]
-  set pin_layers {}
-  foreach name {M1 V1 M2} {
-    dict set pin_layers [$tech findLayer $name] 1
-  }
-  set boxes {}
-  foreach inst $new_insts {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set over {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set found 0
-    foreach item [wire_shapes $wire] {
-      if {[lindex $item 0] eq "via"} {
-        set via [lindex $item 1]
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
-        lassign [lrange $item 4 7] x1 y1 x2 y2
-      } else {
-        set layers [list [lindex $item 1]]
-        lassign [lrange $item 2 5] x1 y1 x2 y2
-      }
-      set on_pin_layer 0
-      foreach layer $layers {
-        if {[dict exists $pin_layers $layer]} {
-          set on_pin_layer 1
-        }
-      }
-      if {!$on_pin_layer} {
-        continue
-      }
-      foreach cell $boxes {
-        lassign $cell cx1 cy1 cx2 cy2
-        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
-          set found 1
-          break
-        }
-      }
-      if {$found} {
-        break
-      }
-    }
-    if {$found} {
-      odb::dbWire_destroy $wire
-      dict set over [$net getName] $net
-    }
-  }
-  puts "eco: [dict size $over] nets of the release over new cells routed again"
-  return $over
-}
-
 # Hold the wires of the release's nets while the router takes the changed
 # nets. The router repairs a new wire's short by tearing up its neighbours,
 # and, even with their global routes kept, it routed some of the release's
@@ -726,7 +663,10 @@ proc release_held_wires {held} {
       error "eco: the router wired the held net $name"
     }
     $wire attach $net
-    foreach kept $guides {
+    # A net lists its global route last piece first, so the pieces go back
+    # in the reverse order (in their listed order the router read them as
+    # reaching no pin: DRT-0218 in run eco-slice-11)
+    foreach kept [lreverse $guides] {
       lassign $kept layer via_layer x1 y1 x2 y2 congested jumper connected
       set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
       $guide setIsJumper $jumper
@@ -734,4 +674,80 @@ proc release_held_wires {held} {
     }
   }
   puts "eco: [dict size $held] held wires put back"
+}
+
+# The held nets that a router report names in its violations
+proc held_nets_in_report {report held} {
+  set named {}
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line - sources]} {
+      continue
+    }
+    foreach source $sources {
+      regsub {^[a-z]+:} $source {} name
+      if {[dict exists $held $name]} {
+        dict set named $name 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $named]
+}
+
+# Route the changed nets with the release's other nets held. Where the
+# router ends with violations against held wires (run eco-slice-11 stalled
+# at about 80 after 20 passes, fixed wires beside new ones), the held nets
+# that its report names are routed again too, along their own global routes,
+# in up to four more rounds. No net of the release is freed ahead of that:
+# in run eco-slice-11 the 535 nets with a shape over a new cell were routed
+# again from the start, on new global routes, and a search net among them
+# came out at 81 fF against the release's 30. The router cannot run again in the same session: a second run read those nets'
+# pins as having no access (DRT-0218, seen on a small test layout), so a
+# round that leaves violations writes its database and its net list
+# (STAGE_round.odb and STAGE_round.tcl), and flow/eco/route_round.tcl takes
+# the next round in a new session. Returns the router's violations, the nets
+# routed and the nets held.
+set eco_rounds 5
+proc route_changed_nets {block nets stage end_iteration counts round} {
+  global stage_dir eco_rounds
+  set report $stage_dir/reports/route_drc_${stage}_$round.rpt
+  set passes [expr {$round < $eco_rounds ? min(20, $end_iteration) : $end_iteration}]
+  set held [hold_release_wires $block $nets]
+  detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  release_held_wires $held
+  puts "eco: routing round $round ends with $violations violations"
+  if {$violations > 0 && $round < $eco_rounds} {
+    set named [held_nets_in_report $report $held]
+    puts "eco: the router's report names [llength $named] held nets"
+    if {[llength $named] > 0} {
+      write_db $stage_dir/${stage}_round.odb
+      set file [open $stage_dir/${stage}_round.tcl.partial w]
+      puts $file "# Written by route_changed_nets in flow/eco/patch.tcl: the next routing round"
+      puts $file [list set eco_round [expr {$round + 1}]]
+      puts $file [list set eco_round_nets [dict keys $nets]]
+      puts $file [list set eco_round_named $named]
+      puts $file [list set eco_counts $counts]
+      close $file
+      file rename -force $stage_dir/${stage}_round.tcl.partial $stage_dir/${stage}_round.tcl
+      puts "eco: round [expr {$round + 1}] follows in a new session"
+      exit 0
+    }
+  }
+  return [list $violations [dict size $nets] [dict size $held]]
+}
+
+# Save a routed ECO stage, or stop where violations or unrouted nets remain,
+# keeping the routed database for a look at what remains
+proc save_routed_stage {name violations} {
+  global stage_dir
+  if {$violations > 0} {
+    write_db $stage_dir/route_violations.odb
+    error "eco: $violations violations remain"
+  }
+  if {![design_is_routed]} {
+    error "eco: unrouted nets remain"
+  }
+  save_stage $name
 }

@@ -57,37 +57,11 @@ foreach inst [$block getInsts] {
 
 # Reroute every net whose pins changed
 set nets [touched_nets $block $touched]
-set new_insts {}
-foreach inst [$block getInsts] {
-  if {![dict exists $original [$inst getName]]} {
-    lappend new_insts $inst
-  }
-}
-set over [nets_over_new_cells $block $nets $new_insts]
-set nets [dict merge $nets $over]
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_patch.rpt
 
 # Route them with every other net of the release held as it is
-set held [hold_release_wires $block $nets]
-detailed_route \
-  -output_drc $stage_dir/reports/route_drc_eco_patch.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-release_held_wires $held
-if {$violations > 0} {
-  error "eco: $violations violations remain"
-}
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
-save_stage eco_patch
-
-# Time the patched slice on fresh parasitics
-extract_routed_parasitics $stage_dir/eco_patch.spef
-budget_scan_enable
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-report_stage eco_patch [list "nets_rerouted [dict size $nets]" "nets_over_new_cells [dict size $over]" \
-  "nets_held [dict size $held]" "router_violations $violations"]
+set eco_counts [list]
+lassign [route_changed_nets $block $nets eco_patch $route_end_iteration $eco_counts 1] \
+  violations nets_routed nets_held
+source [file join [file dirname [info script]] slice_patch_finish.tcl]

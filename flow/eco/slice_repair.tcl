@@ -68,30 +68,9 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-set over [nets_over_new_cells $block $nets $changed]
-set nets [dict merge $nets $over]
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_repair.rpt
-set held [hold_release_wires $block $nets]
-detailed_route \
-  -output_drc $stage_dir/reports/route_drc_eco_repair.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-release_held_wires $held
-if {$violations > 0} {
-  error "eco: $violations violations remain"
-}
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
-save_stage eco_repair
-
-# Time the repaired slice on fresh parasitics
-extract_routed_parasitics $stage_dir/eco_repair.spef
-budget_scan_enable
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-report_stage eco_repair [list "repair_cells [llength $changed]" "nets_rerouted [dict size $nets]" \
-  "nets_over_new_cells [dict size $over]" "nets_held [dict size $held]" "router_violations $violations"]
+set eco_counts [list "repair_cells [llength $changed]"]
+lassign [route_changed_nets $block $nets eco_repair $route_end_iteration $eco_counts 1] \
+  violations nets_routed nets_held
+source [file join [file dirname [info script]] slice_repair_finish.tcl]

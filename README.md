@@ -23,8 +23,8 @@ Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](ru
 | Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`) |
 | Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
-| Slice ECO (run eco-slice-8) | routed with no release cell moved or removed, 197 cells added, hold +6.1 ps at FF; setup misses by 63.4 ps at SS on the reservation counters (flow figure); picture below |
-| Slice ECO sign-off, logic only | `structure` and `crossings` pass; `frozen` passes pins, outline, placement and clock tree; `equiv` fails (136 registers differ, 49 unmatched), not traced yet; `gatesim` passes, the patched bench on the ECO netlist |
+| Slice ECO (runs eco-slice-8 to eco-slice-12) | eco-slice-8 routed with no release cell moved or removed, 197 cells added, hold +6.1 ps at FF, setup -63.4 ps at SS (flow figure); later runs hold the release wires while routing (eco-slice-11: 40,987 release nets keep their wires, setup -377.8 ps on a release net rerouted over a new cell); eco-slice-12 frees release nets only where the router names them and had not ended; picture below is eco-slice-8 |
+| Slice ECO sign-off, logic only | `structure` and `crossings` pass; `frozen` passes pins, outline, placement and clock tree; `equiv` proves every register but the corrector's 126, which it leaves undecided (a `tool:` row; `make eco-cone-equiv` stands in); `gatesim` passes, the patched bench on the ECO netlist |
 | Top ECO | planned (42 copied gates); not routed yet |
 | Full sign-off of the ECO levels, release run | not run |
 
