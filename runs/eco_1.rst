@@ -1,4 +1,4 @@
-Release 1.1 ECO: runs eco-slice-1 to eco-slice-12
+Release 1.1 ECO: runs eco-slice-1 to eco-slice-16
 ==================================================
 
 Release 1.1 drops a copy with an uncorrectable codeword and restores its credit (interface, Uncorrectable copies). The change was made as an all-layer ECO on the routed slice of release 1.0, rebuilt in this session from a clean checkout of ``600d002`` (slice flow to its views in 45 minutes, top to its GDS in about an hour). Every run below starts from that slice's ``final.odb`` and ``final.spef`` and writes into ``build/eco/mca_slice``.
@@ -152,7 +152,68 @@ eco-slice-11: the release's wires held
 
 Run eco-slice-11 (release 1.0 rebuilt from the checkout in an empty build folder first, its slice and top figures as release-2's: top setup +12.7 ps, hold +7.3 ps in the flow's final report) held 41,019 release nets and routed 883: the 348 whose pins changed and 535 with a shape on M1, V1 or M2 over a new cell. The router cannot run twice in one session (a second run read freed nets' pins as having no access, DRT-0218, on a small test layout), so a round that ends with violations writes its database and net list and ``flow/eco/route_round.tcl`` takes the next round in a new session; a kept global route also has to go back in its listed order reversed, or the router reads it as reaching no pin. Round 1 ended with 83 violations after 20 passes and named 39 held nets, round 2 with 4 (``runs/eco_slice_11/route_drc_round_2.rpt``), and round 3 stalled at 2 and was stopped. Timing on the round-2 database (extracted, ``runs/eco_slice_11/timing_round_2.txt``): setup -377.8 ps at SS, hold +10.4 ps at FF, and the worst path is the same search path as in eco-slice-9, through ``net3268`` at 81.2 fF. ``flow/eco/wire_changes.tcl`` on that database: 40,987 release nets keep their wires shape for shape, 741 have new ones, among them ``net3268``, ``net3911`` and ``net4501``, which were among the 535 nets over new cells and were routed on new global routes. So the detours come from routing release nets on the incremental global router's new routes, not from the detailed router alone.
 
-Run eco-slice-12 frees no release net ahead of routing: only the changed nets are routed, and the held nets that the router names are freed round by round along their own kept global routes (up to five rounds). Its rounds ended with 443, 470 and 176 violations (154, 111 and 35 held nets named); round 4 was running when the session ended and its result is not recorded.
+Run eco-slice-12 frees no release net ahead of routing: only the changed nets are routed, and the held nets that the router names are freed round by round along their own kept global routes (up to five rounds). Its rounds ended with 443, 470 and 176 violations (154, 111 and 35 held nets named); round 4 stood at 216 violations after 8 passes when the session ended.
+
+eco-slice-13: held wires, release global routes and freed windows
+-------------------------------------------------------------------
+
+The round-3 database of eco-slice-12 still missed by 435.4 ps, through ``net3268`` at 78.7 fF. That net had been held, but the incremental global route had given it a new route of 365 pieces (69 in the release), and once a round freed it, the detailed router followed the new route. ``flow/eco/patch.tcl`` now keeps every signal net's release global route ahead of ``global_route -start_incremental`` and puts it back, after ``-end_incremental``, on every net whose pins did not change (``restore_release_guides``). In eco-slice-13 that gave 56 nets their routes back. The 516 release nets over new cells were freed after the global route, on their release routes, and a round that left violations also freed every held net with a wire within 1 um of one.
+
+Round 1 ended with 786 violations after 20 passes, 506 of them in one 10 um square near (95, 45) um, where the read path's new gates sit among the release's densest wiring. Round 2 freed 3,962 held nets and was still at 248 violations after 17 passes and 65 minutes, and the run was stopped. On the round-1 database the release's paths were back near their own slack (TNS -2.0 ns against -21.9 ns in eco-slice-12), and the worst path was the patch's own, -395.6 ps on port 0's credit FIFO read pointer.
+
+eco-slice-14: nothing held
+--------------------------
+
+With the release global routes put back, eco-slice-14 held no wire at all: only the changed nets' wires are destroyed, and the detailed router takes up neighbouring release wires where it needs their tracks and routes them again along their release routes. It routed without a violation in one run of 25 minutes (6 threads). 1,305 release nets got new wires (``flow/eco/wire_changes.tcl``) and 40,423 kept theirs. Setup missed by 411.7 ps, but only on the patch's own paths (TNS -1,188.6 ps), and hold met by 8.6 ps.
+
+.. code-block:: text
+
+    14   37.0  467.5  248.8  546.1 ^ port[0].u_credit_fifo.read_pointer[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+     1   63.2  769.0  276.0  822.1 v eco11_function_0_05/Y (INVx1_ASAP7_75t_L)
+     1   61.7  629.6  641.6 1463.7 v eco11_function_0_11/Y (OR3x1_ASAP7_75t_L)
+     1    1.2   42.7  436.9 1900.6 v eco11_function_0_late_cell_3/Y (AO21x1_ASAP7_75t_R)
+
+The read pointer sits at (19, 71) um and the drop signals that its new function reads come from the read path at (90, 48) um. The placer had put the function's early gates between their inputs, so the register's own output went to the read path and back.
+
+eco-slice-15: gates at the registers that they feed
+---------------------------------------------------
+
+``place_new_cells`` now moves every new gate whose output reaches only release registers, through new gates, to those registers (104 gates). The drop signals then cross the slice once, behind buffers. The layout routed clean, at -43.9 ps setup (TNS -926.0 ps) and +10.9 ps hold. Every miss was a release path from ``in_code[119]``, whose output had gained a new load 40 um away: 12.8 fF against the release's 1.5, 118 ps of clock-to-output against 64, and -43.9 ps where the release had +32.7 ps.
+
+eco-slice-16: distant new loads of near-critical release nets buffered
+-----------------------------------------------------------------------
+
+``buffer_new_loads`` now also drives the new loads of a release net from a buffer beside the release driver when one of them lies more than 10 um away and the driver's setup slack at SS is under 100 ps. Those are 12 more buffers, 41 in all, and 237 cells added. The patch routed without a violation, with 371 nets rerouted, at -28.0 ps setup on one endpoint, the patch's own path into ``u_read_path.restore_live``, whose copied gates drove 22 to 24 fF. The repair stage resized two of them and routed seven nets again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, stage
+     - Router violations
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - eco-slice-13, round 1 (held wires)
+     - 786
+     - -395.6 / -1,998.6 (probe)
+     - +9.1
+   * - eco-slice-14, patch
+     - 0
+     - -411.7 / -1,188.6
+     - +8.6
+   * - eco-slice-15, patch
+     - 0
+     - -43.9 / -926.0
+     - +10.9
+   * - eco-slice-16, patch
+     - 0
+     - -28.0 / -28.0
+     - +11.5
+   * - eco-slice-16, repair
+     - 0
+     - +4.3 / 0
+     - +11.5
+
+The figures are the flow's own, from each stage's extracted parasitics (the probe of eco-slice-13 ran the same commands on its round-1 database). Since eco-slice-16, the flow holds no wire, and the scripts of runs eco-slice-11 to eco-slice-13 that held them (special wires, routing rounds in new sessions, freed windows) were taken out. The eco-slice-16 patch stage ran on the scripts just before that, which differ only in that unused code.
 
 What went unchecked
 -------------------

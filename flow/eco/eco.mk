@@ -75,36 +75,23 @@ $(ECO_SLICE)/synth_named.v: $(STAMPS)/eco.mca_slice.named.hash
 	$(PYTHON_EXE) scripts/eco_register_names.py --old-synth $(SLICE)/synth.v --new-synth $(ECO_SLICE)/synth.v \
 	  --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) --out $@
 
-ECO_SLICE_COMMON := flow/eco/patch.tcl flow/eco/route_round.tcl flow/common/stage.tcl flow/mca_slice/settings.tcl \
+ECO_SLICE_COMMON := flow/eco/patch.tcl flow/common/stage.tcl flow/mca_slice/settings.tcl \
   flow/mca_slice/stages.tcl $(SLICE_SDC)
 
 $(STAMPS)/eco.mca_slice.eco_patch.hash: $(ECO_SLICE)/plan.tcl FORCE
 	@$(STAMP) $@ $(ECO_SLICE)/plan.tcl $(SLICE)/final.odb $(SLICE)/final.spef flow/eco/slice_apply.tcl \
-	  flow/eco/slice_patch_finish.tcl $(ECO_SLICE_COMMON)
-
-# A routing round that leaves violations hands the next round to
-# flow/eco/route_round.tcl in a new session (route_changed_nets in patch.tcl)
-$(ECO_SLICE)/eco_patch.odb: $(STAMPS)/eco.mca_slice.eco_patch.hash
-	@mkdir -p $(ECO_SLICE)/logs
-	rm -f $(ECO_SLICE)/eco_patch_round.tcl
-	ECO_START_DB=$(SLICE)/final.odb ECO_START_SPEF=$(SLICE)/final.spef ECO_PLAN=$(ECO_SLICE)/plan.tcl \
-	  $(ECO_SLICE_OPENROAD) flow/eco/slice_apply.tcl 2>&1 | tee $(ECO_SLICE)/logs/eco_patch.log
-	while [ -f $(ECO_SLICE)/eco_patch_round.tcl ]; do \
-	  ECO_LEVEL=mca_slice ECO_STAGE=eco_patch ECO_FINISH=slice_patch_finish.tcl \
-	    $(ECO_SLICE_OPENROAD) flow/eco/route_round.tcl 2>&1 | tee -a $(ECO_SLICE)/logs/eco_patch.log; \
-	done
-
-$(STAMPS)/eco.mca_slice.eco_repair.hash: $(ECO_SLICE)/eco_patch.odb FORCE
-	@$(STAMP) $@ $(ECO_SLICE)/eco_patch.odb flow/eco/slice_repair.tcl flow/eco/slice_repair_finish.tcl \
 	  $(ECO_SLICE_COMMON)
 
+$(ECO_SLICE)/eco_patch.odb: $(STAMPS)/eco.mca_slice.eco_patch.hash
+	@mkdir -p $(ECO_SLICE)/logs
+	ECO_START_DB=$(SLICE)/final.odb ECO_START_SPEF=$(SLICE)/final.spef ECO_PLAN=$(ECO_SLICE)/plan.tcl \
+	  $(ECO_SLICE_OPENROAD) flow/eco/slice_apply.tcl 2>&1 | tee $(ECO_SLICE)/logs/eco_patch.log
+
+$(STAMPS)/eco.mca_slice.eco_repair.hash: $(ECO_SLICE)/eco_patch.odb FORCE
+	@$(STAMP) $@ $(ECO_SLICE)/eco_patch.odb flow/eco/slice_repair.tcl $(ECO_SLICE_COMMON)
+
 $(ECO_SLICE)/eco_repair.odb: $(STAMPS)/eco.mca_slice.eco_repair.hash
-	rm -f $(ECO_SLICE)/eco_repair_round.tcl
 	$(ECO_SLICE_OPENROAD) flow/eco/slice_repair.tcl 2>&1 | tee $(ECO_SLICE)/logs/eco_repair.log
-	while [ -f $(ECO_SLICE)/eco_repair_round.tcl ]; do \
-	  ECO_LEVEL=mca_slice ECO_STAGE=eco_repair ECO_FINISH=slice_repair_finish.tcl \
-	    $(ECO_SLICE_OPENROAD) flow/eco/route_round.tcl 2>&1 | tee -a $(ECO_SLICE)/logs/eco_repair.log; \
-	done
 
 $(STAMPS)/eco.mca_slice.eco_fill.hash: $(ECO_SLICE)/eco_repair.odb FORCE
 	@$(STAMP) $@ $(ECO_SLICE)/eco_repair.odb flow/eco/fill.tcl $(ECO_SLICE_COMMON)
@@ -185,7 +172,7 @@ ECO_TOP_OPENROAD := KIT_DIR=$(KIT) STAGE_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) THRE
   SLICE_LEF=$(ECO_SLICE_VIEWS)/mca_slice.lef SLICE_LIB_SLOW=$(ECO_SLICE_VIEWS)/mca_slice_slow.lib \
   SLICE_LIB_FAST=$(ECO_SLICE_VIEWS)/mca_slice_fast.lib \
   $(OPENROAD) -threads $(TOP_THREADS) -no_init -no_splash -exit
-ECO_TOP_COMMON := flow/eco/patch.tcl flow/eco/route_round.tcl flow/common/stage.tcl flow/mca_top/settings.tcl flow/mca_top/stages.tcl \
+ECO_TOP_COMMON := flow/eco/patch.tcl flow/common/stage.tcl flow/mca_top/settings.tcl flow/mca_top/stages.tcl \
   $(TOP_SDC_FILES) $(ECO_SLICE_VIEWS)/mca_slice.lef
 
 # The ID register's bit 4 reaches the read response register only behind the
@@ -206,18 +193,13 @@ $(ECO_TOP)/plan.tcl: $(STAMPS)/eco.mca_top.plan.hash
 
 $(STAMPS)/eco.mca_top.eco_patch.hash: $(ECO_TOP)/plan.tcl $(ECO_SLICE_VIEWS)/mca_slice.lef FORCE
 	@$(STAMP) $@ $(ECO_TOP)/plan.tcl $(TOP)/final.odb $(TOP)/final.spef flow/eco/top_apply.tcl \
-	  flow/eco/top_patch_finish.tcl $(ECO_TOP_COMMON) \
+	  $(ECO_TOP_COMMON) \
 	  $(ECO_SLICE_VIEWS)/mca_slice_slow.lib $(ECO_SLICE_VIEWS)/mca_slice_fast.lib
 
 $(ECO_TOP)/eco_patch.odb: $(STAMPS)/eco.mca_top.eco_patch.hash
 	@mkdir -p $(ECO_TOP)/logs
-	rm -f $(ECO_TOP)/eco_patch_round.tcl
 	ECO_START_DB=$(TOP)/final.odb ECO_START_SPEF=$(TOP)/final.spef ECO_PLAN=$(ECO_TOP)/plan.tcl \
 	  $(ECO_TOP_OPENROAD) flow/eco/top_apply.tcl 2>&1 | tee $(ECO_TOP)/logs/eco_patch.log
-	while [ -f $(ECO_TOP)/eco_patch_round.tcl ]; do \
-	  ECO_LEVEL=mca_top ECO_STAGE=eco_patch ECO_FINISH=top_patch_finish.tcl \
-	    $(ECO_TOP_OPENROAD) flow/eco/route_round.tcl 2>&1 | tee -a $(ECO_TOP)/logs/eco_patch.log; \
-	done
 
 $(STAMPS)/eco.mca_top.eco_fill.hash: $(ECO_TOP)/eco_patch.odb FORCE
 	@$(STAMP) $@ $(ECO_TOP)/eco_patch.odb flow/eco/fill.tcl $(ECO_TOP_COMMON)

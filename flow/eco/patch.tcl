@@ -220,6 +220,44 @@ proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_ena
 # cells locked. New flops then take the clock of the nearest flop on the
 # ungated clock and join the scan chain ahead of the nearest flop of that
 # clock.
+# The release registers that a new gate's output reaches through new gates
+# only, or none where it also reaches a port, a macro or a release gate
+proc registers_reached {inst new_names} {
+  set registers {}
+  set seen [dict create [$inst getName] 1]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        return {}
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$other eq $current || [$load isOutputSignal]} {
+          continue
+        }
+        set name [$other getName]
+        if {[dict exists $new_names $name] && ![string match SDFH* [[$other getMaster] getName]]} {
+          if {![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend queue $other
+          }
+        } elseif {![dict exists $new_names $name] && [[$load getMTerm] getName] eq "D"} {
+          dict set registers $name $other
+        } else {
+          return {}
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
 proc place_new_cells {block original leaf_sinks {late_nets {}}} {
   global eco_flops
   set new {}
@@ -282,6 +320,50 @@ proc place_new_cells {block original leaf_sinks {late_nets {}}} {
       error "eco: [$inst getName] connects to nothing placed"
     }
   }
+
+  # Move each gate whose output reaches only release registers, through new
+  # gates, to those registers. Placed between its inputs, such a gate sent
+  # a register's own output across the slice and back (port 0's read
+  # pointer in run eco-slice-14: 63 and 62 fF on two new nets, -412 ps),
+  # whereas the patch's other inputs come early from the read path and
+  # cross once behind buffers.
+  set new_names {}
+  foreach inst $new {
+    dict set new_names [$inst getName] 1
+  }
+  set moved 0
+  foreach inst $new {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set registers [registers_reached $inst $new_names]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set direct 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "D"} {
+            set direct 1
+          }
+        }
+      }
+    }
+    if {$direct} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach register $registers {
+      lassign [inst_centre $register] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $inst setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+    incr moved
+  }
+  puts "eco: $moved gates moved to the registers that they feed"
 
   # Clock and scan chain of each new flop
   set ungated {}
@@ -421,6 +503,8 @@ proc buffer_new_loads {block original buffer_name rewired} {
   set db [ord::get_db]
   set buffer_master [$db findMaster $buffer_name]
   set square [ord::microns_to_dbu 20.0]
+  set far_load [ord::microns_to_dbu 10.0]
+  set isolate_slack 100.0
   set buffers {}
   set count 0
   foreach net [$block getNets] {
@@ -457,6 +541,27 @@ proc buffer_new_loads {block original buffer_name rewired} {
       lappend buffers $inst
       set net [[$inst findITerm Y] getNet]
       set loads $new_loads
+    } elseif {!$driver_is_new && [$net getName] ni $rewired
+              && [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
+                 < $isolate_slack} {
+      # Drive a distant new load of a near-critical release net from a
+      # buffer beside its driver. A new gate 40 um from an input register's
+      # output added 11 fF to it in run eco-slice-15, and the release path
+      # behind it, at 32.7 ps of slack, lost 77 ps.
+      lassign [inst_centre [$driver getInst]] driver_x driver_y
+      set far 0
+      foreach iterm $new_loads {
+        lassign [inst_centre [$iterm getInst]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_load} {
+          set far 1
+        }
+      }
+      if {$far} {
+        set inst [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
+        $inst setLocation $driver_x $driver_y
+        lappend buffers $inst
+        continue
+      }
     }
 
     # Split a wide or heavy new net into groups of nearby loads
@@ -596,146 +701,79 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# Hold the wires of the release's nets while the router takes the changed
-# nets. The router repairs a new wire's short by tearing up its neighbours,
-# and, even with their global routes kept, it routed some of the release's
-# nets again along much longer paths (a search net grew from 30 to 72 fF in
-# runs eco-slice-9 and eco-slice-10 alike). So each held net's wire is taken
-# off its net and kept as it is, its shapes stand in as special wires, which
-# the router treats as fixed, and release_held_wires puts the kept wire back.
-# Returns the held nets with their kept wires.
-proc hold_release_wires {block routed_nets} {
-  set held {}
+# A net's global route as a list of its pieces
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+# Give a net the global route that net_guides listed. A net lists its global
+# route last piece first, so the pieces go back in the reverse order (in
+# their listed order the router read them as reaching no pin: DRT-0218 in
+# run eco-slice-11)
+proc set_net_guides {net guides} {
+  $net clearGuides
+  foreach kept [lreverse $guides] {
+    lassign $kept layer via_layer x1 y1 x2 y2 congested jumper connected
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
+# The release's global routes of every signal net, kept before the
+# incremental global route
+proc keep_release_guides {block} {
+  set kept {}
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    dict set kept [$net getName] [net_guides $net]
+  }
+  return $kept
+}
+
+# The incremental global route also routes again release nets whose pins did
+# not change, where the new cells crowd its grid: in run eco-slice-12 a
+# search net (net3268) went from 69 pieces of global route to 365, and the
+# detailed router, once it took that net up, followed the new route from 30
+# to 79 fF. Every net outside the changed ones gets its release route back,
+# so that a release net that the detailed router moves stays where its
+# release wire ran.
+proc restore_release_guides {block kept routed_nets} {
+  set restored 0
+  dict for {name guides} $kept {
+    if {[dict exists $routed_nets $name]} {
       continue
     }
-    set shapes [wire_shapes $wire]
-    # The router reads a special net's global route as one that reaches no
-    # pin (DRT-0218), so the route is kept and taken off as well
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $wire detach
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-      if {[lindex $item 0] eq "via"} {
-        lassign $item - via x y
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        lassign $item - layer x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-      }
-    }
-    $net setSpecial
-    dict set held [$net getName] [list $net $wire $guides]
-  }
-  # The release's pin access points go too: the router keeps none for a pin
-  # of a special net and stopped on a stale one (SIGSEGV in
-  # dbITerm::setAccessPoint, seen on a small test layout); it computes
-  # them again
-  foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  puts "eco: [dict size $held] nets of the release held"
-  return $held
-}
-
-# Put back the wires that hold_release_wires kept
-proc release_held_wires {held} {
-  dict for {name item} $held {
-    lassign $item net wire guides
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      error "eco: the router wired the held net $name"
-    }
-    $wire attach $net
-    # A net lists its global route last piece first, so the pieces go back
-    # in the reverse order (in their listed order the router read them as
-    # reaching no pin: DRT-0218 in run eco-slice-11)
-    foreach kept [lreverse $guides] {
-      lassign $kept layer via_layer x1 y1 x2 y2 congested jumper connected
-      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $connected
-    }
-  }
-  puts "eco: [dict size $held] held wires put back"
-}
-
-# The held nets that a router report names in its violations
-proc held_nets_in_report {report held} {
-  set named {}
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*srcs:\s*(.*)$} $line - sources]} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
       continue
     }
-    foreach source $sources {
-      regsub {^[a-z]+:} $source {} name
-      if {[dict exists $held $name]} {
-        dict set named $name 1
-      }
+    if {[net_guides $net] ne $guides} {
+      set_net_guides $net $guides
+      incr restored
     }
   }
-  close $file
-  return [dict keys $named]
+  puts "eco: $restored release nets given their release global routes back"
+  return $restored
 }
 
-# Route the changed nets with the release's other nets held. Where the
-# router ends with violations against held wires (run eco-slice-11 stalled
-# at about 80 after 20 passes, fixed wires beside new ones), the held nets
-# that its report names are routed again too, along their own global routes,
-# in up to four more rounds. No net of the release is freed ahead of that:
-# in run eco-slice-11 the 535 nets with a shape over a new cell were routed
-# again from the start, on new global routes, and a search net among them
-# came out at 81 fF against the release's 30. The router cannot run again in the same session: a second run read those nets'
-# pins as having no access (DRT-0218, seen on a small test layout), so a
-# round that leaves violations writes its database and its net list
-# (STAGE_round.odb and STAGE_round.tcl), and flow/eco/route_round.tcl takes
-# the next round in a new session. Returns the router's violations, the nets
-# routed and the nets held.
-set eco_rounds 5
-proc route_changed_nets {block nets stage end_iteration counts round} {
-  global stage_dir eco_rounds
-  set report $stage_dir/reports/route_drc_${stage}_$round.rpt
-  set passes [expr {$round < $eco_rounds ? min(20, $end_iteration) : $end_iteration}]
-  set held [hold_release_wires $block $nets]
-  detailed_route -output_drc $report -droute_end_iter $passes -verbose 1
+# Route the changed nets. The detailed router also takes up neighbouring
+# release wires where a new wire needs their tracks, and routes them again
+# along their release global routes. Returns the router's violations.
+proc route_changed_nets {stage end_iteration} {
+  global stage_dir
+  detailed_route -output_drc $stage_dir/reports/route_drc_${stage}.rpt -droute_end_iter $end_iteration -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  release_held_wires $held
-  puts "eco: routing round $round ends with $violations violations"
-  if {$violations > 0 && $round < $eco_rounds} {
-    set named [held_nets_in_report $report $held]
-    puts "eco: the router's report names [llength $named] held nets"
-    if {[llength $named] > 0} {
-      write_db $stage_dir/${stage}_round.odb
-      set file [open $stage_dir/${stage}_round.tcl.partial w]
-      puts $file "# Written by route_changed_nets in flow/eco/patch.tcl: the next routing round"
-      puts $file [list set eco_round [expr {$round + 1}]]
-      puts $file [list set eco_round_nets [dict keys $nets]]
-      puts $file [list set eco_round_named $named]
-      puts $file [list set eco_counts $counts]
-      close $file
-      file rename -force $stage_dir/${stage}_round.tcl.partial $stage_dir/${stage}_round.tcl
-      puts "eco: round [expr {$round + 1}] follows in a new session"
-      exit 0
-    }
-  }
-  return [list $violations [dict size $nets] [dict size $held]]
+  puts "eco: routing ends with $violations violations"
+  return $violations
 }
 
 # Save a routed ECO stage, or stop where violations or unrouted nets remain,

@@ -31,6 +31,9 @@ remove_fillers
 dict for {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+# Keep the release's global routes: the incremental global route changes
+# some of them (restore_release_guides in patch.tcl)
+set release_guides [keep_release_guides $block]
 global_route -start_incremental
 
 # Apply the patch that scripts/eco_cones.py wrote
@@ -59,9 +62,15 @@ foreach inst [$block getInsts] {
 set nets [touched_nets $block $touched]
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_patch.rpt
+restore_release_guides $block $release_guides $nets
 
-# Route them with every other net of the release held as it is
-set eco_counts [list]
-lassign [route_changed_nets $block $nets eco_patch $route_end_iteration $eco_counts 1] \
-  violations nets_routed nets_held
-source [file join [file dirname [info script]] slice_patch_finish.tcl]
+# Route them, and release nets beside them where the router needs their tracks
+set violations [route_changed_nets eco_patch $route_end_iteration]
+save_routed_stage eco_patch $violations
+
+# Time the patched slice on fresh parasitics
+extract_routed_parasitics $stage_dir/eco_patch.spef
+budget_scan_enable
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_stage eco_patch [list "nets_rerouted [dict size $nets]" "router_violations $violations"]

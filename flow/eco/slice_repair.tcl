@@ -31,6 +31,7 @@ set original [note_cells $block]
 dict for {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set release_guides [keep_release_guides $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
@@ -70,7 +71,15 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_repair.rpt
-set eco_counts [list "repair_cells [llength $changed]"]
-lassign [route_changed_nets $block $nets eco_repair $route_end_iteration $eco_counts 1] \
-  violations nets_routed nets_held
-source [file join [file dirname [info script]] slice_repair_finish.tcl]
+restore_release_guides $block $release_guides $nets
+set violations [route_changed_nets eco_repair $route_end_iteration]
+save_routed_stage eco_repair $violations
+
+# Time the repaired slice on fresh parasitics
+extract_routed_parasitics $stage_dir/eco_repair.spef
+budget_scan_enable
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+report_stage eco_repair [list "repair_cells [llength $changed]" "nets_rerouted [dict size $nets]" \
+  "router_violations $violations"]

@@ -1,14 +1,0 @@
-# End of the top patch stage, after its last routing round: sourced by
-# flow/eco/top_apply.tcl and flow/eco/route_round.tcl
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-save_routed_stage eco_patch $violations
-
-# Time the patched top on fresh parasitics
-extract_routed_parasitics $stage_dir/eco_patch.spef
-budget_scan_enable
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
-report_stage eco_patch [concat [list "nets_rerouted $nets_routed"] $eco_counts \
-  [list "nets_held $nets_held" "router_violations $violations"]]
