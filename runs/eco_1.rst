@@ -215,7 +215,23 @@ eco-slice-16: distant new loads of near-critical release nets buffered
 
 The figures are the flow's own, from each stage's extracted parasitics (the probe of eco-slice-13 ran the same commands on its round-1 database). Since eco-slice-16, the flow holds no wire, and the scripts of runs eco-slice-11 to eco-slice-13 that held them (special wires, routing rounds in new sessions, freed windows) were taken out. The eco-slice-16 patch stage ran on the scripts just before that, which differ only in that unused code.
 
+Sign-off of eco-slice-16 and the top's ECO
+------------------------------------------
+
+The fill, final, GDS and views of eco-slice-16 followed the repair (final report +4.3 ps setup, +11.5 ps hold). ``signoff run signoff/mca_slice_eco.toml``, without ``--record``, passed 26 checks, among them ``slack`` (setup +4.3 ps, hold +12.6 ps), ``frozen``, ``goals``, ``drc``, ``lvs``, ``ir``, ``routing`` and ``gatesim`` (``runs/eco_slice_16/signoff.txt``). ``slack`` failed only on the pending row that it no longer needed. ``electrical`` failed:
+
+.. code-block:: text
+
+    fail slew/func/SS: 73 pins over; worst eco11__69554_/A2 1.396 ns (at most 0.32), u_slot_array.split_upper[7]$_SDFFE_PN1P_/SI 1.355 ns (at most 0.32)
+    fail capacitance/func/SS: 7 pins over; worst u_read_path.launch_class[5]$_DFF_P_/QN 75.85 fF (at most 46.08), u_read_path.restore_class[1]$_DFF_P_/QN 61.12 fF (at most 46.08)
+
+The misses are on new nets that cross the slice: the new read-path flops' outputs, and the drop signals, now that the gates that read them stand at the registers of all four ports. The ECO's own buffering splits a new net only into groups of two or more loads within 20 um squares, and neither the flow's reports nor the repair stage looked at slew or capacitance. ``equiv`` again left the corrector's 126 registers undecided (777 s), and ``make eco-cone-equiv`` proved them on this netlist (133 registers, 253 functions) and failed on its bad input, as it should. ``make eco-wire-changes``: 41,176 release nets keep their wires, 552 have new ones.
+
+A trial, eco-slice-17 (scripts outside the checkout, not kept), put a buffer beside the driver of every new net reaching over 20 um and beside every release register with a new load over 10 um away. It added 81 buffers, 277 cells against the goal of 244, routed clean, and read -51.5 ps setup, with 86 slew and capacitance misses in the same probe that found 83 on eco-slice-16. A buffer beside the driver moves the long wire behind it but does not shorten it, so the next fix is a buffer tree on those nets, or ``repair_design`` on the new nets alone.
+
+The top's ECO then ran on eco-slice-16's views (``make eco-top``): 42 gates copied, 5 swept, 39 of them moved to the register that they feed, 103 nets routed with no violation, final report +12.8 ps setup and +7.4 ps hold. 24,251 release nets keep their wires and 66 have new ones. A subset of its sign-off (``--only structure,frozen,goals,slack,electrical,clocks,lvs``) passed ``structure``, ``slack`` (setup +77.4 ps, hold +8.5 ps), ``clocks`` and ``lvs``. ``electrical`` found 28 slew misses at SS (worst 0.451 ns at ``eco11__10988_/C``), where release nets now reach the copied cone at the ID register. ``frozen`` counted the five swept gates as placement changes, and ``signoff/mca_top_eco.toml`` now lists them under ``except``. ``goals`` had no bench figures in a subset run. The rest of the top's checks, DRC among them, were not run.
+
 What went unchecked
 -------------------
 
-The decomposition and the reuse of release nets rest on random simulation, and the equivalence check above does not yet pass. Timing, layout, DRC, LVS, power and IR drop of the ECO slice have not been signed off; no ECO slice of runs eco-slice-11 or eco-slice-12 reached a routed database without violations. The top's ECO plan (42 copied gates, 5 swept) stopped on a script error in its first run and was started again at the end of the session. No release 1.1 run from a clean checkout has been made.
+The decomposition and the reuse of release nets rest on random simulation, and the corrector's registers are proved by the own BDD check only. Neither ECO level passes ``electrical``. The top's sign-off ran as a subset, on views of a slice that still has to change, and the own checks on the ECO layouts (scan shift, four-state, flat timing, IR drop at the workload, hand-off) were not run. No release 1.1 run from a clean checkout has been made.

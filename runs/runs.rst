@@ -438,3 +438,53 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - incremental, none reported
      - 0 by the router
      - 5,153.6
+   * - :doc:`eco-slice-13 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch, stopped in round 2
+     - -395.6 (round 1)
+     - -1,999
+     - +9.1
+     - incremental, none reported
+     - 786 (round 1), 248 (round 2, stopped)
+     - not recorded
+   * - :doc:`eco-slice-14 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -411.7
+     - -1,189
+     - +8.6
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-15 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -43.9
+     - -926
+     - +10.9
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-16 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - final, GDS and views; sign-off fails electrical
+     - +4.3
+     - 0
+     - +11.5
+     - incremental, none reported
+     - 0 by the router; sign-off drc passes
+     - 5,157.1
+   * - :doc:`eco-top-1 <eco_1>`
+     - ``mca_top``, release 1.1 ECO
+     - on eco-slice-16's views
+     - GDS; sign-off subset fails electrical
+     - +12.8
+     - 0
+     - +7.4
+     - incremental, none reported
+     - 0 by the router
+     - 2,546.2

@@ -28,6 +28,8 @@ lib = { slow = "$slice_views/mca_slice_slow.lib", typical = "$slice_views/mca_sl
 [frozen]
 start = "build/mca_top/final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
+except = ["_11127_", "_11131_", "_11132_", "_11133_", "_11134_"]
+reason = "the five gates of the read response register's old cone that the patch sweeps; placement counts a removed cell as a change"
 
 # Bounds derived from the patch before the layout: 42 copied gates of the
 # read response register's cone and up to 8 buffers, 5 gates of the old cone
