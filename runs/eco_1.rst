@@ -229,7 +229,7 @@ The misses are on new nets that cross the slice: the new read-path flops' output
 
 A trial, eco-slice-17 (scripts outside the checkout, not kept), put a buffer beside the driver of every new net reaching over 20 um and beside every release register with a new load over 10 um away. It added 81 buffers, 277 cells against the goal of 244, routed clean, and read -51.5 ps setup, with 86 slew and capacitance misses in the same probe that found 83 on eco-slice-16. A buffer beside the driver moves the long wire behind it but does not shorten it, so the next fix is a buffer tree on those nets, or ``repair_design`` on the new nets alone.
 
-The top's ECO then ran on eco-slice-16's views (``make eco-top``): 42 gates copied, 5 swept, 39 of them moved to the register that they feed, 103 nets routed with no violation, final report +12.8 ps setup and +7.4 ps hold. 24,251 release nets keep their wires and 66 have new ones. A subset of its sign-off (``--only structure,frozen,goals,slack,electrical,clocks,lvs``) passed ``structure``, ``slack`` (setup +77.4 ps, hold +8.5 ps), ``clocks`` and ``lvs``. ``electrical`` found 28 slew misses at SS (worst 0.451 ns at ``eco11__10988_/C``), where release nets now reach the copied cone at the ID register. ``frozen`` counted the five swept gates as placement changes, and ``signoff/mca_top_eco.toml`` now lists them under ``except``. ``goals`` had no bench figures in a subset run. The rest of the top's checks, DRC among them, were not run.
+The top's ECO then ran on eco-slice-16's views (``make eco-top``): 42 gates copied, 5 swept, 39 of them moved to the register that they feed, 103 nets routed with no violation, final report +12.8 ps setup and +7.4 ps hold. 24,251 release nets keep their wires and 66 have new ones. A subset of its sign-off (``--only structure,frozen,goals,slack,electrical,clocks,lvs``) passed ``structure``, ``slack`` (setup +77.4 ps, hold +8.5 ps), ``clocks`` and ``lvs``. ``electrical`` found 28 slew misses at SS (worst 0.451 ns at ``eco11__10988_/C``), where release nets now reach the copied cone at the ID register. ``frozen`` counted the five swept gates as placement changes. ``signoff/mca_top_eco.toml`` now lists them under ``except``, and ``--only frozen`` then passed (5 of 5). ``goals`` had no bench figures in a subset run. The rest of the top's checks, DRC among them, were not run.
 
 What went unchecked
 -------------------

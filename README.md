@@ -25,7 +25,7 @@ Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](ru
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
 | Slice ECO (runs eco-slice-8 to eco-slice-16) | eco-slice-16 routed in one router run with no violation, no release cell moved or removed, 237 cells added and 2 resized; setup +4.3 ps at SS, hold +11.5 ps at FF (flow figures); 41,176 release nets keep their wires and 552 were routed again along their release global routes; picture below is eco-slice-16 |
 | Slice ECO sign-off (eco-slice-16, commit `6a528ab`) | `signoff run signoff/mca_slice_eco.toml`, not recorded: 26 checks pass, among them setup (+4.3 ps) and hold (+12.6 ps) in both modes, `frozen`, `drc`, `lvs`, `ir`, `gatesim` and `goals`; `electrical` fails (73 slew and 7 capacitance misses on new nets); `equiv` leaves the corrector's 126 registers undecided (a `tool:` row; `make eco-cone-equiv` passes, and fails on its bad input as it should) |
-| Top ECO (on eco-slice-16's views) | routed with no violation, 42 cells added and 5 swept, setup +12.8 ps, hold +7.4 ps (flow figures); a sign-off subset passes `slack`, `structure`, `clocks` and `lvs` and fails `electrical` (28 slew misses) and `frozen` (the 5 swept cells, now listed under `except`) |
+| Top ECO (on eco-slice-16's views) | routed with no violation, 42 cells added and 5 swept, setup +12.8 ps, hold +7.4 ps (flow figures); a sign-off subset passes `slack`, `structure`, `clocks` and `lvs` and fails `electrical` (28 slew misses) and `frozen` (the 5 swept cells); with those listed under `except`, `frozen` passes (5 of 5, `--only frozen`) |
 | Full sign-off of the top ECO, own checks on the ECO layouts, release run | not run |
 
 The open misses of both ECO levels stand in [signoff/pending](signoff/pending).
