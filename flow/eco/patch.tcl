@@ -258,7 +258,7 @@ proc registers_reached {inst new_names} {
   return [dict values $registers]
 }
 
-proc place_new_cells {block original leaf_sinks {late_nets {}}} {
+proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}} {
   global eco_flops
   set new {}
   foreach inst [$block getInsts] {
@@ -326,14 +326,15 @@ proc place_new_cells {block original leaf_sinks {late_nets {}}} {
   # a register's own output across the slice and back (port 0's read
   # pointer in run eco-slice-14: 63 and 62 fF on two new nets, -412 ps),
   # whereas the patch's other inputs come early from the read path and
-  # cross once behind buffers.
+  # cross once behind buffers. The top passes to_registers 0 (see
+  # top_apply.tcl).
   set new_names {}
   foreach inst $new {
     dict set new_names [$inst getName] 1
   }
   set moved 0
   foreach inst $new {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {!$to_registers || [string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
     set registers [registers_reached $inst $new_names]
@@ -494,15 +495,14 @@ proc restore_fill {block fill_list fill_cells} {
 }
 
 # Keep the release's nets near the loads that they had: a release net that
-# feeds four new cells or more drives them through one new buffer. A new net
-# with many loads or a wide spread drives each group of its loads, by 20 um
-# squares, through a buffer of its own. Few buffers are used, because the
-# router reroutes a clock trunk that a new cell crowds (the mac_clk trunk of
-# the slice doubled its capacitance in run eco-slice-4). Returns the buffers.
+# feeds four new cells or more drives them through one new buffer, and a
+# near-critical one drives its distant new loads from a buffer beside it.
+# New drivers' nets are left to repair_new_nets: splitting them here by
+# 20 um squares put up to 18 buffers on one long net, whose inputs still saw
+# 0.8 ns edges (run eco-slice-16). Returns the buffers.
 proc buffer_new_loads {block original buffer_name rewired} {
   set db [ord::get_db]
   set buffer_master [$db findMaster $buffer_name]
-  set square [ord::microns_to_dbu 20.0]
   set far_load [ord::microns_to_dbu 10.0]
   set isolate_slack 100.0
   set buffers {}
@@ -537,10 +537,7 @@ proc buffer_new_loads {block original buffer_name rewired} {
     # register's old next state, which the register's D pin gave up and which
     # the new gates beside the register take instead
     if {!$driver_is_new && [$net getName] ni $rewired && [llength $new_loads] >= 4} {
-      set inst [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
-      lappend buffers $inst
-      set net [[$inst findITerm Y] getNet]
-      set loads $new_loads
+      lappend buffers [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
     } elseif {!$driver_is_new && [$net getName] ni $rewired
               && [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
                  < $isolate_slack} {
@@ -560,42 +557,123 @@ proc buffer_new_loads {block original buffer_name rewired} {
         set inst [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
         $inst setLocation $driver_x $driver_y
         lappend buffers $inst
-        continue
       }
-    }
-
-    # Split a wide or heavy new net into groups of nearby loads
-    if {!$driver_is_new} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [inst_centre [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] <= 6 && $span <= 2 * $square} {
-      continue
-    }
-    set groups {}
-    foreach iterm $loads x $xs y $ys {
-      dict lappend groups "[expr {$x / $square}] [expr {$y / $square}]" $iterm
-    }
-    if {[dict size $groups] < 2} {
-      continue
-    }
-    dict for {cell members} $groups {
-      if {[llength $members] < 2} {
-        continue
-      }
-      lappend buffers [buffer_loads $block $net $members $buffer_master "eco11_fanout_[incr count]"]
     }
   }
   puts "eco: [llength $buffers] buffers put in front of new loads"
   return $buffers
+}
+
+# Estimate wires from placement for repair_new_nets, at factor times the
+# correlated estimate, since the patch's nets route longer than the
+# release's through the release's wires (eco-slice-16: 1.7 to 5.3 times
+# their bounding box on five nets with slew misses, 210 vias on a net of
+# three pins; 1.26 at the median in run eco-slice-18, with the grid's full
+# capacity given to the patch)
+proc estimate_patch_parasitics {factor} {
+  global kit_dir wire_resistance_scale wire_capacitance_scale clock_wire_layer
+  correlate_wire_rc
+  set file [open $kit_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text line resistance capacitance]} {
+    error "eco: no signal wire estimate in $kit_dir/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$factor * $resistance * $wire_resistance_scale}] \
+    -capacitance [expr {$factor * $capacitance * $wire_capacitance_scale}]
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+
+# Pins over the slew or capacitance limit at the slow corner, by name
+proc electrical_misses {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow -digits 1
+  set text [utl::teeStringEnd]
+  set slew {}
+  set cap {}
+  set section ""
+  foreach line [split $text "\n"] {
+    if {[string match "max slew*" $line]} {
+      set section slew
+    } elseif {[string match "max capacitance*" $line]} {
+      set section cap
+    } elseif {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$section eq ""} {
+        error "eco: a violation before its section: $line"
+      }
+      dict set $section $pin 1
+    }
+  }
+  return [list slew_misses [dict size $slew] cap_misses [dict size $cap]]
+}
+
+# Repair slew and capacitance on the nets of the patch alone: the nets that
+# reach a new cell's pin, but for clock nets and ports. Every other net is
+# marked do-not-touch. No cell is: the resizer stops on a do-not-touch load
+# (RSZ-3006), and with the release's drivers of these nets marked, and the
+# nets that load them left out, eco-slice-19 left 11 slew misses on a scan
+# enable branch. A release cell that repair_design resizes gets its own
+# master back afterwards, and the release keeps every size. Release cells
+# are the keys of the dict release. The caller gives the parasitics.
+proc repair_new_nets {block release slew_margin cap_margin} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $release [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      dict set candidates [$net getName] $net
+    }
+  }
+  dict for {name net} $candidates {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+        dict unset candidates $name
+        break
+      }
+    }
+  }
+  puts "eco: [dict size $candidates] nets of the patch for repair_design"
+
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+    $inst setDoNotTouch 0
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch [expr {![dict exists $candidates [$net getName]]}]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+
+  set added 0
+  set resized 0
+  set restored {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+      $inst setSourceType TIMING
+    } elseif {[dict get $masters $name] ne [$inst getMaster]} {
+      if {[dict exists $release $name]} {
+        $inst swapMaster [dict get $masters $name]
+        lappend restored $name
+      } else {
+        incr resized
+      }
+    }
+    $inst setDoNotTouch [dict exists $release $name]
+  }
+  puts "eco: repair_design added $added buffers and resized $resized new cells;\
+    [llength $restored] release cells given their masters back: $restored"
+  return [list $added $resized]
 }
 
 # Put a buffer, at the centre of the loads, between a net and some of its loads

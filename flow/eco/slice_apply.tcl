@@ -28,8 +28,13 @@ set original [note_cells $block]
 write_fill_list $block $stage_dir/release_fill.tcl
 remove_fillers
 
+# Give the patch's nets the tracks that the release's global route leaves.
+# With the release's adjustments, its routes took up the grid's capacity,
+# and new nets went round it: in run eco-slice-16 five nets with slew misses
+# routed 1.7 to 5.3 times their bounding box (a net of three pins had 387 um
+# of wire for a box of 73 um, and 266 pieces of global route)
 dict for {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0.0
 }
 # Keep the release's global routes: the incremental global route changes
 # some of them (restore_release_guides in patch.tcl)
@@ -45,9 +50,16 @@ set touched [apply_patch $block $eco_new_nets $eco_new_cells $eco_new_flops $eco
 set late_nets [lmap {cell pin old new} $eco_rewires {set old}]
 place_new_cells $block $original [expr {$clock_cluster_size + 1}] $late_nets
 
-# Keep the release's nets at their loads and split the new wide nets, then
-# legalize the buffers
+# Keep the release's nets at their loads
 buffer_new_loads $block $original BUFx4_ASAP7_75t_R $late_nets
+
+# Repair slew and capacitance on the patch's nets, on wires estimated at
+# 1.25 times the correlated estimate, with 10% margin, then legalize. At
+# twice the estimate, repair_design put 63 repeaters on long wires (run
+# eco-slice-18), where the routed patch nets came out at a median 1.26 times
+# their bounding box
+estimate_patch_parasitics 1.25
+set repaired [repair_new_nets $block $original 10 10]
 legalize_new_cells $block $original
 check_placement -verbose
 
@@ -73,4 +85,8 @@ extract_routed_parasitics $stage_dir/eco_patch.spef
 budget_scan_enable
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
-report_stage eco_patch [list "nets_rerouted [dict size $nets]" "router_violations $violations"]
+set misses [electrical_misses]
+puts "eco: after routing, on extracted wires: $misses"
+report_stage eco_patch [list "nets_rerouted [dict size $nets]" "router_violations $violations" \
+  "repair_buffers [lindex $repaired 0]" "repair_resized [lindex $repaired 1]" \
+  "slew_misses [dict get $misses slew_misses]" "cap_misses [dict get $misses cap_misses]"]

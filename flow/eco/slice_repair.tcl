@@ -14,11 +14,15 @@ read_spef $stage_dir/eco_patch.spef
 budget_scan_enable
 set before [report_slack "patched"]
 
-# Leave the patched slice alone when it meets both margins
+set misses [electrical_misses]
+puts "eco: patched slice, on extracted wires: $misses"
+
+# Leave the patched slice alone when it meets timing and the electrical limits
 set eco_setup_margin 5
-if {[dict get $before setup_wns_ps] >= 0.0 && [dict get $before hold_wns_ps] >= 0.0} {
-  puts "eco: the patched slice meets timing, nothing to repair"
-  report_stage eco_repair [list "repair_cells 0"]
+if {[dict get $before setup_wns_ps] >= 0.0 && [dict get $before hold_wns_ps] >= 0.0
+    && [dict get $misses slew_misses] == 0 && [dict get $misses cap_misses] == 0} {
+  puts "eco: the patched slice meets timing and the electrical limits, nothing to repair"
+  report_stage eco_repair [list "repair_cells 0" "slew_misses 0" "cap_misses 0"]
   save_stage eco_repair
   file copy -force $stage_dir/eco_patch.spef $stage_dir/eco_repair.spef
   exit
@@ -28,11 +32,24 @@ if {[dict get $before setup_wns_ps] >= 0.0 && [dict get $before hold_wns_ps] >= 
 # buffering stops on a do-not-touch load (RSZ-3006 in run eco-slice-4), so
 # setup repair resizes. Hold repair buffers, and runs only on a miss.
 set original [note_cells $block]
+# The patch's nets take the tracks that the release leaves, as in the patch
 dict for {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0.0
 }
 set release_guides [keep_release_guides $block]
 global_route -start_incremental
+
+# Repair the patch's nets that still miss the slew or capacitance limit on
+# the extracted wires, then size the new cells for setup
+set release {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set release [$inst getName] 1
+  }
+}
+if {[dict get $misses slew_misses] > 0 || [dict get $misses cap_misses] > 0} {
+  repair_new_nets $block $release 10 10
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
 if {[dict get $before hold_wns_ps] < 0.0} {
@@ -52,6 +69,56 @@ foreach inst [$block getInsts] {
 legalize_new_cells $block $original
 check_placement -verbose
 puts "eco: [llength $changed] cells added or resized"
+
+# A release net that reaches no new cell can still miss the slew limit where
+# the router moved its wire for the patch's wires: net4887, a release buffer's
+# 100 um net, read 324 ps at two loads in run eco-slice-20, on both stages.
+# Its driver takes the SLVT cell of the same size and footprint, in place and
+# with its wires as they are; a new buffer there would pass the goal on
+# cells_added. Only the extracted parasitics of this session decide which.
+proc speed_up_release_drivers {block release} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scenes slow -digits 1
+  set text [utl::teeStringEnd]
+  set swapped {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+      error "eco: no net at the slew miss $name"
+    }
+    set net [$block findNet [get_full_name [$pin net]]]
+    set driver ""
+    set patched 0
+    foreach iterm [$net getITerms] {
+      if {![dict exists $release [[$iterm getInst] getName]]} {
+        set patched 1
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$patched || $driver eq "" || [dict exists $swapped [$driver getName]]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster]} {
+      continue
+    }
+    set faster_master [[ord::get_db] findMaster $faster]
+    if {$faster_master eq "NULL"} {
+      error "eco: no master $faster"
+    }
+    $driver setDoNotTouch 0
+    $driver swapMaster $faster_master
+    $driver setDoNotTouch 1
+    dict set swapped [$driver getName] "$master $faster"
+    puts "eco: release driver [$driver getName] of [$net getName] from $master to $faster"
+  }
+  return $swapped
+}
+set swapped [speed_up_release_drivers $block $release]
 
 # Reroute every net of a changed cell
 set nets {}
@@ -81,5 +148,9 @@ budget_scan_enable
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-report_stage eco_repair [list "repair_cells [llength $changed]" "nets_rerouted [dict size $nets]" \
+set misses [electrical_misses]
+puts "eco: repaired slice, on extracted wires: $misses"
+report_stage eco_repair [list "repair_cells [llength $changed]" "release_drivers_swapped [dict size $swapped]" \
+  "nets_rerouted [dict size $nets]" \
+  "slew_misses [dict get $misses slew_misses]" "cap_misses [dict get $misses cap_misses]" \
   "router_violations $violations"]
