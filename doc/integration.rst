@@ -209,7 +209,7 @@ The written views repeat for one layout, so you can compare checksums between dr
 Views in release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, every file of the hand-off changes with it: the netlists, parasitics and GDS of both levels, the slice's LEF (its obstructions may follow the new wires), the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files, whose heads state the clock insertion of the new layouts. The pin shapes and the port budgets do not change. Release 1.1 has not yet been released, so the hand-off of this checkout is release 1.0's.
+Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. Release 1.1 has not yet been released, so the hand-off of this checkout is release 1.0's.
 
 What was checked
 ----------------

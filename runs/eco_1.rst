@@ -1,4 +1,4 @@
-Release 1.1 ECO: runs eco-slice-1 to eco-slice-16
+Release 1.1 ECO: runs eco-slice-1 to eco-slice-20
 ==================================================
 
 Release 1.1 drops a copy with an uncorrectable codeword and restores its credit (interface, Uncorrectable copies). The change was made as an all-layer ECO on the routed slice of release 1.0, rebuilt in this session from a clean checkout of ``600d002`` (slice flow to its views in 45 minutes, top to its GDS in about an hour). Every run below starts from that slice's ``final.odb`` and ``final.spef`` and writes into ``build/eco/mca_slice``.
@@ -231,7 +231,80 @@ A trial, eco-slice-17 (scripts outside the checkout, not kept), put a buffer bes
 
 The top's ECO then ran on eco-slice-16's views (``make eco-top``): 42 gates copied, 5 swept, 39 of them moved to the register that they feed, 103 nets routed with no violation, final report +12.8 ps setup and +7.4 ps hold. 24,251 release nets keep their wires and 66 have new ones. A subset of its sign-off (``--only structure,frozen,goals,slack,electrical,clocks,lvs``) passed ``structure``, ``slack`` (setup +77.4 ps, hold +8.5 ps), ``clocks`` and ``lvs``. ``electrical`` found 28 slew misses at SS (worst 0.451 ns at ``eco11__10988_/C``), where release nets now reach the copied cone at the ID register. ``frozen`` counted the five swept gates as placement changes. ``signoff/mca_top_eco.toml`` now lists them under ``except``, and ``--only frozen`` then passed (5 of 5). ``goals`` had no bench figures in a subset run. The rest of the top's checks, DRC among them, were not run.
 
+eco-slice-18 to eco-slice-20: repair_design on the patch's nets
+---------------------------------------------------------------
+
+The slew misses of eco-slice-16 came from two causes, read from its routed database:
+
+- Detours. Five nets with misses routed 1.7 to 5.3 times their bounding box: ``launch_class[5]``'s output net had three pins in a box of 73 um, 387 um of wire, 210 vias and 266 pieces of global route. The incremental global route gave the new nets only what the release's routes left of the grid's capacity after the release's layer adjustments (0.10 to 0.30), so they went round. Over all of the patch's nets, the routed length was 1.55 times the bounding box.
+- Weak drivers on long nets. The new flops (``SDFHx1``) drive nets that cross the slice to all four ports, and the 20 um-square split of ``buffer_new_loads`` put up to 18 buffers on one such net, whose inputs still saw 0.8 ns edges.
+
+The fixes, all in ``flow/eco``, together:
+
+- The ECO's incremental global routes (patch and repair) run with no layer adjustment, so the patch's nets take every track that the release leaves. The release nets keep their release global routes as before (none needed restoring in these runs).
+- ``buffer_new_loads`` no longer splits new nets; it keeps only its two rules for release nets (a buffer for four new loads or more, and one beside a near-critical driver).
+- ``repair_new_nets`` runs ``repair_design`` with every net outside the patch marked do-not-touch, on a placement estimate of the wires at a set factor of the correlated estimate, ahead of legalization and routing. The repair stage runs it again on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, stage
+     - repair_design (estimate factor, margin, release cells)
+     - Buffers (isolation + repair)
+     - Cells added
+     - Slew misses on extracted wires
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - eco-slice-18, patch
+     - 2.0, 20%, drivers of the patch's nets do-not-touch
+     - 20 + 75
+     - 291
+     - 4
+     - -3.6 / -6.8
+     - +8.0
+   * - eco-slice-19, patch
+     - 1.25, 20%, as above
+     - 20 + 35
+     - 251
+     - 12
+     - -1.9 / -1.9
+     - +10.4
+   * - eco-slice-20, patch
+     - 1.25, 10%, no cell do-not-touch, release sizes put back
+     - 20 + 23
+     - 239
+     - 7
+     - +1.0 / 0
+     - +6.3
+   * - eco-slice-20, repair
+     - on the extracted wires, 10%; one release driver to SLVT
+     - 20 + 27
+     - 243
+     - 0
+     - +5.0 / 0
+     - +6.3
+
+With the full capacity, the patch's nets routed at 1.32 times their bounding box in eco-slice-18 (nets over 20 um: median 1.26, 90th percentile 1.77, against 1.38 and 2.08 in eco-slice-16). At twice the estimate, ``repair_design`` put 63 repeaters on long wires, 291 cells against the goal of 244, so eco-slice-19 took 1.25, the median of that measurement. In eco-slice-19, with the release's drivers of the patch's nets marked do-not-touch, 17 nets were left out, since the resizer stops on a do-not-touch load (RSZ-3006, seen in a probe). Eleven of its twelve misses were on a scan enable branch that three new flops had joined. eco-slice-20 marks no cell, gives each release cell that the resizer resized its own master back (two: ``fanout5490`` and ``u_core_reset_sync.stage2``), and uses a 10% margin.
+
+eco-slice-20's repair stage ran twice. The first run added 4 buffers and resized 1 new cell, and left 2 misses: ``net4887``, a release buffer's 100 um net with no new load, read 323.8 ps at two loads, because the router had moved its wire (324.2 ps after the patch too, and 325.8 ps in eco-slice-16). The second run also swaps that net's driver, ``place4888``, from ``BUFx5_ASAP7_75t_L`` to ``BUFx5_ASAP7_75t_SL``, the same size and footprint in place, with its wires as they are. A buffer there would have taken the cells added to 245. The flow then found no slew or capacitance miss on the extracted wires, and 0 router violations.
+
+The patch stage of eco-slice-20 ran again after a comment-only edit of ``slice_apply.tcl``, at the same 8 threads. It wrote the same database: the repair stage's stamp, which hashes that database, did not change.
+
+Sign-off of eco-slice-20 and the top's ECO on its views
+-------------------------------------------------------
+
+The fill, final, GDS and views followed the repair (final report +5.0 ps setup, +6.3 ps hold, 41,650 cells, 5,161.7 um2). ``signoff run signoff/mca_slice_eco.toml``, without ``--record``, passed 27 checks, among them ``slack`` (setup +5.0 ps, hold +8.1 ps), ``frozen``, ``goals`` (243 cells added of at most 244, none removed or moved), ``drc``, ``lvs``, ``ir``, ``routing``, ``bench``, ``mutants`` and ``gatesim``. ``electrical`` passed all 13 of its limits and failed only on the pending row that it no longer needed, which is now removed. ``record`` wanted a recorded run. ``equiv`` was tried again as the tool rows ask: 126 registers of the corrector undecided after 771 s, so its ``tool:`` row stays. ``make eco-wire-changes``: 41,155 release nets keep their wires, 573 have new ones, 243 nets are new.
+
+The top's ECO now leaves the copied gates between their inputs instead of moving them to the ID register. At the register, eight ingress data registers' outputs (``u_ingress.data_q[136]`` to ``[143]``, ``SDFHx1``) ran across the top to them and missed the slew limit by up to 0.11 ns. Two trials on eco-slice-16's views, outside the make flow (``top_trial`` folders under the build cache, not kept), showed:
+
+- with ``repair_design`` ahead of routing (1.25 times, 10%), 29 buffers, 71 cells against the goal of 50, and no miss;
+- with no repair, 42 cells and no miss, setup +12.8 ps and hold +7.4 ps.
+
+``top_apply.tcl`` therefore has no repair step. On eco-slice-20's views (run eco-top-2, ``make eco-top``), the patch added 42 cells and swept 5, routed 103 nets with no violation, and read +12.4 ps setup and +7.4 ps hold, with no slew or capacitance miss on the extracted wires. 24,244 release nets keep their wires, 73 have new ones, and 42 nets are new. ``signoff run signoff/mca_top_eco.toml``, the full run without ``--record``, passed 28 checks, among them ``slack`` (setup +71.9 ps, hold +8.5 ps), ``frozen``, ``goals``, ``drc`` (2,403 s), ``lvs``, ``clocks`` and ``ir``. ``electrical`` failed only on its pending row, now removed. ``levels`` wanted a recorded run of the slice on this GDS, and ``record`` a recorded run of the top.
+
+The top's thinnest hold path at FF is the same after the ECO: the scan hop from ``u_release.g_segment[2].done_segment[29]`` (``QN``) to ``u_column_0.bc_code[0]`` (``SI``), at +8.5 ps in sign-off, as in release 1.0 (constraints, Hold budgets between the levels). The patch does not touch either register or the clock branches between them.
+
 What went unchecked
 -------------------
 
-The decomposition and the reuse of release nets rest on random simulation, and the corrector's registers are proved by the own BDD check only. Neither ECO level passes ``electrical``. The top's sign-off ran as a subset, on views of a slice that still has to change, and the own checks on the ECO layouts (scan shift, four-state, flat timing, IR drop at the workload, hand-off) were not run. No release 1.1 run from a clean checkout has been made.
+The decomposition and the reuse of release nets rest on random simulation, and the corrector's registers are proved by the own BDD check only, so the slice's ECO level reads SIGNOFF OPEN on its ``equiv`` row at best. ``repair_new_nets`` judges the patch's nets on a placement estimate first, and only the repair stage's run on the extracted wires and sign-off's ``electrical`` show the routed result. The top's trials without and with repair ran on eco-slice-16's views, not on eco-slice-20's. No release 1.1 run from a clean checkout has been made.

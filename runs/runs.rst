@@ -488,3 +488,43 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - incremental, none reported
      - 0 by the router
      - 2,546.2
+   * - :doc:`eco-slice-18 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -3.6
+     - -7
+     - +8.0
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-19 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch
+     - -1.9
+     - -2
+     - +10.4
+     - incremental, none reported
+     - 0 by the router
+     - not recorded
+   * - :doc:`eco-slice-20 <eco_1>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - final, GDS and views; sign-off passes electrical
+     - +5.0
+     - 0
+     - +6.3
+     - incremental, none reported
+     - 0 by the router; sign-off drc passes
+     - 5,161.7
+   * - :doc:`eco-top-2 <eco_1>`
+     - ``mca_top``, release 1.1 ECO
+     - on eco-slice-20's views
+     - GDS; sign-off passes electrical
+     - +12.4
+     - 0
+     - +7.4
+     - incremental, none reported
+     - 0 by the router; sign-off drc passes
+     - 2,546.2

@@ -15,6 +15,22 @@ mca_slice,setup_slack_ns,0.006291
 mca_slice,synth_cells,38331
 mca_slice,timed_endpoints,16456
 mca_slice,wire_length_um,474853
+mca_slice_eco,bench_copies_per_kcycle,800
+mca_slice_eco,bench_cycles,21461
+mca_slice_eco,bench_first_copy_cycles,7
+mca_slice_eco,cell_area_um2,5161.66
+mca_slice_eco,core_area_um2,11602.7
+mca_slice_eco,die_area_um2,12100.4
+mca_slice_eco,excepted_endpoints,164
+mca_slice_eco,exceptions,6
+mca_slice_eco,hold_slack_ns,0.008084
+mca_slice_eco,max_delays_ns,1.65
+mca_slice_eco,period_ns,1.25
+mca_slice_eco,power_mw,20.2902
+mca_slice_eco,setup_slack_ns,0.005025
+mca_slice_eco,synth_cells,38412
+mca_slice_eco,timed_endpoints,16540
+mca_slice_eco,wire_length_um,480756
 mca_top,bench_copies_per_kcycle,800
 mca_top,bench_cycles,21461
 mca_top,bench_first_copy_cycles,7

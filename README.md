@@ -23,10 +23,12 @@ Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](ru
 | Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`) |
 | Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
-| Slice ECO (runs eco-slice-8 to eco-slice-16) | eco-slice-16 routed in one router run with no violation, no release cell moved or removed, 237 cells added and 2 resized; setup +4.3 ps at SS, hold +11.5 ps at FF (flow figures); 41,176 release nets keep their wires and 552 were routed again along their release global routes; picture below is eco-slice-16 |
-| Slice ECO sign-off (eco-slice-16, commit `6a528ab`) | `signoff run signoff/mca_slice_eco.toml`, not recorded: 26 checks pass, among them setup (+4.3 ps) and hold (+12.6 ps) in both modes, `frozen`, `drc`, `lvs`, `ir`, `gatesim` and `goals`; `electrical` fails (73 slew and 7 capacitance misses on new nets); `equiv` leaves the corrector's 126 registers undecided (a `tool:` row; `make eco-cone-equiv` passes, and fails on its bad input as it should) |
-| Top ECO (on eco-slice-16's views) | routed with no violation, 42 cells added and 5 swept, setup +12.8 ps, hold +7.4 ps (flow figures); a sign-off subset passes `slack`, `structure`, `clocks` and `lvs` and fails `electrical` (28 slew misses) and `frozen` (the 5 swept cells); with those listed under `except`, `frozen` passes (5 of 5, `--only frozen`) |
-| Full sign-off of the top ECO, own checks on the ECO layouts, release run | not run |
+| Slice ECO (runs eco-slice-8 to eco-slice-20, scripts of commit `3a1abbb`) | eco-slice-20 routed with no router violation, no release cell moved or removed, 243 cells added (goal at most 244), 1 new cell resized and one release buffer swapped to SLVT in place; setup +5.0 ps at SS, hold +6.3 ps at FF, no slew or capacitance miss (flow figures); 41,155 release nets keep their wires and 573 were routed again; picture below is eco-slice-20 |
+| Slice ECO sign-off (eco-slice-20) | `signoff run signoff/mca_slice_eco.toml`, not recorded: 27 checks pass, among them `electrical`, setup (+5.0 ps) and hold (+8.1 ps) in both modes, `frozen`, `goals`, `drc`, `lvs`, `ir` and `gatesim`; `record` wants a recorded run; `equiv` leaves the corrector's 126 registers undecided (a `tool:` row; `make eco-cone-equiv` stands in) |
+| Top ECO (eco-top-2, on eco-slice-20's views) | routed with no violation, 42 cells added and 5 swept, setup +12.4 ps, hold +7.4 ps, no slew or capacitance miss (flow figures); 24,244 release nets keep their wires and 73 have new ones |
+| Top ECO sign-off (eco-top-2) | `signoff run signoff/mca_top_eco.toml`, full and not recorded: 28 checks pass, among them `electrical`, `slack` (setup +71.9 ps, hold +8.5 ps), `frozen`, `goals`, `drc`, `lvs` and `clocks`; `levels` and `record` want recorded runs |
+| Own checks on the ECO layouts | see [runs/eco_1.rst](runs/eco_1.rst) (Sign-off of eco-slice-20) |
+| Release run of 1.1 from a clean checkout | not run |
 
 The open misses of both ECO levels stand in [signoff/pending](signoff/pending).
 
