@@ -304,6 +304,21 @@ The top's ECO now leaves the copied gates between their inputs instead of moving
 
 The top's thinnest hold path at FF is the same after the ECO: the scan hop from ``u_release.g_segment[2].done_segment[29]`` (``QN``) to ``u_column_0.bc_code[0]`` (``SI``), at +8.5 ps in sign-off, as in release 1.0 (constraints, Hold budgets between the levels). The patch does not touch either register or the clock branches between them.
 
+Own checks on the ECO layouts
+-----------------------------
+
+``make -k eco-xcheck eco-scan-shift eco-handoff eco-checks eco-reports eco-cone-equiv eco-cone-equiv-case`` on eco-slice-20 and eco-top-2 (scripts of commit ``3a1abbb``) passed every target:
+
+- four-state check (``XCHECK PASS``) and scan shift through every chain (``SCAN SHIFT PASS``, slice and top);
+- flat timing of both netlists: ``func`` at SS setup +5.0 ps and hold +19.4 ps, at FF setup +290.4 ps and hold +3.6 ps; ``shift`` at SS setup +850.5 ps, hold +36.5 ps, at FF hold +11.1 ps; ``clk`` skew 78.9 ps at SS;
+- IR drop at the workload's activity: slice 0.610% on VDD and 0.637% on VSS, top 0.949% and 0.996%;
+- targets (utilization, aspect, SLVT share 18.5% slice and 7.6% top, channels), the withdrawn shape in 24 files, and the hand-off: 32 files and its manifest in ``build/handoff``;
+- ``make eco-cone-equiv``: 133 registers, 253 functions equal by BDD; ``make eco-cone-equiv-case`` fails on the swapped ``D`` pins of ``u_read_path.correct_record[5]``, as it should.
+
+The thinnest of these is flat hold at FF, +3.6 ps, on the slice's own path from ``u_slot_array.slot_class[519]`` to ``port[0].u_search.stage_class[30]`` in ``u_slice_6``, which is also the slice's worst hold in its own sign-off (+8.1 ps). The capture register hangs on ``clknet_leaf_14_clk_regs``, which took the new flop ``u_read_path.launch_class[6]`` as a sink (31 pins to 32). Release 1.0's figure for this path was not compared.
+
+With the two electrical rows gone from ``signoff/pending``, ``signoff run signoff/mca_slice_eco.toml --record`` gave SIGNOFF OPEN: 28 passed, ``equiv`` open on its ``tool:`` row, and nothing failed. Its figures are in ``runs/signoff.csv``. ``signoff run signoff/mca_top_eco.toml --record`` then gave SIGNOFF OPEN for the top: 29 passed, and ``levels`` open only because the slice's recorded report reads OPEN. Both ECO levels therefore stand on the slice's ``equiv`` row alone.
+
 What went unchecked
 -------------------
 

@@ -47,3 +47,19 @@ mca_top,setup_slack_ns,0.07701
 mca_top,synth_cells,9312
 mca_top,timed_endpoints,20896
 mca_top,wire_length_um,270213
+mca_top_eco,bench_copies_per_kcycle,800
+mca_top_eco,bench_cycles,21461
+mca_top_eco,bench_first_copy_cycles,7
+mca_top_eco,cell_area_um2,2546.19
+mca_top_eco,core_area_um2,116546
+mca_top_eco,die_area_um2,117452
+mca_top_eco,excepted_endpoints,68
+mca_top_eco,exceptions,4
+mca_top_eco,hold_slack_ns,0.008525
+mca_top_eco,max_delays_ns,1.25
+mca_top_eco,period_ns,1.25
+mca_top_eco,power_mw,171.04
+mca_top_eco,setup_slack_ns,0.071938
+mca_top_eco,synth_cells,9318
+mca_top_eco,timed_endpoints,20896
+mca_top_eco,wire_length_um,271947

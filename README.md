@@ -24,10 +24,10 @@ Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](ru
 | Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
 | Slice ECO (runs eco-slice-8 to eco-slice-20, scripts of commit `3a1abbb`) | eco-slice-20 routed with no router violation, no release cell moved or removed, 243 cells added (goal at most 244), 1 new cell resized and one release buffer swapped to SLVT in place; setup +5.0 ps at SS, hold +6.3 ps at FF, no slew or capacitance miss (flow figures); 41,155 release nets keep their wires and 573 were routed again; picture below is eco-slice-20 |
-| Slice ECO sign-off (eco-slice-20) | `signoff run signoff/mca_slice_eco.toml`, not recorded: 27 checks pass, among them `electrical`, setup (+5.0 ps) and hold (+8.1 ps) in both modes, `frozen`, `goals`, `drc`, `lvs`, `ir` and `gatesim`; `record` wants a recorded run; `equiv` leaves the corrector's 126 registers undecided (a `tool:` row; `make eco-cone-equiv` stands in) |
+| Slice ECO sign-off (eco-slice-20) | `signoff run signoff/mca_slice_eco.toml`, not recorded: 27 checks pass, among them `electrical`, setup (+5.0 ps) and hold (+8.1 ps) in both modes, `frozen`, `goals`, `drc`, `lvs`, `ir` and `gatesim`; with `--record`, SIGNOFF OPEN (28 passed, nothing failed), since `equiv` leaves the corrector's 126 registers undecided (a `tool:` row; `make eco-cone-equiv` stands in) |
 | Top ECO (eco-top-2, on eco-slice-20's views) | routed with no violation, 42 cells added and 5 swept, setup +12.4 ps, hold +7.4 ps, no slew or capacitance miss (flow figures); 24,244 release nets keep their wires and 73 have new ones |
-| Top ECO sign-off (eco-top-2) | `signoff run signoff/mca_top_eco.toml`, full and not recorded: 28 checks pass, among them `electrical`, `slack` (setup +71.9 ps, hold +8.5 ps), `frozen`, `goals`, `drc`, `lvs` and `clocks`; `levels` and `record` want recorded runs |
-| Own checks on the ECO layouts | see [runs/eco_1.rst](runs/eco_1.rst) (Sign-off of eco-slice-20) |
+| Top ECO sign-off (eco-top-2) | `signoff run signoff/mca_top_eco.toml --record`, after the slice's recorded run: SIGNOFF OPEN, 29 checks pass, among them `electrical`, `slack` (setup +71.9 ps, hold +8.5 ps), `frozen`, `goals`, `drc`, `lvs` and `clocks`; `levels` is open only because the slice's report reads OPEN on its `equiv` row |
+| Own checks on the ECO layouts (eco-slice-20, eco-top-2) | all pass: four-state check, scan shift through every chain, flat timing at SS and FF in both modes (thinnest: `func` hold at FF +3.6 ps), targets, IR drop at the workload (slice 0.637%, top 0.996% at most), withdrawn shape, hand-off (32 files), `make eco-cone-equiv` and its bad input |
 | Release run of 1.1 from a clean checkout | not run |
 
 The open misses of both ECO levels stand in [signoff/pending](signoff/pending).
