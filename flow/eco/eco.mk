@@ -302,19 +302,25 @@ eco-wire-changes:
 
 # Release 1.1's whole build and sign-off: release 1.0's layouts from the
 # checkout, the ECO on each, the sign-off of both ECO levels, then the own
-# checks and the hand-off from the ECO layouts. The slice's sign-off runs
-# beside the release top's flow and the top's ECO, which only read the ECO
-# slice's views; the top's sign-off runs beside the own checks and the
-# hand-off. Every step runs, and the target fails at the end if any failed.
+# checks and the hand-off from the ECO layouts. The release top's flow and
+# the patched top's synthesis read only the release slice's views, so they
+# run beside the slice's ECO (log in build/release_top.log); the patched
+# sources are made first, since both branches read them. The slice's
+# sign-off runs beside the end of the release top's flow and the top's ECO,
+# which only read the ECO slice's views; the top's sign-off runs beside the
+# own checks and the hand-off. Every step runs, and the target fails at the
+# end if any failed.
 .PHONY: signoff release
 signoff:
 	$(MAKE) views-slice
-	$(MAKE) eco-views-slice
+	$(MAKE) eco-sources
 	@status=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) gds-top eco-synth-top > $(BUILD)/release_top.log 2>&1 & release_top_job=$$!; \
+	$(MAKE) eco-views-slice || status=1; \
 	signoff run signoff/mca_slice_eco.toml --record --out $(BUILD)/signoff/mca_slice_eco -j $(SLICE_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_slice_eco.log 2>&1 & slice_job=$$!; \
-	$(MAKE) gds-top || status=1; \
-	$(MAKE) eco-synth-top eco-top || status=1; \
+	wait $$release_top_job || { status=1; echo "signoff: the release top's flow failed, see $(BUILD)/release_top.log"; }; \
+	$(MAKE) eco-top || status=1; \
 	wait $$slice_job || status=1; \
 	signoff run signoff/mca_top_eco.toml --record --out $(BUILD)/signoff/mca_top_eco -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top_eco.log 2>&1 & top_job=$$!; \
