@@ -204,12 +204,12 @@ Hand-off files
 
 The timing models are written by ``write_timing_model``, which ignores the 5% OCV derates, so their arcs are nominal. Flat timing with the netlists and parasitics is the closer figure at the boundary (Timing constraints, Hold budgets between the levels). Every arc through a store bank rests on the typical-only SRAM view and is an estimate.
 
-The written views repeat for one layout, so you can compare checksums between drops. ``write_timing_model`` orders the timing groups of a pin by the addresses of the clock edges in its session, so each Liberty file is written with the timing groups of every pin sorted by their text, which changes no arc. The SPEF and the GDS carry the time at which they were written, which the hand-off clears. Two builds of one slice layout, at four and two threads, gave the same checksum for every slice view. The top's views go through the same steps, but two builds of one top layout have not been compared.
+The written views repeat for one layout, so you can compare checksums between drops. ``write_timing_model`` orders the timing groups of a pin by the addresses of the clock edges in its session, so each Liberty file is written with the timing groups of every pin sorted by their text, which changes no arc. The SPEF and the GDS carry the time at which they were written, which the hand-off clears. Two builds of one slice layout, at four and two threads, gave the same checksum for every slice view. In the release 1.1 run ``release-3``, a second build of the whole hand-off from the same ECO layouts, with the slice's views written again at four threads instead of eight and every hand-off session at four threads instead of two, gave the same manifest and byte-equal files, the top's views among them. The SDC files name in their head the database that they were resolved on, so two builds compare equal only from the same build folder.
 
 Views in release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. Release 1.1 has not yet been released, so the hand-off of this checkout is release 1.0's.
+Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20 and again in ``release-3``, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. ``make signoff`` writes release 1.1's hand-off into ``build/handoff``, from the ECO layouts; ``make handoff`` alone writes release 1.0's. Release 1.1 is not signed off: its slice's ``equiv`` is open on a fault of the sign-off command (README, Release 1.1).
 
 What was checked
 ----------------

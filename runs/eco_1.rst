@@ -322,4 +322,4 @@ With the two electrical rows gone from ``signoff/pending``, ``signoff run signof
 What went unchecked
 -------------------
 
-The decomposition and the reuse of release nets rest on random simulation, and the corrector's registers are proved by the own BDD check only, so the slice's ECO level reads SIGNOFF OPEN on its ``equiv`` row at best. ``repair_new_nets`` judges the patch's nets on a placement estimate first, and only the repair stage's run on the extracted wires and sign-off's ``electrical`` show the routed result. The top's trials without and with repair ran on eco-slice-16's views, not on eco-slice-20's. No release 1.1 run from a clean checkout has been made.
+The decomposition and the reuse of release nets rest on random simulation, and the corrector's registers are proved by the own BDD check only, so the slice's ECO level reads SIGNOFF OPEN on its ``equiv`` row at best. ``repair_new_nets`` judges the patch's nets on a placement estimate first, and only the repair stage's run on the extracted wires and sign-off's ``electrical`` show the routed result. The top's trials without and with repair ran on eco-slice-16's views, not on eco-slice-20's. The release 1.1 run from a clean checkout is ``release-3``, recorded in :doc:`release_3`.

@@ -528,3 +528,43 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - incremental, none reported
      - 0 by the router; sign-off drc passes
      - 2,546.2
+   * - :doc:`release-3 <release_3>` (release 1.0 slice)
+     - ``mca_slice``
+     - 192 slots
+     - release 1.0 rebuilt inside release 1.1's ``make signoff``: GDS and views, not signed off in this run
+     - +6.3
+     - 0
+     - +15.0
+     - 0
+     - 0 by the router
+     - 5,129.6
+   * - :doc:`release-3 <release_3>` (release 1.0 top)
+     - ``mca_top``
+     - credit registers
+     - release 1.0 rebuilt: GDS, not signed off in this run
+     - +12.7
+     - 0
+     - +7.3
+     - 0
+     - 0 by the router
+     - 2,543.4
+   * - :doc:`release-3 <release_3>` (slice ECO)
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - release 1.1: GDS and views; SIGNOFF OPEN recorded, FAIL under the release bars, on ``equiv`` alone
+     - +5.0 (+5.0 sign-off)
+     - 0
+     - +6.3 (+8.1 sign-off)
+     - incremental, none reported
+     - 0 by the router; sign-off drc passes
+     - 5,161.7
+   * - :doc:`release-3 <release_3>` (top ECO)
+     - ``mca_top``, release 1.1 ECO
+     - on the slice ECO's views
+     - release 1.1: GDS and hand-off; SIGNOFF OPEN recorded, FAIL under the release bars, on ``levels`` alone
+     - +12.4 (+71.9 sign-off)
+     - 0
+     - +7.4 (+8.5 sign-off)
+     - incremental, none reported
+     - 0 by the router; sign-off drc passes
+     - 2,546.2

@@ -8,33 +8,34 @@ The slice alone, routed, is in [runs/pictures/mca_slice_routed.png](runs/picture
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floorplan, clocking) and [doc/interface.rst](doc/interface.rst) (ports, registers, reset behaviour). [doc/design_review.rst](doc/design_review.rst) holds the review findings and the tests that cover them.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 drops a copy whose codeword has an uncorrectable error, counts it in `ECC_UNCORRECTABLE` and gives its class credit back, where release 1.0 sent such a copy with an undefined record. `ID` reads 0x4D43_4111. The change and its meeting cases are in [doc/interface.rst](doc/interface.rst) (Uncorrectable copies, Changes from release 1.0), its review in [doc/design_review.rst](doc/design_review.rst) (E1 to E4), and its pipeline in [doc/plan.rst](doc/plan.rst).
+Release 1.1 is commit `af29cc5`, built in run `release-3` from a clean clone of that commit in an empty build folder, with `make signoff; make release` (record in [runs/release_3.rst](runs/release_3.rst)). **Release 1.1 is not signed off.** Both ECO levels read SIGNOFF OPEN in their recorded runs (slice 27 passed, top 28 passed) and SIGNOFF FAIL under the release bars (slice 28 passed, top 29 passed), on one item alone: the sign-off's `equiv` leaves the slice corrector's 126 registers undecided, a fault of the command that stands as a `tool:` row in [signoff/pending](signoff/pending), and the top's `levels` follows the slice's report. Every other check passed at both levels, among them `frozen`, `goals`, `slack`, `electrical`, `drc`, `lvs`, `ir`, `bench`, `gatesim`, `mutants` and `coverage`, and every own check of the run passed, `make eco-cone-equiv` (the stand-in for the corrector's registers) among them. The recording runs left `runs/signoff.csv` unchanged, and under the release bars `record` passed 18 of 18 at both levels.
 
-Release 1.1 is a functional ECO on release 1.0's routed layouts. Release 1.0's RTL, bench, models and scripts stay as they are, so `make` still rebuilds release 1.0's databases. The RTL, bench and model changes are patches in `eco/`, which `make eco-sources` applies to a copy in `build/eco/src`. `scripts/eco_cones.py` turns the two synthesized netlists into a patch of the routed database, and the stages in `flow/eco` apply it with every release cell kept in place, route only the nets whose pins changed, and add only the new flops to the clock tree. Each ECO level has its own sign-off configuration with the same locked limits, a `[frozen]` table on the release database and goals on the cells added, removed and moved (`signoff/mca_slice_eco.toml`, `signoff/mca_top_eco.toml`). `make signoff` now builds release 1.1: release 1.0 from the checkout, the ECO on each level, the sign-off of both ECO levels, the own checks on the ECO layouts and the hand-off from them. `make signoff-1.0` and `make release-1.0` keep release 1.0's targets.
+Release 1.1 drops a copy whose codeword has an uncorrectable error, counts it in `ECC_UNCORRECTABLE` and gives its class credit back, where release 1.0 sent such a copy with an undefined record. `ID` reads 0x4D43_4111. The change and its meeting cases are in [doc/interface.rst](doc/interface.rst) (Uncorrectable copies, Changes from release 1.0), its review in [doc/design_review.rst](doc/design_review.rst) (E1 to E4), and its pipeline in [doc/plan.rst](doc/plan.rst). Which hand-off views changed from release 1.0 is in [doc/integration.rst](doc/integration.rst).
+
+Release 1.1 is a functional ECO on release 1.0's routed layouts. Release 1.0's RTL, bench, models and scripts stay as they are, so `make` still rebuilds release 1.0's databases. The RTL, bench and model changes are patches in `eco/`, which `make eco-sources` applies to a copy in `build/eco/src`. `scripts/eco_cones.py` turns the two synthesized netlists into a patch of the routed database, and the stages in `flow/eco` apply it with every release cell kept in place, route only the nets whose pins changed, and add only the new flops to the clock tree. Each ECO level has its own sign-off configuration with the same locked limits, a `[frozen]` table on the release database and goals on the cells added, removed and moved (`signoff/mca_slice_eco.toml`, `signoff/mca_top_eco.toml`). `make signoff` builds release 1.1: release 1.0 from the checkout, the ECO on each level, the sign-off of both ECO levels, the own checks on the ECO layouts and the hand-off from them. `make signoff-1.0` and `make release-1.0` keep release 1.0's targets.
 
 Neither release carries spare cells, so a later change can't be metal-only either.
 
-Status of release 1.1, from this checkout's runs (records in [runs/eco_1.rst](runs/eco_1.rst)):
+Release 1.1 in `release-3` (the ECO's trials are in [runs/eco_1.rst](runs/eco_1.rst)):
 
 | Item | State |
 |---|---|
-| Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`) |
-| Mutants and coverage on the patched design | `signoff run signoff/mca_top_eco.toml --only lock,design,bench,mutants,coverage` passes (5 passed); two survivors, below |
+| Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`); `bench` and `gatesim` pass in all four sign-offs of `release-3` |
 | Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
-| Slice ECO (runs eco-slice-8 to eco-slice-20, scripts of commit `3a1abbb`) | eco-slice-20 routed with no router violation, no release cell moved or removed, 243 cells added (goal at most 244), 1 new cell resized and one release buffer swapped to SLVT in place; setup +5.0 ps at SS, hold +6.3 ps at FF, no slew or capacitance miss (flow figures); 41,155 release nets keep their wires and 573 were routed again; picture below is eco-slice-20 |
-| Slice ECO sign-off (eco-slice-20) | `signoff run signoff/mca_slice_eco.toml`, not recorded: 27 checks pass, among them `electrical`, setup (+5.0 ps) and hold (+8.1 ps) in both modes, `frozen`, `goals`, `drc`, `lvs`, `ir` and `gatesim`; with `--record`, SIGNOFF OPEN (28 passed, nothing failed), since `equiv` leaves the corrector's 126 registers undecided (a `tool:` row; `make eco-cone-equiv` stands in) |
-| Top ECO (eco-top-2, on eco-slice-20's views) | routed with no violation, 42 cells added and 5 swept, setup +12.4 ps, hold +7.4 ps, no slew or capacitance miss (flow figures); 24,244 release nets keep their wires and 73 have new ones |
-| Top ECO sign-off (eco-top-2) | `signoff run signoff/mca_top_eco.toml --record`, after the slice's recorded run: SIGNOFF OPEN, 29 checks pass, among them `electrical`, `slack` (setup +71.9 ps, hold +8.5 ps), `frozen`, `goals`, `drc`, `lvs` and `clocks`; `levels` is open only because the slice's report reads OPEN on its `equiv` row |
-| Own checks on the ECO layouts (eco-slice-20, eco-top-2) | all pass: four-state check, scan shift through every chain, flat timing at SS and FF in both modes (thinnest: `func` hold at FF +3.6 ps), targets, IR drop at the workload (slice 0.637%, top 0.996% at most), withdrawn shape, hand-off (32 files), `make eco-cone-equiv` and its bad input |
-| Release run of 1.1 from a clean checkout | not run |
-
-The open misses of both ECO levels stand in [signoff/pending](signoff/pending).
+| Slice ECO | 91 changed roots; 243 cells added (goal at most 244), none removed or moved; 573 release nets routed again, 41,155 keep their wires; 0 router violations, no slew or capacitance miss; one release buffer swapped to SLVT in place |
+| Top ECO (on the ECO slice's views) | the `ID` read register's cone: 42 cells added, 5 swept, none moved; 73 release nets routed again, 24,244 keep their wires; 0 router violations, no miss |
+| Slice ECO sign-off | SIGNOFF OPEN recorded (27 passed), SIGNOFF FAIL under the release bars (28 passed), on `equiv` alone (its `tool:` row); setup +5.0 ps, hold +8.1 ps |
+| Top ECO sign-off | SIGNOFF OPEN recorded (28 passed), SIGNOFF FAIL under the release bars (29 passed), on `levels` alone, which reads the slice's OPEN report; setup +71.9 ps, hold +8.5 ps |
+| Own checks on the ECO layouts | all pass: four-state check, scan shift through every chain, flat timing at SS and FF in both modes, targets, IR drop at the workload, withdrawn shape, hand-off (32 files), `make eco-cone-equiv` and its bad input |
+| Hand-off repeats | a second build of the slice views and the whole hand-off from the same ECO layouts, at other thread counts, gave the same manifest and 33 byte-equal files (`runs/release_3/manifest.txt`) |
 
 ![Routed slice after the ECO, new cells in red](runs/pictures/mca_slice_eco.png)
 
-The two mutant survivors of the patched design's draw are a credit FIFO entry's clock gate with its clock inverted (`mca_clock_gate.sv` line 12 in `u_slice_0.port[0].u_credit_fifo.slot[3]`) and the held pick's term of the stage 2 discard stuck at 0 (`mca_search.sv` line 175), both of the same kinds as release 1.0's survivors. `formal/run.sh pick_pending` on the patched RTL proves for every depth that a held pick has its pending bit set, as for release 1.0, since the search is unchanged.
+The two mutant survivors of the patched design's top draw are a credit FIFO entry's clock gate with its clock inverted (`mca_clock_gate.sv` line 12 in `u_slice_0.port[0].u_credit_fifo.slot[3]`) and the held pick's term of the stage 2 discard stuck at 0 (`mca_search.sv` line 175), and the slice draw's are a credit FIFO entry's gate that no longer opens in reset (`mca_clock_gate.sv` line 14) and the pending term of the held pick's readiness stuck at 1 (`mca_search.sv` line 168): the same kinds as release 1.0's four survivors, which [doc/testbench.rst](doc/testbench.rst) argues for release 1.0 and of which `make formal` proves three on release 1.0's RTL. `formal/run.sh pick_pending` on the patched RTL proves for every depth that a held pick has its pending bit set, as for release 1.0, since the search is unchanged.
+
+Seen and left alone in `release-3`: the slice's thinnest hold, +8.1 ps in sign-off and +3.6 ps flat at FF, is a release path whose capture flop sits on the clock leaf that took a new flop; the leaf net was routed again and the capture clock now arrives 12.7 ps later than in release 1.0 (record, Seen and left alone).
 
 ## Release 1.0
 
@@ -58,34 +59,36 @@ How to use them is in [doc/integration.rst](doc/integration.rst), and the store'
 
 ## Status
 
-Closed: both levels are signed off in the release run `release-2` (commit `e1e54df`) under the recording and the release bars, and every own check of that run passes: flat timing in both modes at SS and FF, the targets, IR drop at the workload's activity, the withdrawn shape in 24 netlists, DEFs, views and hand-off files, the scan shift through every chain of both levels, and the four-state check. [signoff/pending](signoff/pending) is empty.
+Release 1.1 (commit `af29cc5`, run `release-3`):
 
-Open, as the record lists them: four surviving mutants (below); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock` not applicable in the release clone (it passes in the working checkout); the slice's fast timing view, whose timing groups come out in a different order from build to build, so its checksum in the manifest does not repeat; `make banking-figures`, which has no bad input that it fails on; and `make release`, whose two command lines were run by hand in `release-2` rather than as one target.
+Closed: every check of both ECO levels' sign-offs but one, under the recording and the release bars; every own check on the ECO layouts (flat timing in both modes at SS and FF, the targets, IR drop at the patched bench's workload, the withdrawn shape in 24 files, the scan shift through every chain of both levels, the four-state check of the patched RTL, the corrector's cone equivalence and its bad input); the hand-off from the ECO layouts.
 
-RTL freeze: the RTL was frozen at commit `df115ed`. Since then it changed once, in `df8f7d8` (credit registers), for the flat timing report of `make-signoff-1`.
+Open: the slice ECO's `equiv` on the corrector's 126 registers, a `tool:` row in [signoff/pending](signoff/pending), and with it the top ECO's `levels`; so release 1.1 is not signed off. Also open, as the record lists them: the four mutant survivors (above); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock`, not applicable in the release clone (the working checkout's copy of the locked limits equals them); `make banking-figures`, which has no bad input that it fails on.
 
-The figures below come from `release-2` unless the row says otherwise. Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
+Release 1.0 (commit `e1e54df`, run `release-2`) stays signed off at both levels, and `make signoff-1.0` and `make release-1.0` rebuild and sign it off again. `release-3` rebuilt its layouts with the same flow figures, and its own IR drop and flat timing on those layouts (run by hand in the same clone) gave `release-2`'s figures.
+
+The figures below are release 1.1's, from `release-3`, unless the row says otherwise; release 1.0's are in [runs/release_1.rst](runs/release_1.rst) and both side by side in [runs/release_3.rst](runs/release_3.rst) (Before and after). Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +6.3 ps, top +77.0 ps in sign-off; flat +6.3 ps | `release-2` |
-| Hold | 0 ps | slice +14.2 ps, top +8.5 ps in sign-off; flat +19.4 ps at SS, +8.5 ps at FF, +14.7 ps at typical (reported only) | `release-2` |
-| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `release-2` |
-| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift hold +38.5 ps at SS, +15.4 ps at FF; every chain of both levels flushed by `make scan-shift` | `release-2` |
-| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 396.4 to 475.5 ps at SS, 269.7 to 340.8 ps at FF; `mac_clk` 393.8 to 476.9 ps at SS, 270.7 to 338.3 ps at FF | `release-2`, `make flat-timing` |
-| Clock skew, flat | at most 100 ps | `clk` 79.0 ps at SS, 71.1 ps at FF; `mac_clk` 83.1 ps at SS, 67.6 ps at FF; slice alone 48.1 ps, top 50.8 ps in sign-off | same |
-| SLVT share of cells | at most 35% | slice 18.6%, top 7.5%, whole block 18.0% | `release-2`, `make check-targets` |
-| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan; the goal passes in sign-off | `release-2` |
-| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `release-2`, `make check-targets` |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the workload: slice plus top 1.534% VDD, 1.613% VSS (slice alone 0.602% and 0.634%, top alone 0.933% and 1.000%); sign-off: slice 0.22% (1.5 mV at 20.2 mW), top 1.18% (8.3 mV at 170.2 mW) | `release-2`, `make ir-drop` |
+| Core clock, setup at SS 0.63 V 100 C | 1.25 ns | slice +5.0 ps, top +71.9 ps in sign-off; flat +5.0 ps | `release-3` |
+| Hold | 0 ps | slice +8.1 ps, top +8.5 ps in sign-off; flat +19.4 ps at SS, +3.6 ps at FF, +14.8 ps at typical (reported only) | `release-3` |
+| Egress MAC clock | 1.6 ns | both levels pass in sign-off | `release-3` |
+| Scan shift | 10 ns | both levels pass in sign-off (mode `shift`); flat shift hold +36.5 ps at SS, +11.1 ps at FF; every chain of both levels flushed by `make eco-scan-shift` | `release-3` |
+| Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 396.5 to 475.5 ps at SS, 269.8 to 341.4 ps at FF; `mac_clk` 393.6 to 476.9 ps at SS, 270.6 to 338.3 ps at FF | `release-3`, flat timing |
+| Clock skew, flat | at most 100 ps | `clk` 78.9 ps at SS, 71.6 ps at FF; `mac_clk` 83.3 ps at SS, 67.7 ps at FF | same |
+| SLVT share of cells | at most 35% | slice 18.5%, top 7.6%, whole block 17.9% | `release-3`, targets |
+| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan, as release 1.0's; the goal passes in sign-off | `release-3` |
+| Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `release-3`, targets |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-3` |
 | Idle-port latency | at most 12 cycles | 7 | bench `+test=latency`, sign-off `bench` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis); 41,407 placed and routed; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-2` |
-| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers; 19,352 placed and routed, of them 6,426 repair cells (the egress port buffers among them) and 2,937 hold buffers | `release-2`, `make cell-classes` |
-| Coverage | 90% of lines and branches | slice 100% and 100%, top 100% and 99.5% | `make-signoff-2`; `coverage` passes in `release-2` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (27 passed, 28 under `--release`); top: SIGNOFF PASS (28 passed, 29 under `--release`); DRC 0 at both levels | `release-2` |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis of release 1.0), 38,412 for release 1.1's RTL; 41,650 placed and routed after the ECO (41,407 in release 1.0); why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-3` |
+| Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers, 9,318 for release 1.1's RTL; 19,389 placed and routed after the ECO, of them 6,426 repair cells (the egress port buffers among them) and 2,937 hold buffers | `release-3`, cell classes |
+| Coverage | 90% of lines and branches | patched slice 100% of 332 lines and 124 branches; patched top 100% of 570 lines, 99.5% of branches (216 of 217, `mca_config.sv` line 55 not taken) | `release-3` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN (27 passed; 28 and FAIL under `--release`), top: SIGNOFF OPEN (28 passed; 29 and FAIL under `--release`), on the slice's `equiv` `tool:` row alone; DRC passes at both levels | `release-3` |
 
-Mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
+Release 1.0's mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
 
 ## Tools
 
@@ -122,6 +125,6 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make bench-256` | the testbench on a copy of the RTL with 256 slots |
 | `.ci/run` | the CI run: lock, design, bench, mutants and coverage of release 1.0 and of the patched design, the four-state check of both, the formal proofs with their bad inputs, the patched bench's bad inputs, the slice flow through placement, early sign-off of all four levels (release 1.0 and ECO), the floorplan check and the scan shift with its bad inputs |
 
-Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needs about four and a half hours on this machine. CI took 1,175 s on a clean clone of commit `f3fdeed`, with an empty HOME (PASS). `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needed about four and a half hours then. In `release-3`, `make signoff` for release 1.1 took 2 hours 42 minutes (release 1.0's slice 66 minutes, its top 42 minutes beside the slice's ECO of 24 minutes) and `make release` 22 minutes. CI took 780 s on a clean clone of commit `a98d79e`, with an empty HOME (PASS). `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
 
 The test command is `.ci/run`.
