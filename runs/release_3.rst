@@ -200,5 +200,5 @@ What went unchecked
 -------------------
 
 - ``equiv`` on the corrector's 126 registers (the ``tool:`` row); ``make eco-cone-equiv`` proves their next states and clock enables by BDD against the patched synthesis, with ``scan_en`` held at 0.
-- ``lock`` in the release clone, which has no locked limits beside it; the working checkout's copy of the locked limits equals them in content.
+- ``lock`` in the release clone, which has no locked limits beside it. ``signoff run --only lock`` on each ECO level in the working checkout at commit ``356702e``, where the locked limits are at hand, passed 1 of 1 item at both levels.
 - The ECO's random simulation (``scripts/eco_cones.py``) finds the changed registers and the release nets that the patch reuses; the slice's changes outside the corrector are proved by ``equiv``, the corrector's by the own check only.

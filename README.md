@@ -63,7 +63,7 @@ Release 1.1 (commit `af29cc5`, run `release-3`):
 
 Closed: every check of both ECO levels' sign-offs but one, under the recording and the release bars; every own check on the ECO layouts (flat timing in both modes at SS and FF, the targets, IR drop at the patched bench's workload, the withdrawn shape in 24 files, the scan shift through every chain of both levels, the four-state check of the patched RTL, the corrector's cone equivalence and its bad input); the hand-off from the ECO layouts.
 
-Open: the slice ECO's `equiv` on the corrector's 126 registers, a `tool:` row in [signoff/pending](signoff/pending), and with it the top ECO's `levels`; so release 1.1 is not signed off. Also open, as the record lists them: the four mutant survivors (above); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock`, not applicable in the release clone (the working checkout's copy of the locked limits equals them); `make banking-figures`, which has no bad input that it fails on.
+Open: the slice ECO's `equiv` on the corrector's 126 registers, a `tool:` row in [signoff/pending](signoff/pending), and with it the top ECO's `levels`; so release 1.1 is not signed off. Also open, as the record lists them: the four mutant survivors (above); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock`, not applicable in the release clone (`signoff run --only lock` passes on both ECO levels in the working checkout); `make banking-figures`, which has no bad input that it fails on.
 
 Release 1.0 (commit `e1e54df`, run `release-2`) stays signed off at both levels, and `make signoff-1.0` and `make release-1.0` rebuild and sign it off again. `release-3` rebuilt its layouts with the same flow figures, and its own IR drop and flat timing on those layouts (run by hand in the same clone) gave `release-2`'s figures.
 
