@@ -179,8 +179,8 @@ check-withdrawn:
 checks: check-withdrawn check-targets flat-timing ir-drop
 
 # Each check must fail on its bad input in tests/cases
-.PHONY: flat-timing-cases check-targets-cases ir-drop-cases withdrawn-cases checks-cases
-checks-cases: flat-timing-cases check-targets-cases ir-drop-cases withdrawn-cases
+.PHONY: flat-timing-cases check-targets-cases ir-drop-cases withdrawn-cases banking-figures-cases checks-cases
+checks-cases: flat-timing-cases check-targets-cases ir-drop-cases withdrawn-cases banking-figures-cases
 
 FLAT_CASE := tests/cases/flat_timing/late_slice_clock
 
@@ -264,6 +264,18 @@ boundary-paths:
 	  if grep -q '^boundary_paths: FAIL' $(CHECKS)/logs/boundary_flat_$$corner.log || test ! -s $(CHECKS)/boundary/$$corner.txt; then \
 	    echo "boundary-paths: FAIL at $$corner, see $(CHECKS)/logs/boundary_flat_$$corner.log"; status=1; fi; \
 	done; exit $$status
+
+# The banking figures on a slice whose low bank has two read data bits
+# crossed, which must fail on the bit that reaches the wrong register
+banking-figures-cases:
+	@mkdir -p $(BUILD)/cases
+	CASE_SOURCE_DB=$(LAYOUT_SLICE)/final.odb CASE_DB=$(BUILD)/cases/crossed_read_data.odb $(CHECK_OPENROAD) \
+	  tests/cases/banking_figures/crossed_read_data.tcl
+	@$(call expect_failure,KIT_DIR=$(KIT) BANKING_CORNER=slow BANKING_DATABASE=$(BUILD)/cases/crossed_read_data.odb \
+	  BANKING_SPEF=$(LAYOUT_SLICE)/final.spef BANKING_REPORT=$(BUILD)/cases/crossed_read_data.txt \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/banking_figures.tcl \
+	  > $(BUILD)/cases/crossed_read_data.log 2>&1,banking_figures.tcl)
+	@grep '^banking_figures: FAIL: u_store.u_bank_low/rd_out\[0\] ends at .*read_code\[1\]' $(BUILD)/cases/crossed_read_data.log
 
 # Read-path figures of the slice's store banks for the banking note, setup at
 # SS and hold at FF, in one single-thread session a corner
