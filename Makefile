@@ -250,6 +250,7 @@ include flow/common/handoff.mk
 
 # Release 1.1 functional ECO
 include flow/eco/eco.mk
+include flow/common/boundary_pins.mk
 
 # Release 1.0's whole build and sign-off: both levels to GDS, the sign-off of each level,
 # then the own checks and the hand-off views. The slice's sign-off runs

@@ -211,6 +211,86 @@ Views in release 1.1
 
 Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20 and again in ``release-3``, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. ``make signoff`` writes release 1.1's hand-off into ``build/handoff``, from the ECO layouts; ``make handoff`` alone writes release 1.0's. Release 1.1 is not signed off: its slice's ``equiv`` is open on a fault of the sign-off command (README, Release 1.1).
 
+Timing views against flat timing
+--------------------------------
+
+Inside the block, the top's flow times the eight slices on the slice's Liberty timing views, which ``write_timing_model`` in OpenSTA writes from the routed slice. ``make boundary-pins`` measures how far these views stray from flat timing of both netlists with their parasitics. For every signal pin of every slice it takes the worst slack through the pin in the top, once on the views and once flat, for setup at SS and hold at FF in mode ``func``. It then reports, for each kind of pin, the pin where the views are kindest. Both timings count the port budgets from the reference registers that the top picks on the views. Flat timing would otherwise also take the slices' registers into the mean clock arrival, which moves the reference and shifts every budgeted figure by a clock offset (at ``egr_ready`` the setup figure reads +12.9 ps instead of +36.6 ps).
+
+The table gives the figures of run ``release-3``, on the release 1.1 ECO layouts. Each figure is the slack on the views minus the flat slack, in ps, at the pin of that kind where the difference is largest. A positive figure means that the views are kinder than flat timing by that much. A negative figure means that the views are harsher at every pin of that kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice pins
+     - Direction
+     - Setup at SS
+     - Hold at FF
+   * - ``bc_code``, ``bc_slot``, ``bc_valid``
+     - input
+     - +89.0
+     - +25.8
+   * - ``bc_pending``
+     - input
+     - +49.2
+     - +10.2
+   * - ``bc_port_en``
+     - input
+     - +79.7
+     - +9.6
+   * - ``seg_sel``
+     - input
+     - +54.6
+     - +11.7
+   * - ``seg_done``
+     - output
+     - -41.2
+     - +37.2
+   * - ``ecc_corrected``, ``ecc_uncorrectable``
+     - output
+     - -23.5
+     - +34.9
+   * - ``egr_ready``
+     - input
+     - +36.6
+     - +45.3
+   * - ``egr_valid``, ``egr_data``
+     - output
+     - -36.5
+     - +169.2
+   * - ``crd_valid``, ``crd_data``
+     - input
+     - +42.4
+     - +36.4
+   * - ``scan_in``
+     - input
+     - +41.0
+     - +19.3
+   * - ``scan_out``
+     - output
+     - -42.6
+     - +44.4
+   * - ``rst_n``, ``mac_rst_n``
+     - input
+     - +169.7
+     - no hold check
+   * - ``scan_en``
+     - input
+     - not timed
+     - not timed
+
+``scan_en`` is held at 0 in ``func``, and the resets have no hold check (Timing constraints, Resets and exceptions). Mode ``shift`` and the typical corner were not compared.
+
+The differences come from what the tools do:
+
+- ``write_timing_model`` leaves the 5% OCV derate out of the setup and hold checks that it writes at the slice's inputs. Flat timing derates the clock and data paths inside the slice, so the views read every input more kindly.
+- At each output the view keeps one clock-to-output table for each clock edge, taken from the longest path, and the top's hold check uses that table too. Hold at an output is therefore timed as if its slowest path had launched it. This gives the largest difference, +169.2 ps at the egress copy outputs.
+- At the reset pins the view folds the slice's ``mac_clk`` insertion into the setup check of the pin. The resets are bounded with ``set_max_delay -ignore_clock_latency``, which cannot take out a latency that the check already holds.
+- Flat timing in OpenSTA leaves out the wire on nets that join the top to a single slice pin, and loads their drivers with the pins alone. In ``release-3`` this holds for 600 of the 608 such nets at the pins of ``u_slice_3``, and the other 8, the ``bc_pending`` and ``bc_port_en`` nets, keep the top's wire but not the slice's. For example, the driver of ``u_slice_3/seg_done[51]`` is timed with 0.45 fF, its load pin alone, while the two parasitics files hold about 3.9 fF of wire on that net. A ``BUFx2_ASAP7_75t_L`` at SS is about 3 ps faster for each femtofarad left out, so flat setup figures at those pins are optimistic by a few picoseconds. Flat hold figures there are slightly pessimistic.
+
+The views serve the block's own flow. For the chip's sign-off of paths that cross the block's boundary, time the block flat on the delivered netlists and parasitics of both levels, with the 5% OCV derate. If you time on the Liberty views instead, add the figures of the table as margin, by taking each positive figure off the view's slack at pins of that kind. When you time flat in OpenSTA, check with ``report_net`` that the nets at the slice pins carry their wire, and treat the setup slack at a net that shows none as a few picoseconds optimistic.
+
+The figures were measured at the slice pins inside the block. The block's own timing models in the hand-off are written by the same command, so you should expect differences of the same causes at the block's ports, though they were not measured there. ``make boundary-pins`` writes its tables into ``build/checks/boundary_pins/``, and you can run it again after any change to either level.
+
 What was checked
 ----------------
 
