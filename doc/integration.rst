@@ -209,7 +209,7 @@ The written views repeat for one layout, so you can compare checksums between dr
 Views in release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20 and again in ``release-3``, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. ``make signoff`` writes release 1.1's hand-off into ``build/handoff``, from the ECO layouts; ``make handoff`` alone writes release 1.0's. Release 1.1 is not signed off: its slice's ``equiv`` is open on a fault of the sign-off command (README, Release 1.1).
+Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20 and again in ``release-3``, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. ``make signoff`` writes release 1.1's hand-off into ``build/handoff``, from the ECO layouts; ``make handoff`` alone writes release 1.0's. Release 1.1 is not signed off: in ``release-3`` its slice's ``equiv`` was left open, and the slice ECO that decides it has not yet met the slew limit or had a release run (README, Release 1.1). That ECO replaces the slice's corrector gates, so when it is released the slice's netlist, parasitics, GDS and timing models change again against ``af29cc5``'s, and the slice LEF is expected to stay release 1.0's, since no pin or outline changes.
 
 Timing views against flat timing
 --------------------------------

@@ -568,3 +568,53 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - incremental, none reported
      - 0 by the router; sign-off drc passes
      - 2,546.2
+   * - :doc:`eco-slice-21 <eco_2>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch; corrector's cones copied whole
+     - -50.2
+     - -99.5
+     - +4.5
+     - incremental, none reported
+     - 0 by the router
+     - 5,155.4
+   * - :doc:`eco-slice-22 <eco_2>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch; repair stopped (RSZ-3009)
+     - -2.1
+     - -3.2
+     - -9.1
+     - incremental, none reported
+     - 0 by the router
+     - 5,163.6
+   * - :doc:`eco-slice-23 <eco_2>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - routed patch, ``equiv`` PASS on it; repair stopped
+     - -79.2
+     - -93.5
+     - -8.8
+     - incremental, none reported
+     - 0 by the router
+     - 5,169.7
+   * - :doc:`eco-slice-24 <eco_2>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - GDS; sign-off FAIL on ``electrical`` (16 slew misses) and ``record``
+     - +5.2
+     - 0
+     - +2.5
+     - incremental, none reported
+     - 0 by the router
+     - 5,184.8
+   * - :doc:`eco-slice-25 <eco_2>`
+     - ``mca_slice``, release 1.1 ECO
+     - 192 slots, patched
+     - GDS; sign-off FAIL on ``electrical`` (24 slew misses) and ``record``
+     - +5.7
+     - 0
+     - +5.2
+     - incremental, none reported
+     - 0 by the router
+     - 5,185.0

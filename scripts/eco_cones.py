@@ -863,14 +863,20 @@ def main():
             f"inputs {[(kind, name) for kind, name, _ in inputs]}")
     log(f"{len(decomposed)} changed registers written as functions of their old next state")
 
+    # Copy the named registers' cones first, gate for gate back to registers,
+    # macros and ports, so that no other cone has mapped one of their nets to
+    # a release net of the same function but another structure
     cone_sizes = {}
-    for key, net, kind in changed:
+    exact_cells = set()
+    for key, net, kind in sorted(changed, key=lambda entry: entry[0] not in exact):
         if key in decomposed:
             cone_sizes[key] = 0
             continue
-        before = len(copied)
+        before = set(copied)
         map_net(net, reuse=key not in exact)
-        cone_sizes[key] = len(copied) - before
+        cone_sizes[key] = len(copied) - len(before)
+        if key in exact:
+            exact_cells |= set(copied) - before
     for key, (inputs, table, _) in decomposed.items():
         for kind, name, _ in inputs:
             if kind == "leaf":
@@ -997,6 +1003,11 @@ def main():
         for cell, pin, old_net, target in rewires:
             out.write(f"  {{{cell}}} {pin} {{{old_net}}} {{{target}}}\n")
         out.write("}\n")
+        out.write("set eco_exact_cells {\n")
+        for cell in sorted(exact_cells):
+            name = cell if cell.startswith(arguments.prefix) else arguments.prefix + cell
+            out.write(f"  {{{name}}}\n")
+        out.write("}\n")
         out.write("set eco_dead_cells {\n")
         for cell in sorted(dead):
             out.write(f"  {{{cell}}}\n")
@@ -1010,6 +1021,7 @@ def main():
         out.write(f"decomposed_registers {len(decomposed)}\n")
         out.write(f"function_cells {len(function_cells)}\n")
         out.write(f"copied_cells {len(copied)}\n")
+        out.write(f"exact_cone_cells {len(exact_cells)}\n")
         out.write(f"new_flops {len(new_sequential)}\n")
         out.write(f"rewired_pins {len(rewires)}\n")
         out.write(f"dead_cells {len(dead)}\n")

@@ -56,13 +56,21 @@ ECO_LEFS := $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220
 ECO_LIBERTY = $(foreach flavour,L R SL,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_*))
 ECO_MAP_LIBERTY = $(foreach flavour,L R,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(flavour)VT_SS_*))
 
+# The corrector's registers take their whole cones from the patched
+# synthesis, so that the equivalence check compares one structure with
+# itself: on release 1.0's syndrome trees, which the patched synthesis builds
+# in another order, its SAT run left them undecided (run release-3)
+ECO_SLICE_EXACT_ROOTS := '^u_read_path\.(correct_|ecc_|restore_live)'
+
 $(STAMPS)/eco.mca_slice.plan.hash: $(ECO_SLICE)/synth.v $(SLICE)/final.odb FORCE
-	@$(STAMP) $@ $(SLICE)/synth.v $(ECO_SLICE)/synth.v $(SLICE)/final.v scripts/eco_cones.py
+	@STAMP_TEXT=$(ECO_SLICE_EXACT_ROOTS) $(STAMP) $@ $(SLICE)/synth.v $(ECO_SLICE)/synth.v $(SLICE)/final.v \
+	  scripts/eco_cones.py
 
 $(ECO_SLICE)/plan.tcl: $(STAMPS)/eco.mca_slice.plan.hash
 	@mkdir -p $(ECO_SLICE)/reports
 	$(PYTHON_EXE) scripts/eco_cones.py --old-synth $(SLICE)/synth.v --new-synth $(ECO_SLICE)/synth.v \
 	  --routed $(SLICE)/final.v --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) \
+	  --exact-roots $(ECO_SLICE_EXACT_ROOTS) \
 	  --map-liberty $(ECO_MAP_LIBERTY) --tcl $@.partial --summary $(ECO_SLICE)/reports/cones.txt
 	mv $@.partial $@
 
@@ -74,6 +82,34 @@ $(STAMPS)/eco.mca_slice.named.hash: $(ECO_SLICE)/synth.v FORCE
 $(ECO_SLICE)/synth_named.v: $(STAMPS)/eco.mca_slice.named.hash
 	$(PYTHON_EXE) scripts/eco_register_names.py --old-synth $(SLICE)/synth.v --new-synth $(ECO_SLICE)/synth.v \
 	  --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) --out $@
+
+# Frozen exceptions and cell goals of the slice ECO, derived from its plan
+# before the layout. The sign-off configuration includes the committed copy,
+# which must equal the one that the plan gives; after a change of the plan,
+# copy the new one over it. The buffers allowed are one for each release net
+# that feeds the corrector's copied cones, and for repair a quarter of the new
+# gates and flops, as eco-slice-9 allowed 48 for 196.
+ECO_SLICE_PLAN_LIMITS := signoff/mca_slice_eco_plan.toml
+
+.PHONY: eco-plan-limits
+eco-plan-limits: $(ECO_SLICE)/plan.tcl
+	$(PYTHON_EXE) scripts/eco_plan_limits.py --plan $< --repair-share 0.25 --out $(ECO_SLICE)/plan_limits.toml
+	@if ! cmp -s $(ECO_SLICE)/plan_limits.toml $(ECO_SLICE_PLAN_LIMITS); then \
+	  diff $(ECO_SLICE_PLAN_LIMITS) $(ECO_SLICE)/plan_limits.toml | head -20 || true; \
+	  echo "eco-plan-limits: $(ECO_SLICE_PLAN_LIMITS) differs from the plan's: FAIL"; exit 1; fi
+	@echo "eco-plan-limits: $(ECO_SLICE_PLAN_LIMITS) equals the plan's: PASS"
+
+# A copy of the committed file without its first removed cell must fail
+.PHONY: eco-plan-limits-cases
+eco-plan-limits-cases: $(ECO_SLICE)/plan.tcl
+	@mkdir -p $(ECO_SLICE)/cases
+	awk '/^  "_[0-9]+_",$$/ && !dropped {dropped = 1; next} {print}' $(ECO_SLICE_PLAN_LIMITS) \
+	  > $(ECO_SLICE)/cases/plan_missing_cell.toml
+	@if cmp -s $(ECO_SLICE)/cases/plan_missing_cell.toml $(ECO_SLICE_PLAN_LIMITS); then \
+	  echo "eco-plan-limits-cases: no removed cell to drop"; exit 1; fi
+	@$(call expect_failure,$(MAKE) --no-print-directory -o $(ECO_SLICE)/plan.tcl eco-plan-limits \
+	  ECO_SLICE_PLAN_LIMITS=$(ECO_SLICE)/cases/plan_missing_cell.toml > $(ECO_SLICE)/cases/plan_missing_cell.log 2>&1,eco-plan-limits)
+	@grep -q 'differs from the plan' $(ECO_SLICE)/cases/plan_missing_cell.log
 
 ECO_SLICE_COMMON := flow/eco/patch.tcl flow/common/stage.tcl flow/mca_slice/settings.tcl \
   flow/mca_slice/stages.tcl $(SLICE_SDC)
@@ -134,7 +170,7 @@ $(ECO_SLICE)/views/mca_slice.lef: $(STAMPS)/eco.mca_slice.views.hash
 	done
 
 .PHONY: eco-slice eco-views-slice
-eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth_named.v
+eco-slice: $(ECO_SLICE)/final.gds $(ECO_SLICE)/synth_named.v eco-plan-limits
 eco-views-slice: eco-slice $(ECO_SLICE)/views/mca_slice.lef
 
 # Synthesize the patched top with release 1.0's settings and slice views, so
@@ -262,11 +298,14 @@ eco-checks: $(ECO_SRC)/patched
 eco-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT) HANDOFF=$(BUILD)/handoff
 
-# Own stand-in for the sign-off's equivalence on the corrector's registers,
-# which it leaves undecided (signoff/pending, mca_slice_eco:equiv): their
-# next-state functions and clock enables in the ECO netlist against the
-# patched synthesis, by BDD (scripts/cone_equiv.py). The case after it swaps
-# two corrected bits' D pins in a copy of the ECO netlist, and must fail.
+# Own check of the corrector's registers by BDD (scripts/cone_equiv.py):
+# their next-state functions and clock enables in the ECO netlist against
+# the patched synthesis. It stood in for the sign-off's equivalence while
+# the ECO kept release 1.0's syndrome trees, which the sign-off's SAT run
+# left undecided (run release-3). Now that the corrector's cones come from
+# the patched synthesis, the sign-off decides them, and make signoff no
+# longer runs this check. The case after it swaps two corrected bits' D pins
+# in a copy of the ECO netlist, and must fail.
 ECO_CONE_REGISTERS := ^u_read_path\.(correct_|ecc_|restore_live)
 ECO_CONE_EQUIV = $(PYTHON_EXE) scripts/cone_equiv.py --reference $(ECO_SLICE)/synth_named.v \
   --lef $(ECO_LEFS) $(KIT)/lef/fakeram_256x64.lef --liberty $(ECO_LIBERTY) \
@@ -290,7 +329,7 @@ eco-cone-equiv-case: $(ECO_SLICE)/synth_named.v
 	@echo "eco-cone-equiv-case: the swapped D pins fail as they should: PASS"
 
 eco-reports: eco-wire-changes
-	$(MAKE) --no-print-directory -k cell-classes boundary-paths $(ECO_LAYOUT)
+	$(MAKE) --no-print-directory -k cell-classes boundary-paths boundary-pins $(ECO_LAYOUT)
 
 # The nets whose wires differ from the release's, at each ECO level
 .PHONY: eco-wire-changes
@@ -325,7 +364,7 @@ signoff:
 	signoff run signoff/mca_top_eco.toml --record --out $(BUILD)/signoff/mca_top_eco -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top_eco.log 2>&1 & top_job=$$!; \
 	$(MAKE) -k eco-xcheck eco-scan-shift eco-handoff || status=1; \
-	$(MAKE) -k eco-checks eco-reports eco-cone-equiv eco-cone-equiv-case || status=1; \
+	$(MAKE) -k eco-checks eco-reports || status=1; \
 	wait $$top_job || status=1; \
 	for level in mca_slice_eco mca_top_eco; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \

@@ -110,14 +110,8 @@ proc nearest_inst {candidates x y} {
   return $best
 }
 
-# Create the new nets and cells, turn the new flops into scan flops, rewire
-# the changed registers and remove the cells that drive nothing. Returns the
-# names of every net whose pins changed.
-proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_enable clock_port} {
-  set db [ord::get_db]
-  set touched {}
-
-  # Create the nets of the copied cones
+# Create the nets of the copied cones
+proc create_patch_nets {block new_nets} {
   foreach name $new_nets {
     if {[$block findNet $name] ne "NULL"} {
       error "eco: net $name already exists"
@@ -125,6 +119,79 @@ proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_ena
     odb::dbNet_create $block $name
   }
   puts "eco: [llength $new_nets] nets created"
+}
+
+# Connect each changed register to its new cone. Returns the nets whose pins
+# changed.
+proc rewire_registers {block rewires} {
+  set touched {}
+  foreach {cell pin old_name new_name} $rewires {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "eco: register $cell not found"
+    }
+    set iterm [$inst findITerm $pin]
+    if {[[$iterm getNet] getName] ne $old_name} {
+      error "eco: $cell/$pin is on [[$iterm getNet] getName], not $old_name"
+    }
+    $iterm disconnect
+    $iterm connect [find_net $block $new_name]
+    lappend touched $old_name $new_name
+  }
+  puts "eco: [expr {[llength $rewires] / 4}] register inputs rewired"
+  return $touched
+}
+
+# Remove the cells that drive nothing now. Returns the nets whose pins
+# changed.
+proc remove_dead_cells {block dead_cells} {
+  set touched {}
+  foreach cell $dead_cells {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      error "eco: cell $cell not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend touched [$net getName]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: [llength $dead_cells] cells removed"
+  return $touched
+}
+
+# Remove the nets that nothing connects any more. Returns the others.
+proc remove_empty_nets {block names} {
+  set kept {}
+  set seen {}
+  set emptied 0
+  foreach name $names {
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr emptied
+    } elseif {$net ne "NULL"} {
+      lappend kept $name
+    }
+  }
+  puts "eco: $emptied nets left empty and removed"
+  return $kept
+}
+
+# Create the new nets and cells, turn the new flops into scan flops, rewire
+# the changed registers and remove the cells that drive nothing. Returns the
+# names of every net whose pins changed.
+proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_enable clock_port} {
+  set db [ord::get_db]
+  set touched {}
+  create_patch_nets $block $new_nets
 
   # Create the copied cells
   set created 0
@@ -165,54 +232,12 @@ proc apply_patch {block new_nets new_cells new_flops rewires dead_cells scan_ena
   }
   puts "eco: [llength $flops] flops created"
 
-  # Connect each changed register to its new cone
-  foreach {cell pin old_name new_name} $rewires {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-      error "eco: register $cell not found"
-    }
-    set iterm [$inst findITerm $pin]
-    if {[[$iterm getNet] getName] ne $old_name} {
-      error "eco: $cell/$pin is on [[$iterm getNet] getName], not $old_name"
-    }
-    $iterm disconnect
-    $iterm connect [find_net $block $new_name]
-    dict set touched $old_name 1
-    dict set touched $new_name 1
-  }
-  puts "eco: [expr {[llength $rewires] / 4}] register inputs rewired"
-
-  # Remove the cells that drive nothing now
-  foreach cell $dead_cells {
-    set inst [$block findInst $cell]
-    if {$inst eq "NULL"} {
-      error "eco: cell $cell not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  puts "eco: [llength $dead_cells] cells removed"
-
-  # Remove the nets that nothing connects any more
-  set emptied 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
-      dict unset touched $name
-      incr emptied
-    }
-  }
-  puts "eco: $emptied nets left empty and removed"
+  set touched [concat [dict keys $touched] [rewire_registers $block $rewires] [remove_dead_cells $block $dead_cells]]
+  set touched [remove_empty_nets $block $touched]
 
   global eco_flops
   set eco_flops $flops
-  return [dict keys $touched]
+  return $touched
 }
 
 # Place each new cell at the centre of the release's cells that it connects
@@ -258,7 +283,80 @@ proc registers_reached {inst new_names} {
   return [dict values $registers]
 }
 
-proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}} {
+# Spread the cells of cones copied whole between their registers: each
+# cell goes, round after round, to the mean of the centres of its nets,
+# where a net's centre is that of its cells, the release's fixed and the
+# cone's as placed in the round before. A copied syndrome tree reaches every
+# corrected register, so moving its gates to the registers that they feed
+# would stack them at one point.
+proc spread_cone_cells {block cells rounds} {
+  set cone {}
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: cone cell $name not found"
+    }
+    dict set cone $name $inst
+  }
+  set nets {}
+  dict for {name inst} $cone {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    set centres {}
+    dict for {name net} $nets {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$net getITerms] {
+        lassign [inst_centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      if {$count > 0} {
+        dict set centres $name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+    set shift 0
+    dict for {name inst} $cone {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $centres [$net getName]]} {
+          continue
+        }
+        lassign [dict get $centres [$net getName]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      if {$count == 0} {
+        continue
+      }
+      lassign [inst_centre $inst] old_x old_y
+      lassign [$inst getLocation] left bottom
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      incr shift [expr {abs($x - $old_x) + abs($y - $old_y)}]
+      $inst setLocation [expr {$left + $x - $old_x}] [expr {$bottom + $y - $old_y}]
+    }
+    if {$round % 10 == 0 || $round == $rounds - 1} {
+      puts [format "eco: cone spread round %d, mean shift %.2f um" $round \
+        [expr {[ord::dbu_to_microns $shift] / max(1, [dict size $cone])}]]
+    }
+  }
+  puts "eco: [dict size $cone] cells of cones copied whole spread over $rounds rounds"
+}
+
+proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1} {cone_cells {}}} {
   global eco_flops
   set new {}
   foreach inst [$block getInsts] {
@@ -267,7 +365,7 @@ proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}}
     }
   }
   set placed {}
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < 20} {incr pass} {
     foreach inst $new {
       if {[dict exists $placed [$inst getName]]} {
         continue
@@ -321,6 +419,10 @@ proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}}
     }
   }
 
+  if {[llength $cone_cells] > 0} {
+    spread_cone_cells $block $cone_cells 60
+  }
+
   # Move each gate whose output reaches only release registers, through new
   # gates, to those registers. Placed between its inputs, such a gate sent
   # a register's own output across the slice and back (port 0's read
@@ -332,9 +434,13 @@ proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}}
   foreach inst $new {
     dict set new_names [$inst getName] 1
   }
+  set cone {}
+  foreach name $cone_cells {
+    dict set cone $name 1
+  }
   set moved 0
   foreach inst $new {
-    if {!$to_registers || [string match SDFH* [[$inst getMaster] getName]]} {
+    if {!$to_registers || [string match SDFH* [[$inst getMaster] getName]] || [dict exists $cone [$inst getName]]} {
       continue
     }
     set registers [registers_reached $inst $new_names]
@@ -366,9 +472,23 @@ proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}}
   }
   puts "eco: $moved gates moved to the registers that they feed"
 
+  # Find the scan enable branches that also reach a clock gate's test
+  # enable, whose bound is tight: new flops on such a branch made it miss by
+  # 50 ps once the branch was routed again (run eco-slice-21)
+  set gate_branches {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      if {$net ne "NULL"} {
+        dict set gate_branches [$net getName] 1
+      }
+    }
+  }
+
   # Clock and scan chain of each new flop
   set ungated {}
   set chained {}
+  set enabled {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $original [$inst getName]]} {
       continue
@@ -379,6 +499,9 @@ proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}}
     lappend ungated $inst
     if {![string match *stage* [$inst getName]] && ![string match *stage* [scan_source [$inst findITerm SI]]]} {
       lappend chained $inst
+      if {![dict exists $gate_branches [[[$inst findITerm SE] getNet] getName]]} {
+        lappend enabled $inst
+      }
     }
   }
   foreach flop $eco_flops {
@@ -400,10 +523,13 @@ proc place_new_cells {block original leaf_sinks {late_nets {}} {to_registers 1}}
     set chain_neighbour [nearest_inst $chained $x $y]
     set chained [lsearch -all -inline -not -exact $chained $chain_neighbour]
 
-    # Take scan enable from the branch that serves the neighbour, since the
-    # enable's own net is the root of its buffer tree
+    # Take scan enable from the branch of the nearest flop whose branch
+    # reaches no clock gate, since the enable's own net is the root of its
+    # buffer tree. Choosing the chain neighbour among those flops alone put
+    # neighbours up to 60 um away and the new flops' outputs at 530 ps of
+    # slew (run eco-slice-24).
     [$flop findITerm SE] disconnect
-    [$flop findITerm SE] connect [[$chain_neighbour findITerm SE] getNet]
+    [$flop findITerm SE] connect [[[nearest_inst $enabled $x $y] findITerm SE] getNet]
     set si_net [[$chain_neighbour findITerm SI] getNet]
     set qn_net [[$flop findITerm QN] getNet]
     [$chain_neighbour findITerm SI] disconnect
@@ -500,7 +626,11 @@ proc restore_fill {block fill_list fill_cells} {
 # New drivers' nets are left to repair_new_nets: splitting them here by
 # 20 um squares put up to 18 buffers on one long net, whose inputs still saw
 # 0.8 ns edges (run eco-slice-16). Returns the buffers.
-proc buffer_new_loads {block original buffer_name rewired} {
+proc buffer_new_loads {block original buffer_name rewired {cone_cells {}}} {
+  set cone {}
+  foreach name $cone_cells {
+    dict set cone $name 1
+  }
   set db [ord::get_db]
   set buffer_master [$db findMaster $buffer_name]
   set far_load [ord::microns_to_dbu 10.0]
@@ -533,10 +663,35 @@ proc buffer_new_loads {block original buffer_name rewired} {
     }
     set driver_is_new [expr {![dict exists $original [[$driver getInst] getName]]}]
 
+    # Drive the distant new loads of a release net that feeds a cone copied
+    # whole from a buffer beside its driver, as the release's own buffers did
+    # before the sweep. The stored codeword's registers drove the copied
+    # corrector unbuffered at up to 568 ps of slew in run eco-slice-21.
+    set feeds_cone 0
+    foreach iterm $new_loads {
+      if {[dict exists $cone [[$iterm getInst] getName]]} {
+        set feeds_cone 1
+      }
+    }
+    if {!$driver_is_new && $feeds_cone} {
+      lassign [inst_centre [$driver getInst]] driver_x driver_y
+      set far 0
+      foreach iterm $new_loads {
+        lassign [inst_centre [$iterm getInst]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_load} {
+          set far 1
+        }
+      }
+      if {$far} {
+        set inst [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
+        $inst setLocation $driver_x $driver_y
+        lappend buffers $inst
+      }
+
     # Isolate the new loads of a release net behind one buffer, except on a
     # register's old next state, which the register's D pin gave up and which
     # the new gates beside the register take instead
-    if {!$driver_is_new && [$net getName] ni $rewired && [llength $new_loads] >= 4} {
+    } elseif {!$driver_is_new && [$net getName] ni $rewired && [llength $new_loads] >= 4} {
       lappend buffers [buffer_loads $block $net $new_loads $buffer_master "eco11_isolate_[incr count]"]
     } elseif {!$driver_is_new && [$net getName] ni $rewired
               && [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] slack_max]
@@ -616,10 +771,17 @@ proc electrical_misses {} {
 # enable branch. A release cell that repair_design resizes gets its own
 # master back afterwards, and the release keeps every size. Release cells
 # are the keys of the dict release. The caller gives the parasitics.
-proc repair_new_nets {block release slew_margin cap_margin} {
+proc repair_new_nets {block release slew_margin cap_margin {cone_cells {}} {max_wire_um 0}} {
+  set cone {}
+  foreach name $cone_cells {
+    dict set cone $name 1
+  }
   set candidates {}
   foreach inst [$block getInsts] {
     if {[dict exists $release [$inst getName]]} {
+      continue
+    }
+    if {[llength $cone_cells] > 0 && ![dict exists $cone [$inst getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -648,7 +810,11 @@ proc repair_new_nets {block release slew_margin cap_margin} {
   foreach net [$block getNets] {
     $net setDoNotTouch [expr {![dict exists $candidates [$net getName]]}]
   }
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$max_wire_um > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_um
+  } else {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
@@ -866,4 +1032,153 @@ proc save_routed_stage {name violations} {
     error "eco: unrouted nets remain"
   }
   save_stage $name
+}
+
+# Worst setup at SS and hold at FF into the D pins of the registers that
+# match a pattern, in the SDC's unit (ps)
+proc register_slack {title pattern} {
+  set pins {}
+  foreach inst [get_cells $pattern] {
+    set pin [get_pins -quiet [get_full_name $inst]/D]
+    if {[llength $pin] > 0} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "eco: no register input matches $pattern"
+  }
+  set figures {}
+  foreach {corner check name} {slow max setup fast min hold} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $check -corner $corner -to $pins -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts [format "%s: %s at %s into %d inputs of %s, worst %.1f ps" $title $name $corner [llength $pins] $pattern $worst]
+    dict set figures ${name}_wns_ps $worst
+  }
+  return $figures
+}
+
+# Swap the release's gates on paths that miss the setup margin at SS to the
+# SLVT cell of the same size, in place: the flavours share their footprint
+# and pins, so no wire changes. The release's cells are otherwise kept as
+# they are, and detoured release wires cost their paths up to 8 ps in run
+# eco-slice-22. Returns the swapped cells with their old and new masters.
+proc speed_up_release_paths {block release margin} {
+  set db [ord::get_db]
+  set swapped {}
+  for {set round 0} {$round < 4} {incr round} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 200 \
+                        -endpoint_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $release $name] || [dict exists $swapped $name] || [regexp {^(SDF|DFF|ICG)} $master]} {
+          continue
+        }
+        if {![regsub {_ASAP7_75t_(L|R)$} $master _ASAP7_75t_SL faster]} {
+          continue
+        }
+        set faster_master [$db findMaster $faster]
+        if {$faster_master eq "NULL"} {
+          error "eco: no master $faster"
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster $faster_master
+        $inst setDoNotTouch 1
+        dict set swapped $name "$master $faster"
+        puts "eco: release cell $name on a path at [format %.1f [get_property $path_end slack]] ps from $master to $faster"
+        incr count
+      }
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# Put a delay cell in front of each register input that misses the hold
+# margin at FF, round after round. repair_timing -hold stopped on such an
+# input whose register is kept (RSZ-3009 in run eco-slice-22). Returns the
+# cells added.
+proc mend_hold_misses {block margin master} {
+  set added {}
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 200 \
+                -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    foreach path_end $ends {
+      set pin [$path_end pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set keep [$inst isDoNotTouch]
+      set name "eco11_hold_[llength $added]"
+      lassign [inst_centre $inst] x y
+      $inst setDoNotTouch 0
+      insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      $inst setDoNotTouch $keep
+      puts "eco: $name in front of [get_full_name $pin] at [format %.1f [get_property $path_end slack]] ps"
+      lappend added $name
+    }
+  }
+  return $added
+}
+
+# Give each new cell that drives a pin over the slew limit on the extracted
+# wires the next larger drive of its family and flavour, up to two steps.
+# repair_design resized no new flop in run eco-slice-24, whose outputs stayed
+# at up to 530 ps. Returns the cells resized.
+proc strengthen_new_drivers {block release} {
+  set db [ord::get_db]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -scenes slow -digits 1
+  set text [utl::teeStringEnd]
+  set resized {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+      error "eco: no net at the slew miss $name"
+    }
+    foreach driver [get_pins -of_objects [$pin net] -filter "direction==output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set cell [$inst getName]
+      if {[dict exists $release $cell] || [dict exists $resized $cell]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> family drive suffix flavour]} {
+        continue
+      }
+      set stronger ""
+      foreach step {1 2} {
+        set candidate [$db findMaster ${family}x[expr {$drive + $step}]${suffix}_ASAP7_75t_$flavour]
+        if {$candidate ne "NULL"} {
+          set stronger $candidate
+          break
+        }
+      }
+      if {$stronger eq ""} {
+        continue
+      }
+      $inst swapMaster $stronger
+      dict set resized $cell "$master [$stronger getName]"
+      puts "eco: new driver $cell from $master to [$stronger getName] for the slew at $name"
+    }
+  }
+  return $resized
 }

@@ -47,15 +47,21 @@ foreach inst [$block getInsts] {
     dict set release [$inst getName] 1
   }
 }
+# Repair on the placement estimate, since repair_design does not read the
+# extracted wires (EST-0027) and fell back on wire load models, which left 25
+# slew misses in run eco-slice-23. Then time on the extracted wires again.
 if {[dict get $misses slew_misses] > 0 || [dict get $misses cap_misses] > 0} {
+  estimate_patch_parasitics 1.5
   repair_new_nets $block $release 10 10
+  read_spef $stage_dir/eco_patch.spef
+  strengthen_new_drivers $block $release
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
   -skip_buffering -skip_buffer_removal
-if {[dict get $before hold_wns_ps] < 0.0} {
-  free_hold_buffers
-  repair_timing -hold -hold_margin 0 -setup_margin $eco_setup_margin \
-    -max_buffer_percent $hold_buffer_percent -skip_pin_swap -skip_gate_cloning
+set eco_hold_margin 5.0
+set hold_cells {}
+if {[dict get $before hold_wns_ps] < $eco_hold_margin} {
+  set hold_cells [mend_hold_misses $block $eco_hold_margin HB1xp67_ASAP7_75t_R]
 }
 
 # Legalize the new and resized cells with the release's cells locked
@@ -70,12 +76,12 @@ legalize_new_cells $block $original
 check_placement -verbose
 puts "eco: [llength $changed] cells added or resized"
 
-# A release net that reaches no new cell can still miss the slew limit where
-# the router moved its wire for the patch's wires: net4887, a release buffer's
-# 100 um net, read 324 ps at two loads in run eco-slice-20, on both stages.
-# Its driver takes the SLVT cell of the same size and footprint, in place and
-# with its wires as they are; a new buffer there would pass the goal on
-# cells_added. Only the extracted parasitics of this session decide which.
+# A release net can still miss the slew limit where the router moved its
+# wire for the patch's wires: net4887, a release buffer's 100 um net, read
+# 324 ps at two loads in run eco-slice-20, on both stages, and the register
+# correct_mask[0] drove 430 ps in run eco-slice-24. Its driver takes the SLVT
+# cell of the same size and footprint, in place and with its wires as they
+# are. Only the extracted parasitics of this session decide which.
 proc speed_up_release_drivers {block release} {
   utl::teeStringBegin
   report_check_types -max_slew -violators -scenes slow -digits 1
@@ -91,15 +97,12 @@ proc speed_up_release_drivers {block release} {
     }
     set net [$block findNet [get_full_name [$pin net]]]
     set driver ""
-    set patched 0
     foreach iterm [$net getITerms] {
-      if {![dict exists $release [[$iterm getInst] getName]]} {
-        set patched 1
-      } elseif {[$iterm isOutputSignal]} {
+      if {[dict exists $release [[$iterm getInst] getName]] && [$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
     }
-    if {$patched || $driver eq "" || [dict exists $swapped [$driver getName]]} {
+    if {$driver eq "" || [dict exists $swapped [$driver getName]]} {
       continue
     }
     set master [[$driver getMaster] getName]
@@ -119,6 +122,7 @@ proc speed_up_release_drivers {block release} {
   return $swapped
 }
 set swapped [speed_up_release_drivers $block $release]
+set release_swapped [speed_up_release_paths $block $release $eco_setup_margin]
 
 # Reroute every net of a changed cell
 set nets {}
@@ -151,6 +155,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 set misses [electrical_misses]
 puts "eco: repaired slice, on extracted wires: $misses"
 report_stage eco_repair [list "repair_cells [llength $changed]" "release_drivers_swapped [dict size $swapped]" \
+  "release_path_cells_swapped [dict size $release_swapped]" "hold_cells [llength $hold_cells]" \
   "nets_rerouted [dict size $nets]" \
   "slew_misses [dict get $misses slew_misses]" "cap_misses [dict get $misses cap_misses]" \
   "router_violations $violations"]

@@ -10,7 +10,9 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Release 1.1
 
-Release 1.1 is commit `af29cc5`, built in run `release-3` from a clean clone of that commit in an empty build folder, with `make signoff; make release` (record in [runs/release_3.rst](runs/release_3.rst)). **Release 1.1 is not signed off.** Both ECO levels read SIGNOFF OPEN in their recorded runs (slice 27 passed, top 28 passed) and SIGNOFF FAIL under the release bars (slice 28 passed, top 29 passed), on one item alone: the sign-off's `equiv` leaves the slice corrector's 126 registers undecided, a fault of the command that stands as a `tool:` row in [signoff/pending](signoff/pending), and the top's `levels` follows the slice's report. Every other check passed at both levels, among them `frozen`, `goals`, `slack`, `electrical`, `drc`, `lvs`, `ir`, `bench`, `gatesim`, `mutants` and `coverage`, and every own check of the run passed, `make eco-cone-equiv` (the stand-in for the corrector's registers) among them. The recording runs left `runs/signoff.csv` unchanged, and under the release bars `record` passed 18 of 18 at both levels.
+Release 1.1 is commit `af29cc5`, built in run `release-3` from a clean clone of that commit in an empty build folder, with `make signoff; make release` (record in [runs/release_3.rst](runs/release_3.rst)). **Release 1.1 is not signed off.** Both ECO levels read SIGNOFF OPEN in their recorded runs (slice 27 passed, top 28 passed) and SIGNOFF FAIL under the release bars (slice 28 passed, top 29 passed), on one item alone: the sign-off's `equiv` leaves the slice corrector's 126 registers undecided, which `release-3` listed as a `tool:` row (the work after it, below, traced it to the ECO keeping release 1.0's syndrome trees), and the top's `levels` follows the slice's report. Every other check passed at both levels, among them `frozen`, `goals`, `slack`, `electrical`, `drc`, `lvs`, `ir`, `bench`, `gatesim`, `mutants` and `coverage`, and every own check of the run passed, `make eco-cone-equiv` (the stand-in for the corrector's registers) among them. The recording runs left `runs/signoff.csv` unchanged, and under the release bars `record` passed 18 of 18 at both levels.
+
+After `release-3`, the slice ECO was changed so that the sign-off can decide the corrector (record in [runs/eco_2.rst](runs/eco_2.rst)). More time does not help: with `patience = 8`, `equiv` ran 2,324 s on `release-3`'s slice and its solver stopped at its own conflict limit with the same 126 registers undecided. The corrector's registers now take their whole cones from the patched synthesis (`--exact-roots` of `scripts/eco_cones.py`), and the release's 641 corrector cells are swept. On that layout `equiv` passes (29 s on eco-slice-23's routed patch, 115 s in the sign-off of eco-slice-24), and the stand-in `make eco-cone-equiv` has left `make signoff`. The working build's last complete run, eco-slice-25, meets setup (+5.7 ps) and hold (+5.2 ps) in the flow, and its sign-off passes every check but `electrical`, with 24 slew misses at SS (worst 458 ps against 320 ps) on the nets that the copied corrector and the new flops lengthened, and `record`, whose figures are release-3's. The checkout's `make signoff` builds this variant; no clean release run of it has been made, and the top's ECO has not been run on its views. Release 1.1 therefore stays `af29cc5`, not signed off.
 
 Release 1.1 drops a copy whose codeword has an uncorrectable error, counts it in `ECC_UNCORRECTABLE` and gives its class credit back, where release 1.0 sent such a copy with an undefined record. `ID` reads 0x4D43_4111. The change and its meeting cases are in [doc/interface.rst](doc/interface.rst) (Uncorrectable copies, Changes from release 1.0), its review in [doc/design_review.rst](doc/design_review.rst) (E1 to E4), and its pipeline in [doc/plan.rst](doc/plan.rst). Which hand-off views changed from release 1.0 is in [doc/integration.rst](doc/integration.rst).
 
@@ -63,7 +65,9 @@ Release 1.1 (commit `af29cc5`, run `release-3`):
 
 Closed: every check of both ECO levels' sign-offs but one, under the recording and the release bars; every own check on the ECO layouts (flat timing in both modes at SS and FF, the targets, IR drop at the patched bench's workload, the withdrawn shape in 24 files, the scan shift through every chain of both levels, the four-state check of the patched RTL, the corrector's cone equivalence and its bad input); the hand-off from the ECO layouts.
 
-Open: the slice ECO's `equiv` on the corrector's 126 registers, a `tool:` row in [signoff/pending](signoff/pending), and with it the top ECO's `levels`; so release 1.1 is not signed off. Also open, as the record lists them: the four mutant survivors (above); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock`, not applicable in the release clone (`signoff run --only lock` passes on both ECO levels in the working checkout); `make banking-figures`, which has no bad input that it fails on.
+Open: the slice ECO's `equiv` on the corrector's 126 registers in `release-3`, and with it the top ECO's `levels`; so release 1.1 is not signed off. The checkout's slice ECO now decides them (above), but its layout still misses the slew limit at 24 pins (`mca_slice_eco:electrical` in [signoff/pending](signoff/pending)), and it has had no clean release run and no top ECO on its views. Also open, as the record lists them: the four mutant survivors (above); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock`, not applicable in the release clone (`signoff run --only lock` passes on both ECO levels in the working checkout).
+
+Seen after `release-3` and left open: the slice's timing views are kinder than flat timing at every kind of input pin, by up to 89 ps of setup at the record broadcast and 169 ps of hold at the egress copy outputs, because `write_timing_model` leaves the OCV derate out of the input checks and times hold from one clock-to-output table; and flat timing in OpenSTA leaves the wire out of nets that join the top to a single slice pin, so flat setup at those pins is a few picoseconds optimistic. `make boundary-pins` measures both, and [doc/integration.rst](doc/integration.rst) (Timing views against flat timing) gives the table and what a chip team should do. `make banking-figures` now has a bad input (`make banking-figures-cases`, two read data bits crossed), on which it fails as it should.
 
 Release 1.0 (commit `e1e54df`, run `release-2`) stays signed off at both levels, and `make signoff-1.0` and `make release-1.0` rebuild and sign it off again. `release-3` rebuilt its layouts with the same flow figures, and its own IR drop and flat timing on those layouts (run by hand in the same clone) gave `release-2`'s figures.
 
@@ -116,6 +120,9 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make handoff` | hand-off folder for chip integration (`build/handoff`): GDS, LEF, Liberty, netlists, parasitics, standalone SDC, scan chains, kit script and manifest |
 | `make cell-classes` | the routed top's cells by class, with its hold buffers by the port that starts their path |
 | `make boundary-paths` | the worst paths through each kind of slice pin, on the slice's views and flat |
+| `make boundary-pins` | the worst slack through every slice pin on the views and flat, and the largest difference by kind of pin (figures only) |
+| `make banking-figures` | the store banks' read path figures for the banking note |
+| `make eco-plan-limits` | the slice ECO's frozen exceptions and cell goals from its plan, compared with the committed `signoff/mca_slice_eco_plan.toml` |
 | `make xcheck` | Icarus four-state run of the whole RTL after reset |
 | `make scan-shift` | scan shift simulation through every chain of both levels |
 | `make bench-cases` | the testbench on fifteen broken copies of the RTL, each of which must fail |
