@@ -248,11 +248,10 @@ include flow/common/checks.mk
 # Hand-off views for chip integration
 include flow/common/handoff.mk
 
-# Release 1.1 functional ECO
-include flow/eco/eco.mk
+# Slice pin slacks on the views and flat
 include flow/common/boundary_pins.mk
 
-# Release 1.0's whole build and sign-off: both levels to GDS, the sign-off of each level,
+# Whole build and sign-off: both levels to GDS, the sign-off of each level,
 # then the own checks and the hand-off views. The slice's sign-off runs
 # beside the top's flow, which only reads the slice's views; the top's
 # sign-off runs beside the own checks and the hand-off, which only read the
@@ -264,8 +263,8 @@ include flow/common/boundary_pins.mk
 SLICE_SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 12
 
-.PHONY: signoff-1.0
-signoff-1.0:
+.PHONY: signoff
+signoff:
 	$(MAKE) views-slice
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/mca_slice.toml --record --out $(BUILD)/signoff/mca_slice -j $(SLICE_SIGNOFF_JOBS) \
@@ -274,20 +273,20 @@ signoff-1.0:
 	wait $$slice_job || status=1; \
 	signoff run signoff/mca_top.toml --record --out $(BUILD)/signoff/mca_top -j $(TOP_SIGNOFF_JOBS) \
 	  > $(BUILD)/signoff_mca_top.log 2>&1 & top_job=$$!; \
-	$(MAKE) -k xcheck scan-shift handoff checks cell-classes boundary-paths || status=1; \
+	$(MAKE) -k xcheck scan-shift handoff checks cell-classes boundary-paths boundary-pins || status=1; \
 	wait $$top_job || status=1; \
 	for level in mca_slice mca_top; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/signoff_$$level.log || status=1; \
 	done; \
-	echo "signoff: make signoff-1.0 ends with status $$status"; \
+	echo "signoff: make signoff ends with status $$status"; \
 	exit $$status
 
-# Release 1.0's release bars on both levels, after make signoff-1.0. A release run compares
+# Release bars on both levels, after make signoff. A release run compares
 # its figures with runs/signoff.csv and can't write it, so it follows the
 # recording run and reads the figures that it wrote.
-.PHONY: release-1.0
-release-1.0:
+.PHONY: release
+release:
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	signoff run signoff/mca_slice.toml --release --out $(BUILD)/signoff/mca_slice_release -j $(SLICE_SIGNOFF_JOBS) \
 	  > $(BUILD)/release_mca_slice.log 2>&1 & slice_job=$$!; \
@@ -298,5 +297,29 @@ release-1.0:
 	  tail -n 3 $(BUILD)/release_$$level.log; \
 	  grep -q '^SIGNOFF PASS' $(BUILD)/release_$$level.log || status=1; \
 	done; \
-	echo "release: make release-1.0 ends with status $$status"; \
+	echo "release: make release ends with status $$status"; \
 	exit $$status
+
+# Earlier releases build from their own commits, unpacked from this
+# checkout's history into a folder of their own, with their own make signoff
+# and make release. Release 1.1 is a functional ECO on release 1.0's layouts.
+# Its stages and patches (flow/eco, eco/ and the ECO sign-off files) stay in
+# the tree as the last ECO variant left them, but they apply to release 1.0's
+# sources and run only at commit e0728db or in release 1.1's own commit.
+RELEASE_1_0_COMMIT := e1e54df
+RELEASE_1_1_COMMIT := af29cc5
+
+define earlier_release
+.PHONY: signoff-$(1) release-$(1)
+signoff-$(1):
+	rm -rf $(BUILD)/release-$(1)
+	mkdir -p $(BUILD)/release-$(1)
+	git archive $(2) | tar -x -C $(BUILD)/release-$(1)
+	$(MAKE) -C $(BUILD)/release-$(1) signoff
+
+release-$(1):
+	$(MAKE) -C $(BUILD)/release-$(1) release
+endef
+
+$(eval $(call earlier_release,1.0,$(RELEASE_1_0_COMMIT)))
+$(eval $(call earlier_release,1.1,$(RELEASE_1_1_COMMIT)))

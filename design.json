@@ -13,6 +13,7 @@
     "rtl/mca_grant.sv",
     "rtl/mca_ingress.sv",
     "rtl/mca_out_queue.sv",
+    "rtl/mca_owed.sv",
     "rtl/mca_read_path.sv",
     "rtl/mca_release.sv",
     "rtl/mca_reset_sync.sv",
@@ -41,7 +42,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=latency", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=idle_return", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol", "+test=drop"]
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],
   "model": "tb/mca_ref_pkg.sv",

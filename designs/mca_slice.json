@@ -7,6 +7,7 @@
     "rtl/mca_credit_fifo.sv",
     "rtl/mca_grant.sv",
     "rtl/mca_out_queue.sv",
+    "rtl/mca_owed.sv",
     "rtl/mca_read_path.sv",
     "rtl/mca_reset_sync.sv",
     "rtl/mca_search.sv",
@@ -30,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=latency", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol"],
+    "plusargs": ["+test=workload", "+test=latency", "+test=idle_return", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol", "+test=drop"],
     "instance": "dut.u_slice_0"
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

@@ -31,7 +31,7 @@ The plan was reviewed twice against the requirements before design work, by read
      - One all-port descriptor into an idle block: four ports of a slice hold the same pick and the round robin delivers the fourth copy at edge 13. Back-to-back writes delay the first read until they stop.
      - serious
      - Write bypass: an idle port takes its copy from the write (``egr_valid`` at edge 7). The top accepts at most one descriptor in two cycles.
-     - ``latency`` (``FIGURE first_copy_cycles``), ``workload`` (``FIGURE copies_per_kcycle``)
+     - ``latency``, ``idle_return`` (``FIGURE first_copy_cycles``), ``workload`` (``FIGURE copies_per_kcycle``)
    * - R5
      - A slot written for port 12 only, with its class paused, is released by a segment report that sampled the east column before the write landed.
      - serious
@@ -167,3 +167,55 @@ The restore at 63 cannot occur, since a counter with a restore pending is at mos
      - minor
      - The interface now says that a class-bit flip leaves both counters one off until the next reset and that a counter wraps past 63, and limits class-bit flips to tests that reset afterwards. Writing the class array before the flips would remove it, but the ECO keeps to the restore.
      - None
+
+Review of release 1.2
+---------------------
+
+Release 1.2 holds off the write bypass after a credit return or restore only when the count is non-zero and the port owes a slot of that class, which needs per-class counts of the owed slots. The change was reviewed against the requirements, the changed interface and the plan, without the RTL or the testbench. These cases were worked edge by edge from the acceptance edge, for per-class order and for the exactness of the counts:
+
+- returns of an owed class reaching the counter at each edge from 0 to 4 after acceptance, and returns taken at edges 0 to 4, which reach the counter at edge 6 or later,
+- a grant and a return at the edge before the write, with and without another owed slot of that class, and a held pick dropped for lack of credit while a return arrives,
+- a restore meeting a return, two restores in a row, a port disabled and enabled again two cycles later,
+- descriptors dropped at the top, broadcasts with all four bits clear, and single and double class-bit flips.
+
+No case broke per-class order or made a count wrong. The findings below are on the stated bounds and rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - Port ``p`` owes nothing and has one credit of class 2 and one of class 3. A (class 2, double flip) takes the bypass at edge -1 and is dropped at 2. B (class 2) is written at 1 without credit. D (class 3) is accepted at 0, when ``p`` met the first idle condition as then worded, because A was bypassed and not granted. The restore reaches the counter at 3 and refuses the bypass at 4, so B goes first and D rises at 11, or past 12 with the other three ports busy.
+     - medium
+     - The first idle condition now counts bypassed copies too and asks that each has left or was dropped before the acceptance edge. The design is unchanged: holding off D there keeps B ahead of any later class-2 copy.
+     - ``idle_return`` (drops before acceptance), bench case ``any_return_holds_bypass``
+   * - L2
+     - A copy bypassed earlier waits in ``p``'s output queue with ``egr_ready`` low. A new descriptor for ``p`` takes the bypass at edge 4 and enters the queue at 7 behind it, so ``egr_valid`` does not rise with it at 7.
+     - minor
+     - The idle conditions ask that every earlier copy has left on ``egr_data``, and the interface says that a bypassed copy enters the queue at edge 7 and rises then only if the queue holds no earlier copy.
+     - None, since the latency figure leaves out a port with a copy waiting
+   * - L3
+     - The interface listed the bypass conditions as if they were the exact rule, with the counter of an owed class read at edge 2. A port whose held pick is granted at edge 3 while it owes another slot of that class with one credit left takes the bypass, against that list.
+     - minor
+     - The interface lists what holds off the bypass and refers to the plan for the exact rule, which the plan now states from the stage 1 register, the held pick and the return flag.
+     - None
+   * - L4
+     - ``mac_rst_n`` falls just after acceptance, so the class counter is 0 at the write and the bypass is refused. The copy waits for new credit after the reset window.
+     - minor
+     - The 12-cycle bound now excludes a reset asserted before the 4th edge after acceptance.
+     - None
+   * - L5
+     - If a MAC reset cleared the owed counts, a port that owes a slot without credit would show none, and a new copy of that class would take the bypass ahead of it. If a write counted the descriptor's class before an ``ECC_INJECT`` flip, a flipped copy would leave the counts one off.
+     - minor
+     - The counts are cleared only by the core reset and a port disable, like the pending bits, and a write counts the class that it writes into the class array. The plan now says both.
+     - ``reset_mac`` and ``ecc``, and a bench run with an assertion that every count's flag matches the pending bits of its class (record of ``release-4``)
+   * - L6
+     - At ``SLOTS`` of 256 an 8-bit count would wrap when a port owes every slot in one class.
+     - minor
+     - Each count has ``$clog2(SLOTS+1)`` bits, 9 at 256 slots.
+     - ``make bench-256``

@@ -59,7 +59,7 @@ Both resets are active low and asynchronous at the pins, and the block synchroni
      - From the 11th ``mac_clk`` rising edge after the later of the two resets rises, return the whole free space of every port and class
      - Returns sampled at the first 9 edges are ignored, and those from the 11th edge on are taken
 
-A core reset alone clears the ring, the pending copies, the registers and every credit counter, and loses the copies in the output queues. A MAC reset alone clears the credit counters and drops the returns in flight between the clocks, and leaves the ring, the output queues and the registers as they were. After either one the MAC must send no return before the 11th edge and then state its space again, keeping room for copies that it has already received, and after a MAC reset alone also for two more copies a port in every class, which the block still sends. The full table is in Multicast arbiter interface, Reset. The testbench asserts each reset alone in mid-traffic and makes an access in the first cycle after each one ends (Testbench, Runs).
+A core reset alone clears the ring, the pending copies, the registers and every credit counter, and loses the copies in the output queues. A MAC reset alone clears the credit counters and drops the returns in flight between the clocks, and leaves the ring, the output queues and the registers as they were. After either one the MAC must send no return before the 11th edge and then state its space again, keeping room for copies that it has already received, and after a MAC reset alone also for two more copies a port in every class, which the block still sends. That room can be given back once the port's ``egr_valid`` is low at a ``clk`` edge from the 8th edge after ``mac_rst_n`` falls. The full table is in Multicast arbiter interface, Reset. The testbench asserts each reset alone in mid-traffic and makes an access in the first cycle after each one ends (Testbench, Runs).
 
 Port budgets and clock insertion
 --------------------------------

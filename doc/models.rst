@@ -86,9 +86,9 @@ The slot model leaves out configuration packets and read responses, port disable
 Pick model
 ----------
 
-``model/mca_pick.m`` contains, for port 0 of a slice, the pending and class arrays, the oldest pointer, the class credit and owed counters, the held pick, the registered stage 1 parts, the round-robin pointer, the store access, read data and corrector stages, and the output queue. Stage 1, stage 2, the held pick, the drop without credit, the grant, the write bypass and the credit returns follow the plan. The model adds no stall or bypass that the plan does not state. Its idle rule for the write bypass counts owed slots per class, the form that the second review suggested. The RTL reads the same rule from the stage 1 register and refuses the bypass after a credit return at the previous edge (plan, Slice). The model does not check that the two forms agree, and the testbench's latency and order runs are what compare them.
+``model/mca_pick.m`` contains, for port 0 of a slice, the pending and class arrays, the oldest pointer, the class credit and owed counters, the held pick, the registered stage 1 parts, the round-robin pointer, the store access, read data and corrector stages, and the output queue. Stage 1, stage 2, the held pick, the drop without credit, the grant, the write bypass and the credit returns follow the plan. The model adds no stall or bypass that the plan does not state. Its idle rule for the write bypass counts owed slots per class, the form that the second review suggested. The slice decides the bypass from the stage 1 register instead. Because a count added at the previous edge is not yet in that register, the slice refuses the bypass in the cycle after its class counter takes a credit return or a restore with a non-zero count in a class of which the port owes a slot. The owed flags come from a counter of pending bits per class (``mca_owed``) and are read as they stood before that edge, so a grant at the same edge can only make the slice refuse a bypass that it could have taken. The model decides the bypass in the same way (``return_owed``) and asserts at every bypass that the port is idle by the per-class rule.
 
-Port 1 is reduced to a request for the store that it may raise in any cycle, so it competes with port 0 in the round robin. Its own tables are left out, because its pending bits only delay slot reuse, which the model leaves free. The environment sends at most one broadcast in two cycles, always for the slot at the oldest pointer and only when port 0 owes no copy of it. A broadcast may carry no bit for the slice, a bit for port 1 only, or a bit for port 0 with either class. A credit return of one credit may arrive at any edge, up to a counter value of 2. A MAC reset clears both counters, and the next two edges take no credit return.
+Port 1 is reduced to a request for the store that it may raise in any cycle, so it competes with port 0 in the round robin. Its own tables are left out, because its pending bits only delay slot reuse, which the model leaves free. The environment sends at most one broadcast in two cycles, always for the slot at the oldest pointer and only when port 0 owes no copy of it. A broadcast may carry no bit for the slice, a bit for port 1 only, or a bit for port 0 with either class. A credit return of one credit may arrive at any edge, up to a counter value of 2, and so may a return of count 0, which changes no counter. A MAC reset clears both counters, and the next two edges take no credit return.
 
 .. list-table::
    :header-rows: 1
@@ -289,14 +289,14 @@ Each counterexample becomes a directed case that the testbench drives from the p
 Release 1.1
 -----------
 
-Release 1.1 drops a copy whose codeword is uncorrectable and restores the credit that its grant or bypass took (interface, Uncorrectable copies). The release 1.0 models in ``model/`` are kept as they are, so that ``make model`` still checks release 1.0. The pick model's changes are a patch, ``eco/model.patch``, that is applied to a copy of ``model/`` with the RTL patch. Run ``make model-eco`` to run the patched script from that copy. It takes the same ``MODEL_BUILD`` and ``MODEL_TIME_LIMIT`` settings as ``make model``, and it also runs the slot model, which the release does not change.
+Release 1.1 drops a copy whose codeword is uncorrectable and restores the credit that its grant or bypass took (interface, Uncorrectable copies). The pick model in ``model/`` carries these changes, and ``make model`` checks it. The release does not change the slot model.
 
 What the pick model adds
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each copy, granted or bypassed, carries the class that its access charged and a live bit through the access, read data and corrector stages, as the slice does. When a copy leaves the corrector register it may be uncorrectable. An uncorrectable copy is not pushed, and its output queue entry is released at that edge. If its live bit is still set, it also loads the port's return register with a restore of one credit, which is added to its class counter at the next edge and sets ``return_added`` like a credit return. A credit return cannot take the return register while it holds a restore. A MAC reset clears the live bits, the return register and ``return_added``, so a copy granted before the reset is dropped without a restore.
+Each copy, granted or bypassed, carries the class that its access charged and a live bit through the access, read data and corrector stages, as the slice does. When a copy leaves the corrector register it may be uncorrectable. An uncorrectable copy is not pushed, and its output queue entry is released at that edge. If its live bit is still set, it also loads the port's return register with a restore of one credit, which is added to its class counter at the next edge and blocks the next bypass under the same rule as a credit return. A credit return cannot take the return register while it holds a restore. A MAC reset clears the live bits, the return register and ``return_owed``, so a copy granted before the reset is dropped without a restore.
 
-The output queue reservation is now the slice's counter, which gains one at a grant or a bypass and loses one at a pop or a drop. The write bypass is decided as the slice decides it, from the last stage 1 result and ``return_added``, and the plan's idle rule (owed slots counted per class) is checked against that decision at every bypass. The two forms are therefore now compared, which the release 1.0 model left to the testbench.
+The output queue reservation is now the slice's counter, which gains one at a grant or a bypass and loses one at a pop or a drop. The write bypass is decided as the slice decides it, from the last stage 1 result and ``return_owed``, and the plan's idle rule (owed slots counted per class) is checked against that decision at every bypass. The two forms are therefore now compared, which the release 1.0 model left to the testbench.
 
 Credit returns now come from a MAC that holds 2 credits of each class for port 0. It returns a credit of a class only while it has one, and a copy counts as held by the MAC from its push into the output queue. After a MAC reset the MAC states its 2 credits a class again. This closed loop is what makes credit conservation a property that can fail.
 
@@ -322,7 +322,7 @@ Credit returns now come from a MAC that holds 2 credits of each class for port 0
      - liveness
      - From every state port 0 can reach a state in which it owes nothing
 
-The release 1.0 properties are unchanged and still hold. Covers confirm that the runs reach a dropped copy, a drop in the cycle of a pop, a drop whose restore a MAC reset cancelled, a restore added to an empty counter, a restore and a grant of the same class in one cycle, and a restore cancelled by a MAC reset.
+The release 1.0 properties are unchanged and still hold. Covers confirm that the runs reach a dropped copy, a drop in the cycle of a pop, a drop whose restore a MAC reset cancelled, a restore added to an empty counter, a restore and a grant of the same class in one cycle, a restore cancelled by a MAC reset, a restore and a credit return to a class that the port does not owe, and a return of count 0.
 
 Decisions
 ~~~~~~~~~
@@ -331,7 +331,7 @@ The uncorrectable flag is chosen at the edge at which the copy leaves the correc
 
 The model's credit return still stands for the return register holding a MAC return, as in release 1.0. A FIFO entry that waits behind a restore is the same as a return offered one edge later, which the model already allows, so the credit FIFO is not modelled. A dropped copy holds its output queue entry from its access to its drop, so the restores of one port take the return register at no more than two of any four edges. The FIFO then still reads an entry at least every other ``clk`` cycle (400 M/s), which is above the highest return rate of 312.5 M/s.
 
-``return_added`` is undefined in a cycle that cannot hold a broadcast, because only the bypass reads it. This and the late uncorrectable flag keep the state count down.
+``return_owed`` is undefined in a cycle that cannot hold a broadcast, and in a cycle in which the port holds a pick or a stage 1 result, has both output queue entries reserved or has no credit, because only the bypass reads it and the bypass is refused there whatever its value. This and the late uncorrectable flag keep the state count down.
 
 Copies granted before a MAC reset are still sent (interface, Reset), and the model leaves them out of the MAC's credits after the reset. Such a copy, at most 2 a port, reaches a MAC that has stated its space again. Release 1.0's interface asked the MAC to keep room only for copies that it had already received, so the copy could reach a MAC that had returned all its room. The release 1.1 interface also asks the MAC to keep room for two more copies a port in every class after a MAC reset alone (review finding E3). The restore does not change this case.
 
@@ -340,12 +340,12 @@ Without the restore, a dropped copy's credit comes back only when a MAC reset re
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-The model has no core reset. A core reset clears every stage and, through the credit reset, every live bit, so no restore survives it. Port disable (restores of a disabled port are kept), the ECC counters, the restores of ports 1 to 3 and the clock crossing of the credit FIFO are also left out. At six slots the uncorrectable copies take the safety run to 3,940,520 states and about 346 s, past the limit. ``mca_pick`` therefore runs at six slots with every copy correctable, and the drop and the restore are checked at four slots in two groups, where a grant, a bypass, a return, a pop and a MAC reset still meet a restore.
+The model has no core reset. A core reset clears every stage and, through the credit reset, every live bit, so no restore survives it. Port disable (restores of a disabled port are kept), the ECC counters, the restores of ports 1 to 3 and the clock crossing of the credit FIFO are also left out. At six slots the uncorrectable copies take the safety run to 3,940,520 states and about 346 s, past the limit. ``mca_pick`` therefore runs at six slots with every copy correctable, and the drop and the restore are checked at four slots in two groups, where a grant, a bypass, a return, a pop and a MAC reset still meet a restore. A return of count 0 leads to the same state as no return, so only the four-slot runs offer it.
 
 Results
 ~~~~~~~
 
-The times are from one run of the patched script on a 15-core machine that other jobs were also using, with two threads, and the whole script took 7 minutes 41 s.
+The times are from one run of ``make model`` on a 15-core machine that other jobs were also using, with two threads, and the whole script took 9 minutes 31 s. ``mca_pick`` at six slots took 264 s of its 300 s limit. With the owed-class bypass rule and ``return_owed`` undefined only where no broadcast can follow, it ran past the limit.
 
 .. list-table::
    :header-rows: 1
@@ -363,28 +363,28 @@ The times are from one run of the patched script on a 15-core machine that other
      - pass
      - 571,670
      - 2,134,163
-     - 123 s
+     - 138 s
    * - ``mca_slots_y8``
      - ``ARM_DELAY`` 8
      - fail on ownership
      - slot released while a slice holds a pending bit for it
      -
      -
-     - 0 s
+     - 1 s
    * - ``mca_pick``
-     - ``UNCORRECTABLE`` false, restore covers and liveness removed
+     - ``UNCORRECTABLE`` and ``ZERO_COUNT`` false, restore covers and liveness removed
      - pass
      - pass
-     - 2,879,852
-     - 30,905,936
-     - 216 s
+     - 2,709,389
+     - 28,265,532
+     - 264 s
    * - ``mca_pick_4``
      - ``SLOTS`` 4
      - pass
      - pass
-     - 373,284
-     - 4,797,866
-     - 79 s
+     - 338,543
+     - 5,076,307
+     - 100 s
    * - ``mca_pick_no_discard``
      - ``DISCARD_HELD`` false
      - fail on R1
@@ -398,7 +398,7 @@ The times are from one run of the patched script on a 15-core machine that other
      - grant passes an older slot of its class
      -
      -
-     - 0 s
+     - 1 s
    * - ``mca_pick_no_drop``
      - ``DROP_NO_CREDIT`` false
      - fail on R2
@@ -440,16 +440,16 @@ The times are from one run of the patched script on a 15-core machine that other
      - deadlock
      -
      -
-     - 15 s
+     - 13 s
    * - ``mca_pick_no_block``
      - ``RESTORE_BLOCKS_BYPASS`` false, idle check removed
      - fail on order
      - bypass passes an older slot of its class
      -
      -
-     - 1 s
+     - 0 s
 
-No counterexample was found in the release 1.1 RTL as patched. Each counterexample comes from a run that removes a part of the drop or the restore.
+No counterexample was found for the rules of the current RTL. Each counterexample comes from a run that removes a part of the drop or the restore.
 
 ``mca_pick_no_cancel`` fails at its first MAC reset. A bypass is taken at the edge of the reset, its live bit survives, and the credit that it charged before the reset would be restored after it. ``mca_pick_no_block`` bypasses A with the port's last class 0 credit, and A is dropped at the edge that writes B, class 0, which is owed for lack of credit. The restore is added at the next edge, and C, class 0, written two edges after B, takes the bypass ahead of B because stage 1 has not yet seen the restored credit.
 

@@ -84,7 +84,9 @@ The oldest slot is the one after the most recently broadcast slot, because the b
 
 A held pick is dropped, with its pending bit still set, in any cycle in which its class counter is zero, so that one class never holds up another. A grant needs a held pick whose pending bit is still set, a class counter above zero, a free entry in the port's output queue, an enabled port and a cycle without a store write. The store takes one access a cycle, so a write always wins and the grant waits. Among the ports that can be granted, one is chosen round robin. A grant clears the pending bit, decrements the class counter, reserves an output queue entry and launches the store read, all at one edge.
 
-A port is idle for a broadcast when it holds no pick, owes no slot of a class whose counter is above zero, has a non-zero counter for the new record's class, and has a free output queue entry. For a port that holds no pick, owing a slot of a class with credit is exactly what stage 1 reports, since stage 1 then applies no held-pick exclusion. Broadcasts are at least two cycles apart, so the stage 1 register at the write already includes the previous write. The one case that it misses is a credit return added at the previous edge, which could make an owed class eligible, and the bypass is refused for that port in that cycle. Counting owed slots per class would give the same decisions for about 1,900 more cells a slice. An idle port takes its copy from the write itself (write bypass). Its pending bit stays clear, its credit is decremented at the write, and the codeword is loaded into the read data register at the next edge. That register is always free then, because the write took the store and no read was launched.
+A port takes the write bypass of a broadcast when, in the write cycle, it is enabled, holds no pick, has a free output queue entry and a non-zero counter for the new record's class, its stage 1 register reports no part, and its return flag is clear. For a port that holds no pick, the stage 1 register reports whether it owes a slot of a class whose counter was above zero in the cycle before. Broadcasts are at least two cycles apart, so the stage 1 register at the write already includes the previous write. The one change that it misses is a credit return added at the edge before the write cycle, which may make an owed class eligible. Each port therefore counts its pending slots by class (``mca_owed``, eight counters of ``$clog2(SLOTS+1)`` bits a port, 8 at ``SLOTS`` of 192). A write raises the count of the class that it writes into the class array, which is the codeword's class after any ``ECC_INJECT`` flip, and a grant lowers the count of the held pick's class, read from the same array. A port disable and the core reset clear the counts, as they clear the pending bits, and a MAC reset leaves them. The return flag is set at an edge when the return register held a non-zero count of a class whose count was above zero, so it is registered from the return register and the counts of the cycle before and adds no logic to the bypass decision. Those counts are exact in a write cycle, since no write came in the cycle before. After a grant at the same edge they refuse more often, on a port whose granted copy is then on its way. A return of count 0, or of a class that the port does not owe, leaves the bypass alone, so a port that is idle by the interface's definition takes the bypass whatever returns it takes around the descriptor's acceptance. The counters add about 2,200 cells a slice (40,573 cells at synthesis against 38,412 without them).
+
+A port that takes the write bypass takes its copy from the write itself. Its pending bit stays clear, its credit is decremented at the write, and the codeword is loaded into the read data register at the next edge. That register is always free then, because the write took the store and no read was launched.
 
 The read data register is followed by the SEC-DED corrector register and the output queues. Each carries a mask of the ports that take the copy, so that a bypassed write serves every idle port of the slice at once. The output queue holds two entries a port, reserved at the grant or the bypass, and its head drives ``egr_valid`` and ``egr_data`` directly from flops.
 
@@ -92,7 +94,7 @@ Each slice registers the credit returns again at its boundary, one ``mac_clk`` c
 
 A port disable, seen in the slice's input register, clears all the port's pending bits, drops its held pick and blocks its grants and bypasses. Copies already granted are delivered.
 
-From release 1.1 the corrector drops a copy whose codeword is uncorrectable and gives its credit back. At each access the launch stage notes every port's pick class, since the search may load a new pick at the grant, and the read data stage takes the class that the access charged: the write's class for a bypass, whose codeword is still held in that cycle, else the granted port's. A live bit from the read data stage on is cleared by either credit reset. At the corrector register a dropped copy raises no push into the output queues and instead releases the queue entries that its grant or bypass reserved. One cycle later the restore takes each dropped port's credit FIFO return register ahead of any FIFO entry, which waits a cycle, and the class counter adds a count of one as it does for a return. The return register also drives the flag that refuses the write bypass for a cycle after a return, so a restore holds off a new descriptor exactly as a return does. The restore adds 21 flops to the read path and no state to the counters or the search. Its logic starts from registers, and no new term reaches the grant's cone, because the ECO adds every new gate's load to the nets that it reads. Putting the restore through the return register, rather than into the counters as a third input, keeps the change out of the 192 counter flops' logic.
+The corrector drops a copy whose codeword is uncorrectable and gives its credit back. At each access the launch stage notes every port's pick class, since the search may load a new pick at the grant, and the read data stage takes the class that the access charged: the write's class for a bypass, whose codeword is still held in that cycle, else the granted port's. A live bit from the read data stage on is cleared by either credit reset. At the corrector register a dropped copy raises no push into the output queues and instead releases the queue entries that its grant or bypass reserved. One cycle later the restore takes each dropped port's credit FIFO return register ahead of any FIFO entry, which waits a cycle, and the class counter adds a count of one as it does for a return. The return register also drives the flag that refuses the write bypass, so a restore holds off a new descriptor exactly as a return of count 1 does, and only for a port that owes a slot of the restored class. The restore adds 21 flops to the read path and no state to the counters or the search. Putting the restore through the return register, rather than into the counters as a third input, keeps the change out of the 192 counter flops' logic.
 
 Pipeline
 ~~~~~~~~

@@ -11,6 +11,8 @@ module credit_fifo_miter #(
   input wire         mac_release,
   input wire [3:0]   crd_offer,
   input wire [27:0]  crd_word,
+  input wire [3:0]   restore_offer,
+  input wire [2:0]   restore_class_next,
   input wire         bc_valid,
   input wire [7:0]   bc_slot,
   input wire [3:0]   bc_pending,
@@ -116,6 +118,24 @@ module credit_fifo_miter #(
     crd_data <= crd_word;
   end
 
+  // Register the restores on clk as the read path does, at most two a port in
+  // any four clk cycles. A port holds at most two output queue entries, and the
+  // restore of a dropped copy frees its entry, so that entry's next restore
+  // comes at least four cycles later.
+  reg [3:0] restore = 4'd0;
+  reg [2:0] restore_class;
+  reg [3:0] restore_1 = 4'd0;
+  reg [3:0] restore_2 = 4'd0;
+  integer   p;
+
+  always @(posedge clk) begin
+    for (p = 0; p < 4; p = p + 1)
+      restore[p] <= restore_offer[p] && restore[p] + restore_1[p] + restore_2[p] < 2;
+    restore_1 <= restore;
+    restore_2 <= restore_1;
+    restore_class <= restore_class_next;
+  end
+
   // Run the design and the copy on the same inputs
   wire        design_credit_reset;
   wire [3:0]  design_valid;
@@ -142,6 +162,8 @@ module credit_fifo_miter #(
     .egr_ready     (egr_ready),
     .crd_valid     (crd_valid),
     .crd_data      (crd_data),
+    .restore       (restore),
+    .restore_class (restore_class),
     .credit_reset  (design_credit_reset),
     .return_valid  (design_valid),
     .return_class  (design_class),
@@ -164,6 +186,8 @@ module credit_fifo_miter #(
     .egr_ready     (egr_ready),
     .crd_valid     (crd_valid),
     .crd_data      (crd_data),
+    .restore       (restore),
+    .restore_class (restore_class),
     .credit_reset  (copy_credit_reset),
     .return_valid  (copy_valid),
     .return_class  (copy_class),

@@ -44,10 +44,17 @@ read_side() {
   echo "hierarchy -top mca_slice"
   echo "proc"
   if [ "$check" = pick_pending ]; then
-    echo "cutpoint mca_slice/w:*.u_credit.credit_count mca_slice/w:*.u_credit.return_added"
+    echo "cutpoint mca_slice/w:*.u_credit.credit_count mca_slice/w:*.u_credit.return_owed"
   fi
   echo "flatten"
   echo "chformal -remove"
+
+  # Drive the FIFO restores of the comparison from the wrapper, the same on
+  # both sides. Left to the read path, they would bring the whole slice and
+  # its store into the cone of the compared FIFO outputs.
+  if [ "$check" = credit_fifo ]; then
+    echo "expose -input mca_slice/restore mca_slice/restore_class"
+  fi
   echo "expose $(for wire in $wires; do printf 'mca_slice/%s ' "$wire"; done)"
   echo "rename mca_slice $module"
   echo "design -stash $module"

@@ -62,9 +62,14 @@ check mca_slots mca_slots.m pass -e ''
 check mca_slots_y8 mca_slots.m "slot released while a slice holds a pending bit for it" \
   -e 's/^  ARM_DELAY : 9;/  ARM_DELAY : 8;/'
 
-# Check the pick pipeline at six slots, and deadlock at four because rumur's
-# liveness pass runs on one thread and would take longer than the safety run
-check mca_pick mca_pick.m pass -e '/^liveness/,$d'
+# Check the pick pipeline at six slots with every copy correctable, and the
+# drop, the restore, returns of count 0 and deadlock at four. Uncorrectable
+# copies take the six-slot run past the time limit, and rumur's liveness pass
+# runs on one thread. A return of count 0 leads to the same state as no return,
+# so it only adds rule firings there.
+check mca_pick mca_pick.m pass -e 's/^  UNCORRECTABLE : true;/  UNCORRECTABLE : false;/' \
+  -e 's/^  ZERO_COUNT : true;/  ZERO_COUNT : false;/' \
+  -e '/cover "\(copy\|restore\|return of count 0\)/d' -e '/^liveness/,$d'
 check mca_pick_4 mca_pick.m pass -e 's/^  SLOTS : 6;/  SLOTS : 4;/'
 
 # Turn off each review fix and each margin in turn
@@ -78,6 +83,24 @@ check mca_pick_no_drop mca_pick.m "a held pick lacks credit only just after a MA
 check mca_pick_window_0 mca_pick.m "grant passes an older slot of its class" \
   -e 's/^  RESET_WINDOW : 2;/  RESET_WINDOW : 0;/' \
   -e '/^invariant "a held pick lacks credit/,/;$/d' -e '/^liveness/,$d'
+
+# Turn off each part of the drop and restore in turn
+check mca_pick_send_uncorrectable mca_pick.m "uncorrectable copy reaches the output queue" \
+  -e 's/^  DROP_UNCORRECTABLE : true;/  DROP_UNCORRECTABLE : false;/' -e '/^liveness/,$d'
+check mca_pick_no_release mca_pick.m "output queue reservation matches its copies" \
+  -e 's/^  RELEASE_ON_DROP : true;/  RELEASE_ON_DROP : false;/' -e '/^liveness/,$d'
+check mca_pick_no_cancel mca_pick.m "credit conservation" \
+  -e 's/^  CANCEL_RESTORE : true;/  CANCEL_RESTORE : false;/' -e '/^liveness/,$d'
+
+# Without the restore a dropped copy's credit comes back only at a MAC reset,
+# so that run has no MAC reset and none of the covers that need one
+check mca_pick_no_restore mca_pick.m "deadlock" \
+  -e 's/^  SLOTS : 6;/  SLOTS : 4;/' -e 's/^  RESTORE : true;/  RESTORE : false;/' \
+  -e 's/credit_return : 0..MAC_RESET;/credit_return : 0..NO_RETURN;/' \
+  -e '/^invariant "credit conservation"/,/;$/d' -e '/^ *cover "[^;]*$/,/;$/d' -e '/^ *cover "/d'
+check mca_pick_no_block mca_pick.m "bypass passes an older slot of its class" \
+  -e 's/^  RESTORE_BLOCKS_BYPASS : true;/  RESTORE_BLOCKS_BYPASS : false;/' \
+  -e '/"bypass taken by a port that is not idle"/d' -e '/^liveness/,$d'
 
 if [ "$failures" -ne 0 ]; then
   echo "model: $failures unexpected result(s)" >&2

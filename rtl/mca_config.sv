@@ -38,7 +38,7 @@ module mca_config
   localparam logic [7:0] ADDRESS_LIVE_SLOTS = 8'h18;
   localparam logic [7:0] ADDRESS_NEXT_SLOT = 8'h1C;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4D43_4101;
+  localparam logic [31:0] IDENTIFIER = 32'h4D43_4112;
 
   logic        packet;
   logic        write;

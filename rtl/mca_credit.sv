@@ -13,9 +13,10 @@ module mca_credit
   input  logic [2:0]                          write_class,
   input  logic                                grant,
   input  logic [2:0]                          pick_class,
+  input  logic [CLASSES-1:0]                  owed,
   output logic [CLASSES-1:0][CREDIT_BITS-1:0] credit_count,
   output logic [CLASSES-1:0]                  credit_nonzero,
-  output logic                                return_added
+  output logic                                return_owed
 );
 
   // Add the return to its class
@@ -53,12 +54,15 @@ module mca_credit
       credit_nonzero[c] = |credit_count[c];
   end
 
-  // Mark a return added at this edge, which the last search did not see yet
+  // Mark a return added at this edge to a class that the port owes. The last search did not
+  // see it yet, so an owed slot of that class may have become eligible. The owed flags are
+  // a cycle old at the edge. That is exact in a write cycle, since broadcasts are at least
+  // two cycles apart, and more cautious only after a grant at that edge.
   always_ff @(posedge clk) begin
     if (reset)
-      return_added <= 1'b0;
+      return_owed <= 1'b0;
     else
-      return_added <= return_valid;
+      return_owed <= return_valid & (|return_count) & owed[return_class];
   end
 
   // Check that credit is never taken from zero

@@ -8,6 +8,8 @@ module mca_credit_fifo (
   input  logic [6:0] write_data,
   input  logic       clk,
   input  logic       reset,
+  input  logic       restore,
+  input  logic [2:0] restore_class,
   output logic       return_valid,
   output logic [2:0] return_class,
   output logic [3:0] return_count
@@ -67,25 +69,30 @@ module mca_credit_fifo (
     .sync_out (write_seen)
   );
 
-  // Read one entry a cycle into the return register
+  // Read one entry a cycle into the return register. A restored credit of one takes the
+  // register first, and the entry waits a cycle.
   logic [1:0] read_pointer;
   logic       filled;
+  logic       take_entry;
 
   assign filled = write_seen != read_pointer;
+  assign take_entry = filled & ~restore;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer <= '0;
       return_valid <= 1'b0;
     end else begin
-      return_valid <= filled;
-      if (filled)
+      return_valid <= filled | restore;
+      if (take_entry)
         read_pointer <= gray_next(read_pointer);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (filled)
+    if (restore)
+      {return_class, return_count} <= {restore_class, 4'd1};
+    else if (filled)
       {return_class, return_count} <= entry[gray_index(read_pointer)];
   end
 

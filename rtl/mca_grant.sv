@@ -14,7 +14,7 @@ module mca_grant
   input  logic [PORTS_PER_SLICE-1:0]                pick_ready,
   input  logic [PORTS_PER_SLICE-1:0][SLOT_BITS-1:0] pick_slot,
   input  logic [PORTS_PER_SLICE-1:0]                search_found,
-  input  logic [PORTS_PER_SLICE-1:0]                return_added,
+  input  logic [PORTS_PER_SLICE-1:0]                return_owed,
   input  logic [PORTS_PER_SLICE-1:0][CLASSES-1:0]   credit_nonzero,
   input  logic [PORTS_PER_SLICE-1:0]                queue_free,
   output logic                                      write,
@@ -31,11 +31,12 @@ module mca_grant
 
   // Idle ports take their copy from the write. A port that holds no pick owes a slot of a
   // class with credit exactly when its last stage 1 found one, except that a credit return
-  // added at this edge is not in that search yet, so such a return blocks the bypass.
+  // added at this edge is not in that search yet, so a return to an owed class blocks the
+  // bypass.
   logic [PORTS_PER_SLICE-1:0] idle;
 
   for (genvar p = 0; p < PORTS_PER_SLICE; p++) begin : port
-    assign idle[p] = port_enable[p] & ~pick_valid[p] & ~search_found[p] & ~return_added[p] & queue_free[p];
+    assign idle[p] = port_enable[p] & ~pick_valid[p] & ~search_found[p] & ~return_owed[p] & queue_free[p];
     assign bypass[p] = broadcast & write_request[p] & idle[p] & credit_nonzero[p][write_class];
     assign write_pending[p] = broadcast & write_request[p] & port_enable[p] & ~bypass[p];
   end

@@ -7,6 +7,7 @@ module mca_out_queue
   input  logic                   reset,
   input  logic                   scan_en,
   input  logic                   reserve,
+  input  logic                   drop,
   input  logic                   push,
   input  logic [RECORD_BITS-1:0] push_record,
   input  logic                   egr_ready,
@@ -22,16 +23,15 @@ module mca_out_queue
 
   assign pop = head_valid & egr_ready;
 
-  // Count entries reserved by grants and bypasses, reads in flight included
+  // Count entries reserved by grants and bypasses, reads in flight included. A dropped
+  // copy gives its entry back, possibly in the cycle of a pop.
   logic [1:0] reserved;
 
   always_ff @(posedge clk) begin
     if (reset)
       reserved <= '0;
-    else if (reserve && !pop)
-      reserved <= reserved + 1'b1;
-    else if (pop && !reserve)
-      reserved <= reserved - 1'b1;
+    else
+      reserved <= reserved + 2'(reserve) - 2'(pop) - 2'(drop);
   end
 
   assign free = ~reserved[1];
@@ -95,6 +95,8 @@ module mca_out_queue
         assert (free);
       if (push)
         assert (!(head_valid && tail_valid && !pop));
+      if (drop)
+        assert (!push && reserved != '0);
     end
   end
 

@@ -195,7 +195,8 @@ module mca_slice
   logic [PORTS_PER_SLICE-1:0][CLASSES-1:0][CREDIT_BITS-1:0] credit_count;
   logic [PORTS_PER_SLICE-1:0][CLASSES-1:0]                  credit_nonzero;
   logic [PORTS_PER_SLICE-1:0]                               search_found;
-  logic [PORTS_PER_SLICE-1:0]                               return_added;
+  logic [PORTS_PER_SLICE-1:0][CLASSES-1:0]                  owed;
+  logic [PORTS_PER_SLICE-1:0]                               return_owed;
   logic [PORTS_PER_SLICE-1:0]                               queue_free;
   logic [PORTS_PER_SLICE-1:0]                               return_valid;
   logic [PORTS_PER_SLICE-1:0][2:0]                          return_class;
@@ -203,19 +204,24 @@ module mca_slice
   logic                                                     correct_valid;
   logic [PORTS_PER_SLICE-1:0]                               correct_mask;
   logic [RECORD_BITS-1:0]                                   correct_record;
+  logic [PORTS_PER_SLICE-1:0]                               drop;
+  logic [PORTS_PER_SLICE-1:0]                               restore;
+  logic [2:0]                                               restore_class;
 
   for (genvar p = 0; p < PORTS_PER_SLICE; p++) begin : port
     mca_credit_fifo u_credit_fifo (
-      .mac_clk      (mac_clk),
-      .mac_reset    (crossing_reset),
-      .scan_en      (scan_en),
-      .write        (return_input_valid[p] & window_open),
-      .write_data   (return_input_data[7*p +: 7]),
-      .clk          (clk),
-      .reset        (credit_reset),
-      .return_valid (return_valid[p]),
-      .return_class (return_class[p]),
-      .return_count (return_count[p])
+      .mac_clk       (mac_clk),
+      .mac_reset     (crossing_reset),
+      .scan_en       (scan_en),
+      .write         (return_input_valid[p] & window_open),
+      .write_data    (return_input_data[7*p +: 7]),
+      .clk           (clk),
+      .reset         (credit_reset),
+      .restore       (restore[p]),
+      .restore_class (restore_class),
+      .return_valid  (return_valid[p]),
+      .return_class  (return_class[p]),
+      .return_count  (return_count[p])
     );
 
     mca_credit u_credit (
@@ -229,9 +235,21 @@ module mca_slice
       .write_class    (in_class),
       .grant          (grant[p]),
       .pick_class     (pick_class[p]),
+      .owed           (owed[p]),
       .credit_count   (credit_count[p]),
       .credit_nonzero (credit_nonzero[p]),
-      .return_added   (return_added[p])
+      .return_owed    (return_owed[p])
+    );
+
+    mca_owed u_owed (
+      .clk           (clk),
+      .reset         (core_reset),
+      .port_enable   (in_port_enable[p]),
+      .write_pending (write_pending[p]),
+      .write_class   (in_class),
+      .grant         (grant[p]),
+      .pick_class    (pick_class[p]),
+      .owed          (owed[p])
     );
 
     mca_search u_search (
@@ -261,6 +279,7 @@ module mca_slice
       .reset       (core_reset),
       .scan_en     (scan_en),
       .reserve     (grant[p] | bypass[p]),
+      .drop        (drop[p]),
       .push        (correct_valid & correct_mask[p]),
       .push_record (correct_record),
       .egr_ready   (egr_ready[p]),
@@ -268,6 +287,22 @@ module mca_slice
       .egr_valid   (egr_valid[p]),
       .egr_data    (egr_data[RECORD_BITS*p +: RECORD_BITS])
     );
+  end
+
+  // Check that every owed flag matches the pending bits of its class
+  for (genvar p = 0; p < PORTS_PER_SLICE; p++) begin : owed_check
+    for (genvar c = 0; c < CLASSES; c++) begin : class_check
+      logic [SLOTS-1:0] class_pending;
+
+      for (genvar s = 0; s < SLOTS; s++) begin : slot
+        assign class_pending[s] = pending[p][s] & class_select[s][c];
+      end
+
+      always_ff @(posedge clk) begin
+        if (!core_reset)
+          assert (owed[p][c] == (|class_pending));
+      end
+    end
   end
 
   // Grant reads and bypass writes
@@ -288,7 +323,7 @@ module mca_slice
     .pick_ready     (pick_ready),
     .pick_slot      (pick_slot),
     .search_found   (search_found),
-    .return_added   (return_added),
+    .return_owed    (return_owed),
     .credit_nonzero (credit_nonzero),
     .queue_free     (queue_free),
     .write          (write),
@@ -314,14 +349,20 @@ module mca_slice
   mca_read_path u_read_path (
     .clk               (clk),
     .reset             (core_reset),
+    .credit_reset      (credit_reset),
     .scan_en           (scan_en),
     .grant             (grant),
     .bypass            (bypass),
+    .pick_class        (pick_class),
+    .write_class       (in_class),
     .store_read_data   (store_read_data),
     .write_code        (in_code),
     .correct_valid     (correct_valid),
     .correct_mask      (correct_mask),
     .correct_record    (correct_record),
+    .drop              (drop),
+    .restore           (restore),
+    .restore_class     (restore_class),
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrectable (ecc_uncorrectable)
   );

@@ -1,7 +1,6 @@
 # Testbench cases
 
 BUILD ?= build
-# Release 1.1's cases patch the patched RTL with their own bench (eco-bench-cases)
 BENCH_CASE_DIR ?= $(BUILD)/bench_cases
 BENCH_CASE_PATCHES ?= tests/cases/bench
 BENCH_CASE_RTL ?= rtl
@@ -85,3 +84,28 @@ formal:
 formal-cases:
 	@$(call formal_patches,fail)
 	@echo "formal-cases: every bad input refuted"
+
+# The bench on a copy of the RTL with 256 slots, with the design's assertions on
+BENCH_256 := $(BUILD)/bench_256
+BENCH_RUNS ?= workload latency idle_return order release reset_core reset_mac ecc registers backpressure protocol drop
+
+.PHONY: bench-256
+bench-256:
+	rm -rf $(BENCH_256)
+	mkdir -p $(BENCH_256)/rtl
+	cp rtl/*.sv $(BENCH_256)/rtl/
+	sed -i 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = 256;/' $(BENCH_256)/rtl/mca_pkg.sv
+	grep -q 'localparam int SLOTS = 256;' $(BENCH_256)/rtl/mca_pkg.sv
+	$(BENCH_VERILATOR) --assert -Mdir $(BENCH_256)/obj $$(flow/common/rtl_files.sh mca_top $(BENCH_256)/rtl) $(BENCH_FILES) \
+	  > $(BENCH_256)/build.log 2>&1
+	$(MAKE) -s -C $(BENCH_256)/obj -f Vmca_tb.mk -j $(BENCH_THREADS) OPT_FAST=-O0 OPT_GLOBAL=-O1 >> $(BENCH_256)/build.log 2>&1
+	@for test in $(BENCH_RUNS); do \
+	  echo "bench-256: run $$test"; \
+	  $(BENCH_256)/obj/Vmca_tb +verilator+seed+1 +test=$$test +period_ns=1.25 > $(BENCH_256)/$$test.log 2>&1 || true; \
+	  if grep -qx 'BENCH PASS' $(BENCH_256)/$$test.log; then \
+	    echo "bench-256: $$test passed, $$(grep -m 1 'FIGURE' $(BENCH_256)/$$test.log)"; \
+	  else \
+	    echo "bench-256: $$test failed"; tail -n 5 $(BENCH_256)/$$test.log; exit 1; \
+	  fi; \
+	done
+	@echo "bench-256: every run passed at 256 slots"

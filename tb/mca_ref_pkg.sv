@@ -21,7 +21,7 @@ package mca_ref_pkg;
   localparam logic [7:0] ADDR_LIVE_SLOTS = 8'h18;
   localparam logic [7:0] ADDR_NEXT_SLOT = 8'h1C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D43_4101;
+  localparam logic [31:0] ID_VALUE = 32'h4D43_4112;
   localparam logic [31:0] ECC_INJECT_MASK = 32'h0003_7F7F;
   localparam int COUNTER_MAX = 65535;
 
@@ -36,11 +36,22 @@ package mca_ref_pkg;
   // Idle-port latency of the interface
   localparam int IDLE_LATENCY = 7;
   localparam int LATENCY_BOUND = 12;
+  localparam real IDLE_CREDIT_NS = 12.0;
+
+  // Settled port: no return in these windows around acceptance
   localparam int IDLE_RETURN_BEFORE = 16;
   localparam int IDLE_RETURN_AFTER = 4;
 
   // Cycles by which an ECC counter may trail a copy that has left
   localparam int ECC_COUNT_LAG = 32;
+
+  // A dropped copy is seen only when the model retires it, at its slot's release or when a
+  // younger copy of its class leaves. The drop came earlier, but a release may come a few
+  // cycles before it, so both idle conditions wait this much longer after the retirement.
+  localparam int DROP_RETIRE_MARGIN = 8;
+
+  // Recent returns kept for the idle-port credit
+  localparam real RETURN_HISTORY_NS = 20.0;
 
   typedef enum int {ECC_NONE, ECC_SINGLE, ECC_DOUBLE} ecc_kind_t;
 
@@ -77,10 +88,21 @@ package mca_ref_pkg;
     ecc_kind_t ecc;
     bit droppable;
     bit sent;
+    bit dropped;
+    bit granted_early;
     longint accept_cycle;
     realtime accept_time;
     bit idle;
+    bit settled;
+    longint drop_cycle;
   endclass
+
+  // Credit return as taken at crd_valid
+  typedef struct {
+    realtime time_taken;
+    int traffic_class;
+    int count;
+  } credit_return_t;
 
   // Register read awaiting its response
   class read_request;
@@ -104,7 +126,12 @@ package mca_ref_pkg;
     copy_entry owed [PORT_COUNT][CLASS_COUNT][$];
     int credit [PORT_COUNT][CLASS_COUNT];
     realtime last_return [PORT_COUNT];
+    realtime last_drop [PORT_COUNT];
+    credit_return_t recent_returns [PORT_COUNT][$];
+    longint drop_settled [PORT_COUNT];
+    logic [PORT_COUNT-1:0] egress_shown;
     logic [119:0] recent [PORT_COUNT][$];
+    int recent_dropped [PORT_COUNT][$];
 
     // Registers
     logic [31:0] port_enable;
@@ -114,6 +141,7 @@ package mca_ref_pkg;
     int protocol_errors;
     int ecc_single_owed;
     int ecc_double_owed;
+    int ecc_double_unsure;
     read_request reads [$];
 
     // Statistics
@@ -131,6 +159,8 @@ package mca_ref_pkg;
     longint dropped;
     int idle_samples;
     int idle_latency_max;
+    int settled_samples;
+    int settled_latency_max;
     longint single_cycles [$];
     longint double_cycles [$];
 
@@ -140,6 +170,9 @@ package mca_ref_pkg;
       first_error = "";
       idle_samples = 0;
       idle_latency_max = 0;
+      settled_samples = 0;
+      settled_latency_max = 0;
+      egress_shown = '0;
       for (int p = 0; p < PORT_COUNT; p++)
         copies[p] = 0;
       releases = 0;
@@ -174,7 +207,11 @@ package mca_ref_pkg;
           credit[p][c] = 0;
         end
         last_return[p] = -1.0e9;
+        last_drop[p] = -1.0e9;
+        recent_returns[p].delete();
+        drop_settled[p] = -1;
         recent[p].delete();
+        recent_dropped[p].delete();
       end
       port_enable = 32'hFFFF_FFFF;
       ecc_inject = 32'h0;
@@ -183,6 +220,7 @@ package mca_ref_pkg;
       protocol_errors = 0;
       ecc_single_owed = 0;
       ecc_double_owed = 0;
+      ecc_double_unsure = 0;
       single_cycles.delete();
       double_cycles.delete();
       reads.delete();
@@ -193,13 +231,20 @@ package mca_ref_pkg;
       mac_resetting = 1'b1;
     endfunction
 
-    // MAC reset: only copies that may already hold a grant keep their credit
+    // MAC reset: only copies that may already hold a grant keep their credit. An
+    // uncorrectable copy is dropped, so it keeps none, and its grant may have used credit
+    // from before the reset.
     function void mac_reset();
       int unsent;
       mac_resetting = 1'b0;
       for (int p = 0; p < PORT_COUNT; p++)
         for (int c = 0; c < CLASS_COUNT; c++) begin
-          unsent = owed[p][c].size();
+          unsent = 0;
+          foreach (owed[p][c][i])
+            if (owed[p][c][i].ecc != ECC_DOUBLE)
+              unsent++;
+            else
+              owed[p][c][i].granted_early = 1'b1;
           if (credit[p][c] > unsent)
             credit[p][c] = unsent;
         end
@@ -243,11 +288,50 @@ package mca_ref_pkg;
             end
     endfunction
 
+    // A disabled port's uncorrectable copy may have been granted and counted, or not
     function void retire(copy_entry entry);
       if (entry.ecc == ECC_SINGLE)
         ecc_single_owed--;
-      else if (entry.ecc == ECC_DOUBLE)
+      else if (entry.ecc == ECC_DOUBLE) begin
         ecc_double_owed--;
+        if (entry.droppable && !entry.dropped)
+          ecc_double_unsure++;
+      end
+    endfunction
+
+    // Uncorrectable copy known to be granted, and so dropped
+    function void drop(copy_entry entry, longint cycle);
+      int c;
+      c = entry.traffic_class;
+      foreach (owed[entry.port][c][i])
+        if (owed[entry.port][c][i] == entry) begin
+          owed[entry.port][c].delete(i);
+          break;
+        end
+      entry.dropped = 1'b1;
+      retire(entry);
+      ecc_uncorrectable++;
+      double_cycles.push_back(cycle);
+      last_drop[entry.port] = $realtime;
+
+      // A copy dropped on an idle port went at its known edge. Any other drop came before its
+      // retirement, or a few cycles after a release.
+      if (entry.drop_cycle >= 0) begin
+        if (entry.drop_cycle > drop_settled[entry.port])
+          drop_settled[entry.port] = entry.drop_cycle;
+      end
+      else if (cycle + DROP_RETIRE_MARGIN > drop_settled[entry.port])
+        drop_settled[entry.port] = cycle + DROP_RETIRE_MARGIN;
+      recent_dropped[entry.port].push_back(entry.slot);
+      if (recent_dropped[entry.port].size() > 4)
+        void'(recent_dropped[entry.port].pop_front());
+      if (verbose)
+        $display("TRACE cycle %0d: port %0d dropped slot %0d (uncorrectable)", cycle, entry.port, entry.slot);
+    endfunction
+
+    // Port whose last uncorrectable copy was retired in the last few cycles
+    function bit dropped_lately(int p);
+      return $realtime - last_drop[p] < 64 * period_ns;
     endfunction
 
     // Copies counted by a read, allowing for the counters' unstated update delay
@@ -264,11 +348,13 @@ package mca_ref_pkg;
       return value > COUNTER_MAX ? COUNTER_MAX : value;
     endfunction
 
-    // Idle port at acceptance
-    function bit port_idle(int p, int c, realtime now);
+    // Settled port at acceptance, the narrower class with the exact latency check
+    function bit port_settled(int p, int c, realtime now);
       if (mac_resetting)
         return 1'b0;
       if (now - last_return[p] < IDLE_RETURN_BEFORE * period_ns)
+        return 1'b0;
+      if (now - last_drop[p] < (IDLE_RETURN_BEFORE + DROP_RETIRE_MARGIN) * period_ns)
         return 1'b0;
       if (credit[p][c] < 1)
         return 1'b0;
@@ -277,6 +363,37 @@ package mca_ref_pkg;
           if (owed[p][k][i].droppable || credit[p][k] > 0)
             return 1'b0;
       return 1'b1;
+    endfunction
+
+    // Credit of a class from returns taken at least IDLE_CREDIT_NS before now
+    function int settled_credit(int p, int c, realtime now);
+      int total;
+      total = credit[p][c];
+      foreach (recent_returns[p][i])
+        if (recent_returns[p][i].traffic_class == c && now - recent_returns[p][i].time_taken < IDLE_CREDIT_NS)
+          total -= recent_returns[p][i].count;
+      return total;
+    endfunction
+
+    // Idle port at acceptance, as the interface defines it. Credit here counts every return
+    // taken so far, and a copy dropped on an idle port counts as gone from its known edge on.
+    function bit port_idle(int p, int c, realtime now, longint cycle);
+      copy_entry entry;
+      if (mac_resetting || egress_shown[p])
+        return 1'b0;
+      if (cycle <= drop_settled[p])
+        return 1'b0;
+      for (int k = 0; k < CLASS_COUNT; k++)
+        foreach (owed[p][k][i]) begin
+          entry = owed[p][k][i];
+          if (entry.droppable)
+            return 1'b0;
+          if (entry.drop_cycle >= 0 && entry.drop_cycle < cycle)
+            continue;
+          if (entry.drop_cycle >= 0 || credit[p][k] > 0)
+            return 1'b0;
+        end
+      return settled_credit(p, c, now) >= 1;
     endfunction
 
     // Descriptor acceptance
@@ -300,17 +417,23 @@ package mca_ref_pkg;
 
     function void write_slot(int slot, logic [119:0] record, logic [31:0] bitmap, longint cycle, realtime now);
       logic [31:0] mask;
+      logic [127:0] stored;
       ecc_kind_t ecc;
       copy_entry entry;
       int c;
       int flips;
 
-      // Consume the injection
+      // Consume the injection. The class comes from the codeword as stored, flips included.
       flips = 0;
-      if (ecc_inject[16])
+      stored = {8'h0, record};
+      if (ecc_inject[16]) begin
         flips++;
-      if (ecc_inject[17])
+        stored[ecc_inject[6:0]] = ~stored[ecc_inject[6:0]];
+      end
+      if (ecc_inject[17]) begin
         flips++;
+        stored[ecc_inject[14:8]] = ~stored[ecc_inject[14:8]];
+      end
       if (flips == 2 && ecc_inject[6:0] == ecc_inject[14:8])
         flips = 0;
       ecc = flips == 1 ? ECC_SINGLE : flips == 2 ? ECC_DOUBLE : ECC_NONE;
@@ -325,10 +448,10 @@ package mca_ref_pkg;
 
       // Owe one copy per enabled destination
       mask = bitmap & port_enable;
+      c = int'(stored[119:117]);
       if (verbose)
-        $display("TRACE cycle %0d: slot %0d accepted for ports %h, class %0d, ECC %s", cycle, slot, mask,
-                 record_class(record), ecc.name());
-      c = record_class(record);
+        $display("TRACE cycle %0d: slot %0d accepted for ports %h, class %0d, ECC %s", cycle, slot, mask, c,
+                 ecc.name());
       for (int p = 0; p < PORT_COUNT; p++)
         if (mask[p]) begin
           entry = new();
@@ -340,9 +463,13 @@ package mca_ref_pkg;
           entry.ecc = ecc;
           entry.droppable = 1'b0;
           entry.sent = 1'b0;
+          entry.dropped = 1'b0;
+          entry.granted_early = 1'b0;
           entry.accept_cycle = cycle;
           entry.accept_time = now;
-          entry.idle = port_idle(p, c, now);
+          entry.settled = port_settled(p, c, now);
+          entry.idle = port_idle(p, c, now, cycle);
+          entry.drop_cycle = entry.idle && ecc == ECC_DOUBLE ? cycle + IDLE_LATENCY : -1;
           owed[p][c].push_back(entry);
           slot_copies[slot].push_back(entry);
           if (ecc == ECC_SINGLE)
@@ -382,6 +509,7 @@ package mca_ref_pkg;
           end
           ADDR_ECC_UNCORRECTABLE: begin
             ecc_uncorrectable = 0;
+            ecc_double_unsure = 0;
             double_cycles.delete();
           end
           ADDR_PROTOCOL_ERRORS:
@@ -468,7 +596,7 @@ package mca_ref_pkg;
       if (address == ADDR_ECC_CORRECTED)
         high = saturate(ecc_corrected + ecc_single_owed);
       else if (address == ADDR_ECC_UNCORRECTABLE)
-        high = saturate(ecc_uncorrectable + ecc_double_owed);
+        high = saturate(ecc_uncorrectable + ecc_double_owed + ecc_double_unsure);
       if (int'(data) < request.low || int'(data) > high)
         error($sformatf("read of 0x%02h accepted at cycle %0d returned %0d, expected %0d to %0d (last release at cycle %0d)",
                         address, request.accept_cycle, data, request.low, high, last_release_cycle));
@@ -478,44 +606,39 @@ package mca_ref_pkg;
     function void take_credit(int p, int c, int count, realtime now);
       last_return[p] = now;
       credit[p][c] += count;
+      recent_returns[p].push_back('{time_taken: now, traffic_class: c, count: count});
+      while (now - recent_returns[p][0].time_taken > RETURN_HISTORY_NS)
+        void'(recent_returns[p].pop_front());
       if (credit[p][c] > 63)
         error($sformatf("testbench MAC overfilled port %0d class %0d (%0d credits)", p, c, credit[p][c]));
       for (int k = 0; k < CLASS_COUNT; k++)
         for (int i = owed[p][k].size() - 1; i >= 0; i--) begin
           if (now - owed[p][k][i].accept_time > IDLE_RETURN_AFTER * period_ns)
             break;
-          owed[p][k][i].idle = 1'b0;
+          owed[p][k][i].settled = 1'b0;
         end
     endfunction
 
-    // Copy on egr_data; returns its class, or -1
+    // Copy on egr_data; returns the record's class, or -1
     function int copy(int p, logic [119:0] data, longint shown_cycle, longint cycle);
       int c;
       int match;
       int latency;
       copy_entry entry;
+      copy_entry older;
 
-      // Match the oldest owed copy of the record's class
+      // Match the owed copy of the record. It sits in the queue of its stored class, which
+      // differs from the record's class after a corrected flip of a class bit.
       c = record_class(data);
       match = -1;
-      foreach (owed[p][c][i])
-        if (owed[p][c][i].ecc != ECC_DOUBLE && owed[p][c][i].record == data) begin
-          match = i;
-          break;
-        end
-
-      // Otherwise an uncorrectable copy first in its class
-      if (match < 0)
-        for (int k = 0; k < CLASS_COUNT && match < 0; k++)
-          foreach (owed[p][k][i]) begin
-            if (owed[p][k][i].ecc == ECC_DOUBLE) begin
-              c = k;
-              match = i;
-              break;
-            end
-            if (!owed[p][k][i].droppable)
-              break;
+      for (int n = 0; n < CLASS_COUNT && match < 0; n++) begin
+        c = (record_class(data) + n) % CLASS_COUNT;
+        foreach (owed[p][c][i])
+          if (owed[p][c][i].ecc != ECC_DOUBLE && owed[p][c][i].record == data) begin
+            match = i;
+            break;
           end
+      end
 
       if (match < 0) begin
         foreach (recent[p][i])
@@ -523,24 +646,43 @@ package mca_ref_pkg;
             error($sformatf("port %0d sent a second copy of record %h", p, data));
             return -1;
           end
-        error($sformatf("port %0d sent a copy that it does not owe (class %0d, record %h)", p, c, data));
+        for (int k = 0; k < CLASS_COUNT; k++)
+          foreach (owed[p][k][i])
+            if (owed[p][k][i].ecc == ECC_DOUBLE) begin
+              error($sformatf("port %0d sent record %h while its copy of slot %0d has an uncorrectable error",
+                              p, data, owed[p][k][i].slot));
+              return -1;
+            end
+        if (recent_dropped[p].size() != 0) begin
+          error($sformatf("port %0d sent record %h after its copy of slot %0d was dropped with an uncorrectable error",
+                          p, data, recent_dropped[p][$]));
+          return -1;
+        end
+        error($sformatf("port %0d sent a copy that it does not owe (class %0d, record %h)", p, record_class(data),
+                        data));
         return -1;
       end
 
-      // Check class order
+      // Check class order. An older uncorrectable copy of the class was granted first, and dropped.
       entry = owed[p][c][match];
-      for (int i = match - 1; i >= 0; i--)
-        if (owed[p][c][i].droppable) begin
-          retire(owed[p][c][i]);
+      for (int i = match - 1; i >= 0; i--) begin
+        older = owed[p][c][i];
+        if (older.droppable) begin
+          retire(older);
           owed[p][c].delete(i);
+          match--;
+        end
+        else if (older.ecc == ECC_DOUBLE) begin
+          drop(older, cycle);
           match--;
         end
         else
           error($sformatf("port %0d class %0d: copy of slot %0d (descriptor %0d) left before slot %0d (descriptor %0d)",
-                          p, c, entry.slot, entry.serial, owed[p][c][i].slot, owed[p][c][i].serial));
+                          p, c, entry.slot, entry.serial, older.slot, older.serial));
+      end
       owed[p][c].delete(match);
 
-      // Spend one credit
+      // Spend one credit of the class that the grant charged
       if (credit[p][c] < 1)
         error($sformatf("port %0d sent slot %0d of class %0d without credit", p, entry.slot, c));
       else
@@ -557,28 +699,33 @@ package mca_ref_pkg;
         ecc_corrected++;
         single_cycles.push_back(cycle);
       end
-      else if (entry.ecc == ECC_DOUBLE) begin
-        ecc_uncorrectable++;
-        double_cycles.push_back(cycle);
-      end
       recent[p].push_back(entry.record);
       if (recent[p].size() > 16)
         void'(recent[p].pop_front());
+      latency = int'(shown_cycle - 1 - entry.accept_cycle);
       if (entry.idle) begin
-        latency = int'(shown_cycle - 1 - entry.accept_cycle);
         idle_samples++;
         if (latency > idle_latency_max)
           idle_latency_max = latency;
+        if (latency > LATENCY_BOUND)
+          error($sformatf("idle port %0d: slot %0d copy accepted at cycle %0d rose %0d cycles after acceptance, bound is %0d",
+                          p, entry.slot, entry.accept_cycle, latency, LATENCY_BOUND));
+      end
+      if (entry.settled) begin
+        settled_samples++;
+        if (latency > settled_latency_max)
+          settled_latency_max = latency;
         if (latency != IDLE_LATENCY)
-          error($sformatf("idle port %0d: slot %0d copy rose %0d cycles after acceptance, interface gives %0d",
+          error($sformatf("settled port %0d: slot %0d copy rose %0d cycles after acceptance, interface gives %0d",
                           p, entry.slot, latency, IDLE_LATENCY));
       end
-      return c;
+      return record_class(data);
     endfunction
 
     // Slot release on the free-slot interface
     function void release_slot(int slot, longint cycle);
       copy_entry entry;
+      copy_entry older;
       int needed;
       releases++;
       last_release_cycle = cycle;
@@ -586,19 +733,28 @@ package mca_ref_pkg;
         error($sformatf("release of slot %0d, which is not live", slot));
         return;
       end
+
+      // Uncorrectable copies hold no credit of the model, so they count only for themselves
       foreach (slot_copies[slot][i]) begin
         entry = slot_copies[slot][i];
-        if (!entry.sent && !entry.droppable) begin
+        if (!entry.sent && !entry.dropped && !entry.droppable) begin
           needed = 0;
           foreach (owed[entry.port][entry.traffic_class][k]) begin
-            if (!owed[entry.port][entry.traffic_class][k].droppable)
+            older = owed[entry.port][entry.traffic_class][k];
+            if (older == entry) begin
               needed++;
-            if (owed[entry.port][entry.traffic_class][k] == entry)
               break;
+            end
+            if (!older.droppable && older.ecc != ECC_DOUBLE)
+              needed++;
           end
-          if (credit[entry.port][entry.traffic_class] < needed)
+          if (credit[entry.port][entry.traffic_class] < needed && !entry.granted_early)
             error($sformatf("slot %0d released while port %0d still owes its copy (class %0d, %0d credits for %0d copies)",
                             slot, entry.port, entry.traffic_class, credit[entry.port][entry.traffic_class], needed));
+
+          // A released uncorrectable copy has been granted, so it was dropped
+          if (entry.ecc == ECC_DOUBLE)
+            drop(entry, cycle);
         end
       end
       slot_copies[slot].delete();

@@ -17,6 +17,14 @@ module mca_tb;
   // Clk cycles from a sweep's mac_clk anchor to its return, which comes 20 mac_clk cycles later
   localparam int RETURN_CYCLES = 25;
 
+  // Classes of the drop cases. A flip of codeword bit 117 turns the drop class into the flipped one.
+  localparam int DROP_CLASS = 5;
+  localparam int SIDE_CLASS = 6;
+  localparam int FLIPPED_CLASS = 4;
+
+  // Flips of data bits 30 and 70
+  localparam logic [31:0] DOUBLE_FLIPS = 32'h0003_461E;
+
   // Egress ready modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
@@ -38,6 +46,7 @@ module mca_tb;
     logic [159:0] raw;
     int gap;
     int phase;
+    longint offer_cycle;
   } bm_item_t;
 
   typedef struct {
@@ -103,6 +112,8 @@ module mca_tb;
   longint cycle = 0;
   int max_errors = 5;
   bit finished = 1'b0;
+  bit report_first_copy = 1'b0;
+  bit first_copy_printed = 1'b0;
 
   // Random source
   int unsigned rng_state = 32'h2545_F491;
@@ -174,6 +185,7 @@ module mca_tb;
     item.raw = '0;
     item.gap = gap;
     item.phase = phase;
+    item.offer_cycle = -1;
     items.push_back(item);
   endfunction
 
@@ -188,6 +200,7 @@ module mca_tb;
     item.raw = make_descriptor(random_below(256), item.record, 32'h0);
     item.gap = 0;
     item.phase = -1;
+    item.offer_cycle = -1;
     items.push_back(item);
   endfunction
 
@@ -199,11 +212,14 @@ module mca_tb;
     item.raw = make_descriptor(slot, item.record, bitmap);
     item.gap = 0;
     item.phase = -1;
+    item.offer_cycle = -1;
     items.push_back(item);
   endfunction
 
   function automatic bit bm_can_offer(bm_item_t item);
     if (item.phase >= 0 && (cycle % 8) != longint'(item.phase))
+      return 1'b0;
+    if (item.offer_cycle >= 0 && cycle < item.offer_cycle)
       return 1'b0;
     if (item.kind == ITEM_DATA)
       return !model.live[model.next_slot];
@@ -288,7 +304,10 @@ module mca_tb;
   bit window_open = 1'b0;
   longint first_accept_after_reset = -1;
   longint response_count = 0;
+  logic [31:0] last_response_data = '0;
   realtime last_accept_time = 0.0;
+  longint accept_count = 0;
+  longint last_accept_cycle = 0;
 
   always @(posedge clk) begin : core_side
     bit quiet_zone;
@@ -330,7 +349,10 @@ module mca_tb;
         if (egr_valid[p] && !quiet_zone) begin
           if (!(egress_waiting[p]))
             shown_since[p] = cycle;
-          if (model.port_owed(p) == 0)
+          if (model.port_owed(p) == 0 && model.dropped_lately(p))
+            model.error($sformatf("port %0d raised egr_valid after its copy of slot %0d was dropped with an uncorrectable error",
+                                  p, model.recent_dropped[p][$]));
+          else if (model.port_owed(p) == 0)
             model.error($sformatf("port %0d raised egr_valid while it owes no copy", p));
           else if (egr_ready[p]) begin
             traffic_class = model.copy(p, word, shown_since[p], cycle);
@@ -361,6 +383,7 @@ module mca_tb;
             model.release_slot(int'(free_data[7:0]), cycle);
           else if (free_data[47:46] == KIND_RESPONSE) begin
             model.response(free_data[39:32], free_data[31:0]);
+            last_response_data = free_data[31:0];
             response_count++;
           end
         end
@@ -376,8 +399,11 @@ module mca_tb;
       if (handshake && !quiet_zone) begin
         if (rst_n && first_accept_after_reset < 0)
           first_accept_after_reset = reset_high_edges;
+        model.egress_shown = egr_valid;
         model.accept(desc_data, cycle, $realtime);
         last_accept_time = $realtime;
+        last_accept_cycle = cycle;
+        accept_count++;
       end
       accepted_last = handshake && !quiet_zone;
     end
@@ -740,10 +766,19 @@ module mca_tb;
 
   // End of run
 
+  // Latency figure of the run that aims at it
+  task automatic print_first_copy();
+    if (!report_first_copy || first_copy_printed)
+      return;
+    first_copy_printed = 1'b1;
+    $display("FIGURE first_copy_cycles %0d", model.idle_latency_max);
+  endtask
+
   task automatic finish_fail(string reason);
     if (finished)
       return;
     finished = 1'b1;
+    print_first_copy();
     $display("%s: %0d errors, first: %s", test_name, model.errors, model.first_error);
     $display("BENCH FAIL %s: %s", test_name, model.errors != 0 ? model.first_error : reason);
     $finish;
@@ -767,8 +802,10 @@ module mca_tb;
     wait_cycles(40);
     $display("%s: %0d data descriptors, %0d configuration packets, %0d dropped, %0d releases, %0d responses",
              test_name, model.accepted_data, model.accepted_config, model.dropped, model.releases, model.responses);
-    $display("%s: %0d copies, %0d idle-port samples (longest %0d cycles), %0d credit returns taken, %0d ignored",
-             test_name, total_copies(), model.idle_samples, model.idle_latency_max, returns_taken, returns_ignored);
+    $display("%s: %0d copies, %0d idle-port samples (longest %0d cycles), %0d settled (longest %0d), %0d credit returns taken, %0d ignored",
+             test_name, total_copies(), model.idle_samples, model.idle_latency_max, model.settled_samples,
+             model.settled_latency_max, returns_taken, returns_ignored);
+    print_first_copy();
     if (model.errors != 0) begin
       finish_fail("");
       return;
@@ -881,9 +918,9 @@ module mca_tb;
   // Idle-port samples of one phase
   task automatic count_samples(string phase, int first, int minimum);
     $display("[%t] latency: %0d idle-port samples %s, longest so far %0d cycles", $realtime,
-             model.idle_samples - first, phase, model.idle_latency_max);
-    if (model.idle_samples - first < minimum)
-      model.error($sformatf("%0d idle-port samples %s, expected at least %0d", model.idle_samples - first, phase,
+             model.settled_samples - first, phase, model.settled_latency_max);
+    if (model.settled_samples - first < minimum)
+      model.error($sformatf("%0d settled-port samples %s, expected at least %0d", model.settled_samples - first, phase,
                             minimum));
   endtask
 
@@ -913,7 +950,7 @@ module mca_tb;
       mac_mode[4 * k] = MAC_HOLD;
     wait_items(200);
     wait_cycles(40);
-    samples_before = model.idle_samples;
+    samples_before = model.settled_samples;
     for (int i = 0; i < 60; i++) begin
       send_data(32'hEEEE_EEEE, 2 + random_below(6));
       if (i == 20 || i == 40)
@@ -931,7 +968,7 @@ module mca_tb;
 
     // One all-port descriptor into an idle block
     $display("[%t] latency: one all-port descriptor into an idle block", $realtime);
-    samples_before = model.idle_samples;
+    samples_before = model.settled_samples;
     for (int i = 0; i < 4; i++) begin
       send_data('1, 2 * i + 1);
       wait_quiet(500);
@@ -943,7 +980,7 @@ module mca_tb;
     $display("[%t] latency: ports 4k idle while ports 4k+1 to 4k+3 are saturated", $realtime);
     for (int k = 0; k < 8; k++)
       mac_mode[4 * k] = MAC_HOLD;
-    samples_before = model.idle_samples;
+    samples_before = model.settled_samples;
     for (int i = 0; i < 100; i++) begin
       send_data(32'hEEEE_EEEE);
       if (i % 10 == 5)
@@ -964,7 +1001,7 @@ module mca_tb;
       $display("[%t] latency: burst of %0d all-port descriptors, then %0d rotating ones", $realtime, sizes[n],
                sizes[n]);
       all_hold();
-      samples_before = model.idle_samples;
+      samples_before = model.settled_samples;
       for (int i = 0; i < sizes[n]; i++)
         send_data('1, i % CLASS_COUNT);
       wait_quiet(6000);
@@ -972,7 +1009,7 @@ module mca_tb;
       all_eager();
       wait_cycles(90);
       all_hold();
-      samples_before = model.idle_samples;
+      samples_before = model.settled_samples;
       for (int i = 0; i < sizes[n]; i++)
         send_data(rotating_bitmap(i), (i / 4) % CLASS_COUNT);
       wait_quiet(6000);
@@ -981,12 +1018,343 @@ module mca_tb;
       wait_cycles(90);
     end
 
-    $display("FIGURE first_copy_cycles %0d", model.idle_latency_max);
-    if (model.idle_samples < 500)
-      model.error($sformatf("only %0d idle-port samples", model.idle_samples));
-    if (model.idle_latency_max > LATENCY_BOUND)
-      model.error($sformatf("first copy on an idle port after %0d cycles, bound is %0d", model.idle_latency_max,
+    if (model.settled_samples < 500)
+      model.error($sformatf("only %0d settled-port samples", model.settled_samples));
+    if (model.settled_latency_max > LATENCY_BOUND)
+      model.error($sformatf("first copy on a settled port after %0d cycles, bound is %0d", model.settled_latency_max,
                             LATENCY_BOUND));
+  endtask
+
+  // Returns just before acceptance on an idle port beside busy ones
+
+  // Every trial takes one window of 32 clk cycles (25 mac_clk cycles), after which the clocks
+  // repeat their phase, so every trial sees the same phase of mac_clk to clk.
+  localparam int WINDOW_CYCLES = 32;
+  localparam int WINDOW_MAC_EDGES = 25;
+
+  // Acceptances in a window, in clk edges after its anchor edge. The trial's return is taken
+  // just after edge 26, so the copy's acceptance at edge 26 + k has it k cycles before.
+  localparam int OWED_AT = 7;
+  localparam int INJECT_AT = 11;
+  localparam int DROPPED_AT = 14;
+  localparam int RETURN_AT = 26;
+
+  // mac_clk edges of the returns in a window
+  localparam int PAY_EDGE = 0;
+  localparam int TOP_UP_EDGE = 2;
+  localparam int RETURN_EDGE = 20;
+
+  // Trial kinds
+  localparam int TRIAL_DROPPED = 0;
+  localparam int TRIAL_FREE = 1;
+  localparam int TRIAL_OWING = 2;
+
+  // Class that port 0 owes without credit in the owing trials
+  localparam int BLOCKED_CLASS = 0;
+
+  // Copies waiting at ports 1 to 3 below which a busy descriptor goes to all three
+  localparam int BUSY_BACKLOG = 24;
+
+  // Owing trials after which port 0's blocked copy is paid and owed again, so that its
+  // slot never holds up the ring
+  localparam int OWED_REFRESH = 8;
+
+  // Item kinds of a window
+  localparam int WINDOW_BUSY = 0;
+  localparam int WINDOW_OWED = 1;
+  localparam int WINDOW_INJECT = 2;
+  localparam int WINDOW_DROPPED = 3;
+  localparam int WINDOW_COPY = 4;
+
+  typedef struct {
+    int kind;
+    int return_class;
+    int return_count;
+    int offset;
+    int copy_class;
+    bit top_up;
+    bit pay;
+    bit owe;
+    bit expect_idle;
+  } trial_t;
+
+  typedef struct {
+    longint accept_cycle;
+    int kind;
+  } window_item_t;
+
+  trial_t trials [$];
+  longint window_anchor;
+  realtime window_time;
+  longint busy_next;
+
+  function automatic string trial_kind_name(int kind);
+    case (kind)
+      TRIAL_DROPPED: return "after a dropped copy";
+      TRIAL_FREE: return "owing nothing";
+      default: return $sformatf("owing class %0d without credit", BLOCKED_CLASS);
+    endcase
+  endfunction
+
+  // Plan the trials. Port 0 gets exactly the credit that each copy needs: a count-1 return
+  // is spent by the next trial's copy, and otherwise a top-up return comes early in the window.
+  function automatic void plan_trials();
+    int kinds [3];
+    int carry;
+    int owing;
+    bit reowe;
+    trial_t trial;
+    kinds = '{TRIAL_DROPPED, TRIAL_FREE, TRIAL_OWING};
+    carry = -1;
+    owing = 0;
+    reowe = 1'b1;
+    trials.delete();
+    foreach (kinds[n])
+      for (int count = 0; count <= 1; count++)
+        for (int k = 0; k < CLASS_COUNT; k++)
+          for (int offset = 1; offset <= 4; offset++) begin
+            trial.kind = kinds[n];
+            trial.return_class = k;
+            trial.return_count = count;
+            trial.offset = offset;
+            trial.top_up = carry < 0;
+            trial.copy_class = carry >= 0 ? carry : (k + offset - 1) % CLASS_COUNT;
+            if (trial.kind == TRIAL_OWING && trial.copy_class == BLOCKED_CLASS)
+              trial.copy_class = (BLOCKED_CLASS + 1) % CLASS_COUNT;
+            trial.pay = trial.kind == TRIAL_OWING && !reowe && owing % OWED_REFRESH == OWED_REFRESH - 1;
+            trial.owe = trial.kind == TRIAL_OWING && (reowe || trial.pay);
+            trial.expect_idle = !(trial.kind == TRIAL_OWING && k == BLOCKED_CLASS && count == 1);
+
+            // The blocked class spends its return on the copy that port 0 owes
+            if (trial.kind == TRIAL_OWING) begin
+              reowe = k == BLOCKED_CLASS && count == 1;
+              owing++;
+            end
+            carry = count == 1 && trial.expect_idle ? k : -1;
+            trials.push_back(trial);
+          end
+  endfunction
+
+  // Busy descriptor for ports 1 to 3, to fewer of them once enough copies wait
+  function automatic logic [31:0] busy_bitmap();
+    int backlog;
+    logic [31:0] pairs [3];
+    backlog = 0;
+    for (int p = 1; p < 4; p++)
+      backlog += model.port_owed(p);
+    if (backlog < BUSY_BACKLOG)
+      return 32'hE;
+    pairs = '{32'h6, 32'hA, 32'hC};
+    return pairs[random_below(3)];
+  endfunction
+
+  function automatic bit window_taken(longint at, window_item_t reserved [$], longint anchor, bit dropped);
+    foreach (reserved[i])
+      if (at > reserved[i].accept_cycle - 2 && at < reserved[i].accept_cycle + 2)
+        return 1'b1;
+    return dropped && at > anchor + INJECT_AT && at < anchor + DROPPED_AT;
+  endfunction
+
+  // Queue one window's descriptors, each offered in the cycle before its acceptance. Busy ones
+  // come every 3 or 4 cycles and keep off the trial's own, and the injection is followed by
+  // the uncorrectable descriptor, since it applies to the next data descriptor accepted.
+  task automatic push_window(int w);
+    longint anchor;
+    longint at;
+    trial_t trial;
+    window_item_t reserved [$];
+    window_item_t planned [$];
+    trial = trials[w];
+    anchor = window_anchor + w * WINDOW_CYCLES;
+    if (trial.owe)
+      reserved.push_back('{accept_cycle: anchor + OWED_AT, kind: WINDOW_OWED});
+    if (trial.kind == TRIAL_DROPPED) begin
+      reserved.push_back('{accept_cycle: anchor + INJECT_AT, kind: WINDOW_INJECT});
+      reserved.push_back('{accept_cycle: anchor + DROPPED_AT, kind: WINDOW_DROPPED});
+    end
+    reserved.push_back('{accept_cycle: anchor + RETURN_AT + trial.offset, kind: WINDOW_COPY});
+
+    // Fit the busy descriptors around them
+    planned = reserved;
+    while (busy_next < anchor + WINDOW_CYCLES) begin
+      at = busy_next;
+      while (window_taken(at, reserved, anchor, trial.kind == TRIAL_DROPPED))
+        at++;
+      if (at >= anchor + WINDOW_CYCLES) begin
+        busy_next = at;
+        break;
+      end
+      planned.push_back('{accept_cycle: at, kind: WINDOW_BUSY});
+      busy_next = at + 3 + random_below(2);
+    end
+    planned.sort() with (item.accept_cycle);
+
+    foreach (planned[i]) begin
+      case (planned[i].kind)
+        WINDOW_BUSY: push_data(busy_bitmap(), random_below(CLASS_COUNT), 0, -1);
+        WINDOW_OWED: push_data(32'h1, BLOCKED_CLASS, 0, -1);
+        WINDOW_INJECT: push_config(OP_WRITE, ADDR_ECC_INJECT, DOUBLE_FLIPS);
+        WINDOW_DROPPED: push_data(32'h1, trial.copy_class, 0, -1);
+        default: push_data(32'h1, trial.copy_class, 0, -1);
+      endcase
+      items[items.size() - 1].offer_cycle = planned[i].accept_cycle - 1;
+    end
+  endtask
+
+  // One return to port 0 at a mac_clk edge of the windows
+  task automatic window_return(longint edge_index, int c, int count);
+    realtime edge_time;
+    edge_time = window_time + edge_index * MAC_PERIOD_NS;
+    if (edge_time - MAC_PERIOD_NS / 2.0 < $realtime) begin
+      model.error($sformatf("return at %t planned too late", edge_time));
+      return;
+    end
+    #(edge_time - MAC_PERIOD_NS / 2.0 - $realtime);
+    early_data[6:0] = {c[2:0], count[3:0]};
+    early_valid[0] = 1'b1;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid[0] = 1'b0;
+    early_data[6:0] = 7'h0;
+  endtask
+
+  task automatic wait_for_cycle(longint target);
+    while (cycle < target)
+      @(negedge clk);
+  endtask
+
+  // Count the ports among 1 to 3 that hold copies waiting with credit
+  function automatic int busy_ports();
+    int busy;
+    busy = 0;
+    for (int p = 1; p < 4; p++)
+      for (int c = 0; c < CLASS_COUNT; c++)
+        if (model.owed[p][c].size() != 0 && model.credit[p][c] > 0) begin
+          busy++;
+          break;
+        end
+    return busy;
+  endfunction
+
+  // Check where the window's descriptors and returns came, and how the model saw port 0
+  task automatic check_window(int w, ref int busy_total, ref int all_busy, ref int idle_trials);
+    longint anchor;
+    longint accept_at;
+    realtime return_time;
+    trial_t trial;
+    copy_entry entry;
+    int c;
+    int busy;
+    trial = trials[w];
+    anchor = window_anchor + w * WINDOW_CYCLES;
+    c = trial.copy_class;
+
+    if (trial.kind == TRIAL_DROPPED) begin
+      wait_for_cycle(anchor + DROPPED_AT + 1);
+      entry = model.owed[0][c].size() != 0 ? model.owed[0][c][$] : null;
+      if (entry == null || entry.accept_cycle != anchor + DROPPED_AT || entry.ecc != ECC_DOUBLE)
+        model.error($sformatf("trial %0d: uncorrectable descriptor not accepted at cycle %0d", w,
+                              anchor + DROPPED_AT));
+      else if (!entry.idle)
+        model.error($sformatf("trial %0d: port 0 was not idle for the uncorrectable descriptor", w));
+    end
+
+    accept_at = anchor + RETURN_AT + trial.offset;
+    wait_for_cycle(accept_at + 1);
+    busy = busy_ports();
+    busy_total += busy;
+    if (busy == 3)
+      all_busy++;
+    entry = model.owed[0][c].size() != 0 ? model.owed[0][c][$] : null;
+    if (entry == null || entry.accept_cycle != accept_at) begin
+      model.error($sformatf("trial %0d: class-%0d descriptor for port 0 not accepted at cycle %0d", w, c, accept_at));
+      return;
+    end
+    return_time = window_time + (w * WINDOW_MAC_EDGES + RETURN_EDGE) * MAC_PERIOD_NS;
+    if (model.last_return[0] < return_time - 0.01 || model.last_return[0] > return_time + 0.01)
+      model.error($sformatf("trial %0d: port 0 took its return at %t, intended %t", w, model.last_return[0],
+                            return_time));
+    if (entry.idle != trial.expect_idle)
+      model.error($sformatf("trial %0d: port 0 %s for slot %0d, which the trial expects %s", w,
+                            entry.idle ? "idle" : "not idle", entry.slot, trial.expect_idle ? "idle" : "not idle"));
+    if (entry.idle)
+      idle_trials++;
+  endtask
+
+  task automatic run_idle_return();
+    int busy_total;
+    int all_busy;
+    int idle_trials;
+    int samples_before;
+    int owed_blocked;
+    report_first_copy = 1'b1;
+
+    // Port 0 takes only the trials' returns, ports 1 to 3 keep their MAC returning
+    mac_mode[0] = MAC_HOLD;
+    for (int p = 1; p < 4; p++)
+      for (int c = 0; c < CLASS_COUNT; c++)
+        set_capacity(p, c, 40);
+    set_drain(8.0);
+    wait_cycles(60);
+    for (int c = 0; c < CLASS_COUNT; c++)
+      expect_value($sformatf("class-%0d credit of port 0 at the start", c), model.credit[0][c], 0);
+
+    plan_trials();
+    $display("[%t] idle_return: %0d trials on port 0 while ports 1 to 3 are busy", $realtime, trials.size());
+
+    // Fix the clock phase, then build a backlog on ports 1 to 3 ahead of the first window
+    align_mac_phase(0.4);
+    window_anchor = cycle + 2 * WINDOW_CYCLES;
+    window_time = $realtime + 2 * WINDOW_MAC_EDGES * MAC_PERIOD_NS;
+    for (int i = 0; i < 10; i++) begin
+      push_data(32'hE, random_below(CLASS_COUNT), 0, -1);
+      items[items.size() - 1].offer_cycle = window_anchor - 40 + 2 * i;
+    end
+    busy_next = window_anchor + 1;
+
+    busy_total = 0;
+    all_busy = 0;
+    idle_trials = 0;
+    samples_before = model.idle_samples;
+    fork
+      foreach (trials[w]) begin
+        wait_for_cycle(window_anchor + w * WINDOW_CYCLES - 20);
+        push_window(w);
+      end
+
+      foreach (trials[w]) begin
+        if (trials[w].pay)
+          window_return(w * WINDOW_MAC_EDGES + PAY_EDGE, BLOCKED_CLASS, 1);
+        if (trials[w].top_up)
+          window_return(w * WINDOW_MAC_EDGES + TOP_UP_EDGE, trials[w].copy_class, 1);
+        window_return(w * WINDOW_MAC_EDGES + RETURN_EDGE, trials[w].return_class, trials[w].return_count);
+      end
+
+      foreach (trials[w]) begin
+        if (w == 0 || trials[w].kind != trials[w - 1].kind || trials[w].return_count != trials[w - 1].return_count)
+          $display("[%t] idle_return: port 0 %s, returns of count %0d in every class 1 to 4 cycles before acceptance",
+                   $realtime, trial_kind_name(trials[w].kind), trials[w].return_count);
+        check_window(w, busy_total, all_busy, idle_trials);
+        if (w == trials.size() - 1 || trials[w + 1].kind != trials[w].kind ||
+            trials[w + 1].return_count != trials[w].return_count)
+          $display("[%t] idle_return: %0d of %0d trials idle, %0d idle-port samples, longest %0d cycles", $realtime,
+                   idle_trials, w + 1, model.idle_samples - samples_before, model.idle_latency_max);
+      end
+    join
+
+    // Pay the copy that port 0 still owes
+    wait_items(400);
+    wait_cycles(60);
+    owed_blocked = model.owed[0][BLOCKED_CLASS].size();
+    if (owed_blocked != 0)
+      pulse_credit(0, BLOCKED_CLASS, owed_blocked);
+    wait_quiet(2000);
+
+    $display("idle_return: ports 1 to 3 busy at the trial acceptances: %0.1f of 3 on average, all three in %0d of %0d trials",
+             real'(busy_total) / trials.size(), all_busy, trials.size());
+    expect_value("trials with port 0 idle", idle_trials, trials.size() - 4);
+    if (all_busy < trials.size() / 2)
+      model.error($sformatf("ports 1 to 3 all busy in only %0d of %0d trials", all_busy, trials.size()));
   endtask
 
   // Wrapped ring with the oldest slot in the middle of its group
@@ -1080,14 +1448,14 @@ module mca_tb;
 
   // Wait for a mac_clk edge at one fixed phase to clk. At 1.25 and 1.6 ns the clocks repeat their
   // phases every 40 ns, so a sweep that starts here steps the acceptance exactly one clk cycle a trial.
-  task automatic align_mac_phase();
+  task automatic align_mac_phase(real fraction = 0.3);
     real phase;
     int edges;
     edges = 0;
     do begin
       @(posedge mac_clk);
       edges++;
-      phase = $realtime - clk_rise_time - 0.3 * period_ns;
+      phase = $realtime - clk_rise_time - fraction * period_ns;
     end while ((phase < 0.0 || phase >= 0.05) && edges < 200);
   endtask
 
@@ -1510,6 +1878,7 @@ module mca_tb;
     in_flight_reset(1'b0, 2);
     in_flight_reset(1'b0, 3);
     in_flight_reset(1'b0, 4);
+    drops_across_resets(1'b0);
   endtask
 
   // MAC reset alone
@@ -1571,6 +1940,7 @@ module mca_tb;
     in_flight_reset(1'b1, 2);
     in_flight_reset(1'b1, 3);
     in_flight_reset(1'b1, 4);
+    drops_across_resets(1'b1);
   endtask
 
   // Returns in flight at the shortest reset
@@ -1737,6 +2107,590 @@ module mca_tb;
     check_register(ADDR_ECC_CORRECTED);
     check_register(ADDR_ECC_UNCORRECTABLE);
     expect_value("uncorrectable copies after a masked descriptor", model.ecc_uncorrectable, 0);
+  endtask
+
+  // Uncorrectable copies
+
+  // Wait for the next acceptance after a count of them
+  task automatic wait_accept(longint count_before);
+    int waited;
+    waited = 0;
+    while (accept_count == count_before && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 1000)
+      model.error($sformatf("no acceptance after %0d cycles", waited));
+  endtask
+
+  // Hold the item last queued until a number of cycles after the acceptance before it
+  task automatic hold_last_item(int gap);
+    items[items.size() - 1].gap = gap;
+  endtask
+
+  task automatic expect_accept_after(string what, longint first, int cycles);
+    if (last_accept_cycle - first != cycles)
+      model.error($sformatf("%s accepted %0d cycles after the uncorrectable descriptor, intended %0d", what,
+                            last_accept_cycle - first, cycles));
+  endtask
+
+  task automatic expect_credit_all(int c, int credits, string step);
+    for (int p = 0; p < PORT_COUNT; p++)
+      expect_value($sformatf("class-%0d credit of port %0d %s", c, p, step), model.credit[p][c], credits);
+  endtask
+
+  // One return to every port at one mac_clk edge, each with its own class and count, then a
+  // free edge so that the next return keeps the MAC's rule of one in two cycles
+  task automatic pulse_each(int classes [PORT_COUNT], int counts [PORT_COUNT]);
+    logic [31:0] ports;
+    ports = '0;
+    @(negedge mac_clk);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (counts[p] > 0) begin
+        ports[p] = 1'b1;
+        early_data[7 * p +: 7] = {classes[p][2:0], counts[p][3:0]};
+      end
+    early_valid = early_valid | ports;
+    @(posedge mac_clk);
+    #(MAC_PERIOD_NS / 4.0);
+    early_valid = early_valid & ~ports;
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        early_data[7 * p +: 7] = 7'h0;
+    @(posedge mac_clk);
+  endtask
+
+  // Return exactly what every port owes in one class, plus a number of credits to keep
+  task automatic pay_owed(int c, int keep);
+    int classes [PORT_COUNT];
+    int counts [PORT_COUNT];
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      classes[p] = c;
+      counts[p] = model.owed[p][c].size() + keep;
+    end
+    pulse_each(classes, counts);
+  endtask
+
+  // Uncorrectable descriptor to 32 idle ports that hold one credit of its class
+  task automatic drop_to_idle_ports();
+    longint count_before;
+    longint responses_before;
+    longint drop_cycle;
+    int waited;
+    $display("[%t] drop: uncorrectable descriptor to 32 idle ports with one class-%0d credit each", $realtime,
+             DROP_CLASS);
+    pulse_credits('1, DROP_CLASS, 1);
+    wait_cycles(40);
+    expect_credit_all(DROP_CLASS, 1, "before the uncorrectable descriptor");
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(30);
+
+    // The drops come at the 7th edge after the acceptance, so a read accepted 16 cycles later counts all 32
+    count_before = accept_count;
+    responses_before = response_count;
+    send_data('1, DROP_CLASS);
+    read_register(ADDR_ECC_UNCORRECTABLE);
+    hold_last_item(IDLE_LATENCY + 16 - 1);
+    wait_accept(count_before);
+    drop_cycle = last_accept_cycle;
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (!model.owed[p][DROP_CLASS][$].settled)
+        model.error($sformatf("port %0d was not settled for the uncorrectable descriptor", p));
+    waited = 0;
+    while (response_count == responses_before && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 400)
+      model.error("no response to the ECC_UNCORRECTABLE read after 400 cycles");
+    expect_accept_after("ECC_UNCORRECTABLE read", drop_cycle, IDLE_LATENCY + 16);
+    expect_value("ECC_UNCORRECTABLE 16 cycles after the drops", int'(last_response_data), PORT_COUNT);
+
+    // The restored credit sends one more copy of the class, and only one
+    wait_cycles(20);
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS);
+    wait_items(200);
+    wait_cycles(120);
+    expect_owed_all(DROP_CLASS, 1, "after the drop and two more descriptors");
+    wait_cycles(ECC_COUNT_LAG);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value("uncorrectable copies dropped at idle ports", model.ecc_uncorrectable, PORT_COUNT);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+    pay_owed(DROP_CLASS, 0);
+    wait_quiet(2000);
+    expect_credit_all(DROP_CLASS, 0, "after the idle-port drops");
+  endtask
+
+  // Uncorrectable descriptor that waits in the store for credit, ahead of two more of its class
+  task automatic drop_from_store();
+    $display("[%t] drop: uncorrectable descriptor and two more of class %0d wait for credit, then one credit",
+             $realtime, DROP_CLASS);
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS);
+    wait_items(200);
+    wait_cycles(60);
+    expect_owed_all(DROP_CLASS, 3, "without credit");
+    pulse_credits('1, DROP_CLASS, 1);
+    wait_cycles(150);
+    expect_owed_all(DROP_CLASS, 1, "after one credit");
+    pay_owed(DROP_CLASS, 0);
+    wait_quiet(2000);
+    wait_cycles(ECC_COUNT_LAG + 8);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value("uncorrectable copies dropped from the store", model.ecc_uncorrectable, PORT_COUNT);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+    expect_credit_all(DROP_CLASS, 0, "after the drops from the store");
+  endtask
+
+  // Back-to-back drops on a port alone in its slice, while returns come at the highest rate
+  // that the MAC may send. Each restore delays a return, so the returns queue in the crossing.
+  task automatic drop_burst();
+    logic [31:0] ports;
+    int classes [PORT_COUNT];
+    int counts [PORT_COUNT];
+    ports = 32'h0002_0001;
+    $display("[%t] drop: ports 0 and 17 owe 24 uncorrectable class-%0d copies, then 15 credits and 40 class-%0d returns",
+             $realtime, DROP_CLASS, SIDE_CLASS);
+    for (int i = 0; i < 24; i++) begin
+      write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+      send_data(ports, DROP_CLASS);
+    end
+    wait_items(1000);
+    wait_cycles(40);
+    expect_value("class-5 copies owed by port 0 without credit", model.owed[0][DROP_CLASS].size(), 24);
+
+    // One return at every other mac_clk edge
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      classes[p] = DROP_CLASS;
+      counts[p] = ports[p] ? 15 : 0;
+    end
+    pulse_each(classes, counts);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      classes[p] = SIDE_CLASS;
+      counts[p] = ports[p] ? 1 : 0;
+    end
+    for (int i = 0; i < 40; i++)
+      pulse_each(classes, counts);
+    wait_cycles(100);
+
+    // Every drop restored and every return counted
+    for (int i = 0; i < 16; i++)
+      send_data(ports, DROP_CLASS);
+    for (int i = 0; i < 41; i++)
+      send_data(ports, SIDE_CLASS);
+    wait_items(1000);
+    wait_cycles(200);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p]) begin
+        expect_value($sformatf("class-%0d copies owed by port %0d after the burst", DROP_CLASS, p),
+                     model.owed[p][DROP_CLASS].size(), 1);
+        expect_value($sformatf("class-%0d copies owed by port %0d after the burst", SIDE_CLASS, p),
+                     model.owed[p][SIDE_CLASS].size(), 1);
+      end
+    pay_owed(DROP_CLASS, 0);
+    pay_owed(SIDE_CLASS, 0);
+    wait_quiet(2000);
+    wait_cycles(ECC_COUNT_LAG + 8);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value("uncorrectable copies of the burst", model.ecc_uncorrectable, 48);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+    expect_credit_all(DROP_CLASS, 0, "after the burst");
+    expect_credit_all(SIDE_CLASS, 0, "after the burst");
+  endtask
+
+  // A flipped class bit moves the copy, its credit and its restore to the stored class
+  task automatic flipped_class(string name, logic [31:0] inject);
+    $display("[%t] drop: %s of a class-%0d descriptor, one class-%0d credit and none in class %0d", $realtime, name,
+             DROP_CLASS, FLIPPED_CLASS, DROP_CLASS);
+    pulse_credits('1, FLIPPED_CLASS, 1);
+    wait_cycles(30);
+    write_register(ADDR_ECC_INJECT, inject);
+    send_data('1, DROP_CLASS);
+    send_data('1, FLIPPED_CLASS);
+    send_data('1, DROP_CLASS);
+    wait_items(200);
+    wait_cycles(150);
+    expect_owed_all(FLIPPED_CLASS, inject[17] ? 0 : 1, {"after the ", name});
+    expect_owed_all(DROP_CLASS, 1, {"after the ", name});
+    pay_owed(FLIPPED_CLASS, 0);
+    pay_owed(DROP_CLASS, 0);
+    wait_quiet(2000);
+    expect_credit_all(FLIPPED_CLASS, 0, {"after the ", name});
+    expect_credit_all(DROP_CLASS, 0, {"after the ", name});
+    write_register(ADDR_ECC_CORRECTED, 32'h0);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+  endtask
+
+  // Restore against a credit return, in the drop class on even ports and in another class on odd ones
+  task automatic drop_meets_return(int delta);
+    realtime return_time;
+    realtime push_time;
+    int classes [PORT_COUNT];
+    int counts [PORT_COUNT];
+    expect_credit_all(DROP_CLASS, 1, $sformatf("before step %0d", delta));
+    expect_credit_all(SIDE_CLASS, 0, $sformatf("before step %0d", delta));
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(20);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      classes[p] = p % 2 == 0 ? DROP_CLASS : SIDE_CLASS;
+      counts[p] = 1;
+    end
+
+    // Return at the 20th mac_clk edge after the anchor, acceptance about delta cycles after it
+    align_mac_phase();
+    return_time = $realtime + 20 * MAC_PERIOD_NS;
+    fork
+      begin
+        wait_cycles(RETURN_CYCLES + delta);
+        push_time = $realtime;
+        send_data('1, DROP_CLASS);
+      end
+      begin
+        repeat (19) @(posedge mac_clk);
+        pulse_each(classes, counts);
+      end
+    join
+    wait_items(400);
+    if (last_accept_time - push_time > 1.6 * period_ns)
+      model.error($sformatf("descriptor at step %0d accepted %0.2f ns after its offer", delta,
+                            last_accept_time - push_time));
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (model.last_return[p] < return_time - 0.1 || model.last_return[p] > return_time + 0.1)
+        model.error($sformatf("port %0d took the return of step %0d at %t, intended %t", p, delta, model.last_return[p],
+                              return_time));
+
+    // Both credits count: two copies of the drop class on even ports, one of each class on odd ports
+    wait_cycles(60);
+    for (int i = 0; i < 3; i++)
+      send_data('1, DROP_CLASS);
+    for (int i = 0; i < 2; i++)
+      send_data('1, SIDE_CLASS);
+    wait_items(400);
+    wait_cycles(150);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      expect_value($sformatf("class-%0d copies owed by port %0d at step %0d", DROP_CLASS, p, delta),
+                   model.owed[p][DROP_CLASS].size(), p % 2 == 0 ? 1 : 2);
+      expect_value($sformatf("class-%0d copies owed by port %0d at step %0d", SIDE_CLASS, p, delta),
+                   model.owed[p][SIDE_CLASS].size(), p % 2 == 0 ? 2 : 1);
+    end
+
+    // Pay what is owed and keep one credit of the drop class
+    pay_owed(DROP_CLASS, 1);
+    pay_owed(SIDE_CLASS, 0);
+    wait_quiet(2000);
+  endtask
+
+  // Restore against a grant of the same class: two credits on even ports, one on odd ports
+  task automatic drop_meets_grant(int gap);
+    longint count_before;
+    longint drop_cycle;
+    int classes [PORT_COUNT];
+    int counts [PORT_COUNT];
+    expect_credit_all(DROP_CLASS, 1, $sformatf("before gap %0d", gap));
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      classes[p] = DROP_CLASS;
+      counts[p] = p % 2 == 0 ? 1 : 0;
+    end
+    pulse_each(classes, counts);
+    wait_cycles(30);
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(20);
+    count_before = accept_count;
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS, gap);
+    wait_accept(count_before);
+    drop_cycle = last_accept_cycle;
+    wait_items(200);
+    expect_accept_after("descriptor behind it", drop_cycle, gap + 1);
+
+    // One credit is left on even ports and none on odd ports
+    wait_cycles(60);
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS);
+    wait_items(400);
+    wait_cycles(150);
+    for (int p = 0; p < PORT_COUNT; p++)
+      expect_value($sformatf("class-%0d copies owed by port %0d with gap %0d", DROP_CLASS, p, gap),
+                   model.owed[p][DROP_CLASS].size(), p % 2 == 0 ? 1 : 2);
+    pay_owed(DROP_CLASS, 1);
+    wait_quiet(2000);
+  endtask
+
+  // Uncorrectable descriptor A on the write bypass with the port's only credit, then B and N of
+  // its class, accepted older and newer cycles after A. A's restore lets B leave, and N must
+  // wait behind B for a return. At the newer offset whose write lands on the edge after the
+  // restore, only the bypass hold-off keeps N behind B.
+  task automatic restore_before_bypass(int older, int newer);
+    longint count_before;
+    longint drop_cycle;
+    logic [119:0] older_record;
+    logic [119:0] newer_record;
+    logic [119:0] word;
+    int older_slot;
+    int newer_slot;
+    int sent [PORT_COUNT];
+    bit older_left [PORT_COUNT];
+    bit overtaken [PORT_COUNT];
+    bit done;
+    string step;
+    step = $sformatf("at offsets %0d and %0d", older, newer);
+    expect_credit_all(DROP_CLASS, 1, {"before ", step});
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(20);
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      sent[p] = 0;
+      older_left[p] = 1'b0;
+      overtaken[p] = 1'b0;
+    end
+    older_slot = -1;
+    newer_slot = -1;
+    done = 1'b0;
+
+    count_before = accept_count;
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS, older - 1);
+    older_record = items[items.size() - 1].record;
+    send_data('1, DROP_CLASS, newer - older - 1);
+    newer_record = items[items.size() - 1].record;
+    fork
+      begin
+        wait_accept(count_before);
+        drop_cycle = last_accept_cycle;
+        for (int p = 0; p < PORT_COUNT; p++)
+          if (!model.owed[p][DROP_CLASS][$].settled)
+            model.error($sformatf("port %0d was not settled for the uncorrectable descriptor %s", p, step));
+        wait_accept(count_before + 1);
+        expect_accept_after("second descriptor", drop_cycle, older);
+        older_slot = model.owed[0][DROP_CLASS][$].slot;
+        wait_accept(count_before + 2);
+        expect_accept_after("third descriptor", drop_cycle, newer);
+        newer_slot = model.owed[0][DROP_CLASS][$].slot;
+
+        // Expect B on the restored credit and N waiting without one
+        wait_cycles(150);
+        for (int p = 0; p < PORT_COUNT; p++) begin
+          expect_value($sformatf("copies sent by port %0d %s", p, step), sent[p], 1);
+          expect_value($sformatf("class-%0d copies owed by port %0d %s", DROP_CLASS, p, step),
+                       model.owed[p][DROP_CLASS].size(), 1);
+        end
+        expect_credit_all(DROP_CLASS, 0, step);
+
+        // Send N with one return and keep one credit for the next step
+        pay_owed(DROP_CLASS, 1);
+        wait_quiet(2000);
+        for (int p = 0; p < PORT_COUNT; p++)
+          expect_value($sformatf("copies sent by port %0d after the return %s", p, step), sent[p], 2);
+        done = 1'b1;
+      end
+
+      // Watch the ports at the falling edge, so that a copy of N that overtakes B is reported
+      // when it is offered, ahead of the scoreboard's check at its transfer
+      while (!done) begin
+        @(negedge clk);
+        for (int p = 0; p < PORT_COUNT; p++) begin
+          word = egr_data[120 * p +: 120];
+          if (egr_valid[p] && word == newer_record && !older_left[p] && !overtaken[p]) begin
+            overtaken[p] = 1'b1;
+            model.error($sformatf("port %0d offered slot %0d ahead of older slot %0d of class %0d %s", p, newer_slot,
+                                  older_slot, DROP_CLASS, step));
+          end
+          if (egr_valid[p] && egr_ready[p]) begin
+            sent[p]++;
+            if (word == older_record)
+              older_left[p] = 1'b1;
+          end
+        end
+      end
+    join
+  endtask
+
+  // Odd ports disabled a few cycles after an uncorrectable descriptor, then enabled again
+  task automatic drop_with_disable(int gap);
+    longint count_before;
+    longint drop_cycle;
+    expect_credit_all(DROP_CLASS, 1, $sformatf("before disable gap %0d", gap));
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(20);
+    count_before = accept_count;
+    send_data('1, DROP_CLASS);
+    write_register(ADDR_PORT_ENABLE, 32'h5555_5555);
+    hold_last_item(gap);
+    write_register(ADDR_PORT_ENABLE, 32'hFFFF_FFFF);
+    wait_accept(count_before);
+    drop_cycle = last_accept_cycle;
+    wait_accept(count_before + 1);
+    expect_accept_after("PORT_ENABLE write", drop_cycle, gap + 1);
+    wait_items(200);
+
+    // Granted or not, the copy leaves the port its one credit
+    wait_cycles(60);
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS);
+    wait_items(400);
+    wait_cycles(150);
+    model.forget_droppable();
+    expect_owed_all(DROP_CLASS, 1, $sformatf("after the disable at gap %0d", gap));
+    pay_owed(DROP_CLASS, 1);
+    wait_quiet(2000);
+    wait_cycles(ECC_COUNT_LAG + 8);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+  endtask
+
+  // Drop while every port holds a class-0 copy that egr_ready keeps waiting, with egr_ready
+  // rising from 4 to 11 cycles after the uncorrectable descriptor's acceptance
+  task automatic drop_behind_held_copy(int delay);
+    longint count_before;
+    expect_credit_all(DROP_CLASS, 1, $sformatf("before ready delay %0d", delay));
+    for (int p = 0; p < PORT_COUNT; p++)
+      ready_mode[p] = READY_NEVER;
+    send_data('1, 0);
+    wait_items(200);
+    wait_cycles(20);
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(20);
+    count_before = accept_count;
+    send_data('1, DROP_CLASS);
+    send_data('1, DROP_CLASS);
+    wait_accept(count_before);
+    wait_cycles(3 + delay);
+    all_ready();
+    wait_items(200);
+    wait_cycles(120);
+    expect_owed_all(0, 0, $sformatf("with ready delay %0d", delay));
+    expect_owed_all(DROP_CLASS, 0, $sformatf("with ready delay %0d", delay));
+    pulse_credits('1, DROP_CLASS, 1);
+    wait_quiet(2000);
+  endtask
+
+  task automatic run_drop();
+    int samples_before;
+    set_capacity_all(16);
+    set_drain(5.0);
+    wait_cycles(100);
+    check_register(ADDR_ID);
+
+    // Take the MAC out of the classes under test and hold every other return
+    starve_all(DROP_CLASS);
+    starve_all(SIDE_CLASS);
+    starve_all(FLIPPED_CLASS);
+    all_hold();
+    wait_cycles(40);
+
+    drop_to_idle_ports();
+    drop_from_store();
+    drop_burst();
+    flipped_class("double flip of bits 117 and 40", 32'h0003_2875);
+    flipped_class("single flip of bit 117", flip_first(117));
+
+    $display("[%t] drop: every port with one class-%0d credit, uncorrectable descriptor accepted from 10 cycles before a return to 6 after",
+             $realtime, DROP_CLASS);
+    pulse_credits('1, DROP_CLASS, 1);
+    wait_cycles(30);
+    for (int delta = -10; delta <= 6; delta++)
+      drop_meets_return(delta);
+
+    $display("[%t] drop: a second class-%0d descriptor accepted 2 to 13 cycles after the uncorrectable one",
+             $realtime, DROP_CLASS);
+    for (int gap = 1; gap <= 12; gap++)
+      drop_meets_grant(gap);
+
+    $display("[%t] drop: one class-%0d credit, an uncorrectable descriptor on the write bypass, and two more of its class 2 to 4 and 4 to 8 cycles after it",
+             $realtime, DROP_CLASS);
+    for (int older = 2; older <= 4; older++)
+      for (int newer = older + 2; newer <= 8; newer++)
+        restore_before_bypass(older, newer);
+
+    $display("[%t] drop: odd ports disabled 2 to 10 cycles after an uncorrectable descriptor", $realtime);
+    for (int gap = 1; gap <= 9; gap++)
+      drop_with_disable(gap);
+    model.forget_droppable();
+
+    $display("[%t] drop: every port holds a class-0 copy, egr_ready rises 4 to 11 cycles after an uncorrectable descriptor",
+             $realtime);
+    for (int delay = 0; delay < 8; delay++)
+      drop_behind_held_copy(delay);
+
+    // Idle-port latency after the drops, which must have freed their output queue entries
+    $display("[%t] drop: one all-port descriptor of each of classes 0 to 3 into the idle block", $realtime);
+    wait_cycles(60);
+    samples_before = model.settled_samples;
+    for (int c = 0; c < 4; c++) begin
+      send_data('1, c);
+      wait_quiet(500);
+      wait_cycles(40);
+    end
+    if (model.settled_samples - samples_before < 4 * PORT_COUNT)
+      model.error($sformatf("%0d settled-port samples after the drops, expected %0d", model.settled_samples - samples_before,
+                            4 * PORT_COUNT));
+  endtask
+
+  // Uncorrectable copy in flight at a reset of one domain. After the reset the MAC states
+  // some credits, and exactly that many copies of the class may leave.
+  task automatic drop_across_reset(bit mac, int offset, int credits);
+    longint count_before;
+    string reset_name;
+    reset_name = mac ? "MAC" : "core";
+    $display("[%t] %s: uncorrectable descriptor, %s reset %0d cycles after its acceptance, then %0d class-%0d credits",
+             $realtime, test_name, reset_name, offset, credits, DROP_CLASS);
+    pulse_credits('1, DROP_CLASS, 1);
+    wait_cycles(40);
+    expect_credit_all(DROP_CLASS, 1, "before the uncorrectable descriptor");
+    write_register(ADDR_ECC_INJECT, DOUBLE_FLIPS);
+    wait_items(200);
+    wait_cycles(20);
+    count_before = accept_count;
+    send_data('1, DROP_CLASS);
+    wait_accept(count_before);
+    repeat (offset) @(negedge clk);
+    if (mac)
+      mac_reset(4, 1'b0);
+    else begin
+      #(period_ns * 0.2);
+      rst_n = 1'b0;
+      $display("[%t] %s: rst_n low for 6 cycles", $realtime, test_name);
+      repeat (6) @(negedge clk);
+      #(period_ns * 0.2);
+      rst_n = 1'b1;
+    end
+
+    // Credit window, then the MAC states its space
+    wait_cycles(40);
+    pulse_credits('1, DROP_CLASS, credits);
+    wait_cycles(30);
+    for (int i = 0; i <= credits; i++)
+      send_data('1, DROP_CLASS);
+    wait_items(400);
+    wait_cycles(150);
+    expect_owed_all(DROP_CLASS, 1, $sformatf("after %0d credits", credits));
+    wait_cycles(ECC_COUNT_LAG);
+    check_register(ADDR_ECC_UNCORRECTABLE);
+    expect_value($sformatf("uncorrectable copies counted across the %s reset", reset_name), model.ecc_uncorrectable,
+                 mac ? PORT_COUNT : 0);
+    write_register(ADDR_ECC_UNCORRECTABLE, 32'h0);
+    pay_owed(DROP_CLASS, 0);
+    wait_quiet(2000);
+    expect_credit_all(DROP_CLASS, 0, $sformatf("after the %s reset", reset_name));
+  endtask
+
+  task automatic drops_across_resets(bit mac);
+    int offsets [8];
+    offsets = mac ? '{0, 1, 2, 3, 4, 5, 6, 8} : '{1, 2, 3, 4, 5, 6, 7, 9};
+    all_eager();
+    starve_all(DROP_CLASS);
+    all_hold();
+    foreach (offsets[i])
+      drop_across_reset(mac, offsets[i], 1 + i % 2);
+    all_eager();
   endtask
 
   // Registers and configuration packets
@@ -1996,11 +2950,13 @@ module mca_tb;
     case (test_name)
       "workload": run_workload();
       "latency": run_latency();
+      "idle_return": run_idle_return();
       "order": run_order();
       "release": run_release();
       "reset_core": run_reset_core();
       "reset_mac": run_reset_mac();
       "ecc": run_ecc();
+      "drop": run_drop();
       "registers": run_registers();
       "backpressure": run_backpressure();
       "protocol": run_protocol();

@@ -11,18 +11,13 @@ link_design mca_slice
 read_timing_setup
 set block [ord::get_db_block]
 
-# Size the core from the synthesized cells and macros
+# Take the outline frozen at RTL freeze and report the starting utilization
 set start [report_cell_mix "synthesis"]
 set start_area [expr {[dict get $start area] + [dict get $start macro_area]}]
-set core_area [expr {$start_area / $core_utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {ceil(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% of the core taken at synthesis" \
+  $core_width $core_height $die_width $die_height [expr {100.0 * $start_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,8 +1,11 @@
 # Slice flow settings
 
-# Outline
+# Outline, frozen at RTL freeze from 50% utilization of release 1.0's
+# synthesis at an aspect of 2:1. Later RTL keeps it, so the top's floorplan
+# and the channels stay as they are.
 set core_utilization 0.50
-set core_aspect 2.0
+set die_width 154.008
+set die_height 78.570
 set core_margin 1.08
 set site_name asap7sc7p5t
 

@@ -107,14 +107,9 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make gds-slice` | slice clock tree, repair, routing, ECO rounds, fill and GDS |
 | `make views-slice` | slice hand-off views: LEF abstract, Liberty a corner, netlist, parasitics |
 | `make gds-top` | top synthesis through GDS on the slice's views, slices merged in |
-| `make signoff` | release 1.1: both release 1.0 levels from a clean checkout to GDS, the ECO on each, `signoff` on both ECO levels with their figures recorded, then the own checks and the hand-off from the ECO layouts |
-| `make release` | `signoff run --release` on both ECO levels, after `make signoff` |
-| `make signoff-1.0`, `make release-1.0` | the same for release 1.0's levels alone |
-| `make eco-sources` | the patched RTL, bench and models in `build/eco/src` |
-| `make eco-synth-slice`, `make eco-synth-top` | synthesis of the patched RTL with release 1.0's settings |
-| `make eco-slice`, `make eco-views-slice`, `make eco-top` | the ECO stages on release 1.0's routed slice and top, to GDS and views, with a picture of the slice's new cells |
-| `make eco-bench-cases`, `make eco-xcheck`, `make model-eco` | the patched bench on six broken copies of the patched RTL, the four-state check and the Murphi models of the patched design |
-| `make eco-scan-shift`, `make eco-checks`, `make eco-handoff`, `make eco-reports` | the own checks, hand-off and reports on the ECO layouts |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on both with their figures recorded, then the own checks and the hand-off |
+| `make release` | `signoff run --release` on both levels, after `make signoff` |
+| `make signoff-1.0`, `make release-1.0`, `make signoff-1.1`, `make release-1.1` | the same for an earlier release, in `build/release-1.0` or `build/release-1.1`, from its own commit in this checkout's history |
 | `make check-slice` | own checks of the placed slice (withdrawn shape, floorplan and scan targets) |
 | `make checks` | flat timing, targets, IR drop and withdrawn shape on the built layouts |
 | `make handoff` | hand-off folder for chip integration (`build/handoff`): GDS, LEF, Liberty, netlists, parasitics, standalone SDC, scan chains, kit script and manifest |
@@ -122,16 +117,15 @@ The build needs the tools of the machine image: OpenROAD-flow-scripts and OpenRO
 | `make boundary-paths` | the worst paths through each kind of slice pin, on the slice's views and flat |
 | `make boundary-pins` | the worst slack through every slice pin on the views and flat, and the largest difference by kind of pin (figures only) |
 | `make banking-figures` | the store banks' read path figures for the banking note |
-| `make eco-plan-limits` | the slice ECO's frozen exceptions and cell goals from its plan, compared with the committed `signoff/mca_slice_eco_plan.toml` |
 | `make xcheck` | Icarus four-state run of the whole RTL after reset |
 | `make scan-shift` | scan shift simulation through every chain of both levels |
-| `make bench-cases` | the testbench on fifteen broken copies of the RTL, each of which must fail |
+| `make bench-cases` | the testbench on 22 broken copies of the RTL, each of which must fail |
+| `make bench-256` | the testbench on a copy of the RTL with 256 slots, with the design's assertions on |
 | `make formal` | formal proofs that three of the sign-off's surviving mutants change nothing at the ports |
 | `make formal-cases` | the formal checks on two broken copies of the RTL, each of which must be refuted |
 | `make model` | Murphi models of the slot protocol and the pick pipeline |
-| `make bench-256` | the testbench on a copy of the RTL with 256 slots |
-| `.ci/run` | the CI run: lock, design, bench, mutants and coverage of release 1.0 and of the patched design, the four-state check of both, the formal proofs with their bad inputs, the patched bench's bad inputs, the slice flow through placement, early sign-off of all four levels (release 1.0 and ECO), the floorplan check and the scan shift with its bad inputs |
+| `.ci/run` | the CI run: lock, design, bench, mutants and coverage, the four-state check, the formal proofs with their bad inputs, the slice flow through placement, early sign-off of both levels, the floorplan check and the scan shift with its bad inputs |
 
-Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it. The slice repeated exactly in `make-signoff-2`, and the top did not (see its record). In `make-signoff-2` the slice took 2 hours 2 minutes from synthesis to its views, the top 1 hour 4 minutes from synthesis to its hold ECO and 35 minutes from there to its GDS, and the top's sign-off (twelve jobs) with the own checks and the hand-off beside it 41 minutes; the whole run therefore needed about four and a half hours then. In `release-3`, `make signoff` for release 1.1 took 2 hours 42 minutes (release 1.0's slice 66 minutes, its top 42 minutes beside the slice's ECO of 24 minutes) and `make release` 22 minutes. CI took 780 s on a clean clone of commit `a98d79e`, with an empty HOME (PASS). `make ir-drop` also builds a traced bench for the workload's activity (`make activity`, about nine minutes).
+Each own check has a `-cases` target that runs it on its bad inputs under `tests/cases` and passes only when the check fails there. Both levels run at a fixed eight threads (`SLICE_THREADS`, `TOP_THREADS`), since a layout can repeat only at the thread count that made it.
 
 The test command is `.ci/run`.
