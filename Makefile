@@ -115,7 +115,7 @@ SLICE_LATE_COMMON := $(SLICE_COMMON) flow/mca_slice/stages.tcl
 
 define slice_late_step
 $(STAMPS)/mca_slice.$(1).hash: $(2) FORCE
-	@$(STAMP) $$@ $(2) flow/mca_slice/$(3).tcl $(SLICE_LATE_COMMON)
+	@$(STAMP) $$@ $(2) flow/mca_slice/$(3).tcl $(SLICE_LATE_COMMON) $(4)
 
 $(SLICE)/$(1).odb: $(STAMPS)/mca_slice.$(1).hash
 	@mkdir -p $(SLICE)/logs
@@ -126,9 +126,9 @@ $(eval $(call slice_late_step,cts,$(SLICE)/detail_place.odb,cts))
 $(eval $(call slice_late_step,post_cts,$(SLICE)/cts.odb,post_cts))
 $(eval $(call slice_late_step,global_route,$(SLICE)/post_cts.odb,global_route))
 $(eval $(call slice_late_step,detail_route,$(SLICE)/global_route.odb,detail_route))
-$(eval $(call slice_late_step,eco,$(SLICE)/detail_route.odb,eco))
-$(eval $(call slice_late_step,eco_2,$(SLICE)/eco.odb,eco_2))
-$(eval $(call slice_late_step,eco_slew,$(SLICE)/eco_2.odb,eco_slew))
+$(eval $(call slice_late_step,eco,$(SLICE)/detail_route.odb,eco,flow/common/eco_route.tcl))
+$(eval $(call slice_late_step,eco_2,$(SLICE)/eco.odb,eco_2,flow/mca_slice/eco.tcl flow/common/eco_route.tcl))
+$(eval $(call slice_late_step,eco_slew,$(SLICE)/eco_2.odb,eco_slew,flow/common/eco_route.tcl))
 $(eval $(call slice_late_step,final,$(SLICE)/eco_slew.odb,finish))
 
 # Stream the slice with the platform's layer map, keeping the cells as

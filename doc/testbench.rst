@@ -42,7 +42,7 @@ Build it with Verilator from the project root, with the RTL files in the order o
 
 A run prints its steps as it goes and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and the first error. Every error line starts with ``ERROR`` and the simulation time. A run stops after five errors (``+max_errors``), and a watchdog stops it after 40,000 core cycles (60,000 for ``workload``). Each run also prints ``FIGURE cycles``, its length in core cycles, and ``idle_return`` prints ``FIGURE first_copy_cycles``, the longest latency of an idle-port copy in that run.
 
-``make bench-256`` copies the RTL with ``SLOTS`` set to 256, builds the bench on that copy with the design's assertions on, and runs every run of the bench on it. It stops at the first run that fails.
+``make bench-256`` copies the RTL with ``SLOTS`` set to 256, builds the bench on that copy with the design's assertions on, and runs every run of the bench on it. It stops at the first run that fails. At 256 slots the ``order`` run fails: port 20 still holds a class-4 credit when the second wrapped-ring trial starts, so the first copy that it owes in that class leaves at once and the owed count reads 7 against 8. The model accepts every copy, so the design breaks no rule there, and the trial's own starting state is what is wrong. Release 1.0's RTL and bench fail the same way at 256 slots. Every other run passes at 256 slots, and with the design's assertions on every run passes at 192.
 
 Both resets are held low from time 0 for eight ``mac_clk`` cycles. ``mac_rst_n`` rises first and ``rst_n`` shortly after, so every run starts with the credit window of the interface.
 
@@ -459,7 +459,7 @@ The held pick check refutes mutant 99 from reset, because it reaches a held pick
 Formal cases
 ~~~~~~~~~~~~
 
-Each formal run takes the mutant as a patch in ``tests/cases/formal``, whose header names the check, the compared port and the verdict that the run must give. ``make formal`` runs the held pick check on the RTL and every case that must be proved, and ``make formal-cases`` runs every case that must be refuted. A run that ends without a proof or a counterexample fails, and so does a patch that no longer applies. ``make formal`` took about eight minutes and ``make formal-cases`` about three, with at most two processes at a time, because the k-induction runs its base case and its induction step side by side. A refuted run leaves its trace as ``trace.vcd`` under ``build/formal/CASE/run``. A step is half a ``clk`` cycle in the held pick check, and any change of the clocks or inputs in the FIFO comparison.
+Each formal run takes the mutant as a patch in ``tests/cases/formal``, whose header names the check, the compared port and the verdict that the run must give. ``make formal`` runs the held pick check on the RTL and every case that must be proved, and ``make formal-cases`` runs every case that must be refuted. A run that ends without a proof or a counterexample fails, and so does a patch that no longer applies. On the current RTL the runs took 67 to 147 s each (table), with at most two processes at a time, because the k-induction runs its base case and its induction step side by side. A refuted run leaves its trace as ``trace.vcd`` under ``build/formal/CASE/run``. A step is half a ``clk`` cycle in the held pick check, and any change of the clocks or inputs in the FIFO comparison.
 
 .. list-table::
    :header-rows: 1
@@ -472,23 +472,23 @@ Each formal run takes the mutant as a patch in ``tests/cases/formal``, whose hea
    * - (the RTL)
      - Held pick, port 0
      - None
-     - Proved (mutant 98)
+     - Proved (mutant 98), 139 s
    * - ``fifo_entry_falling_edge``
      - Credit FIFO, port 0
      - Mutant 7
-     - Proved
+     - Proved, 147 s
    * - ``fifo_entry_shut_in_reset``
      - Credit FIFO, port 3
      - Mutant 8
-     - Proved
+     - Proved, 92 s
    * - ``fifo_entry_never_written``
      - Credit FIFO, port 3
      - The gate of entry 2 opens only in reset
-     - Refuted
+     - Refuted, 88 s
    * - ``pick_without_discard``
      - Held pick, port 1
      - Mutant 99
-     - Refuted after 23 steps, the shortest trace
+     - Refuted in the base case, 67 s
 
 Four-state and scan shift runs
 ------------------------------

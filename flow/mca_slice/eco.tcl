@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 set ::clock_tree_built 1
 
 # The first round works on the routed database, a later round on the one before
@@ -101,10 +102,7 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to reroute"
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_$eco_stage.rpt
-detailed_route \
-  -output_drc $stage_dir/reports/route_drc_$eco_stage.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
+route_eco_nets $stage_dir/reports/route_drc_$eco_stage.rpt $route_end_iteration
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   error "$eco_stage: $violations violations remain"

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 set ::clock_tree_built 1
 load_top_stage eco
 set block [ord::get_db_block]
@@ -183,10 +184,7 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_eco_slew.rpt
-detailed_route \
-  -output_drc $stage_dir/reports/route_drc_eco_slew.rpt \
-  -droute_end_iter $route_end_iteration \
-  -verbose 1
+route_eco_nets $stage_dir/reports/route_drc_eco_slew.rpt $route_end_iteration
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
   error "eco_slew: $violations violations remain"

@@ -95,7 +95,7 @@ TOP_LATE_COMMON := $(TOP_COMMON) flow/mca_top/stages.tcl
 
 define top_late_step
 $(STAMPS)/mca_top.$(1).hash: $(2) FORCE
-	@$(STAMP) $$@ $(2) flow/mca_top/$(3).tcl $(TOP_LATE_COMMON)
+	@$(STAMP) $$@ $(2) flow/mca_top/$(3).tcl $(TOP_LATE_COMMON) $(4)
 
 $(TOP)/$(1).odb: $(STAMPS)/mca_top.$(1).hash
 	@mkdir -p $(TOP)/logs
@@ -106,8 +106,8 @@ $(eval $(call top_late_step,cts,$(TOP)/detail_place.odb,cts))
 $(eval $(call top_late_step,post_cts,$(TOP)/cts.odb,post_cts))
 $(eval $(call top_late_step,global_route,$(TOP)/post_cts.odb,global_route))
 $(eval $(call top_late_step,detail_route,$(TOP)/global_route.odb,detail_route))
-$(eval $(call top_late_step,eco,$(TOP)/detail_route.odb,eco))
-$(eval $(call top_late_step,eco_slew,$(TOP)/eco.odb,eco_slew))
+$(eval $(call top_late_step,eco,$(TOP)/detail_route.odb,eco,flow/common/eco_route.tcl))
+$(eval $(call top_late_step,eco_slew,$(TOP)/eco.odb,eco_slew,flow/common/eco_route.tcl))
 $(eval $(call top_late_step,final,$(TOP)/eco_slew.odb,finish))
 
 # Stream the top with the platform's layer map and merge the slice layout
