@@ -1,57 +1,41 @@
 # Detailed route after an ECO
 
-# Route the nets that an ECO changed. The router can stop with DRT-1231 on a
-# pin of a net that kept its wires, where a moved or resized neighbour leaves
-# the old wires in the way of the pin's access. The wires of every net on
-# that pin's cell then go, and the route runs again. After three such stops
-# every signal net is routed again on its global route.
+# Route the nets that an ECO changed. Wires kept on unchanged nets can cross
+# the cells that the ECO moved or resized: the router then leaves shorts and
+# spacing violations that it can't mend, or stops with DRT-1231 on a pin whose
+# access the kept wires block. Either way every signal net is routed again on
+# its global route, once.
 proc route_eco_nets {drc_report end_iteration} {
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
     set failed [catch {
       detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
     } message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
+    if {!$failed && [drt::detailed_route_num_drvs] == 0} {
       return
     }
-    if {![string match *DRT-1231* $message]} {
+    if {$failed && ![string match *DRT-1231* $message]} {
       error $message
     }
+    if {$attempt == 2} {
+      break
+    }
 
-    # Free the pins without access, or every signal net after three tries
-    set nets {}
-    if {$attempt < 4} {
-      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-        set inst_name [string map {\\ {}} [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          error "eco route: no cell $inst_name for pin $pin"
-        }
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-      if {[dict size $nets] == 0} {
-        error "eco route: DRT-1231 without a pin name in the router's report"
-      }
-    } else {
-      foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
+    # Take the wires of every signal net
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr rerouted
       }
     }
-    puts "eco route: pins without access after try $attempt, [dict size $nets] nets to route again"
+    if {$failed} {
+      puts "eco route: DRT-1231, $rerouted nets to route again"
+    } else {
+      puts "eco route: [drt::detailed_route_num_drvs] violations, $rerouted nets to route again"
+    }
   }
-  error "eco route: DRT-1231 after every signal net was routed again"
+  if {$failed} {
+    error $message
+  }
 }

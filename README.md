@@ -8,36 +8,17 @@ The slice alone, routed, is in [runs/pictures/mca_slice_routed.png](runs/picture
 
 The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floorplan, clocking) and [doc/interface.rst](doc/interface.rst) (ports, registers, reset behaviour). [doc/design_review.rst](doc/design_review.rst) holds the review findings and the tests that cover them.
 
+## Release 1.2
+
+Release 1.2 is the design in this checkout. It has release 1.1's function with one change: a credit return or restore holds off a port's write bypass only when its count is non-zero and the port owes a slot of its class, where release 1.1 held it off after every return. Each port now counts its owed slots by class (`mca_owed`, about 2,200 cells a slice). In release 1.1 a copy to an idle port that took a return shortly before its descriptor could arrive 13 or more cycles after acceptance, past the 12-cycle target. `ID` reads 0x4D43_4112. The interface gives the idle-port conditions and the bypass rule under Latency and throughput, and the change's review is in [doc/design_review.rst](doc/design_review.rst) (L1 to L6).
+
+Release 1.2 is a new layout of both levels from synthesis, not a functional ECO. `make signoff` builds it as it built release 1.0. The slice keeps release 1.0's outline, which was frozen at RTL freeze, so the top's floorplan and channels are unchanged. Release 1.1's ECO stages and patches (`flow/eco`, `eco/`, `signoff/*_eco*.toml`, `designs/*_eco.json`, `scripts/eco_*.py`) stay in the tree as they were at commit `e0728db`, where they run, and are no longer part of the build or CI.
+
+**Release 1.2 has no release run yet and is not signed off.** STATUS_12_HERE
+
 ## Release 1.1
 
-Release 1.1 is commit `af29cc5`, built in run `release-3` from a clean clone of that commit in an empty build folder, with `make signoff; make release` (record in [runs/release_3.rst](runs/release_3.rst)). **Release 1.1 is not signed off.** Both ECO levels read SIGNOFF OPEN in their recorded runs (slice 27 passed, top 28 passed) and SIGNOFF FAIL under the release bars (slice 28 passed, top 29 passed), on one item alone: the sign-off's `equiv` leaves the slice corrector's 126 registers undecided, which `release-3` listed as a `tool:` row (the work after it, below, traced it to the ECO keeping release 1.0's syndrome trees), and the top's `levels` follows the slice's report. Every other check passed at both levels, among them `frozen`, `goals`, `slack`, `electrical`, `drc`, `lvs`, `ir`, `bench`, `gatesim`, `mutants` and `coverage`, and every own check of the run passed, `make eco-cone-equiv` (the stand-in for the corrector's registers) among them. The recording runs left `runs/signoff.csv` unchanged, and under the release bars `record` passed 18 of 18 at both levels.
-
-After `release-3`, the slice ECO was changed so that the sign-off can decide the corrector (record in [runs/eco_2.rst](runs/eco_2.rst)). More time does not help: with `patience = 8`, `equiv` ran 2,324 s on `release-3`'s slice and its solver stopped at its own conflict limit with the same 126 registers undecided. The corrector's registers now take their whole cones from the patched synthesis (`--exact-roots` of `scripts/eco_cones.py`), and the release's 641 corrector cells are swept. On that layout `equiv` passes (29 s on eco-slice-23's routed patch, 115 s in the sign-off of eco-slice-24), and the stand-in `make eco-cone-equiv` has left `make signoff`. The working build's last complete run, eco-slice-25, meets setup (+5.7 ps) and hold (+5.2 ps) in the flow, and its sign-off passes every check but `electrical`, with 24 slew misses at SS (worst 458 ps against 320 ps) on the nets that the copied corrector and the new flops lengthened, and `record`, whose figures are release-3's. The checkout's `make signoff` builds this variant; no clean release run of it has been made, and the top's ECO has not been run on its views. Release 1.1 therefore stays `af29cc5`, not signed off.
-
-Release 1.1 drops a copy whose codeword has an uncorrectable error, counts it in `ECC_UNCORRECTABLE` and gives its class credit back, where release 1.0 sent such a copy with an undefined record. `ID` reads 0x4D43_4111. The change and its meeting cases are in [doc/interface.rst](doc/interface.rst) (Uncorrectable copies, Changes from release 1.0), its review in [doc/design_review.rst](doc/design_review.rst) (E1 to E4), and its pipeline in [doc/plan.rst](doc/plan.rst). Which hand-off views changed from release 1.0 is in [doc/integration.rst](doc/integration.rst).
-
-Release 1.1 is a functional ECO on release 1.0's routed layouts. Release 1.0's RTL, bench, models and scripts stay as they are, so `make` still rebuilds release 1.0's databases. The RTL, bench and model changes are patches in `eco/`, which `make eco-sources` applies to a copy in `build/eco/src`. `scripts/eco_cones.py` turns the two synthesized netlists into a patch of the routed database, and the stages in `flow/eco` apply it with every release cell kept in place, route only the nets whose pins changed, and add only the new flops to the clock tree. Each ECO level has its own sign-off configuration with the same locked limits, a `[frozen]` table on the release database and goals on the cells added, removed and moved (`signoff/mca_slice_eco.toml`, `signoff/mca_top_eco.toml`). `make signoff` builds release 1.1: release 1.0 from the checkout, the ECO on each level, the sign-off of both ECO levels, the own checks on the ECO layouts and the hand-off from them. `make signoff-1.0` and `make release-1.0` keep release 1.0's targets.
-
-Neither release carries spare cells, so a later change can't be metal-only either.
-
-Release 1.1 in `release-3` (the ECO's trials are in [runs/eco_1.rst](runs/eco_1.rst)):
-
-| Item | State |
-|---|---|
-| Patched bench (11 runs, `eco/bench.patch`) | passes on the patched RTL, 800 copies per 1000 cycles and first copy after 7 cycles; fails 6 runs on release 1.0's RTL; 6 bad inputs in `tests/cases/eco_bench` each caught (`make eco-bench-cases`); `bench` and `gatesim` pass in all four sign-offs of `release-3` |
-| Pick model with the restore (`make model-eco`) | every run as expected, 13 runs |
-| Slice ECO | 91 changed roots; 243 cells added (goal at most 244), none removed or moved; 573 release nets routed again, 41,155 keep their wires; 0 router violations, no slew or capacitance miss; one release buffer swapped to SLVT in place |
-| Top ECO (on the ECO slice's views) | the `ID` read register's cone: 42 cells added, 5 swept, none moved; 73 release nets routed again, 24,244 keep their wires; 0 router violations, no miss |
-| Slice ECO sign-off | SIGNOFF OPEN recorded (27 passed), SIGNOFF FAIL under the release bars (28 passed), on `equiv` alone (its `tool:` row); setup +5.0 ps, hold +8.1 ps |
-| Top ECO sign-off | SIGNOFF OPEN recorded (28 passed), SIGNOFF FAIL under the release bars (29 passed), on `levels` alone, which reads the slice's OPEN report; setup +71.9 ps, hold +8.5 ps |
-| Own checks on the ECO layouts | all pass: four-state check, scan shift through every chain, flat timing at SS and FF in both modes, targets, IR drop at the workload, withdrawn shape, hand-off (32 files), `make eco-cone-equiv` and its bad input |
-| Hand-off repeats | a second build of the slice views and the whole hand-off from the same ECO layouts, at other thread counts, gave the same manifest and 33 byte-equal files (`runs/release_3/manifest.txt`) |
-
-![Routed slice after the ECO, new cells in red](runs/pictures/mca_slice_eco.png)
-
-The two mutant survivors of the patched design's top draw are a credit FIFO entry's clock gate with its clock inverted (`mca_clock_gate.sv` line 12 in `u_slice_0.port[0].u_credit_fifo.slot[3]`) and the held pick's term of the stage 2 discard stuck at 0 (`mca_search.sv` line 175), and the slice draw's are a credit FIFO entry's gate that no longer opens in reset (`mca_clock_gate.sv` line 14) and the pending term of the held pick's readiness stuck at 1 (`mca_search.sv` line 168): the same kinds as release 1.0's four survivors, which [doc/testbench.rst](doc/testbench.rst) argues for release 1.0 and of which `make formal` proves three on release 1.0's RTL. `formal/run.sh pick_pending` on the patched RTL proves for every depth that a held pick has its pending bit set, as for release 1.0, since the search is unchanged.
-
-Seen and left alone in `release-3`: the slice's thinnest hold, +8.1 ps in sign-off and +3.6 ps flat at FF, is a release path whose capture flop sits on the clock leaf that took a new flop; the leaf net was routed again and the capture clock now arrives 12.7 ps later than in release 1.0 (record, Seen and left alone).
+Release 1.1 is commit `af29cc5`, built in run `release-3` (record in [runs/release_3.rst](runs/release_3.rst)) as a functional ECO on release 1.0's routed layouts. **It is not signed off**: the slice ECO's `equiv` left the corrector's 126 registers undecided, and the top's `levels` followed. Every other check of both ECO levels and every own check passed. A later ECO variant (commit `e0728db`, record in [runs/eco_2.rst](runs/eco_2.rst)) copied the corrector's cones from the patched synthesis, which let `equiv` decide them, but missed the slew limit at 24 pins and had no release run. Release 1.2 carries the same function as a new layout instead. Release 1.1 drops a copy whose codeword has an uncorrectable error, counts it in `ECC_UNCORRECTABLE` and restores its credit ([doc/interface.rst](doc/interface.rst), Uncorrectable copies). `make signoff-1.1` and `make release-1.1` rebuild it from its commit.
 
 ## Release 1.0
 
