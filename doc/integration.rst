@@ -206,17 +206,19 @@ The timing models are written by ``write_timing_model``, which ignores the 5% OC
 
 The written views repeat for one layout, so you can compare checksums between drops. ``write_timing_model`` orders the timing groups of a pin by the addresses of the clock edges in its session, so each Liberty file is written with the timing groups of every pin sorted by their text, which changes no arc. The SPEF and the GDS carry the time at which they were written, which the hand-off clears. Two builds of one slice layout, at four and two threads, gave the same checksum for every slice view. In the release 1.1 run ``release-3``, a second build of the whole hand-off from the same ECO layouts, with the slice's views written again at four threads instead of eight and every hand-off session at four threads instead of two, gave the same manifest and byte-equal files, the top's views among them. The SDC files name in their head the database that they were resolved on, so two builds compare equal only from the same build folder.
 
-Views in release 1.1
-~~~~~~~~~~~~~~~~~~~~
+Views between releases
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 changes the logic of the slices and the ``ID`` read at the top, and keeps the ports, the pins, the outline and every cell of release 1.0 in place. When it is released, these files of the hand-off change with it: the netlists, parasitics and GDS of both levels, the timing models of both levels, whose arcs move with the new gates and clock sinks, and the SDC files are written again from the new layouts, with their clock insertion in the heads (not compared with release 1.0's). The slice's LEF does not change: on eco-slice-20 and again in ``release-3``, the ECO's slice LEF is byte for byte release 1.0's, with the same 754 pins and the same shapes. The port budgets do not change either. ``make signoff`` writes release 1.1's hand-off into ``build/handoff``, from the ECO layouts; ``make handoff`` alone writes release 1.0's. Release 1.1 is not signed off: in ``release-3`` its slice's ``equiv`` was left open, and the slice ECO that decides it has not yet met the slew limit or had a release run (README, Release 1.1). That ECO replaces the slice's corrector gates, so when it is released the slice's netlist, parasitics, GDS and timing models change again against ``af29cc5``'s, and the slice LEF is expected to stay release 1.0's, since no pin or outline changes.
+Release 1.1 changed the logic of the slices and the ``ID`` read at the top as an ECO, and kept the ports, the pins, the outline and every cell of release 1.0 in place. Its netlists, parasitics, GDS, timing models and SDC files of both levels differ from release 1.0's, and its slice LEF is byte for byte release 1.0's (754 pins, the same shapes, checked in ``release-3``). Release 1.1 is not signed off (README).
+
+Release 1.2 is a new layout of both levels from synthesis, and ``make signoff`` and ``make handoff`` write its hand-off from those layouts. When it is released, every file of the hand-off changes against release 1.1's: the netlists, parasitics and GDS, the timing models, whose arcs come from new gates and a new clock tree, the SDC files with their clock insertion, and the scan chains, which hold the owed-slot counters' flops too. The slice keeps the outline frozen at RTL freeze and the pins that the floorplan script places from it, so its LEF pins are expected to match release 1.1's, while its obstructions come from the new routing. The port budgets do not change. No release 1.2 view has been written yet.
 
 Timing views against flat timing
 --------------------------------
 
 Inside the block, the top's flow times the eight slices on the slice's Liberty timing views, which ``write_timing_model`` in OpenSTA writes from the routed slice. ``make boundary-pins`` measures how far these views stray from flat timing of both netlists with their parasitics. For every signal pin of every slice it takes the worst slack through the pin in the top, once on the views and once flat, for setup at SS and hold at FF in mode ``func``. It then reports, for each kind of pin, the pin where the views are kindest. Both timings count the port budgets from the reference registers that the top picks on the views. Flat timing would otherwise also take the slices' registers into the mean clock arrival, which moves the reference and shifts every budgeted figure by a clock offset (at ``egr_ready`` the setup figure reads +12.9 ps instead of +36.6 ps).
 
-The table gives the figures of run ``release-3``, on the release 1.1 ECO layouts. Each figure is the slack on the views minus the flat slack, in ps, at the pin of that kind where the difference is largest. A positive figure means that the views are kinder than flat timing by that much. A negative figure means that the views are harsher at every pin of that kind.
+The table gives the figures of run ``release-3``, on the release 1.1 ECO layouts. Release 1.2's layouts have not been measured yet. Each figure is the slack on the views minus the flat slack, in ps, at the pin of that kind where the difference is largest. A positive figure means that the views are kinder than flat timing by that much. A negative figure means that the views are harsher at every pin of that kind.
 
 .. list-table::
    :header-rows: 1

@@ -84,7 +84,7 @@ The oldest slot is the one after the most recently broadcast slot, because the b
 
 A held pick is dropped, with its pending bit still set, in any cycle in which its class counter is zero, so that one class never holds up another. A grant needs a held pick whose pending bit is still set, a class counter above zero, a free entry in the port's output queue, an enabled port and a cycle without a store write. The store takes one access a cycle, so a write always wins and the grant waits. Among the ports that can be granted, one is chosen round robin. A grant clears the pending bit, decrements the class counter, reserves an output queue entry and launches the store read, all at one edge.
 
-A port takes the write bypass of a broadcast when, in the write cycle, it is enabled, holds no pick, has a free output queue entry and a non-zero counter for the new record's class, its stage 1 register reports no part, and its return flag is clear. For a port that holds no pick, the stage 1 register reports whether it owes a slot of a class whose counter was above zero in the cycle before. Broadcasts are at least two cycles apart, so the stage 1 register at the write already includes the previous write. The one change that it misses is a credit return added at the edge before the write cycle, which may make an owed class eligible. Each port therefore counts its pending slots by class (``mca_owed``, eight counters of ``$clog2(SLOTS+1)`` bits a port, 8 at ``SLOTS`` of 192). A write raises the count of the class that it writes into the class array, which is the codeword's class after any ``ECC_INJECT`` flip, and a grant lowers the count of the held pick's class, read from the same array. A port disable and the core reset clear the counts, as they clear the pending bits, and a MAC reset leaves them. The return flag is set at an edge when the return register held a non-zero count of a class whose count was above zero, so it is registered from the return register and the counts of the cycle before and adds no logic to the bypass decision. Those counts are exact in a write cycle, since no write came in the cycle before. After a grant at the same edge they refuse more often, on a port whose granted copy is then on its way. A return of count 0, or of a class that the port does not owe, leaves the bypass alone, so a port that is idle by the interface's definition takes the bypass whatever returns it takes around the descriptor's acceptance. The counters add about 2,200 cells a slice (40,573 cells at synthesis against 38,412 without them).
+A port takes the write bypass of a broadcast when, in the write cycle, it is enabled, holds no pick, has a free output queue entry and a non-zero counter for the new record's class, its stage 1 register reports no part, and its return flag is clear. For a port that holds no pick, the stage 1 register reports whether it owes a slot of a class whose counter was above zero in the cycle before. Broadcasts are at least two cycles apart, so the stage 1 register at the write already includes the previous write. The one change that it misses is a credit return added at the edge before the write cycle, which may make an owed class eligible. Each port therefore counts its pending slots by class (``mca_owed``, eight counters of ``$clog2(SLOTS+1)`` bits a port, 8 at ``SLOTS`` of 192). A write raises the count of the class that it writes into the class array, which is the codeword's class after any ``ECC_INJECT`` flip, and a grant lowers the count of the held pick's class, read from the same array. A port disable and the core reset clear the counts, as they clear the pending bits, and a MAC reset leaves them. The return flag is set at an edge when the return register held a non-zero count of a class whose count was above zero, so it is registered from the return register and the counts of the cycle before and adds no logic to the bypass decision. Those counts are exact in a write cycle, since no write came in the cycle before. After a grant at the same edge they refuse more often, on a port whose granted copy is then on its way. A return of count 0, or of a class that the port does not owe, leaves the bypass alone, so a port that is idle by the interface's definition takes the bypass whatever returns it takes around the descriptor's acceptance. The counters add about 1,800 cells a slice (40,213 cells at synthesis against 38,412 without them).
 
 A port that takes the write bypass takes its copy from the write itself. Its pending bit stays clear, its credit is decremented at the write, and the codeword is loaded into the read data register at the next edge. That register is always free then, because the write took the store and no read was launched.
 
@@ -169,7 +169,7 @@ The build makes a run-time copy of the kit's ASAP7 platform without the withdraw
 Size
 ----
 
-At ``SLOTS`` of 192 the slice synthesizes to 38,331 cells (4,395.6 um2, besides the 1,404.5 um2 of its two macros), and the routed slice has 41,499 cells (5,141.4 um2). The top synthesizes to 9,312 cells (1,349.4 um2). The routed top of run ``make-signoff-1`` was built before the credit registers, from a synthesis of 8,955 cells, and has 19,169 cells (2,477.8 um2). The size estimates are about 24,000 cells a slice and 10,000 in the top.
+At ``SLOTS`` of 192 the release 1.2 slice synthesizes to 40,213 cells (4,692.4 um2, besides the 1,404.5 um2 of its two macros), and its first layout had 42,936 cells (5,407.5 um2) after detailed routing. Release 1.0's slice synthesized to 38,331 cells (4,395.6 um2) and had 41,499 cells (5,141.4 um2) routed. The unit and step tables below are release 1.0's. The top synthesizes to 9,312 cells (1,349.4 um2). The routed top of run ``make-signoff-1`` was built before the credit registers, from a synthesis of 8,955 cells, and has 19,169 cells (2,477.8 um2). The size estimates are about 24,000 cells a slice and 10,000 in the top.
 
 The unit tables share the flat netlist of the flow's synthesis among the units. A register, clock gate or macro belongs to the unit of its RTL file or instance, and a gate to the units whose registers or output ports it feeds, in equal parts where it feeds several (3,898 cells of the slice and 555 of the top). A gate therefore counts with the unit that uses its result, so the class decode and the held-pick decode count with the searches. The buffers are those that synthesis inserts for fanout and timing, and the flow removes nearly all of them ahead of placement and buffers the nets again. The columns with the hierarchy kept come from the same synthesis with ``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=0``. They follow the RTL modules, and nothing is optimized across a module boundary. The step tables sort the routed cells by the step that placed them, from their instance names. You regenerate every table with ``scripts/size_breakdown.py``, for example ``scripts/size_breakdown.py mca_slice build/mca_slice/synth.v --routed build/mca_slice/final.v --lef build/kit/asap7/lef``. The top also needs the slice's LEF abstract.
 

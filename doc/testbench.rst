@@ -132,7 +132,7 @@ Runs
      - Every idle-port copy at most 12 cycles, the longest being ``FIGURE first_copy_cycles``. Every descriptor and return at its planned edge. Port 0 idle in every trial but the four with a count-1 class-0 return while it owes class 0, and idle for the uncorrectable descriptor. Ports 1 to 3 all owing copies with credit at half of the acceptances at least.
      - R4, S3
    * - ``order``
-     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 13 after, one trial per ``clk`` cycle, so that the last trials come a few cycles after the count reaches its class counter. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 9 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 11th ``mac_clk`` edge after it. Every port owing class-0 slots A and B without credit, then class-1 slot C without credit and one class-1 credit, then class-1 slot D with credit. Every port owing class 1 on every slot (one and a half ring laps, so that every slot is owed behind older ones), drained by single credits 12 to 17 cycles apart.
+     - Port 0 with one class-3 credit owing slot 9. Ports 0 to 3 with one credit per class while the ring wraps. Port 8 owing A and B of class 0 with one credit and C of class 1. Two wrapped rings in which port 20 owes class-4 slots on both sides of the oldest slot (40 and ``SLOTS``/2+8), drained one credit at a time. Every port owing class-2 slot X without credit while Y arrives, with one credit to every port at one ``mac_clk`` edge, and Y accepted from 16 cycles before that edge to 13 after, one trial per ``clk`` cycle, so that the last trials come a few cycles after the count reaches its class counter. The same sweep in each of the seven other classes, with Y accepted 1 to 5 cycles after the return. Y's write meets the hold-off at 3 cycles, at the edge after the count reaches its counter, so each port's owed flag of every class is tried there. Every port without class-0 credit receiving one descriptor and two credits, the acceptance swept from 4 cycles before the return to 9 after. Port 0 owing class-1 slots 15 and 16 with slot 17 oldest. A class-0 pick held behind a full output queue (``egr_ready[0]`` low) across a MAC reset, then class-1 credit only. Two class-0 slots held the same way across a MAC reset, with returns at the 1st and the 11th ``mac_clk`` edge after it. Every port owing class-0 slots A and B without credit, then class-1 slot C without credit and one class-1 credit, then class-1 slot D with credit. Every port owing class 1 on every slot (one and a half ring laps, so that every slot is owed behind older ones), drained by single credits 12 to 17 cycles apart.
      - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken at its intended edge and each descriptor accepted as offered, X before Y, exactly one copy with two credits. C sent within 150 cycles of its credit and D as an idle-port copy, while A and B still wait. No class-1 copy ahead of an older one in the ring drain, and no credit left over. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
      - R1, R2, R3
    * - ``release``
@@ -379,7 +379,7 @@ Each check of the bench has a bad input, a copy of the RTL that breaks one rule.
    * - ``restore_passes_bypass``
      - The flag that refuses the write bypass for a cycle after a return or restore of a non-zero count to an owed class (``return_owed``) is never set
      - ``drop``
-     - N offered ahead of B at the trials with N 5 cycles after A (B at 2 and at 3), where N's write comes at the edge after the restore. A return to an owed class sets the same flag, so the return sweep of ``order`` meets the fault too.
+     - N offered ahead of B at the trials with N 5 cycles after A (B at 2 and at 3), where N's write comes at the edge after the restore. A return to an owed class sets the same flag, so the return sweeps of ``order`` meet the fault too, in every class.
 
 Mutant survivors
 ----------------
@@ -500,4 +500,4 @@ Four-state and scan shift runs
 Not checked
 -----------
 
-Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are checked to be dropped in the in-flight trials at the end of ``reset_core`` and ``reset_mac``: one to four returns up to the last edge before the shortest reset, with the data lines held non-zero, and no copy may leave before new credit. The drop time and the restore time are seen only through counts of copies and through the ``ECC_UNCORRECTABLE`` read 16 cycles after the drop, so a restore that came a few cycles late but before the next descriptor would pass. A restore, a return and a grant of one class in a single cycle is not aimed at, because the two sweeps each meet the restore with one of them. The trials of ``idle_return`` use one phase of ``mac_clk`` to ``clk`` and returns of count 0 and 1 only.
+Counter saturation at 65,535 is not reached, because it needs over 130,000 cycles. The order of a read response against releases that wait with it is not checked, because the interface gives no response latency from which a wait could be seen. The round-robin order of grants within a slice is seen only through the throughput figure. Credit returns in flight at a reset are checked to be dropped in the in-flight trials at the end of ``reset_core`` and ``reset_mac``: one to four returns up to the last edge before the shortest reset, with the data lines held non-zero, and no copy may leave before new credit. The drop time and the restore time are seen only through counts of copies and through the ``ECC_UNCORRECTABLE`` read 16 cycles after the drop, so a restore that came a few cycles late but before the next descriptor would pass. A restore, a return and a grant of one class in a single cycle is not aimed at, because the two sweeps each meet the restore with one of them. The trials of ``idle_return`` use one phase of ``mac_clk`` to ``clk``, returns of count 0 and 1 only, and port 0 only. A return that must not hold off the write bypass (count 0, or a class that the port does not owe) is therefore held to the 12-cycle bound on port 0 alone, while the hold-off after a return to an owed class is reached on every port and in every class by the return sweeps of ``order``.

@@ -618,3 +618,23 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - incremental, none reported
      - 0 by the router
      - 5,185.0
+   * - :doc:`slice-1.2-1 <slice_1_2>`
+     - ``mca_slice``
+     - 192 slots, release 1.2
+     - detailed route, stopped: the die grew to 158.544 x 80.460 um
+     - -140.5 (global route, after repair)
+     - -3,059.2
+     - +10.1
+     - 0 after extra iterations
+     - not finished
+     - not recorded
+   * - :doc:`slice-1.2-2 <slice_1_2>`
+     - ``mca_slice``
+     - 192 slots, release 1.2
+     - detailed route; first ECO round stopped on DRT-1231, then 992 violations
+     - +4.2
+     - 0
+     - -0.8
+     - 0 after extra iterations
+     - 0 after detailed route
+     - 5,407.5

@@ -1,0 +1,76 @@
+Release 1.2: first layouts of the slice
+=======================================
+
+Release 1.2 changes the write bypass rule in the slice and adds per-class counts of the owed slots (``mca_owed``). The change reaches the search and the grant, where the slice's thinnest setup margin lies, and adds about 1,800 cells, so it was built as a new layout from synthesis rather than as a functional ECO on release 1.1's routed slice. Release 1.1's slice ECO had already needed the corrector's whole cones copied from the patched synthesis before ``equiv`` could decide it (``runs/eco_2.rst``), and the machine's build cache was gone, so release 1.0's routed layouts would have had to be built again first in any case. A new layout gets a normal equivalence check and the flow's own closure.
+
+The synthesis of the release 1.2 slice has 40,213 cells, against 38,412 for release 1.1's RTL. Run slice-1.2-1 synthesized an earlier form of the slice's owed-flag assertion, which the flow drops, and got 40,573: the dead code shifted synthesis's internal names and with them ABC's mapping.
+
+slice-1.2-1: the die grew with the cells
+----------------------------------------
+
+The slice floorplan sized the core from the synthesized area at 50% utilization. That was right at RTL freeze, but with the new cells it gave a larger die::
+
+   floorplan: core 156.384 x 78.300 um, die 158.544 x 80.460 um
+
+That is 12,756 um2, over the 12,101 um2 goal on ``die_area_um2``, and a slice of another size would move the top's floorplan and channels. Timing was also worse than release 1.0's at global route::
+
+   global route: setup at slow, worst -112.6 ps, total -18317.4 ps
+   global route repair 1: setup at slow, worst -164.8 ps, total -82136.6 ps
+   global route repair 2: setup at slow, worst -140.5 ps, total -3059.2 ps
+
+The worst path ran from a port's ``pick_slot`` through the pending-bit select across the slot array, with three wires of 75 to 90 um after repair. The run was stopped in detailed routing, since its outline could not stand.
+
+Fix: the slice's floorplan now takes the outline frozen at RTL freeze (154.008 x 78.570 um, ``flow/mca_slice/settings.tcl``) and reports the starting utilization instead of deriving the outline from it. The own floorplan and target checks still hold the starting utilization to 50% with 3 points of tolerance.
+
+slice-1.2-2: the frozen outline
+-------------------------------
+
+With release 1.0's outline the starting utilization is 52.5%. The flow ran in the working build from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Cells, cell area
+   * - detailed placement
+     - +20.7 ps
+     - -11.6 ps
+     - 40,605, 5,050.2 um2
+   * - after the clock tree and its repair
+     - +30.8 ps
+     - +8.5 ps
+     - 42,754, 5,384.7 um2
+   * - global route, before repair
+     - -99.9 ps
+     - -0.5 ps
+     -
+   * - global route, after the first and second repair
+     - -71.1 ps, then +6.0 ps
+     - -1.9 ps, then +10.1 ps
+     - 42,936, 5,407.5 um2
+   * - detailed route (0 violations, extracted)
+     - +4.2 ps
+     - -0.8 ps
+     - 42,936, 5,407.5 um2
+
+Global routing used 56% of the resources after its extra iterations, with no overflow left (548,517 um of wire). Release 1.0's slice reached +7.9 ps at global route after the same two repairs, so the new logic costs little at the frozen outline.
+
+The first timing ECO round then found 45 slew misses, changed 737 cells and destroyed the wires of 1,473 nets. Its detailed route stopped::
+
+   [ERROR DRT-1231] Pin u_slot_array.slot_class\[470\]$_DFFE_PP_/SE does not have access point
+
+That pin's net was not among the rerouted ones. Routing the nets of that cell again, as a first fix, let the router run to its 64th iteration, where 992 violations stayed (499 shorts, 328 end-of-line keep-outs, 79 metal spacing and others, spread over the whole slice, many against ``VSS`` and ``VDD``). They were present from the first iteration of both tries, so they come from wires kept on unchanged nets that cross the cells that the ECO moved or resized, and the router does not take those wires up.
+
+Fix: ``flow/common/eco_route.tcl`` routes every signal net again on its global route, once, when the ECO's route stops on DRT-1231 or leaves violations. The slice and top ECO steps share it. A run with it was started in the working build and had not ended when this record was written, so the round's figures, the slice's views and its sign-off are not known yet.
+
+release-4: stopped
+------------------
+
+Run ``release-4`` started ``make signoff; make release`` from a clean clone of ``bd9c99e`` in an empty build folder beside the working build. It was stopped in the slice's detailed route, because the working build showed that its first ECO round would stop as above. No figure of it is used.
+
+Also seen
+---------
+
+``make bench-256`` fails the ``order`` run: at 256 slots port 20 still holds a class-4 credit when the second wrapped-ring trial starts, so its first owed copy leaves and the owed count reads 7 against 8. The model accepts every copy. Release 1.0's and release 1.1's RTL with their own benches fail the same way at 256 slots. The other eleven runs pass at 256 slots, and all twelve pass at 192 slots, with the design's assertions on, among them the slice's check that every owed flag matches the pending bits of its class. That assertion was seen to fail at 288 ns of the ``latency`` run on a copy of the RTL whose counts are never lowered.

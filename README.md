@@ -10,11 +10,11 @@ The specification is in [doc/plan.rst](doc/plan.rst) (structure, pipeline, floor
 
 ## Release 1.2
 
-Release 1.2 is the design in this checkout. It has release 1.1's function with one change: a credit return or restore holds off a port's write bypass only when its count is non-zero and the port owes a slot of its class, where release 1.1 held it off after every return. Each port now counts its owed slots by class (`mca_owed`, about 2,200 cells a slice). In release 1.1 a copy to an idle port that took a return shortly before its descriptor could arrive 13 or more cycles after acceptance, past the 12-cycle target. `ID` reads 0x4D43_4112. The interface gives the idle-port conditions and the bypass rule under Latency and throughput, and the change's review is in [doc/design_review.rst](doc/design_review.rst) (L1 to L6).
+Release 1.2 is the design in this checkout. It has release 1.1's function with one change: a credit return or restore holds off a port's write bypass only when its count is non-zero and the port owes a slot of its class, where release 1.1 held it off after every return. Each port now counts its owed slots by class (`mca_owed`, about 1,800 cells a slice). In release 1.1 a copy to an idle port that took a return shortly before its descriptor could arrive 13 or more cycles after acceptance, past the 12-cycle target. `ID` reads 0x4D43_4112. The interface gives the idle-port conditions and the bypass rule under Latency and throughput, and the change's review is in [doc/design_review.rst](doc/design_review.rst) (L1 to L6).
 
 Release 1.2 is a new layout of both levels from synthesis, not a functional ECO. `make signoff` builds it as it built release 1.0. The slice keeps release 1.0's outline, which was frozen at RTL freeze, so the top's floorplan and channels are unchanged. Release 1.1's ECO stages and patches (`flow/eco`, `eco/`, `signoff/*_eco*.toml`, `designs/*_eco.json`, `scripts/eco_*.py`) stay in the tree as they were at commit `e0728db`, where they run, and are no longer part of the build or CI.
 
-**Release 1.2 has no release run yet and is not signed off.** STATUS_12_HERE
+**Release 1.2 has no release run yet and is not signed off.** Its function checks pass (Status, below). Its first slice layout (run `slice-1.2-2`) routed clean at the frozen outline and stopped in its first timing ECO round, on routing that the ECO route steps now redo; neither level has reached GDS or sign-off, so the hand-off, the layout figures and the targets table below are still release 1.1's.
 
 ## Release 1.1
 
@@ -42,17 +42,17 @@ How to use them is in [doc/integration.rst](doc/integration.rst), and the store'
 
 ## Status
 
-Release 1.1 (commit `af29cc5`, run `release-3`):
+Release 1.2 (this checkout; figures from the commit that each row names):
 
-Closed: every check of both ECO levels' sign-offs but one, under the recording and the release bars; every own check on the ECO layouts (flat timing in both modes at SS and FF, the targets, IR drop at the patched bench's workload, the withdrawn shape in 24 files, the scan shift through every chain of both levels, the four-state check of the patched RTL, the corrector's cone equivalence and its bad input); the hand-off from the ECO layouts.
+Closed: the RTL change and its review; the testbench's latency figure measured on every idle port as the interface defines it, returns and restores near acceptance included, with the run `idle_return` that reaches the case (7 cycles on this RTL, 14 on release 1.1's, where the run fails) and its bad input `any_return_holds_bypass`; all 22 bench cases caught; `make formal` and `make formal-cases`; `make model`; `make xcheck` and `make xcheck-cases`; lock, design, bench, mutants and coverage of the top, early sign-off of both levels and the placed slice's own checks in CI (`.ci/run` on a clean clone of `df358b2` with an empty HOME, PASS in 1,236 s at six threads beside a layout run).
 
-Open: the slice ECO's `equiv` on the corrector's 126 registers in `release-3`, and with it the top ECO's `levels`; so release 1.1 is not signed off. The checkout's slice ECO now decides them (above), but its layout still misses the slew limit at 24 pins (`mca_slice_eco:electrical` in [signoff/pending](signoff/pending)), and it has had no clean release run and no top ECO on its views. Also open, as the record lists them: the four mutant survivors (above); the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); `lock`, not applicable in the release clone (`signoff run --only lock` passes on both ECO levels in the working checkout).
+Open: **the layout and sign-off of both levels, and the release run**. The slice's first layout at the frozen outline (run `slice-1.2-2`, record in [runs/slice_1_2.rst](runs/slice_1_2.rst)) routed clean at +4.2 ps setup and -0.8 ps hold, and its first timing ECO round stopped on a pin without access and then on 992 routing violations across wires that it kept. The ECO route steps now route every signal net again in that case; that run had not ended at this commit, so no slice or top layout of release 1.2 has reached GDS or sign-off, and no sign-off of release 1.2's layouts has run. [signoff/pending](signoff/pending) lists the own check that misses (`bench-256`). Also open: `make bench-256` fails its `order` run on a trial whose starting state is wrong at 256 slots (release 1.0's and 1.1's benches too, [doc/testbench.rst](doc/testbench.rst)); the mutant survivors below; the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); review finding E3 (the MAC's room after a MAC reset alone, seen at no port by the bench).
 
-Seen after `release-3` and left open: the slice's timing views are kinder than flat timing at every kind of input pin, by up to 89 ps of setup at the record broadcast and 169 ps of hold at the egress copy outputs, because `write_timing_model` leaves the OCV derate out of the input checks and times hold from one clock-to-output table; and flat timing in OpenSTA leaves the wire out of nets that join the top to a single slice pin, so flat setup at those pins is a few picoseconds optimistic. `make boundary-pins` measures both, and [doc/integration.rst](doc/integration.rst) (Timing views against flat timing) gives the table and what a chip team should do. `make banking-figures` now has a bad input (`make banking-figures-cases`, two read data bits crossed), on which it fails as it should.
+Release 1.1 (commit `af29cc5`, run `release-3`) is not signed off (above), and release 1.0 (commit `e1e54df`, run `release-2`) stays signed off at both levels; `make signoff-1.0` and `make release-1.0` rebuild and sign it off again from its own commit.
 
-Release 1.0 (commit `e1e54df`, run `release-2`) stays signed off at both levels, and `make signoff-1.0` and `make release-1.0` rebuild and sign it off again. `release-3` rebuilt its layouts with the same flow figures, and its own IR drop and flat timing on those layouts (run by hand in the same clone) gave `release-2`'s figures.
+Seen and left open: the slice's timing views are kinder than flat timing at every kind of input pin, by up to 89 ps of setup at the record broadcast and 169 ps of hold at the egress copy outputs in `release-3`, because `write_timing_model` leaves the OCV derate out of the input checks and times hold from one clock-to-output table; and flat timing in OpenSTA leaves the wire out of nets that join the top to a single slice pin. `make boundary-pins`, now part of `make signoff`, measures both, and [doc/integration.rst](doc/integration.rst) (Timing views against flat timing) gives the table and what a chip team should do.
 
-The figures below are release 1.1's, from `release-3`, unless the row says otherwise; release 1.0's are in [runs/release_1.rst](runs/release_1.rst) and both side by side in [runs/release_3.rst](runs/release_3.rst) (Before and after). Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
+The layout figures below are release 1.1's, from `release-3`, since release 1.2 has none yet; rows that give release 1.2's figures say so; release 1.0's are in [runs/release_1.rst](runs/release_1.rst) and both side by side in [runs/release_3.rst](runs/release_3.rst) (Before and after). Sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv), and the flow's figures of each run in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -63,15 +63,17 @@ The figures below are release 1.1's, from `release-3`, unless the row says other
 | Insertion delay at every flop and macro, flat | at most 600 ps | `clk` 396.5 to 475.5 ps at SS, 269.8 to 341.4 ps at FF; `mac_clk` 393.6 to 476.9 ps at SS, 270.6 to 338.3 ps at FF | `release-3`, flat timing |
 | Clock skew, flat | at most 100 ps | `clk` 78.9 ps at SS, 71.6 ps at FF; `mac_clk` 83.3 ps at SS, 67.7 ps at FF | same |
 | SLVT share of cells | at most 35% | slice 18.5%, top 7.6%, whole block 17.9% | `release-3`, targets |
-| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, 50.0% at the floorplan, as release 1.0's; the goal passes in sign-off | `release-3` |
+| Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, frozen; 50.0% at the floorplan in release 1.1, 52.5% in release 1.2; the goal passes in sign-off (`release-3`) | `release-3`, `slice-1.2-2` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `release-3`, targets |
 | Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-3` |
-| Idle-port latency | at most 12 cycles | 7 | bench `+test=latency`, sign-off `bench` |
+| Idle-port latency | at most 12 cycles | release 1.2: 7, the largest over every idle port (188 idle trials of `idle_return`, returns of count 0 and 1 of every class 1 to 4 cycles before acceptance); release 1.1's RTL reads 14 there | bench `+test=idle_return` in the top's sign-off `bench` in CI on commit `df358b2` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
-| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis of release 1.0), 38,412 for release 1.1's RTL; 41,650 placed and routed after the ECO (41,407 in release 1.0); why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-3` |
+| Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis of release 1.0), 38,412 for release 1.1's RTL, 40,213 for release 1.2's; 41,650 placed and routed after the ECO (41,407 in release 1.0), 42,936 after release 1.2's detailed route; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-3` |
 | Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers, 9,318 for release 1.1's RTL; 19,389 placed and routed after the ECO, of them 6,426 repair cells (the egress port buffers among them) and 2,937 hold buffers | `release-3`, cell classes |
-| Coverage | 90% of lines and branches | patched slice 100% of 332 lines and 124 branches; patched top 100% of 570 lines, 99.5% of branches (216 of 217, `mca_config.sv` line 55 not taken) | `release-3` |
+| Coverage | 90% of lines and branches | release 1.2's top: 100% of 593 lines, 99.6% of branches (228 of 229, `mca_config.sv` line 55 not taken); release 1.1's slice 100% of 332 lines and 124 branches | CI on `df358b2`; `release-3` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN (27 passed; 28 and FAIL under `--release`), top: SIGNOFF OPEN (28 passed; 29 and FAIL under `--release`), on the slice's `equiv` `tool:` row alone; DRC passes at both levels | `release-3` |
+
+Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. SURVIVOR_STATE_HERE The slice's draw on release 1.2 has not been run.
 
 Release 1.0's mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
 
