@@ -172,7 +172,7 @@ The credit of a class at a port is the sum of the counts taken for that class si
 
 A port is idle for a descriptor when, at the descriptor's acceptance edge:
 
-- every copy granted or bypassed to the port has left on ``egr_data`` at or before that edge, or was dropped before it,
+- every copy granted or bypassed to the port has left on ``egr_data`` or been dropped before that edge,
 - every copy not yet granted that the port owes for earlier descriptors is of a class without credit,
 - and the port has credit for the descriptor's class from returns taken at least 12 ns before the acceptance edge and copies dropped before it.
 

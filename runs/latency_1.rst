@@ -18,4 +18,6 @@ Five more runs failed on the ``ID`` read alone, since this bench expects release
 
 On release 1.2's RTL every run passes, and the top's sign-off in CI on ``df358b2`` read ``bench_first_copy_cycles=7``: 188 of the 192 trials of ``idle_return`` were idle, and each of those copies rose at the 7th edge. The bench case ``any_return_holds_bypass`` puts back release 1.1's rule and is caught by ``idle_return``.
 
-Left unchecked: ``idle_return`` tries one phase of ``mac_clk`` against ``clk`` and return counts of 0 and 1 only, and at this commit it drives its trials on port 0 alone. The top's mutant draw in CI left the owed flag of another port (slice 7, port 1, class 1) inverted as a survivor.
+The top's mutant draw in CI on ``df358b2`` left the owed flag of slice 7, port 1, class 1 inverted as a survivor, since ``idle_return`` drives its trials on port 0 alone. The ``order`` run now sweeps the owed-class hold-off in every class on every port (a count-1 return of the owed class to every port, a new descriptor 1 to 5 cycles after it), and the same draw run again on that bench caught 29 of 30 and 19 of 20, with the owed-flag mutant caught by ``order`` (port 29 class 1: copy of slot 115 left before slot 114).
+
+Left unchecked: ``idle_return`` tries one phase of ``mac_clk`` against ``clk``, return counts of 0 and 1 only, and port 0 alone, so a return that must not hold off the bypass is held to the 12-cycle bound on port 0 only. An owed flag stuck at 1 on another port would survive.

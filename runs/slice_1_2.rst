@@ -61,9 +61,14 @@ The first timing ECO round then found 45 slew misses, changed 737 cells and dest
 
    [ERROR DRT-1231] Pin u_slot_array.slot_class\[470\]$_DFFE_PP_/SE does not have access point
 
-That pin's net was not among the rerouted ones. Routing the nets of that cell again, as a first fix, let the router run to its 64th iteration, where 992 violations stayed (499 shorts, 328 end-of-line keep-outs, 79 metal spacing and others, spread over the whole slice, many against ``VSS`` and ``VDD``). They were present from the first iteration of both tries, so they come from wires kept on unchanged nets that cross the cells that the ECO moved or resized, and the router does not take those wires up.
+That pin's net was not among the rerouted ones. Routing the nets of that cell again, as a first try, let the router run to its 64th iteration, where 992 violations stayed (499 shorts, 328 end-of-line keep-outs, 79 metal spacing and others, spread over the whole slice, many against ``VSS`` and ``VDD``). They were present from the first iteration.
 
-Fix: ``flow/common/eco_route.tcl`` routes every signal net again on its global route, once, when the ECO's route stops on DRT-1231 or leaves violations. The slice and top ECO steps share it. A run with it was started in the working build and had not ended when this record was written, so the round's figures, the slice's views and its sign-off are not known yet.
+``flow/common/eco_route.tcl`` (used by the slice and top ECO steps) then routed every signal net again on its global route after the DRT-1231 stop: 42,520 nets. That run ended with the same 992 violations at the same places, in a report byte for byte equal to the first try's::
+
+   [INFO DRT-0199]   Number of violations = 992.
+   Error: eco.tcl, 109 eco: 992 violations remain
+
+So wires kept from the routed database are not their cause. The shapes in conflict stay the same whatever the routing, which points at the cells that the round placed (737 cells added, resized or moved, among them repair buffers on 45 slew misses) or at their pins against the power grid. The cause is not found yet, and the slice has not passed its first ECO round, so its views, the top and both sign-offs are still to come.
 
 release-4: stopped
 ------------------

@@ -17,6 +17,11 @@ module mca_tb;
   // Clk cycles from a sweep's mac_clk anchor to its return, which comes 20 mac_clk cycles later
   localparam int RETURN_CYCLES = 25;
 
+  // Steps of the short return sweep in every class. The write meets the hold-off at step 3, and
+  // two steps either side cover a crossing that settles a cycle earlier or later.
+  localparam int OWED_SWEEP_FIRST = 1;
+  localparam int OWED_SWEEP_LAST = 5;
+
   // Classes of the drop cases. A flip of codeword bit 117 turns the drop class into the flipped one.
   localparam int DROP_CLASS = 5;
   localparam int SIDE_CLASS = 6;
@@ -1606,6 +1611,25 @@ module mca_tb;
     all_hold();
     for (int delta = -16; delta <= 13; delta++)
       credit_at_write('1, 2, 1'b1, 1, delta);
+
+    // Repeat the steps near the hold-off in every other class, so that each port's owed flag
+    // of every class meets a return at the edge before the write
+    $display("[%t] order: every port owes slot X in each other class, Y accepted %0d to %0d cycles after one credit",
+             $realtime, OWED_SWEEP_FIRST, OWED_SWEEP_LAST);
+    all_eager();
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (c != 2)
+        starve_all(c);
+    all_hold();
+    for (int c = 0; c < CLASS_COUNT; c++)
+      if (c != 2) begin
+        $display("[%t] order: class-%0d sweep on every port", $realtime, c);
+        for (int delta = OWED_SWEEP_FIRST; delta <= OWED_SWEEP_LAST; delta++)
+          credit_at_write('1, c, 1'b1, 1, delta);
+      end
+    for (int p = 0; p < PORT_COUNT; p++)
+      for (int c = 3; c < CLASS_COUNT; c++)
+        set_capacity(p, c, 16);
 
     // Two credits around the write of a single slot
     $display("[%t] order: every port without class-0 credit, one slot accepted from 4 cycles before two credits to 9 after",

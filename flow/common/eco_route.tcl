@@ -1,10 +1,8 @@
 # Detailed route after an ECO
 
-# Route the nets that an ECO changed. Wires kept on unchanged nets can cross
-# the cells that the ECO moved or resized: the router then leaves shorts and
-# spacing violations that it can't mend, or stops with DRT-1231 on a pin whose
-# access the kept wires block. Either way every signal net is routed again on
-# its global route, once.
+# Route the nets that an ECO changed. When the router stops with DRT-1231 on
+# a pin of an unchanged net, or leaves violations, every signal net is routed
+# again on its global route, once, and the caller judges what remains.
 proc route_eco_nets {drc_report end_iteration} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
