@@ -68,7 +68,7 @@ That pin's net was not among the rerouted ones. Routing the nets of that cell ag
    [INFO DRT-0199]   Number of violations = 992.
    Error: eco.tcl, 109 eco: 992 violations remain
 
-So wires kept from the routed database are not their cause. The shapes in conflict stay the same whatever the routing, which points at the cells that the round placed (737 cells added, resized or moved, among them repair buffers on 45 slew misses) or at their pins against the power grid. The cause is not found yet, and the slice has not passed its first ECO round, so its views, the top and both sign-offs are still to come.
+So wires kept from the routed database are not their cause. A session that ran the round again up to its legalization found that 731 of the 737 changed cells are ``HB4xp67`` hold buffers, from repairing hold at FF (-0.8 ps) to the round's 15 ps margin, and that the first five violations lie on cells that the round did not touch (for example ``in_code[10]`` at 4.0, 1.8 um, short between ``_03897_`` and ``net16`` on M2). The shapes in conflict stay the same whatever the routing. The cause is not found yet, and the slice has not passed its first ECO round, so its views, the top and both sign-offs are still to come.
 
 release-4: stopped
 ------------------
