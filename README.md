@@ -44,7 +44,7 @@ How to use them is in [doc/integration.rst](doc/integration.rst), and the store'
 
 Release 1.2 (this checkout; figures from the commit that each row names):
 
-Closed: the RTL change and its review; the testbench's latency figure measured on every idle port as the interface defines it, returns and restores near acceptance included, with the run `idle_return` that reaches the case (7 cycles on this RTL, 14 on release 1.1's, where the run fails) and its bad input `any_return_holds_bypass`; all 22 bench cases caught; `make formal` and `make formal-cases`; `make model`; `make xcheck` and `make xcheck-cases`; lock, design, bench, mutants and coverage of the top, early sign-off of both levels and the placed slice's own checks in CI (`.ci/run` on a clean clone of `df358b2` with an empty HOME, PASS in 1,236 s at six threads beside a layout run).
+Closed: the RTL change and its review; the testbench's latency figure measured on every idle port as the interface defines it, returns and restores near acceptance included, with the run `idle_return` that reaches the case (7 cycles on this RTL, 14 on release 1.1's, where the run fails) and its bad input `any_return_holds_bypass`; all 22 bench cases caught; `make formal` and `make formal-cases`; `make model`; `make xcheck` and `make xcheck-cases`; lock, design, bench, mutants and coverage of the top, early sign-off of both levels and the placed slice's own checks in CI (`.ci/run` on a clean clone of `60d0a3f` with an empty HOME, PASS in 1,171 s at eight threads; on `df358b2`, 1,236 s at six threads beside a layout run).
 
 Open: **the layout and sign-off of both levels, and the release run**. The slice's first layout at the frozen outline (run `slice-1.2-2`, record in [runs/slice_1_2.rst](runs/slice_1_2.rst)) routed clean at +4.2 ps setup and -0.8 ps hold, and its first timing ECO round stopped on a pin without access and then on 992 routing violations. Routing every signal net again left the same 992 at the same places, so the wires kept from the routed database are not their cause, and the cause is not found yet. No slice or top layout of release 1.2 has reached GDS or sign-off, and no sign-off of release 1.2's layouts has run. [signoff/pending](signoff/pending) lists the own check that misses (`bench-256`). Also open: `make bench-256` fails its `order` run on a trial whose starting state is wrong at 256 slots (release 1.0's and 1.1's benches too, [doc/testbench.rst](doc/testbench.rst)); the mutant survivors below; the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); review finding E3 (the MAC's room after a MAC reset alone, seen at no port by the bench).
 
@@ -66,14 +66,14 @@ The layout figures below are release 1.1's, from `release-3`, since release 1.2 
 | Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, frozen; 50.0% at the floorplan in release 1.1, 52.5% in release 1.2; the goal passes in sign-off (`release-3`) | `release-3`, `slice-1.2-2` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `release-3`, targets |
 | Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-3` |
-| Idle-port latency | at most 12 cycles | release 1.2: 7, the largest over every idle port (188 idle trials of `idle_return`, returns of count 0 and 1 of every class 1 to 4 cycles before acceptance); release 1.1's RTL reads 14 there | bench `+test=idle_return` in the top's sign-off `bench` in CI on commit `df358b2` |
+| Idle-port latency | at most 12 cycles | release 1.2: 7, the largest over every idle port (188 idle trials of `idle_return`, returns of count 0 and 1 of every class 1 to 4 cycles before acceptance); release 1.1's RTL reads 14 there | bench `+test=idle_return` in the top's sign-off `bench` in CI on commits `df358b2` and `60d0a3f` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
 | Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis of release 1.0), 38,412 for release 1.1's RTL, 40,213 for release 1.2's; 41,650 placed and routed after the ECO (41,407 in release 1.0), 42,936 after release 1.2's detailed route; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-3` |
 | Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers, 9,318 for release 1.1's RTL; 19,389 placed and routed after the ECO, of them 6,426 repair cells (the egress port buffers among them) and 2,937 hold buffers | `release-3`, cell classes |
 | Coverage | 90% of lines and branches | release 1.2's top: 100% of 593 lines, 99.6% of branches (228 of 229, `mca_config.sv` line 55 not taken); release 1.1's slice 100% of 332 lines and 124 branches | CI on `df358b2`; `release-3` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF OPEN (27 passed; 28 and FAIL under `--release`), top: SIGNOFF OPEN (28 passed; 29 and FAIL under `--release`), on the slice's `equiv` `tool:` row alone; DRC passes at both levels | `release-3` |
 
-Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 has not been run.
+Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout, and in CI on `60d0a3f`), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 has not been run.
 
 Release 1.0's mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
 
