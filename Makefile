@@ -126,9 +126,9 @@ $(eval $(call slice_late_step,cts,$(SLICE)/detail_place.odb,cts))
 $(eval $(call slice_late_step,post_cts,$(SLICE)/cts.odb,post_cts))
 $(eval $(call slice_late_step,global_route,$(SLICE)/post_cts.odb,global_route))
 $(eval $(call slice_late_step,detail_route,$(SLICE)/global_route.odb,detail_route))
-$(eval $(call slice_late_step,eco,$(SLICE)/detail_route.odb,eco,flow/common/eco_route.tcl))
-$(eval $(call slice_late_step,eco_2,$(SLICE)/eco.odb,eco_2,flow/mca_slice/eco.tcl flow/common/eco_route.tcl))
-$(eval $(call slice_late_step,eco_slew,$(SLICE)/eco_2.odb,eco_slew,flow/common/eco_route.tcl))
+$(eval $(call slice_late_step,eco,$(SLICE)/detail_route.odb,eco,flow/common/eco_route.tcl flow/mca_slice/slew_split.tcl))
+$(eval $(call slice_late_step,eco_2,$(SLICE)/eco.odb,eco_2,flow/mca_slice/eco.tcl flow/common/eco_route.tcl flow/mca_slice/slew_split.tcl))
+$(eval $(call slice_late_step,eco_slew,$(SLICE)/eco_2.odb,eco_slew,flow/common/eco_route.tcl flow/mca_slice/slew_split.tcl))
 $(eval $(call slice_late_step,final,$(SLICE)/eco_slew.odb,finish))
 
 # Stream the slice with the platform's layer map, keeping the cells as

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common stage.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] slew_split.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
 set ::clock_tree_built 1
 
@@ -51,6 +52,14 @@ dict for {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Split the nets whose slew misses lie in the wire itself, which
+# repair_design does not see on a routed net (EST-0027), so that one reroute
+# serves the round's slew and timing repairs
+set slow [slow_nets]
+puts "eco: [llength $slow] nets with slew misses: $slow"
+split_slow_nets $slow
+global_connect
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 
