@@ -68,7 +68,19 @@ That pin's net was not among the rerouted ones. Routing the nets of that cell ag
    [INFO DRT-0199]   Number of violations = 992.
    Error: eco.tcl, 109 eco: 992 violations remain
 
-So wires kept from the routed database are not their cause. A session that ran the round again up to its legalization found that 731 of the 737 changed cells are ``HB4xp67`` hold buffers, from repairing hold at FF (-0.8 ps) to the round's 15 ps margin, and that the first five violations lie on cells that the round did not touch (for example ``in_code[10]`` at 4.0, 1.8 um, short between ``_03897_`` and ``net16`` on M2). The shapes in conflict stay the same whatever the routing. The cause is not found yet, and the slice has not passed its first ECO round, so its views, the top and both sign-offs are still to come.
+A session that ran the round again up to its legalization found that 731 of the 737 changed cells are ``HB4xp67`` hold buffers, from repairing hold at FF (-0.8 ps) to the round's 15 ps margin, and that the first five violations lie on cells that the round did not touch (for example ``in_code[10]`` at 4.0, 1.8 um, short between ``_03897_`` and ``net16`` on M2).
+
+The ECO round's router stop is not the ECO's
+--------------------------------------------
+
+Two diagnostic sessions on the routed database of slice-1.2-2, with no ECO at all, then showed where the stop comes from:
+
+- ``detailed_route`` alone, in a fresh session on the unchanged routed slice (seven threads), stopped with the same ``DRT-1231`` on the same pin, ``u_slot_array.slot_class[470]`` ``SE``, 40% into its first pass, with 0 violations counted up to then. The stop therefore comes from taking up the wires of an earlier session, not from the ECO's cells. The cell is an ``SDFHx1`` in a row of ordinary cells (107.5, 59.7 um), with no overlap and no hold buffer beside it.
+- The router's own check (``drt::check_drc_cmd``) over the whole unchanged routed slice reported 403 markers (217 end-of-line keep-outs, 91 corner spacing, 43 end-of-line spacing, 37 metal spacing, 15 minimum width), none with the box of one of the ECO round's 992, on a layout where the detailed route had ended with 0. The check was not carried further; sign-off's DRC on the GDS is the judge of the final layout.
+
+In the ECO session the second ``detailed_route`` call counted 992 violations at its first progress line, before it had routed anything, so it started from the markers of the stopped first call. The byte-equal report therefore does not show that kept wires are not the cause, as this record first read, and the earlier reading is withdrawn.
+
+Fix: each ECO round now takes every signal wire before its single ``detailed_route`` call (``route_eco_nets`` in ``flow/common/eco_route.tcl``, slice and top), so the router starts as it did on the global route. The slice's slow-net split, which ``eco_slew`` did after the timing rounds, now runs in each timing round as well (``flow/mca_slice/slew_split.tcl``), so one reroute serves the round's slew, setup and hold repairs, and ``eco_slew`` is left as the check that no slow net remains.
 
 release-4: stopped
 ------------------

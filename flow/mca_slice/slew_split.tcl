@@ -28,7 +28,8 @@ proc center_of {inst} {
 
 # Split each net in a list. The half of its loads farthest from the driver
 # moves to a new buffer placed at their center and fed from the same net.
-# Returns the new buffers and the nets to route again, by name.
+# A later round may split the same net again, so a name already taken gets
+# a number. Returns the new buffers and the nets to route again, by name.
 proc split_slow_nets {nets} {
   set block [ord::get_db_block]
   set changed {}
@@ -61,7 +62,12 @@ proc split_slow_nets {nets} {
     }
     set ranked [lsort -real -index 1 $ranked]
     set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
-    set half [odb::dbNet_create $block ${name}_far]
+    set suffix ""
+    while {[$block findNet ${name}_far$suffix] ne "NULL"
+           || [$block findInst [regsub -all {[\\\[\]]} $name _]_slew$suffix] ne "NULL"} {
+      set suffix _[expr {[string trimleft $suffix _] + 1}]
+    }
+    set half [odb::dbNet_create $block ${name}_far$suffix]
     set sum_x 0.0
     set sum_y 0.0
     foreach entry $far {
@@ -72,7 +78,7 @@ proc split_slow_nets {nets} {
       set sum_y [expr {$sum_y + $y}]
     }
     regsub -all {[\\\[\]]} $name _ buffer_name
-    set buffer [odb::dbInst_create $block $buffer_master ${buffer_name}_slew]
+    set buffer [odb::dbInst_create $block $buffer_master ${buffer_name}_slew$suffix]
     $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $far]}]] \
       [ord::microns_to_dbu [expr {$sum_y / [llength $far]}]]
     $buffer setPlacementStatus PLACED
