@@ -63,9 +63,11 @@ proc split_slow_nets {nets} {
     set ranked [lsort -real -index 1 $ranked]
     set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
     set suffix ""
+    set number 1
     while {[$block findNet ${name}_far$suffix] ne "NULL"
            || [$block findInst [regsub -all {[\\\[\]]} $name _]_slew$suffix] ne "NULL"} {
-      set suffix _[expr {[string trimleft $suffix _] + 1}]
+      set suffix _$number
+      incr number
     }
     set half [odb::dbNet_create $block ${name}_far$suffix]
     set sum_x 0.0
