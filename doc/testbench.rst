@@ -384,7 +384,7 @@ Each check of the bench has a bad input, a copy of the RTL that breaks one rule.
 Mutant survivors
 ----------------
 
-The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the slice (``signoff/mca_slice.toml``). The slice's draw runs the same bench with its mutants placed in ``dut.u_slice_0``, so only ports 0 to 3 can show them. Four mutants survive, two in each draw, and no bench run that keeps the interface's rules can catch them. Three of them change nothing at the ports, which the formal runs below prove for every input sequence that keeps the interface's rules and, for the credit FIFO, the assumption on restores stated there. The fourth changes only when copies leave a busy port, which the interface leaves free.
+The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the slice (``signoff/mca_slice.toml``). The slice's draw runs the same bench with its mutants placed in ``dut.u_slice_0``, so only ports 0 to 3 can show them. On release 1.0's RTL four mutants survived, two in each draw, and no bench run that keeps the interface's rules can catch them. Three of them change nothing at the ports, which the formal runs below prove for every input sequence that keeps the interface's rules and, for the credit FIFO, the assumption on restores stated there. The fourth changes only when copies leave a busy port, which the interface leaves free.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,27 @@ The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the sl
      - ``pick_pending`` stuck at 1 in ``pick_valid & pick_pending`` of ``port[0].u_search``
      - The term is proved to be 1 whenever a pick is held (``make formal``)
 
-The counts are from the draws on the RTL of release 1.0 (``signoff run signoff/mca_top.toml --only mutants`` and the same for the slice), where each draw caught 29 of 30 and 19 of 20. The sign-offs of release 1.1 kept the same four survivors. On the current RTL only the top's draw has been run (``--only bench,mutants``). It catches 29 of 30 and 19 of 20 and leaves the same mutants 7 and 99.
+The counts are from the draws on the RTL of release 1.0 (``signoff run signoff/mca_top.toml --only mutants`` and the same for the slice), where each draw caught 29 of 30 and 19 of 20. The sign-offs of release 1.1 kept the same four survivors. On the current RTL the top's draw (``--only bench,mutants``) catches 29 of 30 and 19 of 20 and leaves the same mutants 7 and 99.
+
+The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only bench,mutants`` in the working build, run ``slice-mutants-1.2``) caught 29 of 30 and 18 of 20. Its mutants carry other numbers, since the RTL changed. Mutant 9 is the kind of mutant 8 above (``reset`` stuck at 0 in the clock gate's ``enable | reset``, in the logic of entry 2 of ``port[3]``'s credit FIFO), and mutant 99 the kind of mutant 98 (``pick_pending`` stuck at 1 in ``port[0].u_search``); the formal runs below cover both kinds on the current RTL. Mutant 109 is new to the list:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 46 38
+
+   * - Draw
+     - Mutant
+     - Change
+     - Result
+   * - Slice
+     - 109
+     - ``pick_valid`` stuck at 1 in ``pick_valid & pick_pending`` of ``port[1].u_search``
+     - Argued below to change only when copies leave a busy port. Not closed, and no test or proof was written for it.
+
+Stale pick
+~~~~~~~~~~
+
+With mutant 109, ``pick_ready`` of port 1 no longer looks at ``pick_valid``, so a pick that was dropped can become ready again while its slot, class and pending bit still stand in the pick registers. A held pick is dropped without a load only when it is not ready: its pending bit is clear (it was granted, or the port was disabled, and neither can make it ready again), or its class has no credit. In the last case the slot is the oldest owed copy of its class at the port, since the search picks the oldest eligible slot of a class and no copy of the class can leave without credit. A load of any other result replaces the registers. When credit for the class returns before such a load, the mutant keeps the old pick as ready and holds off loads until its grant, where the design waits for the search to find a slot again. The copy that leaves is then the oldest of its class, as in the design, and it may leave before a copy of another class that the design would have sent first. The interface leaves the order between classes free, and the port owes a copy with credit, so it is busy and has no latency bound. This reasoning was not checked by a proof or by a comparison of traces.
 
 Credit FIFO entries
 ~~~~~~~~~~~~~~~~~~~

@@ -75,7 +75,7 @@ The ECO round's router stop is not the ECO's
 
 Two diagnostic sessions on the routed database of slice-1.2-2, with no ECO at all, then showed where the stop comes from:
 
-- ``detailed_route`` alone, in a fresh session on the unchanged routed slice (seven threads), stopped with the same ``DRT-1231`` on the same pin, ``u_slot_array.slot_class[470]`` ``SE``, 40% into its first pass, with 0 violations counted up to then. The stop therefore comes from taking up the wires of an earlier session, not from the ECO's cells. The cell is an ``SDFHx1`` in a row of ordinary cells (107.5, 59.7 um), with no overlap and no hold buffer beside it.
+- ``detailed_route`` alone, in a fresh session on the unchanged routed slice (seven threads), stopped with the same ``DRT-1231`` on the same pin, ``u_slot_array.slot_class[470]`` ``SE``, 40% into its first pass, with 0 violations counted up to then. The stop therefore comes from taking up the wires of an earlier session, not from the ECO's cells. The cell is an ``SDFHx1`` in a row of ordinary cells (107.5, 59.7 um), with no overlap and no hold buffer beside it. The database holds a preferred access point for each of its signal pins, ``SE`` among them (M1), and a third session with ``detailed_route -no_pin_access``, which takes those stored points, stopped the same way. The router's reason was not found.
 - The router's own check (``drt::check_drc_cmd``) over the whole unchanged routed slice reported 403 markers (217 end-of-line keep-outs, 91 corner spacing, 43 end-of-line spacing, 37 metal spacing, 15 minimum width), none with the box of one of the ECO round's 992, on a layout where the detailed route had ended with 0. The check was not carried further; sign-off's DRC on the GDS is the judge of the final layout.
 
 In the ECO session the second ``detailed_route`` call counted 992 violations at its first progress line, before it had routed anything, so it started from the markers of the stopped first call. The byte-equal report therefore does not show that kept wires are not the cause, as this record first read, and the earlier reading is withdrawn.
