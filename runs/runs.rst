@@ -638,3 +638,23 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - 0 after extra iterations
      - 0 after detailed route
      - 5,407.5
+   * - :doc:`slice-1.2-2, ECO rounds <slice_1_2>`
+     - ``mca_slice``
+     - 192 slots, release 1.2
+     - final, through ``eco`` and ``eco_2`` with every signal net routed again (commits ``46f91d3`` to ``a70432c``)
+     - +12.5
+     - 0
+     - +13.8
+     - 0 after extra iterations
+     - 0 by the router in both rounds
+     - 5,486.6
+   * - :doc:`top-1.2-1 <signoff_1_2>`
+     - ``mca_top``
+     - release 1.2
+     - final, through ``eco`` and ``eco_slew`` with every signal net routed again (commit ``a70432c``, run ``signoff-1.2-1``)
+     - +32.1
+     - 0
+     - +8.1
+     - 0
+     - 0 by the router in both rounds
+     - 2,487.0

@@ -1,20 +1,20 @@
 name,figure,value
 mca_slice,bench_copies_per_kcycle,800
-mca_slice,bench_cycles,21461
+mca_slice,bench_cycles,21465
 mca_slice,bench_first_copy_cycles,7
-mca_slice,cell_area_um2,5129.62
+mca_slice,cell_area_um2,5486.63
 mca_slice,core_area_um2,11602.7
 mca_slice,die_area_um2,12100.4
 mca_slice,excepted_endpoints,164
 mca_slice,exceptions,6
-mca_slice,hold_slack_ns,0.014196
+mca_slice,hold_slack_ns,0.014897
 mca_slice,max_delays_ns,1.65
 mca_slice,period_ns,1.25
-mca_slice,power_mw,20.184
-mca_slice,setup_slack_ns,0.006291
-mca_slice,synth_cells,38331
-mca_slice,timed_endpoints,16456
-mca_slice,wire_length_um,474853
+mca_slice,power_mw,20.6151
+mca_slice,setup_slack_ns,0.012538
+mca_slice,synth_cells,40213
+mca_slice,timed_endpoints,17564
+mca_slice,wire_length_um,482042
 mca_slice_eco,bench_copies_per_kcycle,800
 mca_slice_eco,bench_cycles,21461
 mca_slice_eco,bench_first_copy_cycles,7
@@ -32,21 +32,21 @@ mca_slice_eco,synth_cells,38412
 mca_slice_eco,timed_endpoints,16540
 mca_slice_eco,wire_length_um,480756
 mca_top,bench_copies_per_kcycle,800
-mca_top,bench_cycles,21461
+mca_top,bench_cycles,21465
 mca_top,bench_first_copy_cycles,7
-mca_top,cell_area_um2,2543.39
+mca_top,cell_area_um2,2486.98
 mca_top,core_area_um2,116546
 mca_top,die_area_um2,117452
 mca_top,excepted_endpoints,68
 mca_top,exceptions,4
-mca_top,hold_slack_ns,0.008518
+mca_top,hold_slack_ns,0.006126
 mca_top,max_delays_ns,1.25
 mca_top,period_ns,1.25
-mca_top,power_mw,170.184
-mca_top,setup_slack_ns,0.07701
-mca_top,synth_cells,9312
+mca_top,power_mw,173.546
+mca_top,setup_slack_ns,0.040371
+mca_top,synth_cells,9406
 mca_top,timed_endpoints,20896
-mca_top,wire_length_um,270213
+mca_top,wire_length_um,252064
 mca_top_eco,bench_copies_per_kcycle,800
 mca_top_eco,bench_cycles,21461
 mca_top_eco,bench_first_copy_cycles,7

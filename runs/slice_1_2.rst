@@ -82,6 +82,58 @@ In the ECO session the second ``detailed_route`` call counted 992 violations at 
 
 Fix: each ECO round now takes every signal wire before its single ``detailed_route`` call (``route_eco_nets`` in ``flow/common/eco_route.tcl``, slice and top), so the router starts as it did on the global route. The slice's slow-net split, which ``eco_slew`` did after the timing rounds, now runs in each timing round as well (``flow/mca_slice/slew_split.tcl``), so one reroute serves the round's slew, setup and hold repairs, and ``eco_slew`` is left as the check that no slow net remains.
 
+slice-1.2-2: ECO rounds with every wire routed again
+----------------------------------------------------
+
+The routed database of slice-1.2-2 then went through the ECO rounds of commit ``4ca3c46`` in the working build (eight threads). The first round's edits are those of the stopped one, with the slow-net split added ahead of them::
+
+   eco: 45 slew violations
+   eco: 6 nets with slew misses: _15891_ _32058_ _28446_ _16171_ net4283 net521
+   (4 nets split; _32058_ and net521 have a single load and were left to repair_design)
+   repair_design: 3 buffers in 4 nets; repair_timing -setup: 1 threshold-voltage swap
+   repair_timing -hold (15 ps): 731 hold buffers
+   eco: 739 cells added, resized or moved
+   eco route: every signal net routed again (42519 had wires)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changed cells
+     - Router violations by pass
+     - Routing time
+     - Setup at SS
+     - Hold at FF
+     - Cells, cell area
+   * - ``eco``
+     - 739
+     - 32,722, 11,158, 10,048, 603, 34, 9, 9, 0
+     - 51 min
+     - -36.4 ps
+     - +11.1 ps
+     - 43,674, 5,482.9 um2
+   * - ``eco_2``
+     - 38 (2 nets split, 2 threshold-voltage swaps, 34 hold buffers)
+     - 32,511, 11,117, 9,873, 703, 43, 16, 16, 0
+     - 48 min
+     - +12.5 ps
+     - +13.8 ps
+     - 43,710, 5,486.6 um2
+   * - ``eco_slew``
+     - 0 (no slow net left)
+     - not routed
+     - none
+     - +12.5 ps
+     - +13.8 ps
+     - 43,710, 5,486.6 um2
+
+The routing times were taken beside other runs on the machine (a stopped release run, then CI). The first round's setup miss ran from ``egr_ready[0]`` through a hold buffer that the round itself had placed (``hold8570``, ``HB4xp67``, 183.8 ps at SS) into the enable of port 0's head clock gate. The round's hold repair checks setup on estimated wires for its new nets, which came out longer once routed. The second round took it back with two threshold-voltage swaps. Both rounds' first passes counted as many violations as the first detailed route (32,278), since every net is routed again, and each ended with none. The second round's hold, +13.8 ps, lies below the 15 ps that the rounds repair to, and above 0.
+
+release-5: stopped
+------------------
+
+Run ``release-5`` started ``make signoff; make release`` from a clean clone of ``46f91d3`` in an empty build folder beside the working build's first ECO round. Its floorplan, placement and global route gave the working build's figures to the tenth of a ps (global route +6.0 ps setup, +10.1 ps hold), as the fixed thread count should. It was stopped in the slice's detailed route once the working build's second round had stopped on a name that the first round's split had taken (``ODB-0440``), since the release run would have stopped there too. No figure of it is used beyond that comparison.
+
 release-4: stopped
 ------------------
 
