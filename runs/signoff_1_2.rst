@@ -73,4 +73,4 @@ Flat timing, both netlists with their parasitics in one OpenSTA session a corner
 
 ``hold8570`` is the hold buffer that the slice's first ECO round put on ``egr_ready[0]``, an ``HB4xp67``, and that round's setup miss ran through it. The second round's setup repair changed two cells, and this buffer is a ``BUFx4`` in the final slice, so the hold it gave at FF is gone from flat timing, while the slice's sign-off, which times the input against the slice's own budget, kept +14.9 ps. The flat clock figures at FF: ``clk`` 283.6 to 365.5 ps (skew 81.9 ps), ``mac_clk`` 270.6 to 351.7 ps (81.0 ps); at SS ``clk`` 414.1 to 505.7 ps (91.6 ps), ``mac_clk`` 394.2 to 490.7 ps (96.5 ps). The miss is listed in ``signoff/pending`` (``flat-hold-fast``). Its mend, not made here, is a slice ECO round that keeps hold on the egress-ready inputs with the setup repair barred from those buffers, the slice's views again and a new top on them.
 
-The own IR drop check on the bench's workload, ``cell-classes``, ``boundary-paths`` and ``boundary-pins`` were still running when this record was written, so none of their figures is given here, and the README's IR row keeps release 1.1's own-check figures. ``make signoff`` therefore ends with a failure on flat timing alone as far as it had run.
+The own IR drop check on the bench's workload passed: slice alone 0.551% (VDD) and 0.578% (VSS) against the plan's 1.0%, top alone 0.966% and 1.171% against 1.5%, and slice plus top 1.517% and 1.590% against 2.5%. ``cell-classes`` counted 19,042 top cells, 6,127 of them repair cells and 2,779 hold buffers (1,851 on paths that start at a cell, 497 at ``crd_data``, 314 at ``desc_data``, 72 at ``crd_valid``, 42 at ``scan_in``, 2 at ``egr_ready``, 1 at ``desc_valid``). ``boundary-paths`` and ``boundary-pins`` were still running when this record was written, so their figures are not given, and the integration notes keep release 1.1's table. ``make signoff`` ends with a failure, on flat timing at least.

@@ -65,7 +65,7 @@ Rows that give release 1.2's figures say so and name run `signoff-1.2-1`, which 
 | SLVT share of cells | at most 35% | release 1.2: slice 21.3%, top 9.0%, whole block 20.7% | `signoff-1.2-1`, targets |
 | Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, frozen; 50.0% at the floorplan in release 1.1, 52.5% in release 1.2; the goal passes in sign-off (`release-3`) | `release-3`, `slice-1.2-2` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `signoff-1.2-1`, targets |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | release 1.2 sign-off with ideal supplies: slice 0.22% on each rail, top 1.15% VDD and 1.28% VSS from its 351 bump points (`signoff-1.2-1`; the own check on the workload had not finished). Release 1.1's own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-3` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | release 1.2 own check on the bench's workload: slice plus top 1.517% VDD, 1.590% VSS (slice alone 0.551% and 0.578%, top alone 0.966% and 1.171%); sign-off with ideal supplies: slice 0.22% on each rail, top 1.15% VDD and 1.28% VSS from its 351 bump points (`signoff-1.2-1`). Release 1.1's own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-3` |
 | Idle-port latency | at most 12 cycles | release 1.2: 7, the largest over every idle port (188 idle trials of `idle_return`, returns of count 0 and 1 of every class 1 to 4 cycles before acceptance); release 1.1's RTL reads 14 there | bench `+test=idle_return` in the top's sign-off `bench` in CI on commits `df358b2` and `60d0a3f` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
 | Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis of release 1.0), 38,412 for release 1.1's RTL, 40,213 for release 1.2's; 41,650 placed and routed after the ECO (41,407 in release 1.0), 42,936 after release 1.2's detailed route and 43,710 after its ECO rounds; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-3` |
