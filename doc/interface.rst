@@ -174,7 +174,7 @@ A port is idle for a descriptor when, at the descriptor's acceptance edge:
 
 - every copy granted or bypassed to the port has left on ``egr_data`` or been dropped before that edge,
 - every copy not yet granted that the port owes for earlier descriptors is of a class without credit,
-- and the port has credit for the descriptor's class from returns taken at least 12 ns before the acceptance edge and copies dropped before it.
+- and the port has credit for the descriptor's class from returns taken at least 12 ns before the acceptance edge, with ``mac_clk`` running through those 12 ns, and copies dropped before it.
 
 On an idle port ``egr_valid`` rises carrying the copy at most 12 core cycles after the acceptance edge, unless the copy is dropped with an uncorrectable error or a reset is asserted before the 4th edge after acceptance. The bound holds whatever the other ports of the slice are doing, and whatever returns the port takes around the acceptance. An idle port takes its copy from the store write (write bypass), and its ``egr_valid`` rises with the copy exactly at the 7th edge.
 
@@ -282,7 +282,7 @@ Registers are 32 bits wide. Unused bits read 0.
    * - 17
      - Flip the second bit
 
-The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, and every copy that is granted or bypassed is dropped with its credit restored and counts once in ``ECC_UNCORRECTABLE``. A flip of a class bit (codeword bits 119 to 117) charges the copies to the flipped class, while the MAC returns the credit of a sent copy to the descriptor's class. Both counters then stay one off until the next reset, and a counter that would pass 63 wraps, so use class-bit flips only in tests that reset afterwards. A write to a counter clears it whatever the data. An event up to 16 cycles before the write's acceptance may still be counted after it, and every later event is counted. The counters are summed along the spine, so a read counts every copy that was corrected or dropped at least 16 cycles before the read's acceptance, and may or may not count later ones. A read of ``LIVE_SLOTS`` counts every data descriptor accepted for the expected slot before the read, and a slot until the 2nd edge after its release transfer completes. A read gives the count that stands after its acceptance edge.
+The record is stored as a (128,120) SEC-DED codeword. Bits 119:0 are the record, bits 126:120 the Hamming check bits and bit 127 the overall parity. The flips are applied to the codeword of the next data descriptor that is accepted for the expected slot and is not dropped, in every slice, and ``ECC_INJECT`` then returns to 0. When both fields name the same bit with both flips enabled, the two flips cancel and the codeword is sent unchanged. A single flipped bit is corrected in every copy and each copy counts once in ``ECC_CORRECTED``. Two flipped bits are detected in every copy, and every copy that is granted or bypassed is dropped with its credit restored and counts once in ``ECC_UNCORRECTABLE``. A flip of a class bit (codeword bits 119 to 117) charges the copies to the flipped class, while the MAC returns the credit of a sent copy to the descriptor's class. Both counters then stay one off until the next reset, and a counter that would pass 63 wraps, so use class-bit flips only in tests that reset afterwards. A write to a counter clears it whatever the data. An event up to 16 cycles before the write's acceptance may still be counted after it, and every later event is counted. The counters are summed along the spine, so a read counts every copy that was corrected or dropped at least 16 cycles before the read's acceptance, and may or may not count later ones. A read of ``LIVE_SLOTS`` counts every data descriptor accepted for the expected slot before the read, and a slot until the edge after its release transfer completes. A read gives the count that stands after its acceptance edge.
 
 Where requests meet
 -------------------
