@@ -223,12 +223,12 @@ A hold buffer is four to five times slower at SS than at FF, so a level can abso
      - the flow's hold margin of 20 ps covers most of the reference offset
    * - ``egr_ready``
      - top
-     - 15 ps
+     - 30 ps
      - ``sdc/mca_top.sdc``, when no sign-off mode is named
 
 The offset is the larger gap of 36.2 ps rounded up. The top's scan inputs are timed against the 10 ns shift period and, in ``func``, against a budget of 625 ps, so they carry the buffers. The credit inputs need no offset: the top's tree balances its credit registers against the slices' own ``mac_clk`` registers, so the top's ``mac_clk`` reference and the flat one coincide. With 40 ps there, and one column's credit registers left off the balance behind a cloned tap buffer, hold repair stopped at its limit of 2,727 buffers (run top-exp-3). Sign-off and flat timing keep the specification's budget of 0 everywhere. The outputs need no offset, because an earlier reference only adds to their hold slack.
 
-``egr_ready`` takes a smaller offset of its own, sized on the rebuilt layouts (runs slice-route-4 and top-route-7). There the slice's views read hold at the egress inputs between 6.3 ps harsher and 25.3 ps kinder than flat timing (``make boundary-paths``), the reference offset included, and the flow's hold margin of 20 ps already applies to every path. A block's hold reads 4 to 6 ps worse inside the flat netlist than alone, so the offset is 25.3 + 6 - 20 = 11.3 ps, rounded up to 15 ps. The top's egress paths have over 100 ps of setup at SS in flat timing, which carries the 10 to 15 ps of hold buffer at FF that this asks (about 60 ps at SS).
+``egr_ready`` takes a smaller offset of its own, sized on the layouts of run signoff-1.2-1. There the slice's views read hold at the egress inputs 31.3 to 32.6 ps kinder than flat timing (``make boundary-paths``), the reference offset included. Routing takes most of the flow's hold margin of 20 ps, and the routed top's ECO round restores only its own margin of 10 ps, so an egress input can end 10 ps above its offset on the views. A block's hold reads 4 to 6 ps worse inside the flat netlist than alone, so the offset is 32.6 + 6 - 10 = 28.6 ps, rounded up to 30 ps. With 15 ps, sized on the earlier gap of 25.3 ps against the 20 ps margin, ``egr_ready[8]`` ended at +23.8 ps on the views and -8.0 ps flat at FF in signoff-1.2-1. The top's egress inputs had 130 ps or more of setup at SS on the views in that run, which carries the hold buffer that the larger offset asks (about four times its FF delay at SS).
 
 The full 36.2 ps of ``make-signoff-1`` could not be absorbed. With 40 ps in the top's flow on every input, the descriptor inputs took three ``HB4xp67`` (485 ps at SS) and missed setup by 129.7 ps after the tree (run top-exp-1). With 40 ps in the slice's hold ECO, the slice put two ``HB4xp67`` (308 ps at SS) on ``egr_ready[0]`` and missed setup by 79.8 ps there (run slice-route-4, before the ECO was run again without it). The rest of the gap is clock skew: the flat reference lies ahead of the mean arrival at the registers of the slices with the longest trunks.
 

@@ -33,13 +33,12 @@ set_output_delay {*}$core -max 625 [get_ports {free_valid free_data*}]
 set_output_delay {*}$core -min 0 [get_ports {free_valid free_data*}]
 
 # Egress copy. The ready inputs take a hold offset of their own in the
-# flow: the slices' timing views read hold at egr_ready up to 25.3 ps more
-# kindly than flat timing (make boundary-paths on slice-route-4 and
-# top-route-7), and a block's hold reads 4 to 6 ps worse inside the flat
-# netlist than alone; the flow's 20 ps hold margin covers the rest. Their
-# setup, over 100 ps at SS in flat timing, carries the few picoseconds of
-# hold buffer that this asks. Derivation in the constraints document.
-set egress_hold_offset [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 15}]
+# flow: the slices' timing views read hold at egr_ready up to 32.6 ps more
+# kindly than flat timing (make boundary-paths on signoff-1.2-1), and the
+# routed top keeps only the ECO round's 10 ps of hold margin. Their setup,
+# over 100 ps at SS on the views, carries the hold buffer that this asks.
+# Derivation in the constraints document.
+set egress_hold_offset [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 30}]
 set_input_delay {*}$core -max 500 [get_ports egr_ready*]
 set_input_delay {*}$core -min [expr {-$egress_hold_offset}] [get_ports egr_ready*]
 set_output_delay {*}$core -max 500 [get_ports {egr_valid* egr_data*}]
