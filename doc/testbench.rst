@@ -139,6 +139,10 @@ Runs
      - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots.
      - No release while the copy is owed, release after it.
      - R5
+   * - ``slot_reuse``
+     - Every port without class-2 and class-5 credit. Ports 0 and 1 of every slice, and then ports 2 and 3, owe one class-2 slot, which leaves through the search on the first of two class-2 credits. The ring then laps with copies of other classes to the other ports only, and the same slot is reused for a class-5 copy to the same ports, which still hold one class-2 credit.
+     - The reused slot's copy waits 100 cycles until one class-5 credit is returned, then leaves once, and the class-2 credit is still there afterwards.
+     - R1
    * - ``reset_core``
      - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns to every port from the last ``mac_clk`` edge in reset through the first five edges after the rise, and at the 7th and the 9th. A fourth reset with one return to every port in class 3 at the 9th edge after the rise and one in class 5 at the 11th, then one all-port descriptor of each class. Four trials of the shortest reset with one to four returns to every port up to the last edge before it and the data lines held non-zero. Eight trials of an uncorrectable class-5 descriptor to every port holding one class-5 credit, with ``rst_n`` low for 6 cycles from 1 to 9 cycles after its acceptance, then one or two class-5 credits after the window.
      - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns. No class-3 copy and every class-5 copy after the fourth reset. No copy before new credit after each trial. Exactly as many class-5 copies after the uncorrectable descriptor as credits returned after the reset, and ``ECC_UNCORRECTABLE`` at 0.
@@ -238,6 +242,11 @@ The run times on the RTL are below, with the bench built without C++ optimizatio
      - 2.9
      - 0.4
      -
+   * - ``slot_reuse``
+     - 1,741
+     - 3.3
+     - not measured
+     -
    * - ``reset_core``
      - 7,144
      - 10.9
@@ -279,10 +288,12 @@ The run times on the RTL are below, with the bench built without C++ optimizatio
      - 37.1
      -
 
+The ``slot_reuse`` figure was taken with two runs at a time, and the totals leave it out.
+
 Bench cases
 -----------
 
-Each check of the bench has a bad input, a copy of the RTL that breaks one rule. The 22 cases are patches in ``tests/cases/bench``. The first line of a patch names the broken rule, ``Run:`` gives the run and ``Expect:`` a pattern of the error that the run must give. ``make bench-cases`` (in ``tb/bench.mk``) applies each patch to a copy of ``rtl`` under ``build/bench_cases``, builds it with Verilator as the sign-off builds the bench, runs the named run and fails unless that run fails with the expected error. The copies are compiled without C++ optimization, so that each case builds in about a minute, and the runs are slower than usual. ``BENCH_THREADS`` sets the build threads (2 by default).
+Each check of the bench has a bad input, a copy of the RTL that breaks one rule. The 23 cases are patches in ``tests/cases/bench``. The first line of a patch names the broken rule, ``Run:`` gives the run and ``Expect:`` a pattern of the error that the run must give. ``make bench-cases`` (in ``tb/bench.mk``) applies each patch to a copy of ``rtl`` under ``build/bench_cases``, builds it with Verilator as the sign-off builds the bench, runs the named run and fails unless that run fails with the expected error. The copies are compiled without C++ optimization, so that each case builds in about a minute, and the runs are slower than usual. ``BENCH_THREADS`` sets the build threads (2 by default).
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +391,10 @@ Each check of the bench has a bad input, a copy of the RTL that breaks one rule.
      - The flag that refuses the write bypass for a cycle after a return or restore of a non-zero count to an owed class (``return_owed``) is never set
      - ``drop``
      - N offered ahead of B at the trials with N 5 cycles after A (B at 2 and at 3), where N's write comes at the edge after the restore. A return to an owed class sets the same flag, so the return sweeps of ``order`` meet the fault too, in every class.
+   * - ``stale_pick_slot_reuse``
+     - A pick is ready without being held (mutant 109 on every port). The RTL's assertions on a grant's pending bit and owed count are taken out.
+     - ``slot_reuse``
+     - Copy of the reused slot sent without class-5 credit
 
 Mutant survivors
 ----------------
@@ -413,7 +428,7 @@ The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the sl
 
 The counts are from the draws on the RTL of release 1.0 (``signoff run signoff/mca_top.toml --only mutants`` and the same for the slice), where each draw caught 29 of 30 and 19 of 20. The sign-offs of release 1.1 kept the same four survivors. On the current RTL the top's draw (``--only bench,mutants``) catches 29 of 30 and 19 of 20 and leaves the same mutants 7 and 99.
 
-The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only bench,mutants`` in the working build, run ``slice-mutants-1.2``) caught 29 of 30 and 18 of 20. Its mutants carry other numbers, since the RTL changed. Mutant 9 is the kind of mutant 8 above (``reset`` stuck at 0 in the clock gate's ``enable | reset``, in the logic of entry 2 of ``port[3]``'s credit FIFO), and mutant 99 the kind of mutant 98 (``pick_pending`` stuck at 1 in ``port[0].u_search``); the formal runs below cover both kinds on the current RTL. Mutant 109 is new to the list:
+The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only bench,mutants`` in the working build, run ``slice-mutants-1.2``) caught 29 of 30 and 18 of 20. Its mutants carry other numbers, since the RTL changed. Mutant 9 is the kind of mutant 8 above (``reset`` stuck at 0 in the clock gate's ``enable | reset``, in the logic of entry 2 of ``port[3]``'s credit FIFO), and mutant 99 the kind of mutant 98 (``pick_pending`` stuck at 1 in ``port[0].u_search``); the formal runs below cover both kinds on the current RTL. Mutant 109 survived that draw, and the run ``slot_reuse`` catches it:
 
 .. list-table::
    :header-rows: 1
@@ -426,12 +441,16 @@ The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only
    * - Slice
      - 109
      - ``pick_valid`` stuck at 1 in ``pick_valid & pick_pending`` of ``port[1].u_search``
-     - Argued below to change only when copies leave a busy port. Not closed, and no test or proof was written for it.
+     - Caught by ``slot_reuse`` (bench case ``stale_pick_slot_reuse``), see Stale pick below
 
 Stale pick
 ~~~~~~~~~~
 
-With mutant 109, ``pick_ready`` of port 1 no longer looks at ``pick_valid``, so a pick that was dropped can become ready again while its slot, class and pending bit still stand in the pick registers. A held pick is dropped without a load only when it is not ready: its pending bit is clear (it was granted, or the port was disabled, and neither can make it ready again), or its class has no credit. In the last case the slot is the oldest owed copy of its class at the port, since the search picks the oldest eligible slot of a class and no copy of the class can leave without credit. A load of any other result replaces the registers. When credit for the class returns before such a load, the mutant keeps the old pick as ready and holds off loads until its grant, where the design waits for the search to find a slot again. The copy that leaves is then the oldest of its class, as in the design, and it may leave before a copy of another class that the design would have sent first. The interface leaves the order between classes free, and the port owes a copy with credit, so it is busy and has no latency bound. This reasoning was not checked by a proof or by a comparison of traces.
+With mutant 109, ``pick_ready`` of port 1 no longer looks at ``pick_valid``. The pick registers keep their slot and class after a grant or a drop until the search loads another result, so the port can be granted a slot that it no longer holds as a pick. Such a grant charges the class in the registers, and it leaves the slot's pending bit set, because a grant clears the pending bit of the held pick only. The slot is then granted a second time once its own class has credit.
+
+Two cases lead to such a grant. In the first, the ring reuses the slot of the port's last pick for a new copy to the same port before the search loads another result. The write sets the pending bit again, and the stale pick is ready while its old class has credit, whatever the class of the new copy. ``slot_reuse`` sets this up on every port with a class-5 copy in the reused slot, one class-2 credit and no class-5 credit. The mutant sends the copy at once (``port 1 sent slot 32 of class 5 without credit``) and sends it again after the class-5 return. In the second case, a MAC reset clears the counter of a held pick's class, the pick is dropped, and the mutant grants it when the class gets credit again. That pick need not be the oldest owed slot of its class, because a stage 2 result found while the older slot was held can be loaded at the drop. The second MAC reset case of ``order`` (pick A ahead of B), which uses port 0 alone, reaches this. With the same change on port 0, slot 24 leaves before slot 23 and then leaves again.
+
+With mutant 109 on port 1, every run other than ``slot_reuse`` passes. These results are with the RTL's assertions taken out, as in the bench case ``stale_pick_slot_reuse``. With the assertions in, the checks on the grant stop the run at the first such grant.
 
 Credit FIFO entries
 ~~~~~~~~~~~~~~~~~~~

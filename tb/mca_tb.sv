@@ -1807,6 +1807,97 @@ module mca_tb;
     set_capacity(28, 5, 16);
   endtask
 
+  // Slot reused at a port whose last copy left through its search. The port keeps one credit of
+  // the old class and has none of the new one, so the copy of the reused slot must wait for a
+  // return of its own class.
+  task automatic reuse_slot(logic [31:0] ports, logic [31:0] others, int old_class, int new_class);
+    int slot;
+    int fill_class;
+    logic [31:0] bitmap;
+
+    // Owe one slot of the old class without credit
+    wait_quiet(2000);
+    slot = model.next_slot;
+    $display("[%t] slot_reuse: ports %h owe slot %0d in class %0d without credit", $realtime, ports, slot,
+             old_class);
+    send_data(ports, old_class);
+    wait_items(400);
+    wait_cycles(40);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p])
+        expect_value($sformatf("class-%0d copies owed by port %0d before its credit", old_class, p),
+                     model.owed[p][old_class].size(), 1);
+
+    // Send it on one of two credits, so that one credit of the old class stays
+    pulse_credits(ports, old_class, 2);
+    wait_cycles(60);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p]) begin
+        expect_value($sformatf("class-%0d copies owed by port %0d after two credits", old_class, p),
+                     model.owed[p][old_class].size(), 0);
+        expect_value($sformatf("class-%0d credit of port %0d after its copy", old_class, p),
+                     model.credit[p][old_class], 1);
+      end
+
+    // Lap the ring with copies to the other ports only
+    $display("[%t] slot_reuse: ring lap back to slot %0d with copies to ports %h only", $realtime, slot, others);
+    for (int i = 1; i < RING_SLOTS; i++) begin
+      do
+        fill_class = random_below(CLASS_COUNT);
+      while (fill_class == old_class || fill_class == new_class);
+      bitmap = others & next_random();
+      send_data(bitmap == '0 ? others : bitmap, fill_class);
+    end
+    wait_items(6000);
+    expect_value("next slot after the lap", model.next_slot, slot);
+
+    // Reuse the slot in the new class, which has no credit
+    $display("[%t] slot_reuse: slot %0d reused for ports %h in class %0d without credit", $realtime, slot, ports,
+             new_class);
+    send_data(ports, new_class);
+    wait_items(400);
+    wait_cycles(100);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p]) begin
+        expect_value($sformatf("class-%0d copies owed by port %0d before its credit", new_class, p),
+                     model.owed[p][new_class].size(), 1);
+        if (model.owed[p][new_class].size() == 1)
+          expect_value($sformatf("slot of the class-%0d copy owed by port %0d", new_class, p),
+                       model.owed[p][new_class][0].slot, slot);
+        expect_value($sformatf("class-%0d credit of port %0d with the reused slot owed", old_class, p),
+                     model.credit[p][old_class], 1);
+      end
+
+    // Release the copy with one credit of its own class
+    pulse_credits(ports, new_class, 1);
+    wait_quiet(2000);
+    for (int p = 0; p < PORT_COUNT; p++)
+      if (ports[p]) begin
+        expect_value($sformatf("class-%0d credit of port %0d at the end", old_class, p),
+                     model.credit[p][old_class], 1);
+        expect_value($sformatf("class-%0d credit of port %0d at the end", new_class, p),
+                     model.credit[p][new_class], 0);
+      end
+  endtask
+
+  // Reused slots on every port, two ports of each slice at a time
+  task automatic run_slot_reuse();
+    set_capacity_all(16);
+    set_drain(5.0);
+    wait_cycles(100);
+
+    $display("[%t] slot_reuse: every port without class-2 and class-5 credit", $realtime);
+    starve_all(2);
+    starve_all(5);
+    reuse_slot(32'h3333_3333, 32'hCCCC_CCCC, 2, 5);
+    reuse_slot(32'hCCCC_CCCC, 32'h3333_3333, 2, 5);
+
+    for (int p = 0; p < PORT_COUNT; p++) begin
+      set_capacity(p, 2, 16);
+      set_capacity(p, 5, 16);
+    end
+  endtask
+
   // Descriptor held through reset is taken by the 4th edge after rst_n rises
   task automatic check_first_access();
     if (first_accept_after_reset < 2 || first_accept_after_reset > 4)
@@ -2977,6 +3068,7 @@ module mca_tb;
       "idle_return": run_idle_return();
       "order": run_order();
       "release": run_release();
+      "slot_reuse": run_slot_reuse();
       "reset_core": run_reset_core();
       "reset_mac": run_reset_mac();
       "ecc": run_ecc();

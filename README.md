@@ -44,7 +44,7 @@ How to use them is in [doc/integration.rst](doc/integration.rst), and the store'
 
 Release 1.2 (this checkout; figures from the commit that each row names):
 
-Closed: the RTL change and its review; the testbench's latency figure measured on every idle port as the interface defines it, returns and restores near acceptance included, with the run `idle_return` that reaches the case (7 cycles on this RTL, 14 on release 1.1's, where the run fails) and its bad input `any_return_holds_bypass`; all 22 bench cases caught; `make formal` and `make formal-cases`; `make model`; `make xcheck` and `make xcheck-cases`; the slice's mutant draw (29 of 30 and 18 of 20, run `slice-mutants-1.2` and in `signoff-1.2-1`); the layouts' sign-off in the working build (above) with `make xcheck`, `make scan-shift`, the hand-off and the targets check; lock, design, bench, mutants and coverage of the top, early sign-off of both levels and the placed slice's own checks in CI (`.ci/run` on a clean clone of `60d0a3f` with an empty HOME, PASS in 1,171 s at eight threads; on `df358b2`, 1,236 s at six threads beside a layout run; on `0951d4a` from a clean clone, 1,165 s at six threads beside a layout run).
+Closed: the RTL change and its review; the testbench's latency figure measured on every idle port as the interface defines it, returns and restores near acceptance included, with the run `idle_return` that reaches the case (7 cycles on this RTL, 14 on release 1.1's, where the run fails) and its bad input `any_return_holds_bypass`; the bench cases caught (the 22 older ones in a full `make bench-cases`, and `stale_pick_slot_reuse` on its own); `make formal` and `make formal-cases`; `make model`; `make xcheck` and `make xcheck-cases`; the slice's mutant draw (29 of 30 and 18 of 20, run `slice-mutants-1.2` and in `signoff-1.2-1`); the layouts' sign-off in the working build (above) with `make xcheck`, `make scan-shift`, the hand-off and the targets check; lock, design, bench, mutants and coverage of the top, early sign-off of both levels and the placed slice's own checks in CI (`.ci/run` on a clean clone of `60d0a3f` with an empty HOME, PASS in 1,171 s at eight threads; on `df358b2`, 1,236 s at six threads beside a layout run; on `0951d4a` from a clean clone, 1,165 s at six threads beside a layout run).
 
 Open: **the release run**, and with it the release of 1.2 (above). The layouts of both levels passed through the flow and sign-off in the working build (slice SIGNOFF PASS, top SIGNOFF PASS, run `signoff-1.2-1`); the router's stop on kept wires (`DRT-1231` on `u_slot_array.slot_class[470]` `SE`, with or without the stored access points) is worked round by routing every net again in each ECO round, and its cause is not found. **Flat hold at FF misses by 8.0 ps** (total -18.7 ps) from `egr_ready[8]` into `u_slice_2/port[0].u_out_queue.tail_valid`: the slice's second ECO round changed that input's hold buffer (`hold8570`) from `HB4xp67` to `BUFx4` in its setup repair, and the slice's own sign-off, which times the input against its own budget, kept +14.9 ps. The mend is another slice ECO round on that input and a new top on its views. [signoff/pending](signoff/pending) lists the own checks that miss (`flat-hold-fast`, `bench-256`). Also open: `make bench-256` fails its `order` run on a trial whose starting state is wrong at 256 slots (release 1.0's and 1.1's benches too, [doc/testbench.rst](doc/testbench.rst)); the mutant survivors below; the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); review finding E3 (the MAC's room after a MAC reset alone, seen at no port by the bench).
 
@@ -73,7 +73,7 @@ Rows that give release 1.2's figures say so and name run `signoff-1.2-1`, which 
 | Coverage | 90% of lines and branches | release 1.2's top: 100% of 593 lines, 99.6% of branches (228 of 229, `mca_config.sv` line 55 not taken); release 1.1's slice 100% of 332 lines and 124 branches | CI on `df358b2`; `release-3` |
 | Sign-off | SIGNOFF PASS at both levels | release 1.2 in the working build: **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed), DRC and LVS passing at both levels; `--release` not run, and no release run (release 1.1: SIGNOFF OPEN at both levels on the slice's `equiv` `tool:` row) | `signoff-1.2-1` (working build, commit `a70432c`); `release-3` |
 
-Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout, and in CI on `60d0a3f`), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 (run `slice-mutants-1.2`, `--only bench,mutants` in the working build, and the same draw in `signoff-1.2-1`) caught 29 of 30 and 18 of 20. It leaves the two kinds of release 1.0's slice draw (mutants 9 and 99) and a new one, mutant 109: `pick_valid` stuck at 1 in port 1's `pick_ready` (`mca_search.sv` line 168), which can make a dropped pick ready again once its class gets credit back. [doc/testbench.rst](doc/testbench.rst) (Stale pick) argues that it changes only the order between classes at a busy port, which the interface leaves free; no test or proof for it was written, and it stays open.
+Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout, and in CI on `60d0a3f`), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 (run `slice-mutants-1.2`, `--only bench,mutants` in the working build, and the same draw in `signoff-1.2-1`) caught 29 of 30 and 18 of 20. It leaves the two kinds of release 1.0's slice draw (mutants 9 and 99) and a new one, mutant 109: `pick_valid` stuck at 1 in port 1's `pick_ready` (`mca_search.sv` line 168), which lets a port be granted a slot that its pick registers still name after the pick has gone. The run `slot_reuse` catches it, and its bench case `stale_pick_slot_reuse` is caught ([doc/testbench.rst](doc/testbench.rst), Stale pick); the slice's draw has not been run again on that bench.
 
 Release 1.0's mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
 
