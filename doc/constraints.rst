@@ -215,8 +215,8 @@ A hold buffer is four to five times slower at SS than at FF, so a level can abso
      - ``sdc/mca_top.sdc``, when no sign-off mode is named
    * - ``crd_valid``, ``crd_data``
      - top
-     - 0
-     - none needed, see below
+     - 20 ps
+     - ``sdc/mca_top.sdc``, when no sign-off mode is named
    * - ``desc_valid``, ``desc_data``, ``free_ready``
      - neither
      - 0
@@ -226,7 +226,7 @@ A hold buffer is four to five times slower at SS than at FF, so a level can abso
      - 30 ps
      - ``sdc/mca_top.sdc``, when no sign-off mode is named
 
-The offset is the larger gap of 36.2 ps rounded up. The top's scan inputs are timed against the 10 ns shift period and, in ``func``, against a budget of 625 ps, so they carry the buffers. The credit inputs need no offset: the top's tree balances its credit registers against the slices' own ``mac_clk`` registers, so the top's ``mac_clk`` reference and the flat one coincide. With 40 ps there, and one column's credit registers left off the balance behind a cloned tap buffer, hold repair stopped at its limit of 2,727 buffers (run top-exp-3). Sign-off and flat timing keep the specification's budget of 0 everywhere. The outputs need no offset, because an earlier reference only adds to their hold slack.
+The offset is the larger gap of 36.2 ps rounded up. The top's scan inputs are timed against the 10 ns shift period and, in ``func``, against a budget of 625 ps, so they carry the buffers. In ``func`` the top's tree balances its credit registers against the slices' own ``mac_clk`` registers, so the top's ``mac_clk`` reference and the flat one coincide. In ``shift`` the flat reference counts fewer registers (640 ``mac_clk`` sinks against 1,536 in ``func``), and on the layouts of run top-1.2-2 it arrived 12.6 ps earlier at FF than in ``func`` (281.4 ps against 294.0 ps). The credit registers keep their hold check at ``D`` in ``shift``, so ``crd_data[51]`` into ``u_credit_input_1.return_data[23]`` read +3.2 ps flat in ``func`` and -9.4 ps in ``shift`` (total -154.3 ps). The credit inputs therefore take 20 ps, the 12.6 ps of the reference and about 7 ps of what the ECO round's margin of 10 ps leaves after routing. Their budget of 640 ps in a 1600 ps period carries the buffers at SS. With 40 ps there, and one column's credit registers left off the balance behind a cloned tap buffer, hold repair stopped at its limit of 2,727 buffers (run top-exp-3). Sign-off and flat timing keep the specification's budget of 0 everywhere. The outputs need no offset, because an earlier reference only adds to their hold slack.
 
 ``egr_ready`` takes a smaller offset of its own, sized on the layouts of run signoff-1.2-1. There the slice's views read hold at the egress inputs 31.3 to 32.6 ps kinder than flat timing (``make boundary-paths``), the reference offset included. Routing takes most of the flow's hold margin of 20 ps, and the routed top's ECO round restores only its own margin of 10 ps, so an egress input can end 10 ps above its offset on the views. A block's hold reads 4 to 6 ps worse inside the flat netlist than alone, so the offset is 32.6 + 6 - 10 = 28.6 ps, rounded up to 30 ps. With 15 ps, sized on the earlier gap of 25.3 ps against the 20 ps margin, ``egr_ready[8]`` ended at +23.8 ps on the views and -8.0 ps flat at FF in signoff-1.2-1. The top's egress inputs had 130 ps or more of setup at SS on the views in that run, which carries the hold buffer that the larger offset asks (about four times its FF delay at SS).
 

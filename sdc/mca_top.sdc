@@ -44,9 +44,13 @@ set_input_delay {*}$core -min [expr {-$egress_hold_offset}] [get_ports egr_ready
 set_output_delay {*}$core -max 500 [get_ports {egr_valid* egr_data*}]
 set_output_delay {*}$core -min 0 [get_ports {egr_valid* egr_data*}]
 
-# Credit return
+# Credit return. The inputs take a hold offset in the flow, because flat
+# timing in shift counts them from a mac_clk reference 12.6 ps earlier at FF
+# than in func (top-1.2-2), and the credit registers keep their D hold check
+# in shift.
+set credit_hold_offset [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 20}]
 set_input_delay {*}$mac -max 640 [get_ports crd_*]
-set_input_delay {*}$mac -min 0 [get_ports crd_*]
+set_input_delay {*}$mac -min [expr {-$credit_hold_offset}] [get_ports crd_*]
 
 # Scan chains
 set_input_delay {*}$core -max 625 [get_ports $core_scan_in]
