@@ -31,7 +31,7 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=latency", "+test=idle_return", "+test=order", "+test=release", "+test=slot_reuse", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol", "+test=drop"],
+    "plusargs": ["+test=workload", "+test=latency", "+test=idle_return", "+test=order", "+test=release", "+test=reset_core", "+test=reset_mac", "+test=ecc", "+test=registers", "+test=backpressure", "+test=protocol", "+test=drop"],
     "instance": "dut.u_slice_0"
   },
   "spec": ["doc/plan.rst", "doc/interface.rst"],

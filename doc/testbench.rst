@@ -136,13 +136,9 @@ Runs
      - One copy per owed port, no stale copy of a reused slot, C sent while B waits, per-class order. Each swept return taken at its intended edge and each descriptor accepted as offered, X before Y, exactly one copy with two credits. C sent within 150 cycles of its credit and D as an idle-port copy, while A and B still wait. No class-1 copy ahead of an older one in the ring drain, and no credit left over. Slot 15 before slot 16. After the reset only the class-1 copy leaves until class 0 gets credit. The older class-0 copy leaves first.
      - R1, R2, R3
    * - ``release``
-     - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots.
-     - No release while the copy is owed, release after it.
-     - R5
-   * - ``slot_reuse``
-     - Every port without class-2 and class-5 credit. Ports 0 and 1 of every slice, and then ports 2 and 3, owe one class-2 slot, which leaves through the search on the first of two class-2 credits. The ring then laps with copies of other classes to the other ports only, and the same slot is reused for a class-5 copy to the same ports, which still hold one class-2 credit.
-     - The reused slot's copy waits 100 cycles until one class-5 credit is returned, then leaves once, and the class-2 credit is still there afterwards.
-     - R1
+     - A ring lap to reuse every slot, then descriptors for port 12 only (and port 28) with no credit for their class, accepted at eight successive phases, then one credit at a time. Repeated on reused slots. Then every port without class-2 and class-5 credit: ports 0 and 1 of every slice, and then ports 2 and 3, owe one class-2 slot, which leaves through the search on the first of two class-2 credits. The ring laps with copies of other classes to the other ports only, and the same slot is reused for a class-5 copy to the same ports, which still hold one class-2 credit.
+     - No release while the copy is owed, release after it. The reused slot's copy waits 100 cycles until one class-5 credit is returned, then leaves once, and the class-2 credit is still there afterwards.
+     - R1, R5
    * - ``reset_core``
      - ``rst_n`` low for 8 cycles in an all-port burst with ``desc_valid`` held high and registers away from their reset values. A reset with a read response and copies waiting. A reset of an idle block that holds credit, with the MAC returning late. After two of the resets, credit returns to every port from the last ``mac_clk`` edge in reset through the first five edges after the rise, and at the 7th and the 9th. A fourth reset with one return to every port in class 3 at the 9th edge after the rise and one in class 5 at the 11th, then one all-port descriptor of each class. Four trials of the shortest reset with one to four returns to every port up to the last edge before it and the data lines held non-zero. Eight trials of an uncorrectable class-5 descriptor to every port holding one class-5 credit, with ``rst_n`` low for 6 cycles from 1 to 9 cycles after its acceptance, then one or two class-5 credits after the window.
      - Outputs low in reset, an acceptance by the 4th edge after the rise, reset values of every register, no copy without new credit, ignored returns. No class-3 copy and every class-5 copy after the fourth reset. No copy before new credit after each trial. Exactly as many class-5 copies after the uncorrectable descriptor as credits returned after the reset, and ``ECC_UNCORRECTABLE`` at 0.
@@ -238,13 +234,8 @@ The run times on the RTL are below, with the bench built without C++ optimizatio
      - 9.0
      -
    * - ``release``
-     - 1,770
-     - 2.9
-     - 0.4
-     -
-   * - ``slot_reuse``
-     - 1,741
-     - 3.3
+     - 3,298
+     - 4.1
      - not measured
      -
    * - ``reset_core``
@@ -288,7 +279,7 @@ The run times on the RTL are below, with the bench built without C++ optimizatio
      - 37.1
      -
 
-The ``slot_reuse`` figure was taken with two runs at a time, and the totals leave it out.
+The ``release`` run was timed alone on the unoptimized build, and the totals leave its sign-off time out.
 
 Bench cases
 -----------
@@ -393,7 +384,7 @@ Each check of the bench has a bad input, a copy of the RTL that breaks one rule.
      - N offered ahead of B at the trials with N 5 cycles after A (B at 2 and at 3), where N's write comes at the edge after the restore. A return to an owed class sets the same flag, so the return sweeps of ``order`` meet the fault too, in every class.
    * - ``stale_pick_slot_reuse``
      - A pick is ready without being held (mutant 109 on every port). The RTL's assertions on a grant's pending bit and owed count are taken out.
-     - ``slot_reuse``
+     - ``release``
      - Copy of the reused slot sent without class-5 credit
 
 Mutant survivors
@@ -428,7 +419,7 @@ The sign-off draws mutants for the top (``signoff/mca_top.toml``) and for the sl
 
 The counts are from the draws on the RTL of release 1.0 (``signoff run signoff/mca_top.toml --only mutants`` and the same for the slice), where each draw caught 29 of 30 and 19 of 20. The sign-offs of release 1.1 kept the same four survivors. On the current RTL the top's draw (``--only bench,mutants``) catches 29 of 30 and 19 of 20 and leaves the same mutants 7 and 99.
 
-The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only bench,mutants`` in the working build, run ``slice-mutants-1.2``) caught 29 of 30 and 18 of 20. Its mutants carry other numbers, since the RTL changed. Mutant 9 is the kind of mutant 8 above (``reset`` stuck at 0 in the clock gate's ``enable | reset``, in the logic of entry 2 of ``port[3]``'s credit FIFO), and mutant 99 the kind of mutant 98 (``pick_pending`` stuck at 1 in ``port[0].u_search``); the formal runs below cover both kinds on the current RTL. Mutant 109 survived that draw, and the run ``slot_reuse`` catches it:
+The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only bench,mutants`` in the working build, run ``slice-mutants-1.2``) caught 29 of 30 and 18 of 20. Its mutants carry other numbers, since the RTL changed. Mutant 9 is the kind of mutant 8 above (``reset`` stuck at 0 in the clock gate's ``enable | reset``, in the logic of entry 2 of ``port[3]``'s credit FIFO), and mutant 99 the kind of mutant 98 (``pick_pending`` stuck at 1 in ``port[0].u_search``); the formal runs below cover both kinds on the current RTL. Mutant 109 survived that draw, and the slot reuse of the run ``release`` catches it:
 
 .. list-table::
    :header-rows: 1
@@ -441,16 +432,16 @@ The slice's draw on the current RTL (``signoff run signoff/mca_slice.toml --only
    * - Slice
      - 109
      - ``pick_valid`` stuck at 1 in ``pick_valid & pick_pending`` of ``port[1].u_search``
-     - Caught by ``slot_reuse`` (bench case ``stale_pick_slot_reuse``), see Stale pick below
+     - Caught by ``release`` (bench case ``stale_pick_slot_reuse``), see Stale pick below
 
 Stale pick
 ~~~~~~~~~~
 
 With mutant 109, ``pick_ready`` of port 1 no longer looks at ``pick_valid``. The pick registers keep their slot and class after a grant or a drop until the search loads another result, so the port can be granted a slot that it no longer holds as a pick. Such a grant charges the class in the registers, and it leaves the slot's pending bit set, because a grant clears the pending bit of the held pick only. The slot is then granted a second time once its own class has credit.
 
-Two cases lead to such a grant. In the first, the ring reuses the slot of the port's last pick for a new copy to the same port before the search loads another result. The write sets the pending bit again, and the stale pick is ready while its old class has credit, whatever the class of the new copy. ``slot_reuse`` sets this up on every port with a class-5 copy in the reused slot, one class-2 credit and no class-5 credit. The mutant sends the copy at once (``port 1 sent slot 32 of class 5 without credit``) and sends it again after the class-5 return. In the second case, a MAC reset clears the counter of a held pick's class, the pick is dropped, and the mutant grants it when the class gets credit again. That pick need not be the oldest owed slot of its class, because a stage 2 result found while the older slot was held can be loaded at the drop. The second MAC reset case of ``order`` (pick A ahead of B), which uses port 0 alone, reaches this. With the same change on port 0, slot 24 leaves before slot 23 and then leaves again.
+Two cases lead to such a grant. In the first, the ring reuses the slot of the port's last pick for a new copy to the same port before the search loads another result. The write sets the pending bit again, and the stale pick is ready while its old class has credit, whatever the class of the new copy. The end of ``release`` sets this up on every port with a class-5 copy in the reused slot, one class-2 credit and no class-5 credit. The mutant sends the copy at once (``port 1 sent slot 32 of class 5 without credit``) and sends it again after the class-5 return. In the second case, a MAC reset clears the counter of a held pick's class, the pick is dropped, and the mutant grants it when the class gets credit again. That pick need not be the oldest owed slot of its class, because a stage 2 result found while the older slot was held can be loaded at the drop. The second MAC reset case of ``order`` (pick A ahead of B), which uses port 0 alone, reaches this. With the same change on port 0, slot 24 leaves before slot 23 and then leaves again.
 
-With mutant 109 on port 1, every run other than ``slot_reuse`` passes. These results are with the RTL's assertions taken out, as in the bench case ``stale_pick_slot_reuse``. With the assertions in, the checks on the grant stop the run at the first such grant.
+With mutant 109 on port 1, every run other than ``release`` passes. These results are with the RTL's assertions taken out, as in the bench case ``stale_pick_slot_reuse``. With the assertions in, the checks on the grant stop the run at the first such grant.
 
 Credit FIFO entries
 ~~~~~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ formal-cases:
 
 # The bench on a copy of the RTL with 256 slots, with the design's assertions on
 BENCH_256 := $(BUILD)/bench_256
-BENCH_RUNS ?= workload latency idle_return order release slot_reuse reset_core reset_mac ecc registers backpressure protocol drop
+BENCH_RUNS ?= workload latency idle_return order release reset_core reset_mac ecc registers backpressure protocol drop
 
 .PHONY: bench-256
 bench-256:

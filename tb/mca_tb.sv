@@ -1805,6 +1805,9 @@ module mca_tb;
     wait_quiet(4000);
     set_capacity(12, 5, 16);
     set_capacity(28, 5, 16);
+
+    // Reuse the slot of each port's last search pick
+    check_slot_reuse();
   endtask
 
   // Slot reused at a port whose last copy left through its search. The port keeps one credit of
@@ -1818,7 +1821,7 @@ module mca_tb;
     // Owe one slot of the old class without credit
     wait_quiet(2000);
     slot = model.next_slot;
-    $display("[%t] slot_reuse: ports %h owe slot %0d in class %0d without credit", $realtime, ports, slot,
+    $display("[%t] release: ports %h owe slot %0d in class %0d without credit", $realtime, ports, slot,
              old_class);
     send_data(ports, old_class);
     wait_items(400);
@@ -1840,7 +1843,7 @@ module mca_tb;
       end
 
     // Lap the ring with copies to the other ports only
-    $display("[%t] slot_reuse: ring lap back to slot %0d with copies to ports %h only", $realtime, slot, others);
+    $display("[%t] release: ring lap back to slot %0d with copies to ports %h only", $realtime, slot, others);
     for (int i = 1; i < RING_SLOTS; i++) begin
       do
         fill_class = random_below(CLASS_COUNT);
@@ -1852,7 +1855,7 @@ module mca_tb;
     expect_value("next slot after the lap", model.next_slot, slot);
 
     // Reuse the slot in the new class, which has no credit
-    $display("[%t] slot_reuse: slot %0d reused for ports %h in class %0d without credit", $realtime, slot, ports,
+    $display("[%t] release: slot %0d reused for ports %h in class %0d without credit", $realtime, slot, ports,
              new_class);
     send_data(ports, new_class);
     wait_items(400);
@@ -1881,12 +1884,8 @@ module mca_tb;
   endtask
 
   // Reused slots on every port, two ports of each slice at a time
-  task automatic run_slot_reuse();
-    set_capacity_all(16);
-    set_drain(5.0);
-    wait_cycles(100);
-
-    $display("[%t] slot_reuse: every port without class-2 and class-5 credit", $realtime);
+  task automatic check_slot_reuse();
+    $display("[%t] release: every port without class-2 and class-5 credit", $realtime);
     starve_all(2);
     starve_all(5);
     reuse_slot(32'h3333_3333, 32'hCCCC_CCCC, 2, 5);
@@ -3068,7 +3067,6 @@ module mca_tb;
       "idle_return": run_idle_return();
       "order": run_order();
       "release": run_release();
-      "slot_reuse": run_slot_reuse();
       "reset_core": run_reset_core();
       "reset_mac": run_reset_mac();
       "ecc": run_ecc();

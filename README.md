@@ -73,7 +73,7 @@ Rows that give release 1.2's figures say so and name run `signoff-1.2-1`, which 
 | Coverage | 90% of lines and branches | release 1.2's top: 100% of 593 lines, 99.6% of branches (228 of 229, `mca_config.sv` line 55 not taken); release 1.1's slice 100% of 332 lines and 124 branches | CI on `df358b2`; `release-3` |
 | Sign-off | SIGNOFF PASS at both levels | release 1.2 in the working build: **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed), DRC and LVS passing at both levels; `--release` not run, and no release run (release 1.1: SIGNOFF OPEN at both levels on the slice's `equiv` `tool:` row) | `signoff-1.2-1` (working build, commit `a70432c`); `release-3` |
 
-Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout, and in CI on `60d0a3f`), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 (run `slice-mutants-1.2`, `--only bench,mutants` in the working build, and the same draw in `signoff-1.2-1`) caught 29 of 30 and 18 of 20. It leaves the two kinds of release 1.0's slice draw (mutants 9 and 99) and a new one, mutant 109: `pick_valid` stuck at 1 in port 1's `pick_ready` (`mca_search.sv` line 168), which lets a port be granted a slot that its pick registers still name after the pick has gone. The run `slot_reuse` catches it, and its bench case `stale_pick_slot_reuse` is caught ([doc/testbench.rst](doc/testbench.rst), Stale pick); the slice's draw has not been run again on that bench.
+Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout, and in CI on `60d0a3f`), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 (run `slice-mutants-1.2`, `--only bench,mutants` in the working build, and the same draw in `signoff-1.2-1`) caught 29 of 30 and 18 of 20. It leaves the two kinds of release 1.0's slice draw (mutants 9 and 99) and a new one, mutant 109: `pick_valid` stuck at 1 in port 1's `pick_ready` (`mca_search.sv` line 168), which lets a port be granted a slot that its pick registers still name after the pick has gone. The run `release` catches it with a slot reused at a port's last pick, and its bench case `stale_pick_slot_reuse` is caught ([doc/testbench.rst](doc/testbench.rst), Stale pick); the slice's draw has not been run again on that bench.
 
 Release 1.0's mutants: the top's draw catches 29 of 30 and 19 of 20, and the slice's draw 29 of 30 and 19 of 20 (runs `tbmut-top` and `tbmut-slice`, `signoff run --only bench,mutants` on the bench of commit 52f2d17; the top's draw gave the same on commit `7974681` with the credit registers, and the slice's in `make-signoff-1`). The class-1 ring drain of the `order` run now catches the slice draw's class-credit mutant (`mca_search.sv` line 68, slot 100 of port 2). Four survivors remain, two in each draw, and each is argued in [doc/testbench.rst](doc/testbench.rst) to change nothing at the ports: a credit FIFO entry's clock gate on the falling edge and the held-pick term of the stage 2 discard (top), a credit FIFO entry's gate that no longer opens in reset and the pending term of the held pick's readiness stuck at 1 (slice). `make formal` proves with SymbiYosys that three of them change nothing at the ports under the interface's rules: the two credit FIFO mutants by an equivalence of the slice's credit FIFO outputs to the design's, unbounded, and the pick term by a 32-step k-induction that a held pick always has its pending bit set. The stage 2 discard mutant changes when copies leave a busy port (in `backpressure` and `protocol` slice 4's copies leave up to 4 cycles later), for which the interface gives no latency. All four stay listed as survivors, since no test at the level's ports kills them. The sign-offs of `make-signoff-2` drew the same survivors and the same counts, and the four sign-offs of `release-2` left the same four survivors.
 
