@@ -658,3 +658,13 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - 0
      - 0 by the router in both rounds
      - 2,487.0
+   * - :doc:`top-1.2-2 <signoff_1_2>`
+     - ``mca_top``
+     - release 1.2
+     - final, egress-ready hold offset 30 ps in the flow (commit ``3b15697``), on the views of ``signoff-1.2-1``
+     - +20.1
+     - 0
+     - +8.3
+     - 0
+     - 0 by the router in both rounds
+     - 2,487.9

@@ -59,7 +59,7 @@ Own checks
 
 ``make -k xcheck scan-shift handoff checks cell-classes boundary-paths boundary-pins`` followed. ``xcheck``, ``scan-shift`` (every chain of both levels flushed with 0 errors), ``handoff`` (32 files and the manifest, every standalone SDC read back) and the targets check passed (slice start utilization 52.5%, aspect 1.96:1, SLVT 21.3% slice, 9.0% top, 20.7% whole block, channels at most 10.0 um).
 
-Flat timing, both netlists with their parasitics in one OpenSTA session a corner, passed at SS (setup +12.5 ps, hold +23.3 ps), typical (setup +200.5 ps, hold +6.4 ps) and in shift at SS, and **failed at FF**::
+Flat timing, both netlists with their parasitics in one OpenSTA session a corner, passed at SS (setup +12.5 ps, hold +23.3 ps), typical (setup +200.5 ps, hold +6.4 ps) and in shift at SS, and **failed at FF** in both modes. In ``func``::
 
    Startpoint: egr_ready[8] (input port clocked by clk)
    Endpoint: u_slice_2/port[0].u_out_queue.tail_valid$_SDFF_PN0_
@@ -73,4 +73,46 @@ Flat timing, both netlists with their parasitics in one OpenSTA session a corner
 
 ``hold8570`` is the hold buffer that the slice's first ECO round put on ``egr_ready[0]``, an ``HB4xp67``, and that round's setup miss ran through it. The second round's setup repair changed two cells, and this buffer is a ``BUFx4`` in the final slice, so the hold it gave at FF is gone from flat timing, while the slice's sign-off, which times the input against the slice's own budget, kept +14.9 ps. The flat clock figures at FF: ``clk`` 283.6 to 365.5 ps (skew 81.9 ps), ``mac_clk`` 270.6 to 351.7 ps (81.0 ps); at SS ``clk`` 414.1 to 505.7 ps (91.6 ps), ``mac_clk`` 394.2 to 490.7 ps (96.5 ps). The miss is listed in ``signoff/pending`` (``flat-hold-fast``). Its mend, not made here, is a slice ECO round that keeps hold on the egress-ready inputs with the setup repair barred from those buffers, the slice's views again and a new top on them.
 
-The own IR drop check on the bench's workload passed: slice alone 0.551% (VDD) and 0.578% (VSS) against the plan's 1.0%, top alone 0.966% and 1.171% against 1.5%, and slice plus top 1.517% and 1.590% against 2.5%. ``cell-classes`` counted 19,042 top cells, 6,127 of them repair cells and 2,779 hold buffers (1,851 on paths that start at a cell, 497 at ``crd_data``, 314 at ``desc_data``, 72 at ``crd_valid``, 42 at ``scan_in``, 2 at ``egr_ready``, 1 at ``desc_valid``). ``boundary-paths`` and ``boundary-pins`` were still running when this record was written, so their figures are not given, and the integration notes keep release 1.1's table. ``make signoff`` ends with a failure, on flat timing at least.
+The own IR drop check on the bench's workload passed: slice alone 0.551% (VDD) and 0.578% (VSS) against the plan's 1.0%, top alone 0.966% and 1.171% against 1.5%, and slice plus top 1.517% and 1.590% against 2.5%. ``cell-classes`` counted 19,042 top cells, 6,127 of them repair cells and 2,779 hold buffers (1,851 on paths that start at a cell, 497 at ``crd_data``, 314 at ``desc_data``, 72 at ``crd_valid``, 42 at ``scan_in``, 2 at ``egr_ready``, 1 at ``desc_valid``). ``boundary-paths`` finished after this record was first written. At FF the views read hold at the egress inputs 31.3 to 32.6 ps kinder than flat timing (``egr_ready[8]`` +23.8 ps on the views, -8.0 ps flat), at the segment reports 29.2 to 30.4 ps kinder and at the broadcast inputs 8.4 to 11.3 ps kinder, while the credit inputs read about 10 ps harsher. ``boundary-pins`` did not finish, and the integration notes keep release 1.1's table. ``make signoff`` ends with a failure, on flat timing.
+
+In ``shift`` at FF flat timing read hold -8.6 ps (total -133.0 ps), a miss that the first version of this record left out. Its worst path runs from ``crd_data[51]`` into ``u_credit_input_1.return_data[23]``, a credit register of the top, and it is described under the mend below, where the rebuilt top reads -9.4 ps on the same path.
+
+Mend of flat hold (run top-1.2-2)
+---------------------------------
+
+The egress miss is a budget between the levels and not a slice fault. The top's flow gave ``egr_ready`` a hold offset of 15 ps, sized on a gap of 25.3 ps between the views and flat timing and on the flow's margin of 20 ps. The gap is now 32.6 ps, and after routing the top keeps only its ECO round's margin of 10 ps, so ``egr_ready[8]`` ended 8.8 ps above its offset. Commit ``3b15697`` raises the offset to 30 ps (``doc/constraints.rst``, Hold budgets between the levels). Run top-1.2-2 built the top again from synthesis in the working build on that commit, on the unchanged slice views, at eight threads. Its flow read +20.1 ps setup and +8.3 ps hold at the end (19,051 cells, 2,487.9 um2, 0 router violations), and ``make flat-timing`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - signoff-1.2-1
+     - top-1.2-2
+   * - ``func`` SS, setup and hold
+     - +12.5 ps, +23.3 ps
+     - +12.5 ps, +23.2 ps
+   * - ``func`` FF, hold
+     - -8.0 ps (``egr_ready[8]``)
+     - +3.2 ps (``crd_data[51]``), egress +11.0 ps (``egr_ready[25]``)
+   * - ``shift`` FF, hold
+     - -8.6 ps, total -133.0 ps
+     - -9.4 ps, total -154.3 ps (``crd_data[51]``)
+   * - ``clk`` skew at SS, ``mac_clk`` skew at SS
+     - 91.6 ps, 96.5 ps
+     - 92.3 ps, 95.9 ps
+
+The ``shift`` miss is the credit inputs' reference. In ``shift`` the flat ``mac_clk`` reference counts 640 sinks against 1,536 in ``func`` and arrived 12.6 ps earlier at FF (281.4 ps against 294.0 ps), and the credit registers keep their hold check at ``D`` in ``shift``::
+
+     0.0  281.4 ^ input external delay
+     0.8  282.2 ^ crd_data[51] (in)
+    33.1  315.3 ^ hold9183/Y (HB4xp67_ASAP7_75t_R)
+    11.0  326.3 ^ input180/Y (BUFx2_ASAP7_75t_L)
+    34.8  361.1 ^ hold9184/Y (HB4xp67_ASAP7_75t_R)
+   ...
+    87.3  241.2 ^ mac_clk_tap_column_1_buffer/Y (BUFx12f_ASAP7_75t_SL)
+   ...
+     3.8  365.7 ^ u_credit_input_1.return_data[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                -9.4   slack (VIOLATED)
+
+Commit ``d42b050`` gives the credit inputs a hold offset of 20 ps in the top's flow. Sign-off and flat timing keep the budget of 0. No working-build top was built on it, and its result is that of the release run.
+
