@@ -668,3 +668,23 @@ The slack of ``top-place-1`` rests on a slice view that the top flow wrote for i
      - 0
      - 0 by the router in both rounds
      - 2,487.9
+   * - :doc:`release-6 <release_1_2>`
+     - ``mca_slice``
+     - 192 slots, release 1.2
+     - final, from a clean clone (commit ``2f62de4``), equal to slice-1.2-2 and its ECO rounds
+     - +12.5
+     - 0
+     - +13.8
+     - 0 after extra iterations
+     - 0 by the router in both rounds
+     - 5,486.6
+   * - :doc:`release-6 <release_1_2>`
+     - ``mca_top``
+     - release 1.2
+     - final, egress-ready and credit hold offsets of 30 and 20 ps in the flow (commit ``2f62de4``)
+     - +22.4
+     - 0
+     - +8.3
+     - 0
+     - 0 by the router in both rounds
+     - 2,507.5

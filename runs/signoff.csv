@@ -34,19 +34,19 @@ mca_slice_eco,wire_length_um,480756
 mca_top,bench_copies_per_kcycle,800
 mca_top,bench_cycles,21465
 mca_top,bench_first_copy_cycles,7
-mca_top,cell_area_um2,2486.98
+mca_top,cell_area_um2,2507.5
 mca_top,core_area_um2,116546
 mca_top,die_area_um2,117452
 mca_top,excepted_endpoints,68
 mca_top,exceptions,4
-mca_top,hold_slack_ns,0.006126
+mca_top,hold_slack_ns,0.012889
 mca_top,max_delays_ns,1.25
 mca_top,period_ns,1.25
-mca_top,power_mw,173.546
-mca_top,setup_slack_ns,0.040371
+mca_top,power_mw,173.557
+mca_top,setup_slack_ns,0.029692
 mca_top,synth_cells,9406
 mca_top,timed_endpoints,20896
-mca_top,wire_length_um,252064
+mca_top,wire_length_um,252335
 mca_top_eco,bench_copies_per_kcycle,800
 mca_top_eco,bench_cycles,21461
 mca_top_eco,bench_first_copy_cycles,7
