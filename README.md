@@ -14,7 +14,7 @@ Release 1.2 is the design in this checkout. It has release 1.1's function with o
 
 Release 1.2 is a new layout of both levels from synthesis, not a functional ECO. `make signoff` builds it as it built release 1.0. The slice keeps release 1.0's outline, which was frozen at RTL freeze, so the top's floorplan and channels are unchanged. Release 1.1's ECO stages and patches (`flow/eco`, `eco/`, `signoff/*_eco*.toml`, `designs/*_eco.json`, `scripts/eco_*.py`) stay in the tree as they were at commit `e0728db`, where they run, and are no longer part of the build or CI.
 
-Release 1.2 is commit `2f62de4`, built in run `release-6` (record in [runs/release_1_2.rst](runs/release_1_2.rst)) with `make signoff; make release` from a clean clone in an empty build folder. The clone was taken at `3b15697` and fast-forwarded to `2f62de4` during the slice's ECO rounds; the two steps change no file that a slice stage reads, and both came before the slice's views, its sign-off and every top stage. `make signoff` gave **SIGNOFF PASS** on the slice (27 passed) and on the top (28 passed); `lock` is not applicable outside the project's folder, and the project's copy of the locked limits equals them. The own checks that followed passed: flat timing at every corner in both modes (hold at FF +10.8 ps in `func` and +13.7 ps in `shift`), `xcheck`, `scan-shift`, the hand-off and the targets check. The own IR-drop check and the boundary figures were still running when this was written and are not given. `make release` (`signoff run --release` on both levels) was started as soon as both recording sign-offs had ended, beside the own checks, and was still running when this was written, so **release 1.2 is not yet released**. The slice's ECO rounds route every signal net again, because the router stopped on a pin that no ECO had touched whenever it took up the wires of an earlier session ([runs/slice_1_2.rst](runs/slice_1_2.rst)), so the run took about six and a half hours. The top's flow now gives the egress-ready inputs a hold offset of 30 ps and the credit inputs one of 20 ps ([doc/constraints.rst](doc/constraints.rst), Hold budgets between the levels). With 15 ps and none, the working build's run `signoff-1.2-1` ([runs/signoff_1_2.rst](runs/signoff_1_2.rst)) passed both sign-offs but missed flat hold at FF by 8.0 ps in `func` and 8.6 ps in `shift`.
+Release 1.2 is commit `2f62de4`, built in run `release-6` (record in [runs/release_1_2.rst](runs/release_1_2.rst)) with `make signoff; make release` from a clean clone in an empty build folder. The clone was taken at `3b15697` and fast-forwarded to `2f62de4` during the slice's ECO rounds; the two steps change no file that a slice stage reads, and both came before the slice's views, its sign-off and every top stage. `make signoff` gave **SIGNOFF PASS** on the slice (27 passed) and on the top (28 passed); `lock` is not applicable outside the project's folder, and the project's copy of the locked limits equals them. The own checks that followed passed: flat timing at every corner in both modes (hold at FF +10.8 ps in `func` and +13.7 ps in `shift`), `xcheck`, `scan-shift`, the hand-off and the targets check. So did the own IR-drop check on the bench's workload (slice plus top 1.517% VDD and 1.590% VSS). `cell-classes`, `boundary-paths` and `boundary-pins` were still running when the run was stopped at landing, so `make signoff` gave no final status and their figures are not given. `make release` (`signoff run --release` on both levels), started as soon as both recording sign-offs had ended, beside the own checks, gave **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed) and ended with status 0. The slice's ECO rounds route every signal net again, because the router stopped on a pin that no ECO had touched whenever it took up the wires of an earlier session ([runs/slice_1_2.rst](runs/slice_1_2.rst)), so the run took about six and a half hours. The top's flow now gives the egress-ready inputs a hold offset of 30 ps and the credit inputs one of 20 ps ([doc/constraints.rst](doc/constraints.rst), Hold budgets between the levels). With 15 ps and none, the working build's run `signoff-1.2-1` ([runs/signoff_1_2.rst](runs/signoff_1_2.rst)) passed both sign-offs but missed flat hold at FF by 8.0 ps in `func` and 8.6 ps in `shift`.
 
 ## Release 1.1
 
@@ -46,7 +46,7 @@ Release 1.2 (commit `2f62de4`, run `release-6`; later commits change records and
 
 Closed: the RTL change and its review; the release run's **SIGNOFF PASS** on both levels with its own checks (above); the testbench's latency figure measured on every idle port as the interface defines it, returns and restores near acceptance included, with the run `idle_return` that reaches the case (7 cycles on this RTL, 14 on release 1.1's, where the run fails) and its bad input `any_return_holds_bypass`; all 23 bench cases caught (`make bench-cases` on `2f62de4`), among them `stale_pick_slot_reuse`, the slice draw's mutant 109, which the slot reuse at the end of the `release` run catches; the mutant draws of `release-6` (slice 29 of 30 and 19 of 20, top 29 of 30 and 19 of 20); `make formal` and `make formal-cases`; `make model`; `make xcheck` and `make xcheck-cases`; lock, design, bench, mutants and coverage of the top, early sign-off of both levels and the placed slice's own checks in CI (`.ci/run` on a clean clone of `2f62de4` with an empty HOME, PASS in 1,225 s at six threads beside the release run).
 
-Open: **the release bars of `make release`** on `release-6` (above), and with them the release of 1.2. The router's stop on kept wires (`DRT-1231` on `u_slot_array.slot_class[470]` `SE`, with or without the stored access points) is worked round by routing every net again in each slice ECO round, and its cause is not found; it makes a release run last about six and a half hours. [signoff/pending](signoff/pending) lists the own checks that miss. Also open: `make bench-256` fails its `order` run on a trial whose starting state is wrong at 256 slots (release 1.0's and 1.1's benches too, [doc/testbench.rst](doc/testbench.rst)); the mutant survivors below; the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); review finding E3 (the MAC's room after a MAC reset alone, seen at no port by the bench).
+Open: the boundary figures of `release-6` (`cell-classes`, `boundary-paths`, `boundary-pins` did not finish; [doc/integration.rst](doc/integration.rst) keeps release 1.1's table). The router's stop on kept wires (`DRT-1231` on `u_slot_array.slot_class[470]` `SE`, with or without the stored access points) is worked round by routing every net again in each slice ECO round, and its cause is not found; it makes a release run last about six and a half hours. [signoff/pending](signoff/pending) lists the own checks that miss. Also open: `make bench-256` fails its `order` run on a trial whose starting state is wrong at 256 slots (release 1.0's and 1.1's benches too, [doc/testbench.rst](doc/testbench.rst)); the mutant survivors below; the slice's size against its estimate ([doc/plan.rst](doc/plan.rst)); review finding E3 (the MAC's room after a MAC reset alone, seen at no port by the bench).
 
 Release 1.1 (commit `af29cc5`, run `release-3`) is not signed off (above), and release 1.0 (commit `e1e54df`, run `release-2`) stays signed off at both levels; `make signoff-1.0` and `make release-1.0` rebuild and sign it off again from its own commit.
 
@@ -65,13 +65,13 @@ Rows that give release 1.2's figures name run `release-6`; the other figures are
 | SLVT share of cells | at most 35% | release 1.2: slice 21.3%, top 8.9%, whole block 20.7% | `release-6`, targets |
 | Slice outline | aspect 1.5 to 2.5, 50% start; at most 12,101 um2 after freeze | die 154.008 x 78.570 um (12,100.4 um2), 1.96:1, frozen; 50.0% at the floorplan in release 1.1, 52.5% in release 1.2 | `release-6`, targets; `release-3` |
 | Channels between slices | at most 10 um | 10.0 um at the spine, 5.4 um between columns | `release-6`, targets |
-| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | release 1.2 own check on the bench's workload still running in `release-6` (`signoff-1.2-1`: slice plus top 1.517% VDD, 1.590% VSS, slice alone 0.551% and 0.578%, top alone 0.966% and 1.171%); sign-off with ideal supplies: slice 0.22% on each rail, top 1.15% VDD and 1.28% VSS from its 351 bump points (`release-6`). Release 1.1's own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-6`; `release-3` |
+| Static IR drop per rail | at most 2.5% (plan: 1.0% slice, 1.5% top) | release 1.2 own check on the bench's workload: slice plus top 1.517% VDD, 1.590% VSS (slice alone 0.551% and 0.578%, top alone 0.966% and 1.169%); sign-off with ideal supplies: slice 0.22% on each rail, top 1.15% VDD and 1.28% VSS from its 351 bump points (`release-6`). Release 1.1's own check on the patched bench's workload: slice plus top 1.559% VDD, 1.633% VSS (slice alone 0.610% and 0.637%, top alone 0.949% and 0.996%); sign-off: slice 0.221% (1.54 mV at 20.3 mW), top 1.191% (8.34 mV at 171.0 mW) | `release-6`; `release-3` |
 | Idle-port latency | at most 12 cycles | release 1.2: 7, the largest over every idle port (188 idle trials of `idle_return`, returns of count 0 and 1 of every class 1 to 4 cycles before acceptance); release 1.1's RTL reads 14 there | bench `+test=idle_return`, `bench_first_copy_cycles` in both sign-offs of `release-6` |
 | Sustained all-port throughput | 800 copies per 1000 cycles a slice | 800 | bench `+test=workload`, sign-off `bench` |
 | Slice cells (estimate) | about 24,000 | 47,367 at 256 slots, 38,331 at 192 (first synthesis of release 1.0), 38,412 for release 1.1's RTL, 40,213 for release 1.2's; 41,650 placed and routed after the ECO (41,407 in release 1.0), 42,936 after release 1.2's detailed route and 43,710 after its ECO rounds; why it is above the estimate is in [doc/plan.rst](doc/plan.rst) | first synthesis, `release-3`, `release-6` |
 | Top cells (estimate) | about 10,000 | 8,955 at the first synthesis, 9,312 with the credit registers, 9,318 for release 1.1's RTL; 19,389 placed and routed after the ECO, of them 6,426 repair cells (the egress port buffers among them) and 2,937 hold buffers; release 1.2: 9,406 at synthesis, 19,243 placed and routed | `release-3`, cell classes; `release-6` |
 | Coverage | 90% of lines and branches | release 1.2: slice 100% of 355 lines and 136 branches; top 100% of 593 lines, 99.6% of branches (228 of 229, `mca_config.sv` line 55 not taken) | `release-6` |
-| Sign-off | SIGNOFF PASS at both levels | release 1.2: **SIGNOFF PASS** on the slice (27 passed) and on the top (28 passed), DRC and LVS passing at both levels, `lock` not applicable in the clone; `make release` still running (release 1.1: SIGNOFF OPEN at both levels on the slice's `equiv` `tool:` row) | `release-6` (commit `2f62de4`); `release-3` |
+| Sign-off | SIGNOFF PASS at both levels | release 1.2: **SIGNOFF PASS** on the slice (27 passed) and on the top (28 passed), DRC and LVS passing at both levels, `lock` not applicable in the clone; `make release` **SIGNOFF PASS** on the slice (28 passed) and the top (29 passed) (release 1.1: SIGNOFF OPEN at both levels on the slice's `equiv` `tool:` row) | `release-6` (commit `2f62de4`); `release-3` |
 
 Release 1.2's mutants: in CI on commit `df358b2` the top's draw caught 28 of 30 and 19 of 20. Its survivors are the two kinds argued below (a credit FIFO entry's clock gate with its clock inverted, `mca_clock_gate.sv` line 12, and the held-pick term of the stage 2 discard, `mca_search.sv` line 175) and one new one: the owed flag of slice 7, port 1, class 1 inverted (`mca_owed.sv` line 35), which no run reached, because the directed run `idle_return` used port 0 alone. The `order` run now sweeps the owed-class hold-off in every class on every port, and the same draw, run again on that bench (`signoff run signoff/mca_top.toml --only bench,mutants` in the working checkout, and in CI on `60d0a3f`), caught 29 of 30 and 19 of 20: `order` kills the owed-flag mutant, and the two older kinds remain. A return that must not hold off the bypass is still held to the 12-cycle bound on port 0 alone, so an owed flag stuck at 1 on another port would survive. The slice's draw on release 1.2 (run `slice-mutants-1.2` and in `signoff-1.2-1`) caught 29 of 30 and 18 of 20, and left mutant 109: `pick_valid` stuck at 1 in port 1's `pick_ready` (`mca_search.sv` line 168), which lets a port be granted a slot that its pick registers still name after the pick has gone. The run `release` now catches it with a slot reused at a port's last pick, and its bench case `stale_pick_slot_reuse` is caught ([doc/testbench.rst](doc/testbench.rst), Stale pick). On that bench the slice's draw in `release-6` caught 29 of 30 and 19 of 20 and left the two kinds of release 1.0's slice draw (mutants 9 and 99), and the top's draw caught 29 of 30 and 19 of 20 and left mutants 7 and 99.
 
