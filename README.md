@@ -14,7 +14,7 @@ Release 1.2 is the design in this checkout. It has release 1.1's function with o
 
 Release 1.2 is a new layout of both levels from synthesis, not a functional ECO. `make signoff` builds it as it built release 1.0. The slice keeps release 1.0's outline, which was frozen at RTL freeze, so the top's floorplan and channels are unchanged. Release 1.1's ECO stages and patches (`flow/eco`, `eco/`, `signoff/*_eco*.toml`, `designs/*_eco.json`, `scripts/eco_*.py`) stay in the tree as they were at commit `e0728db`, where they run, and are no longer part of the build or CI.
 
-Release 1.2 is commit `2f62de4`, built in run `release-6` (record in [runs/release_1_2.rst](runs/release_1_2.rst)) with `make signoff; make release` from a clean clone in an empty build folder. The clone was taken at `3b15697` and fast-forwarded to `2f62de4` during the slice's ECO rounds; the two steps change no file that a slice stage reads, and both came before the slice's views, its sign-off and every top stage. `make signoff` gave **SIGNOFF PASS** on the slice (27 passed) and on the top (28 passed); `lock` is not applicable outside the project's folder, and the project's copy of the locked limits equals them. The own checks that followed passed: flat timing at every corner in both modes (hold at FF +10.8 ps in `func` and +13.7 ps in `shift`), `xcheck`, `scan-shift`, the hand-off and the targets check. So did the own IR-drop check on the bench's workload (slice plus top 1.517% VDD and 1.590% VSS). `cell-classes`, `boundary-paths` and `boundary-pins` were still running when the run was stopped at landing, so `make signoff` gave no final status and their figures are not given. `make release` (`signoff run --release` on both levels), started as soon as both recording sign-offs had ended, beside the own checks, gave **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed) and ended with status 0. The slice's ECO rounds route every signal net again, because the router stopped on a pin that no ECO had touched whenever it took up the wires of an earlier session ([runs/slice_1_2.rst](runs/slice_1_2.rst)), so the run took about six and a half hours. The top's flow now gives the egress-ready inputs a hold offset of 30 ps and the credit inputs one of 20 ps ([doc/constraints.rst](doc/constraints.rst), Hold budgets between the levels). With 15 ps and none, the working build's run `signoff-1.2-1` ([runs/signoff_1_2.rst](runs/signoff_1_2.rst)) passed both sign-offs but missed flat hold at FF by 8.0 ps in `func` and 8.6 ps in `shift`.
+Release 1.2 is commit `2f62de4`, built in run `release-6` (record in [runs/release_1_2.rst](runs/release_1_2.rst)) with `make signoff` and `make release` from a clean clone in an empty build folder. The clone was taken at `3b15697` and fast-forwarded to `2f62de4` during the slice's ECO rounds; the two steps change no file that a slice stage reads, and both came before the slice's views, its sign-off and every top stage. `make signoff` gave **SIGNOFF PASS** on the slice (27 passed) and on the top (28 passed); `lock` is not applicable outside the project's folder, and the project's copy of the locked limits equals them. The own checks that followed passed: flat timing at every corner in both modes (hold at FF +10.8 ps in `func` and +13.7 ps in `shift`), `xcheck`, `scan-shift`, the hand-off and the targets check. So did the own IR-drop check on the bench's workload (slice plus top 1.517% VDD and 1.590% VSS). `cell-classes`, `boundary-paths` and `boundary-pins` were still running when the run was stopped at landing, so `make signoff` gave no final status and their figures are not given. `make release` (`signoff run --release` on both levels), started as soon as both recording sign-offs had ended, beside the own checks, gave **SIGNOFF PASS** on the slice (28 passed) and on the top (29 passed) and ended with status 0. The slice's ECO rounds route every signal net again, because the router stopped on a pin that no ECO had touched whenever it took up the wires of an earlier session ([runs/slice_1_2.rst](runs/slice_1_2.rst)), so the run took about six and a half hours. The top's flow now gives the egress-ready inputs a hold offset of 30 ps and the credit inputs one of 20 ps ([doc/constraints.rst](doc/constraints.rst), Hold budgets between the levels). With 15 ps and none, the working build's run `signoff-1.2-1` ([runs/signoff_1_2.rst](runs/signoff_1_2.rst)) passed both sign-offs but missed flat hold at FF by 8.0 ps in `func` and 8.6 ps in `shift`.
 
 ## Release 1.1
 
